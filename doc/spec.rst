@@ -1,0 +1,393 @@
+Moundridge-EQ specification
+===========================
+
+Moundridge-EQ is the equalizer of one outdoor unit in a 4x4 line-of-sight
+MIMO microwave link. Each of the four units of a link carries one modem chip,
+and each chip decodes one of the four streams. The block filters its own
+antenna's samples once for every stream, sends three of those partial sums to
+the peers that decode those streams, adds the partial sums that the peers send
+back for its own stream, slices the result to 4096-QAM and returns the error.
+The taps adapt by delayed LMS.
+
+The block is built in sky130hd at 106.25 MHz. It has two levels: the top
+``meq_top`` and the hardened partition ``meq_stream``, which is placed four
+times. The ports and registers are given in the interface specification
+(doc/interface.rst).
+
+Rates and counts
+----------------
+
+All rates derive from core_clk (106.25 MHz, 9.412 ns).
+
+============================  ==========================================
+Quantity                      Value
+============================  ==========================================
+symbol                        4.25 core cycles (40 ns, 25 Msym/s)
+frame                         4 symbols, exactly 17 core cycles
+superframe                    256 frames, 1,024 symbols, 40.96 us
+samples                       2 per symbol (T/2), 8 per frame
+lane word rate                62.5 Mword/s on rx_clkN
+lane payload rate             8 words per frame (50 Mword/s)
+taps per filter (``TAPS``)    constant of ``meq_pkg``, 8 to 20
+============================  ==========================================
+
+The sample stream is periodic with the frame. Samples arrive at the same 8
+frame phases in every frame, never on two adjacent cycles (also across a frame
+boundary), so seven gaps are of two cycles and one is of three. The first
+sample of a frame is at phase 0. ``samp_sync`` is asserted with the first sample
+of superframe symbol 0. The block relies on this pattern and does not check it.
+
+Frame timing
+------------
+
+The frame timer starts at the first ``samp_sync`` after a core reset. Phase 0 of
+frame 0 is the cycle in which that sample is at the pins. From then on the timer
+counts phase (0 to 16), frame (0 to 255) and symbol (0 to 1,023) without
+reference to the samples. A later ``samp_sync`` at phase 0 of frame 0 changes
+nothing. One anywhere else restarts the timer at frame 0 (a resynchronization):
+the history is treated as empty, the local alignment entries as unwritten, and
+the transmit framers start a new frame 0.
+
+Until the first ``samp_sync`` the block ignores samples, transmits skip words
+and keeps ``soft_valid`` low.
+
+All phases below are counted at the pins: a phase names the core cycle in which
+an input is at its pin or an output is on its pin.
+
+=========================================  =====================================
+Event                                      Phase
+=========================================  =====================================
+sample *i* of a frame                      2i or 2i+1 (pattern dependent)
+partial sum of symbol 4k+j ready           a+12, with a the phase of sample 2j+1
+alignment read of symbol 4k+j              ``READ_PHASE`` + 4j of frame k+D
+soft output of symbol 4k+j                 ``READ_PHASE`` + 4 + 4j of frame k+D
+error word of symbol 4k on tx lanes        ``READ_PHASE`` + 6 of frame k+D
+=========================================  =====================================
+
+``READ_PHASE`` is 7, so the error word is on the transmit pins 6 core cycles
+after the alignment read of its symbol, within the 7-cycle limit. D is the read
+delay in frames (``CTRL.READ_DELAY``, 1 to 64). Phases of 17 and more fall into
+the next frame. A partial sum is ready when it is held at the top, one cycle
+before it can be on a transmit pin and at the cycle in which it is written into
+the local alignment buffer.
+
+Sample path and filter
+----------------------
+
+Samples are signed 10-bit two's-complement I and Q (``samp_i``, ``samp_q``).
+They are broadcast to the four ``meq_stream`` instances. Instance p (0 to 2)
+computes this chip's partial sum for the stream of the peer on lane p, and
+instance 3 the one for the local stream.
+
+Each filter keeps a window of the last ``TAPS`` samples. With x[m] the m-th
+sample since the superframe start (sample m belongs to symbol m/2, rounded
+down), the partial sum of symbol n is
+
+.. math::
+
+   y[n] = \sum_{k=0}^{TAPS-1} w_k \, x[2n+1-k]
+
+computed when sample 2n+1, the second sample of the symbol, arrives. The tap
+value w_k is the upper 12 bits of tap k's 16-bit accumulator (signed,
+accumulator bits 15 to 4), so a tap of 1.0 is 1,024 in the tap register and
+16,384 in the accumulator. The complex products are exact, and the sum is
+rounded and saturated to the 13-bit partial sum::
+
+    psum_i = sat13((sum_i + 512) >>> 10)
+    psum_q = sat13((sum_q + 512) >>> 10)
+
+where ``>>>`` is an arithmetic shift (round half up) and ``sat13`` limits to
+-4,096 to 4,095. Samples before the first one after a core reset or
+resynchronization count as zero. Each filter computes a quarter of its taps
+(ceil(TAPS/4) complex multiply-accumulates) in each of four cycles, so the four
+filters produce one output each per symbol and are idle one cycle in 17.
+
+A tap that changes while a symbol is being computed may be taken at its old or
+its new value, and the order is free. Software that needs exact outputs stops
+adaptation (``CTRL.ADAPT_EN``) before loading taps.
+
+Lane frame
+----------
+
+The external PHY carries 16-bit words with two flags, ``mark`` and ``skip``. A
+word with ``skip`` set carries nothing and is discarded at the receiver,
+whatever its other bits. A frame carries 8 payload words. Words 0 to 6 carry
+the 112-bit field F, with word w holding F[16w+15:16w]:
+
+===============  =====================================================
+Bits of F        Content
+===============  =====================================================
+7:0              tag: frame index, within the superframe, of the symbol
+                 that this frame's error belongs to
+33:8             partial sum of symbol 4m
+59:34            partial sum of symbol 4m+1
+85:60            partial sum of symbol 4m+2
+111:86           partial sum of symbol 4m+3
+===============  =====================================================
+
+Each 26-bit partial sum is {I[12:0], Q[12:0]}, I in the upper half. Word 7
+holds the error, {err_i[7:0], err_q[7:0]}. ``mark`` is set on word 0 of frame 0
+of each superframe and on no other word. m is the transmitting chip's frame
+index, common to the four chips because they share the modem's reference.
+
+A word that holds bits of a partial sum is complete when that partial sum is
+ready, words 0 and 1 with the partial sum of symbol 4m, word 2 with 4m+1, words
+3 and 4 with 4m+2, and words 5 and 6 with 4m+3. The tag is known from the frame
+counters. Word 7 is complete when the error is.
+
+Transmit framer
+~~~~~~~~~~~~~~~
+
+Each of the three framers presents one word on every core cycle. It sends the
+words of a frame in order, each in the first cycle after it is complete, and a
+skip word (``tx_skip`` 1, data 0, ``tx_mark`` 0) in every other cycle. Lane p
+carries instance p's partial sums. All three lanes carry the same tag and error.
+The frame with the partial sums of local frame m carries the error of the
+alignment read in frame m+1, which is symbol 4(m+1-D), and the tag is
+(m+1-D) mod 256. Word 7 of that frame is on the pins at phase
+``READ_PHASE`` + 6 of frame m+1. The first frame sent after synchronization is
+frame 0, with ``mark``.
+
+Receive lane
+~~~~~~~~~~~~
+
+A word arrives on each rx_clk cycle. The elastic buffer stores non-skip words
+with their ``mark`` flag (8 entries, Gray-coded 4-bit pointers) and the core
+side takes them out as soon as they are visible, one per core cycle. Because
+the core reads faster than the lane can write, the buffer only fills by the
+pointer synchronization delay, and the ppm offset changes only the skip
+density. Its largest occupancy since the last clear is readable
+(``LANEn_STAT.FIFO_HIGH``). A write into a full buffer loses the word; the
+buffer cannot fill with payload at the lane rates.
+
+The deframer counts payload words and frames from the mark:
+
+* Unlocked, it discards words until one with ``mark``, which it takes as word 0
+  of frame 0 and locks.
+* Locked, word index 0 to 7 and frame index 0 to 255 advance with each payload
+  word.
+* The partial sum of symbol 4f+j is written into the lane's alignment buffer as
+  soon as the word that completes it arrives (words 2, 3, 5 and 6).
+* The error and the tag of frame f go to instance p when word 7 arrives.
+
+It drops lock, and counts the loss (``LANEn_STAT.LOCK_LOSS``), when:
+
+* a ``mark`` arrives on any word but word 0 of frame 0,
+* word 0 of frame 0 arrives without ``mark``,
+* the tag of a frame is not the previous frame's tag plus one, modulo 256 (from
+  the second frame after locking on),
+* no payload word arrives for 34 core cycles (two frames), or
+* the lane is reset.
+
+The tag check catches a slip of whole frames that keeps the mark in place, such
+as eight lost payload words, at the next frame. It also makes a change of the
+peer's read delay cause a relock. After losing lock the lane waits for the next
+mark.
+
+Alignment and combining
+-----------------------
+
+Four 256x32 alignment buffers hold one entry per symbol at address n mod 256:
+one per lane (written by the deframer) and one for the local partial sum of
+instance 3 (written when it is ready). An entry is {n[9:8], 4'b0, I[12:0],
+Q[12:0]}.
+
+The combiner reads the four buffers at one address per symbol, at the phases of
+the frame timing table. A lane (or the local sum) takes part in the sum of
+symbol n only if:
+
+* it is live: locked (for the local sum, synchronized) and its entry of symbol 0
+  written since locking has been read, at or before this read,
+* and the entry's stored index bits equal n[9:8].
+
+An entry whose write and read fall in the same cycle is forwarded from the
+write, because the macro leaves that read undefined. A symbol is summed only if
+all four take part. The soft symbol is then::
+
+    soft_i = sat14(ps0_i + ps1_i + ps2_i + ps3_i)
+
+and likewise Q, and ``soft_valid`` is high with it. Otherwise ``soft_valid`` is
+low and ``soft_i`` and ``soft_q`` are 0, so no unwritten entry reaches the
+soft output.
+
+The slicer takes each part to the nearest 4096-QAM level, the odd multiples of
+64 from -4,032 to 4,032::
+
+    decision = min(max(floor(soft / 128) * 128 + 64, -4032), 4032)
+    err      = sat8(soft - decision)
+
+For each symbol whose index is divisible by 4 the error goes to the three
+transmit framers and to instance 3, with the tag n/4. The error of a symbol that
+is not summed is 0.
+
+Update
+------
+
+Each instance's update unit applies the errors of its stream by delayed LMS.
+The error of symbol n, e = err_i + j err_q, and the history of that symbol give
+for tap k the gradient
+
+.. math::
+
+   g_k = e \cdot \overline{r[2n+1-k]}
+
+where r[m] is sample m rounded to 8 bits, sat8((x + 2) >>> 2) in each part. In
+integers, g_i = e_i r_i + e_q r_q and g_q = e_q r_i - e_i r_q. With s =
+``CTRL.MU_SHIFT`` each error gives d_k = (g_k + 2^(s-1)) >>> s in each part
+(d_k = g_k for s = 0), and a pass writes
+
+    acc_k = sat16(acc_k - d_k)          (one error)
+    acc_k = sat16(acc_k - d_k - d'_k)   (two errors)
+
+into tap k's accumulator and its upper 12 bits into the tap register. Because
+each error is rounded alone, the result does not depend on how errors pair up,
+unless an accumulator saturates.
+
+The unit queues up to two errors. A pass takes the whole queue, one or two
+errors, and visits tap 0 to ``TAPS``-1, one per cycle, reading the tap bank on
+port 1 and writing it on port 0 one cycle later. It stalls while the history
+entries that it needs have not arrived. An error with both parts zero is not
+queued, since it changes nothing. An error that arrives with two already queued
+is dropped and counted. While ``CTRL.ADAPT_EN`` is clear for the stream, its
+errors are ignored and not counted.
+
+An AXI4-Lite tap access waits for the next pass boundary and has priority
+there. A write that meets a pass takes effect after it (update, then write) and
+loads the tap register as well. A read returns the bank word after any pass in
+progress.
+
+After each core reset the unit writes zero into bank entries 0 to ``TAPS``-1 and
+the tap registers are cleared. Until that clear is done no pass runs, and the
+register file answers tap accesses with SLVERR. A core reset therefore loses the taps, and software must load
+them again.
+
+History and the error path
+--------------------------
+
+Two 512x32 history buffers hold each symbol's two samples, rounded to 8 bits,
+even symbols in one and odd in the other, at address n[9:1]. An entry is
+{odd_i, odd_q, even_i, even_q}, each 8 bits, for samples 2n+1 and 2n. It is
+written on port 0 when the symbol's second sample arrives.
+
+Tap k needs r[2n+1-k], so taps 2i and 2i+1 use the odd and even sample of symbol
+n-i, and a pass over one error needs the ceil(``TAPS``/2) entries of symbols n
+down to n-ceil(``TAPS``/2)+1. The update unit asks for them as one burst, and
+the regressor returns them in that order. The regressor serves the four units
+from both ports of both buffers in every cycle that port 0 is not writing, and
+stalls a burst when it cannot grant.
+
+Before an error reaches an instance the regressor checks its age against the
+history. With c the newest symbol written, W the number of entries written since
+the last core reset or resynchronization (saturating at 1,024) and age = (c - n)
+mod 1,024, the error is passed on only if age + ceil(``TAPS``/2) <= W and age
+<= 768. Otherwise it is dropped and counted (``DROPs``). The history covers the
+longest round trip (about 21 us, or 525 symbols) with margin.
+
+Clocks
+------
+
+=============  ====================================  =========  ===========================
+Clock          Source                                Period     Relation
+=============  ====================================  =========  ===========================
+core_clk       modem PLL, 106.25 MHz                 9.412 ns   main clock
+ctl_clk        same PLL, 53.125 MHz, edge-aligned    18.824 ns  synchronous to core_clk
+rx_clk0 to 2   recovered, 62.5 MHz +-100 ppm         15.998 ns  asynchronous to all others
+=============  ====================================  =========  ===========================
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The ctl_clk
+and core_clk trees are balanced at the registers that cross between them,
+because that crossing is timed as synchronous. The rx_clk trees are kept short
+for the receive window's hold side.
+
+Crossings:
+
+* rx_clkN to core_clk: the Gray write pointer through a two-stage synchronizer,
+  and the buffer words, which are read only behind that pointer.
+* core_clk to rx_clkN: the Gray read pointer and the lane's reset state.
+* ctl_clk and core_clk: timed paths. A register whose output another of these
+  two domains samples is cleared only at an edge of its own clock.
+
+Resets
+------
+
+Each domain has its own active-low reset. A reset is asserted asynchronously
+unless the table says otherwise and released through a reset synchronizer.
+
+============  ==========================================================
+Reset         Effect when asserted alone
+============  ==========================================================
+core_rst_n    Clears all core_clk logic, the four partitions and the
+              lanes' core sides, and through the lanes the rx sides.
+              The frame timer waits for ``samp_sync``, lanes unlock,
+              taps are lost (cleared after release), counters clear.
+              An AXI4-Lite tap access that has been accepted is answered
+              with SLVERR; one that arrives while the core is in reset or
+              clearing its taps is answered with SLVERR at once. An
+              interrupted tap write leaves no trace, because the taps
+              are cleared. CTRL keeps its value.
+ctl_rst_n     Clears the AXI4-Lite slave and CTRL (to reset values). The
+              registers that the core reads (CTRL, the tap request) clear
+              at a ctl_clk edge, two ctl_clk cycles after assertion. The
+              core side drops a tap request that has not started; one
+              that has started completes and its reply is discarded. An
+              interrupted tap write may or may not have taken effect.
+rx_rst_nN     Lane N only. Its core side (deframer, read pointer) is
+              cleared synchronously two core_clk cycles after
+              assertion, and its rx side after that, two rx_clkN cycles
+              after the core side. The lane stays unlocked until the
+              next mark after release, and the other lanes and the core
+              keep running.
+============  ==========================================================
+
+Each reset must be held low for at least 320 ns with all clocks running (34
+core_clk, 17 ctl_clk or 20 rx_clk cycles). The longest chain that a reset must
+clear is a lane reset, which crosses to core_clk and back to rx_clkN in about
+80 ns, and the ctl and core resets cross to the other domain in at most three
+cycles of it. A core reset also takes effect without any clock, because the
+partitions' reset is asserted asynchronously.
+
+No port accepts a transfer while the logic behind it is in reset. Samples and
+lane words are ignored, transmit lanes send skip words and ``soft_valid`` is low,
+and the AXI4-Lite slave holds its ready outputs low during ctl reset.
+
+Modes
+-----
+
+============  ===================================================================
+Mode          Conditions
+============  ===================================================================
+func          ``test_mode`` 0, ``scan_en`` 0, clocks as in the clock table
+shift         ``test_mode`` 1, ``scan_en`` 1, all five clocks at 25 MHz (40 ns) from
+              the tester, in phase at the pins
+============  ===================================================================
+
+In test mode the clock gates are open and the reset synchronizers are
+bypassed, so each reset port acts directly. Every flop is a scan flop, in 16
+chains of about equal length, 3 in each ``meq_stream`` and 4 at the top. The
+ctl_clk and rx_clk flops join top chains through a negative-level lockup latch
+at each change of clock domain. No chain ends on a synchronizer's first stage.
+
+Memories
+--------
+
+===============================  ==================================  ==========================
+Instance                         Macro                               Use
+===============================  ==================================  ==========================
+``u_align0`` to ``u_align2``,    sky130_sram_1kbyte_1rw1r_32x256_8   alignment, one entry per
+``u_align_local``                                                    symbol (256 symbols)
+``u_hist_even``, ``u_hist_odd``  sky130_sram_2kbyte_1rw1r_32x512_8   history (1,024 symbols)
+``u_stream*/u_tap_bank``         sky130_sram_1kbyte_1rw1r_32x256_8   taps, {I acc, Q acc}
+===============================  ==================================  ==========================
+
+Port 0 writes and port 1 reads, except that the history also reads on port 0
+in free cycles. Read data appears after the falling edge and is registered on
+the next rising edge. Each macro is reached through ``meq_sram_256x32`` or
+``meq_sram_512x32``.
+
+The read delay D sets how much lane and PHY delay is absorbed. The remote entry
+of symbol n must be written before its read D frames after the local symbol, so
+the lane delay plus framing must be under 17D core cycles. At D = 64 (10.88 us)
+about 6 symbols are left for framing, elastic buffer and pipeline beyond the
+10.0 us of lane and PHY skew. At D = 64 the local entry of symbol n is read
+(phase 7 + 4j) before instance 3 writes symbol n+256 to the same address (phase
+14 + 4j or later).
