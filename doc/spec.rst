@@ -156,8 +156,10 @@ with their ``mark`` flag (8 entries, Gray-coded 4-bit pointers) and the core
 side takes them out as soon as they are visible, one per core cycle. Because
 the core reads faster than the lane can write, the buffer only fills by the
 pointer synchronization delay, and the ppm offset changes only the skip
-density. Its largest occupancy since the last clear is readable
-(``LANEn_STAT.FIFO_HIGH``). A write into a full buffer loses the word; the
+density. The largest occupancy seen by the core side since the last clear is
+readable (``LANEn_STAT.FIFO_HIGH``). The core side sees a word only after the
+write pointer has crossed, so this figure leaves out the words in flight
+through the synchronizer. A write into a full buffer loses the word; the
 buffer cannot fill with payload at the lane rates.
 
 The deframer counts payload words and frames from the mark:
@@ -176,11 +178,18 @@ It drops lock, and counts the loss (``LANEn_STAT.LOCK_LOSS``), when:
 * word 0 of frame 0 arrives without ``mark``,
 * the tag of a frame is not the previous frame's tag plus one, modulo 256 (from
   the second frame after locking on),
-* no payload word arrives for 34 core cycles (two frames), or
+* 34 core cycles in a row pass without a payload word (two frames), or
 * the lane is reset.
 
+The word that breaks a rule is discarded, also a misplaced mark, and the lane
+locks again on the next mark.
+
 The tag check catches a slip of whole frames that keeps the mark in place, such
-as eight lost payload words, at the next frame. It also makes a change of the
+as eight lost payload words, at the next frame. Where the lost words start
+inside a frame, the damaged frame is taken as one frame made of two halves, so
+up to three partial sums and one error are wrong before the next tag shows the
+slip. The design accepts that one frame, since holding every frame until the
+next tag would cost a frame of alignment margin. It also makes a change of the
 peer's read delay cause a relock. After losing lock the lane waits for the next
 mark.
 
@@ -333,8 +342,9 @@ ctl_rst_n     Clears the AXI4-Lite slave and CTRL (to reset values). The
               interrupted tap write may or may not have taken effect.
 rx_rst_nN     Lane N only. Its core side (deframer, read pointer) is
               cleared synchronously two core_clk cycles after
-              assertion, and its rx side after that, two rx_clkN cycles
-              after the core side. The lane stays unlocked until the
+              assertion, and its rx side right after the core side. On
+              release the core side starts first and the rx side two
+              rx_clkN cycles later. The lane stays unlocked until the
               next mark after release, and the other lanes and the core
               keep running.
 ============  ==========================================================

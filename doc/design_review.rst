@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later on the same basis. Each
+finding below gives the failing case, its severity, the fix that the design
+carries or the reason for none, and the test or run that covers it. Findings
+R1 to R6 come from the first review and S1 to S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - With one tap per cycle on the bank, TAPS above 16 cannot apply one
+       error per 17-cycle frame per stream, and a tap access either waits
+       for ever or makes the queue drop errors.
+     - high
+     - Two-entry error queue. A pass applies one or two errors, so the bank
+       needs at most TAPS cycles per two errors (20 of 34 at TAPS = 20).
+       Tap accesses enter at a pass boundary with priority, and a write that
+       meets a pass takes effect after it and loads the tap register.
+     - Bench run ``test=adapt``: an error in every frame on all four
+       streams with tap traffic, no error dropped, read-back equal to the
+       model. TAPS 8 and 20: see the status below.
+   * - R2
+     - With the read delay in symbols, the error symbol falls at one of four
+       frame cycles, and three of four settings put the error on the
+       transmit pins 10 to 19 cycles after the alignment read.
+     - high
+     - Read delay in whole frames (1 to 64). The error symbol is always the
+       first read of a frame, at phase 7, and its word is on the pins at
+       phase 13 (6 cycles after the read).
+     - Bench checks of the error word's phase and tag at read delays 1, 17,
+       63 and 64.
+   * - R3
+     - Comparing only the upper index bits lets stale or unwritten entries
+       into the sum with ``soft_valid`` set: a lane that stops without a
+       reset, a lane reset early in a superframe, entries never written
+       since power-up, and a same-cycle write and read of one address.
+     - high
+     - Lane lock with a watchdog, live tracking from the first symbol
+       written after locking, forwarding of a same-cycle write, and a
+       symbol with any lane masked has ``soft_valid`` low, zero soft
+       outputs and a zero error.
+     - Bench runs with a stopped lane, a lane reset early in a superframe
+       and a lane delay stepped across the read point, and the four-state
+       simulation of the outputs after reset.
+   * - R4
+     - A reset of one side of an elastic buffer alone clears one Gray
+       pointer while the other keeps its value, so the core side reads
+       stale words or reports the buffer full.
+     - high
+     - Both sides of each buffer are reset from both domains, the core side
+       first, and the lane stays unlocked until the next mark.
+     - Bench reset runs: each rx reset and the core reset alone in
+       mid-traffic, at 320 ns, swept over the cycles of a word crossing.
+   * - R5
+     - Registering ``core_rst_n``, ``test_mode`` and ``scan_en`` at the
+       partition boundary puts them in the scan chains and stops a reset
+       without a clock.
+     - high
+     - Only data ports are registered. The partition's reset is the top's
+       synchronized reset, asserted asynchronously, and ``scan_en`` gets a
+       buffer tree.
+     - Scan shift simulation through every chain; bench run with the core
+       reset asserted while core_clk is stopped.
+   * - R6
+     - The SRAM LEFs block met1 to met4, so a partition with only met1 rails
+       and met4 straps cannot reach its tap bank's supply ring.
+     - high
+     - Every SRAM gets met5 straps across its ring. The partition's supply
+       pins are met5 straps at the top's pitch and offset, which the top's
+       straps continue.
+     - Sign-off grid, macros and ir checks at both levels; the floorplan
+       check in CI.
+   * - S1
+     - A lane or control reset clears flops asynchronously that running
+       core_clk logic samples, so a valid error can be taken with
+       half-cleared data, or a half-cleared alignment write can land.
+     - high
+     - A lane reset reaches the core side through a synchronizer and clears
+       it synchronously, and the rx side only after that. Registers that
+       the other of ctl_clk and core_clk samples are cleared at an edge of
+       their own clock.
+     - Bench reset runs of each lane reset and the control reset in
+       mid-traffic, swept over the cycles of a transfer.
+   * - S2
+     - A reset of one side during a tap access hangs AXI4-Lite or returns a
+       late reply as the data of a later read.
+     - high
+     - The control reset cancels the core side's request and reply. A core
+       reset answers an accepted access with SLVERR, and accesses while the
+       core is in reset or clearing its taps get SLVERR at once.
+     - Bench reset runs during tap accesses at every cycle offset.
+   * - S3
+     - After a core reset the tap bank keeps trained words while the tap
+       registers clear, and after power-up a pass adds gradients to random
+       words.
+     - high
+     - After each core reset the update unit clears the bank entries and
+       the tap registers before any pass or access, and software reloads
+       the taps.
+     - Bench: tap read-back of zero after a core reset, and SLVERR before
+       TAPS_READY.
+   * - S4
+     - Applying 55% to cells plus SRAMs gives an outline of about half as
+       much area again as the stated 4.3 mm2.
+     - medium
+     - See the floorplan section of the specification and the status below.
+     - Floorplan check in CI; placement runs at both levels.
+   * - S5
+     - Eight lost payload words shift every later partial sum by four
+       symbols with matching index bits, for up to a superframe.
+     - high
+     - The deframer checks that the tag advances by one each frame and
+       drops lock otherwise. A change of a peer's read delay relocks the
+       same way.
+     - Bench run with eight payload words removed on one lane, and the
+       model's deframer tests.
