@@ -97,8 +97,9 @@ rounded and saturated to the 13-bit partial sum::
     psum_q = sat13((sum_q + 512) >>> 10)
 
 where ``>>>`` is an arithmetic shift (round half up) and ``sat13`` limits to
--4,096 to 4,095. Samples before the first one after a core reset or
-resynchronization count as zero. Each filter computes a quarter of its taps
+-4,096 to 4,095. Samples before the first one after a core reset count as zero.
+A resynchronization keeps the window, since the samples before it are real
+samples of the same stream. Each filter computes a quarter of its taps
 (ceil(TAPS/4) complex multiply-accumulates) in each of four cycles, so the four
 filters produce one output each per symbol and are idle one cycle in 17.
 
@@ -254,7 +255,8 @@ unless an accumulator saturates.
 
 The unit queues up to two errors. A pass takes the whole queue, one or two
 errors, and visits tap 0 to ``TAPS``-1, one per cycle, reading the tap bank on
-port 1 and writing it on port 0 one cycle later. It stalls while the history
+port 1 and writing it on port 0 two cycles later (the read data is registered,
+and the add takes the next cycle). It stalls while the history
 entries that it needs have not arrived. An error with both parts zero is not
 queued, since it changes nothing. An error that arrives with two already queued
 is dropped and counted. While ``CTRL.ADAPT_EN`` is clear for the stream, its
