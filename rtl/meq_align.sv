@@ -1,0 +1,174 @@
+module meq_align
+  import meq_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  input  logic [2:0]                 lane_lock,
+  input  logic [2:0]                 lane_wr_en,
+  input  logic [2:0][7:0]            lane_wr_addr,
+  input  logic [2:0][31:0]           lane_wr_data,
+  input  logic [2:0]                 lane_wr_first,
+
+  input  logic                       synced,
+  input  logic                       resync,
+  input  logic                       psum_valid,
+  input  logic [PSUM_W-1:0]          psum_i,
+  input  logic [PSUM_W-1:0]          psum_q,
+  input  logic                       psum_due,
+  input  logic [9:0]                 psum_sym,
+
+  input  logic                       rd_en,
+  input  logic [9:0]                 rd_sym,
+
+  output logic [3:0][PSUM_W-1:0]     entry_i,
+  output logic [3:0][PSUM_W-1:0]     entry_q,
+  output logic [3:0]                 entry_take
+);
+
+  // entry 3 is the local partial sum. The read is issued in cycle R (rd_en),
+  // the macros return data late in R+1 and entry_* is valid in R+2, one mux
+  // after the read-data registers.
+
+  logic [3:0]       wr_en;
+  logic [3:0][7:0]  wr_addr;
+  logic [3:0][31:0] wr_data;
+  logic [3:0][31:0] rd_data;
+  logic [3:0][27:0] rd_data_q;
+  logic [3:0]       armed;
+  logic [3:0]       live;
+  logic [3:0]       armed_now;
+  logic [3:0]       live_now;
+  logic [3:0]       fwd_now;
+  logic [3:0][27:0] fwd_data;
+  logic [3:0]       fwd_q1;
+  logic [3:0]       fwd_q2;
+  logic [3:0]       live_q1;
+  logic [3:0]       live_q2;
+  logic [1:0]       sym_high_q1;
+  logic [1:0]       sym_high_q2;
+  logic [3:0]       locked;
+  logic [3:0]       first_write;
+  logic             read_zero;
+
+  // write ports
+  assign wr_en = {psum_valid & psum_due, lane_wr_en};
+  assign wr_addr = {psum_sym[7:0], lane_wr_addr};
+  assign wr_data = {{psum_sym[9:8], 4'b0, psum_i, psum_q}, lane_wr_data};
+
+  meq_sram_256x32 u_align0 (
+    .clk    (clk),
+    .en0    (wr_en[0]),
+    .we0    (1'b1),
+    .addr0  (wr_addr[0]),
+    .wdata0 (wr_data[0]),
+    .rdata0 (),
+    .en1    (rd_en),
+    .addr1  (rd_sym[7:0]),
+    .rdata1 (rd_data[0])
+  );
+
+  meq_sram_256x32 u_align1 (
+    .clk    (clk),
+    .en0    (wr_en[1]),
+    .we0    (1'b1),
+    .addr0  (wr_addr[1]),
+    .wdata0 (wr_data[1]),
+    .rdata0 (),
+    .en1    (rd_en),
+    .addr1  (rd_sym[7:0]),
+    .rdata1 (rd_data[1])
+  );
+
+  meq_sram_256x32 u_align2 (
+    .clk    (clk),
+    .en0    (wr_en[2]),
+    .we0    (1'b1),
+    .addr0  (wr_addr[2]),
+    .wdata0 (wr_data[2]),
+    .rdata0 (),
+    .en1    (rd_en),
+    .addr1  (rd_sym[7:0]),
+    .rdata1 (rd_data[2])
+  );
+
+  meq_sram_256x32 u_align_local (
+    .clk    (clk),
+    .en0    (wr_en[3]),
+    .we0    (1'b1),
+    .addr0  (wr_addr[3]),
+    .wdata0 (wr_data[3]),
+    .rdata0 (),
+    .en1    (rd_en),
+    .addr1  (rd_sym[7:0]),
+    .rdata1 (rd_data[3])
+  );
+
+  // live tracking
+  // a source is armed once its symbol-0 entry is written (lanes after locking,
+  // the local sum after synchronization) and live once a read of symbol 0 has
+  // seen that entry. A write in the read's own cycle counts, as it is forwarded.
+  assign locked = {synced & ~resync, lane_lock};
+  assign first_write = {psum_valid & psum_due & (psum_sym == 10'd0), lane_wr_en & lane_wr_first};
+  assign read_zero = rd_en & (rd_sym == 10'd0);
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      armed_now[p] = locked[p] & (armed[p] | first_write[p]);
+      live_now[p] = locked[p] & (live[p] | (read_zero & armed_now[p]));
+      fwd_now[p] = rd_en & wr_en[p] & (wr_addr[p] == rd_sym[7:0]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= '0;
+      live <= '0;
+      fwd_q1 <= '0;
+      fwd_q2 <= '0;
+      live_q1 <= '0;
+      live_q2 <= '0;
+    end else begin
+      armed <= armed_now;
+      live <= live_now;
+      fwd_q1 <= fwd_now;
+      fwd_q2 <= fwd_q1;
+      live_q1 <= live_now;
+      live_q2 <= live_q1;
+    end
+  end
+
+  // forwarding
+  // the macro leaves a read undefined when port 0 writes the same address in
+  // that cycle, so the written entry is kept and replaces the read data
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (fwd_now[p]) begin
+        fwd_data[p] <= {wr_data[p][31:30], wr_data[p][25:0]};
+      end
+    end
+  end
+
+  // read data registers
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      rd_data_q[p] <= {rd_data[p][31:30], rd_data[p][25:0]};
+    end
+    sym_high_q1 <= rd_sym[9:8];
+    sym_high_q2 <= sym_high_q1;
+  end
+
+  // entry select and index check
+  // an entry that was never written may be unknown; it is only used when
+  // its source is live, and the combiner clears the sum when any take is low
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [27:0] entry;
+      entry = fwd_q2[p] ? fwd_data[p] : rd_data_q[p];
+      entry_i[p] = entry[25:13];
+      entry_q[p] = entry[12:0];
+      entry_take[p] = live_q2[p] & (entry[27:26] == sym_high_q2);
+    end
+  end
+
+endmodule
