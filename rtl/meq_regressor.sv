@@ -1,0 +1,372 @@
+module meq_regressor
+  import meq_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic                        samp_take,
+  input  logic                        samp_odd,
+  input  logic [9:0]                  samp_sym,
+  input  logic [SAMPLE_W-1:0]         samp_i,
+  input  logic [SAMPLE_W-1:0]         samp_q,
+  input  logic                        resync,
+
+  input  logic [3:0]                  err_in_valid,
+  input  logic [3:0][ERR_W-1:0]       err_in_i,
+  input  logic [3:0][ERR_W-1:0]       err_in_q,
+  input  logic [3:0][7:0]             err_in_tag,
+  output logic [3:0]                  err_valid,
+  output logic [3:0][ERR_W-1:0]       err_i,
+  output logic [3:0][ERR_W-1:0]       err_q,
+  output logic [3:0][7:0]             err_tag,
+  output logic [3:0]                  drop,
+
+  input  logic [3:0]                  hist_req,
+  input  logic [3:0][9:0]             hist_sym,
+  output logic [3:0]                  hist_rvalid,
+  output logic [3:0][31:0]            hist_rdata
+);
+
+  localparam int COUNT_W = $clog2(HIST_BURST + 1);
+  localparam int ROOM_W = 12;
+  localparam logic signed [ROOM_W-1:0] ROOM_EMPTY = ROOM_W'(-HIST_BURST);
+  localparam logic signed [ROOM_W-1:0] ROOM_FULL = ROOM_W'(SYMBOLS - HIST_BURST);
+
+  // (x + 2) >>> 2 limited to 8 bits, which bit 0 of x cannot change
+  function automatic logic [HIST_W-1:0] round_sample(input logic [SAMPLE_W-1:1] x);
+    if (x[SAMPLE_W-1:2] == 8'h7F && x[1]) begin
+      return 8'h7F;
+    end
+    return x[SAMPLE_W-1:2] + HIST_W'(x[1]);
+  endfunction
+
+  // history write stage
+  logic [HIST_W-1:0] even_i;
+  logic [HIST_W-1:0] even_q;
+  logic              write_valid;
+  logic [9:0]        write_sym;
+  logic [31:0]       write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= samp_take && samp_odd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (samp_take && !samp_odd) begin
+      even_i <= round_sample(samp_i[SAMPLE_W-1:1]);
+      even_q <= round_sample(samp_q[SAMPLE_W-1:1]);
+    end
+    if (samp_take && samp_odd) begin
+      write_sym <= samp_sym;
+      write_data <= {round_sample(samp_i[SAMPLE_W-1:1]), round_sample(samp_q[SAMPLE_W-1:1]), even_i, even_q};
+    end
+  end
+
+  // newest symbol and room for bursts
+  // room is W - ceil(TAPS/2), so a burst ending at age a is complete when a <= room
+  logic [9:0]               newest;
+  logic signed [ROOM_W-1:0] room;
+  logic signed [ROOM_W-1:0] room_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newest <= '0;
+      room <= ROOM_EMPTY;
+      room_last <= ROOM_EMPTY;
+    end else begin
+      if (write_valid) begin
+        newest <= write_sym;
+      end
+      if (resync) begin
+        room <= ROOM_EMPTY;
+      end else if (write_valid && room != ROOM_FULL) begin
+        room <= room + 1'b1;
+      end
+      room_last <= room;
+    end
+  end
+
+  // age check, stage 1
+  logic [3:0]            check_valid;
+  logic [3:0][9:0]       check_age;
+  logic [3:0][ERR_W-1:0] check_i;
+  logic [3:0][ERR_W-1:0] check_q;
+  logic [3:0][7:0]       check_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= '0;
+    end else begin
+      check_valid <= err_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      check_age[s] <= newest - {err_in_tag[s], 2'b00};
+      check_i[s] <= err_in_i[s];
+      check_q[s] <= err_in_q[s];
+      check_tag[s] <= err_in_tag[s];
+    end
+  end
+
+  // age check, stage 2 against the room of the same cycle as the age
+  logic [3:0] check_pass;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      check_pass[s] = $signed({2'b00, check_age[s]}) <= room_last && check_age[s] <= 10'(HIST_MAX_AGE);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      err_valid <= '0;
+      drop <= '0;
+    end else begin
+      err_valid <= check_valid & check_pass;
+      drop <= check_valid & ~check_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    err_i <= check_i;
+    err_q <= check_q;
+    err_tag <= check_tag;
+  end
+
+  // burst engines, one per update unit, with one burst waiting
+  logic [3:0]               active;
+  logic [3:0][9:0]          current;
+  logic [3:0][COUNT_W-1:0]  count;
+  logic [3:0]               waiting;
+  logic [3:0][9:0]          waiting_sym;
+  logic [3:0]               grant;
+  logic [3:0]               grant_port0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= '0;
+      waiting <= '0;
+    end else begin
+      for (int u = 0; u < 4; u++) begin
+        if (active[u] && !(grant[u] && count[u] == COUNT_W'(HIST_BURST - 1))) begin
+          if (hist_req[u]) begin
+            waiting[u] <= 1'b1;
+          end
+        end else if (waiting[u]) begin
+          active[u] <= 1'b1;
+          waiting[u] <= hist_req[u];
+        end else begin
+          active[u] <= hist_req[u];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++) begin
+      if (active[u] && !(grant[u] && count[u] == COUNT_W'(HIST_BURST - 1))) begin
+        if (grant[u]) begin
+          current[u] <= current[u] - 1'b1;
+          count[u] <= count[u] + 1'b1;
+        end
+        if (hist_req[u]) begin
+          waiting_sym[u] <= hist_sym[u];
+        end
+      end else if (waiting[u]) begin
+        current[u] <= waiting_sym[u];
+        count[u] <= '0;
+        waiting_sym[u] <= hist_sym[u];
+      end else begin
+        current[u] <= hist_sym[u];
+        count[u] <= '0;
+      end
+    end
+  end
+
+  // round-robin grant, two ports a buffer, one while port 0 writes
+  // the first unit in turn gets port 1 and the second port 0
+  logic [1:0][1:0] turn;
+  logic [1:0][1:0] turn_next;
+  logic [1:0]      writing;
+
+  assign writing[0] = write_valid && !write_sym[0];
+  assign writing[1] = write_valid && write_sym[0];
+
+  logic [1:0] granted;
+  logic [1:0] unit;
+
+  always_comb begin
+    grant = '0;
+    grant_port0 = '0;
+    turn_next = turn;
+    granted = '0;
+    unit = '0;
+    for (int b = 0; b < 2; b++) begin
+      granted = '0;
+      for (int k = 0; k < 4; k++) begin
+        unit = turn[b] + 2'(k);
+        if (active[unit] && current[unit][0] == b[0]) begin
+          if (granted == 2'd0) begin
+            grant[unit] = 1'b1;
+            granted = 2'd1;
+            turn_next[b] = unit + 2'd1;
+          end else if (granted == 2'd1 && !writing[b]) begin
+            grant[unit] = 1'b1;
+            grant_port0[unit] = 1'b1;
+            granted = 2'd2;
+            turn_next[b] = unit + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else begin
+      turn <= turn_next;
+    end
+  end
+
+  // port registers of both buffers
+  logic [1:0]       port0_en;
+  logic [1:0]       port0_we;
+  logic [1:0][8:0]  port0_addr;
+  logic [1:0][1:0]  port0_owner;
+  logic [31:0]      port0_wdata;
+  logic [1:0]       port1_en;
+  logic [1:0][8:0]  port1_addr;
+  logic [1:0][1:0]  port1_owner;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port0_en <= '0;
+      port0_we <= '0;
+      port1_en <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        port0_en[b] <= writing[b];
+        port0_we[b] <= writing[b];
+        port1_en[b] <= 1'b0;
+        for (int u = 0; u < 4; u++) begin
+          if (grant[u] && current[u][0] == b[0]) begin
+            if (grant_port0[u]) begin
+              port0_en[b] <= 1'b1;
+            end else begin
+              port1_en[b] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port0_wdata <= write_data;
+    for (int b = 0; b < 2; b++) begin
+      if (writing[b]) begin
+        port0_addr[b] <= write_sym[9:1];
+      end
+      for (int u = 0; u < 4; u++) begin
+        if (grant[u] && current[u][0] == b[0]) begin
+          if (grant_port0[u]) begin
+            port0_addr[b] <= current[u][9:1];
+            port0_owner[b] <= 2'(u);
+          end else begin
+            port1_addr[b] <= current[u][9:1];
+            port1_owner[b] <= 2'(u);
+          end
+        end
+      end
+    end
+  end
+
+  // history buffers
+  logic [1:0][31:0] port0_rdata;
+  logic [1:0][31:0] port1_rdata;
+
+  meq_sram_512x32 u_hist_even (
+    .clk    (clk),
+    .en0    (port0_en[0]),
+    .we0    (port0_we[0]),
+    .addr0  (port0_addr[0]),
+    .wdata0 (port0_wdata),
+    .rdata0 (port0_rdata[0]),
+    .en1    (port1_en[0]),
+    .addr1  (port1_addr[0]),
+    .rdata1 (port1_rdata[0])
+  );
+
+  meq_sram_512x32 u_hist_odd (
+    .clk    (clk),
+    .en0    (port0_en[1]),
+    .we0    (port0_we[1]),
+    .addr0  (port0_addr[1]),
+    .wdata0 (port0_wdata),
+    .rdata0 (port0_rdata[1]),
+    .en1    (port1_en[1]),
+    .addr1  (port1_addr[1]),
+    .rdata1 (port1_rdata[1])
+  );
+
+  // read tracking: macro cycle, then the data register
+  // read ports in the order even port 0, even port 1, odd port 0, odd port 1
+  logic [3:0]       macro_valid;
+  logic [3:0][1:0]  macro_owner;
+  logic [3:0]       data_valid;
+  logic [3:0][1:0]  data_owner;
+  logic [3:0][31:0] data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_valid <= '0;
+      data_valid <= '0;
+    end else begin
+      macro_valid <= {port1_en[1], port0_en[1] && !port0_we[1], port1_en[0], port0_en[0] && !port0_we[0]};
+      data_valid <= macro_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    macro_owner <= {port1_owner[1], port0_owner[1], port1_owner[0], port0_owner[0]};
+    data_owner <= macro_owner;
+    data <= {port1_rdata[1], port0_rdata[1], port1_rdata[0], port0_rdata[0]};
+  end
+
+  // return to the units, at most one port a unit in each cycle
+  logic [3:0]       return_valid;
+  logic [3:0][31:0] return_data;
+
+  always_comb begin
+    return_valid = '0;
+    return_data = '0;
+    for (int u = 0; u < 4; u++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (data_valid[p] && data_owner[p] == 2'(u)) begin
+          return_valid[u] = 1'b1;
+          return_data[u] = return_data[u] | data[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_rvalid <= '0;
+    end else begin
+      hist_rvalid <= return_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hist_rdata <= return_data;
+  end
+
+endmodule
