@@ -135,7 +135,9 @@ Registers
 The register file is on ctl_clk. Addresses are byte addresses of 32-bit words.
 Every access uses all four byte lanes: a write with ``s_axi_wstrb`` other than
 4'hF is answered with SLVERR and writes nothing. An address that the table does
-not name is answered with SLVERR, and a read of it returns 0.
+not name, or that is not a multiple of 4, is answered with SLVERR, and a read of
+it returns 0. A write to ID or STATUS is answered with OKAY and changes
+nothing.
 
 ============  ===========  ======  =======  ====================================================
 Offset        Name         Access  Reset    Fields
@@ -160,17 +162,21 @@ Offset        Name         Access  Reset    Fields
 Unnamed bits read as 0 and ignore writes.
 
 * CTRL: a write whose READ_DELAY is outside 1 to 64 is answered with SLVERR and
-  changes nothing. A new READ_DELAY applies from the next frame. The peers'
-  deframers then see the tag jump and relock.
+  changes nothing. A new READ_DELAY is taken at the start of the next frame. It
+  sets the tag sent in the frame after that and the reads of the frame after
+  that again, so tag and error always agree. The peers' deframers then see the
+  tag jump and relock.
 * STATUS: LANE_LOCK is each deframer's lock. SYNCED is set from the first
   ``samp_sync`` after a core reset. TAPS_READY is set once the stream's taps
   have been cleared after a core reset.
 * LANEn_STAT and DROPs: counters in the core domain, saturating at their
   largest value, cleared by a core reset and by any write (WC) to the register,
   which is answered with OKAY. LOCK_LOSS counts losses of lock, not counting a
-  lane or core reset. FIFO_HIGH is the elastic buffer's largest occupancy, 0 to
-  8. DROPs counts errors of stream s dropped for their age and for a full queue.
-  During a core reset they read 0.
+  lane or core reset. FIFO_HIGH is the elastic buffer's largest
+  occupancy, 0 to 8. DROPs counts errors of stream s dropped for their age and for a full queue,
+  and counts nothing while the stream's ADAPT_EN bit is clear. The counters
+  clear two core_clk cycles after the core reset is asserted and read 0 until
+  it ends.
 * TAP: tap k below ``TAPS`` of stream s below 4; others are answered with
   SLVERR. A read returns the bank word. A write loads the bank and the tap
   register. While the core is in reset or clearing its taps (TAPS_READY clear)
@@ -199,8 +205,8 @@ a third error for one stream                          dropped and counted in DRO
 history write and a burst read of one buffer          the write uses port 0; reads wait for port 1
 two units asking one history buffer                   granted in turn (round robin); the other waits
 counter increment and clearing write, same cycle      the counter clears
-CTRL write during traffic                             READ_DELAY applies from the next frame, MU_SHIFT and
-                                                      ADAPT_EN from the next pass
+CTRL write during traffic                             READ_DELAY from the second frame after the write,
+                                                      MU_SHIFT and ADAPT_EN from the next pass
 ====================================================  =========================================================
 
 Resets at the ports
@@ -213,8 +219,9 @@ core_rst_n    tx lanes send skip words, ``soft_valid`` is low, samples and lane 
               are ignored. Tap accesses get SLVERR until TAPS_READY is set, which is
               ``TAPS`` + 8 core cycles after release or less.
 ctl_rst_n     ``s_axi_*ready`` and ``s_axi_*valid`` low. The first access after release
-              is accepted once the slave's reset synchronizer releases, two ctl_clk
-              cycles after the pin rises; an access offered earlier waits.
+              is accepted at the third ctl_clk edge after the pin rises, once
+              the slave's reset synchronizer has released; an access offered
+              earlier waits.
 rx_rst_nN     lane N's words are ignored until the next mark after release.
 ============  =========================================================================
 

@@ -1,7 +1,7 @@
 package meq_pkg;
 
   // sizing
-  localparam int TAPS = 16;
+  localparam int TAPS = 18;
   localparam int TAPS_PER_CYCLE = (TAPS + 3) / 4;
   localparam int HIST_BURST = (TAPS + 1) / 2;
   localparam int TAP_ADDR_W = 5;
