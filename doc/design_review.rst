@@ -44,7 +44,7 @@ R1 to R6 come from the first review and S1 to S5 from the second.
        reset, a lane reset early in a superframe, entries never written
        since power-up, and a same-cycle write and read of one address.
      - high
-     - Lane lock with a watchdog, live tracking from the first symbol
+     - Lane lock with a watchdog, a written-since-lock window per buffer from the first symbol
        written after locking, forwarding of a same-cycle write, and a
        symbol with any lane masked has ``soft_valid`` low, zero soft
        outputs and a zero error.

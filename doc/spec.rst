@@ -208,12 +208,18 @@ instance 3 (written when it is ready). An entry is {n[9:8], 4'b0, I[12:0],
 Q[12:0]}.
 
 The combiner reads the four buffers at one address per symbol, at the phases of
-the frame timing table. A lane (or the local sum) takes part in the sum of
-symbol n only if:
+the frame timing table. For each buffer ``meq_align`` keeps the newest symbol
+written, m, and the number of symbols written in order since the lane locked
+(for the local sum, since synchronization), c, which saturates at 256. A lane
+(or the local sum) takes part in the sum of symbol n only if:
 
-* it is live: locked (for the local sum, synchronized) and its entry of symbol 0
-  written since locking has been read, at or before this read,
+* it is locked (for the local sum, synchronized),
+* its entry of symbol n was written since then and not overwritten, that is
+  (m - n) mod 1,024 is below c, which is at most 256,
 * and the entry's stored index bits equal n[9:8].
+
+An entry that a late lane has not written yet, or that was written before the
+lane last locked, therefore never takes part, whatever its stored bits.
 
 An entry whose write and read fall in the same cycle is forwarded from the
 write, because the macro leaves that read undefined. A symbol is summed only if
