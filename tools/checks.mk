@@ -1,0 +1,29 @@
+# equivalence of the netlists with the RTL, and the four-state run of the top
+
+CHECK_DIR = build/checks
+
+# equivalence
+EQ_BLACKBOXES_meq_stream :=
+EQ_BLACKBOXES_meq_top    := meq_stream
+
+EQ_ENV = EQ_STD_LIB=$(SLOW_LIB) EQ_SRAM_LIBS="$(SRAM_LIBS)" EQ_RTL_FILES="$(RTL_FILES)" \
+  EQ_BLACKBOXES="$(EQ_BLACKBOXES_$(LEVEL))" EQ_NETLIST=$(BUILD)/synth/netlist.v \
+  EQ_STAGES=$(BUILD)/synth/stages EQ_ODB=$(RESULTS)/3_place.odb EQ_PNR=$(PNR_EXE)
+
+.PHONY: eqcheck eqcheck-place eqcheck-bad fourstate fourstate-bad
+
+eqcheck: macros $(BUILD)/synth/netlist.v
+	@$(EQ_ENV) sh tools/eqcheck/run.sh $(LEVEL) synth $(CHECK_DIR)/eqcheck/$(LEVEL)/synth
+
+eqcheck-place: macros
+	@$(EQ_ENV) sh tools/eqcheck/run.sh $(LEVEL) place $(CHECK_DIR)/eqcheck/$(LEVEL)/place
+
+eqcheck-bad: macros $(BUILD)/synth/netlist.v
+	@$(EQ_ENV) sh tools/eqcheck/run.sh $(LEVEL) bad $(CHECK_DIR)/eqcheck/$(LEVEL)/bad
+
+# four-state run
+fourstate:
+	@sh tools/fourstate/run.sh good $(CHECK_DIR)/fourstate/good $(RTL_FILES)
+
+fourstate-bad:
+	@sh tools/fourstate/run.sh bad $(CHECK_DIR)/fourstate/bad $(RTL_FILES)

@@ -1,0 +1,98 @@
+#!/bin/sh
+# usage: run.sh LEVEL synth|place|bad WORK_DIR
+# environment from tools/checks.mk: EQ_STD_LIB, EQ_SRAM_LIBS, EQ_RTL_FILES, EQ_BLACKBOXES,
+# EQ_NETLIST, EQ_STAGES, EQ_ODB, EQ_PNR
+set -u
+level=$1
+kind=$2
+root=$(pwd)
+tools=$root/tools/eqcheck
+
+# eqcheck refuses paths through a link, so work in the resolved folder
+mkdir -p "$3"
+work=$(realpath "$3")
+rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log" "$work/run.log"
+mkdir -p "$work/in"
+
+fail() {
+  echo "eqcheck $level $kind: FAIL ($1)"
+  exit 1
+}
+
+# reference from the RTL
+libs=""
+liberty="'$EQ_STD_LIB'"
+for lib in $EQ_SRAM_LIBS; do
+  libs="$libs --lib $(realpath "$lib")"
+  liberty="$liberty, '$(realpath "$lib")'"
+done
+boxes=""
+for box in $EQ_BLACKBOXES; do
+  boxes="$boxes --blackbox $box"
+done
+remove=""
+if [ "$kind" = place ]; then
+  remove="--remove-port scan_out"
+fi
+gatesyn ref --top "$level" $boxes $remove --lib "$EQ_STD_LIB" $libs -I rtl --ignore-assertions \
+  --findings "$work/in/findings.txt" -o "$work/in/ref.v" $EQ_RTL_FILES > "$work/ref.log" 2>&1 \
+  || fail "reference not written, see $work/ref.log"
+grep -q '^stop' "$work/in/findings.txt" && fail "reference stopped, see $work/in/findings.txt"
+
+# netlist
+case $kind in
+  synth)
+    [ -f "$EQ_NETLIST" ] || fail "no netlist $EQ_NETLIST"
+    cp "$EQ_NETLIST" "$work/in/net.v"
+    ;;
+  bad)
+    # one gate of the netlist changed: the check has to find it
+    [ -f "$EQ_NETLIST" ] || fail "no netlist $EQ_NETLIST"
+    sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' "$EQ_NETLIST" > "$work/in/net.v"
+    cmp -s "$EQ_NETLIST" "$work/in/net.v" && fail "no nand2_1 to change"
+    diff "$EQ_NETLIST" "$work/in/net.v" > "$work/mutation.diff"
+    ;;
+  place)
+    [ -f "$EQ_ODB" ] || fail "no placed database $EQ_ODB"
+    printf 'read_db %s\nwrite_verilog %s\n' "$(realpath "$EQ_ODB")" "$work/in/placed.v" > "$work/write_netlist.tcl"
+    timeout 600 "$EQ_PNR" -exit -no_init -threads 4 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
+      || fail "placed netlist not written, see $work/write_netlist.log"
+    python3 "$tools/drop_port.py" "$work/in/placed.v" "$work/in/net.v" "$level" scan_out \
+      || fail "scan outputs not removed"
+    ;;
+  *)
+    fail "unknown kind $kind"
+    ;;
+esac
+
+# job
+sed "s|@LIBERTY@|$liberty|" "$tools/$level.yaml" > "$work/job.yaml"
+if [ "$kind" = place ]; then
+  printf '# scan flops are in: functional mode only, scan outputs left out\nconstants: {scan_en: 0}\n' >> "$work/job.yaml"
+fi
+if [ "$kind" != place ] && [ -d "$EQ_STAGES" ]; then
+  cp -r "$EQ_STAGES" "$work/in/stages"
+  echo "hints: ['in/stages']" >> "$work/job.yaml"
+fi
+
+# run; only exit 0 is a pass, and 2 (no answer) is a failure
+start=$(date +%s)
+(cd "$work" && timeout 2000 eqcheck --config job.yaml > run.log 2>&1)
+status=$?
+seconds=$(( $(date +%s) - start ))
+verdict=$(grep -o 'Verdict: .*' "$work/run.log" | tail -1)
+
+if [ "$kind" = bad ]; then
+  if [ $status -eq 1 ]; then
+    echo "eqcheck $level bad: PASS (changed gate found, exit 1, ${seconds} s: $(cat "$work/mutation.diff" | sed -n 2p | tr -s ' '))"
+    exit 0
+  fi
+  fail "changed gate not found, exit $status, ${seconds} s: $verdict"
+fi
+
+if [ $status -eq 0 ]; then
+  echo "eqcheck $level $kind: PASS (exit 0, ${seconds} s)"
+  echo "  $verdict"
+  exit 0
+fi
+fail "exit $status, ${seconds} s, see $work/run.log: $verdict"

@@ -1,0 +1,48 @@
+# synthesis and the router, for the top-level Makefile
+
+SYNTH_EXE := gatesyn
+PNR_EXE   := $(shell command -v laypnr)
+
+export OPENROAD_EXE := $(PNR_EXE)
+
+SYNTH_THREADS ?= 4
+
+# plain flops only; the layout swaps them for their scan twins
+SYNTH_DONT_USE := sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* \
+  sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfxbp* sky130_fd_sc_hd__dfrbp* sky130_fd_sc_hd__dfsbp* \
+  sky130_fd_sc_hd__dl* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*
+
+# $(call synth_run,level,out_dir,sdc,rtl_files,blackboxes,kept_modules)
+define synth_run
+mkdir -p $(2)
+SYNTH_LEVEL=$(1) SYNTH_OUT=$(2) SYNTH_THREADS=$(SYNTH_THREADS) \
+SYNTH_STD_LIB=$(SLOW_LIB) SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
+SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_STD_LEF=$(STD_LEF) SYNTH_MACRO_LEFS="$(SRAM_LEFS_PDK)" \
+SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL_DIR=rtl SYNTH_RTL_FILES="$(4)" \
+SYNTH_BLACKBOXES="$(5)" SYNTH_KEEP_MODULES="$(6)" \
+SYNTH_SDC=$(3) SYNTH_SDC_DIR=/opt/signoff \
+timeout 3600 $(SYNTH_EXE) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; false)
+endef
+
+# the flow; 1_2_yosys.v and .sdc are given to it, so its own synthesis never runs
+# $(call flow_run,level,target)
+define flow_run
+timeout 7200 $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+  FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth/netlist.v \
+  -o $(CURDIR)/build/$(1)/results/sky130hd/$(1)/base/1_2_yosys.v \
+  -o $(CURDIR)/build/$(1)/results/sky130hd/$(1)/base/1_2_yosys.sdc \
+  $(2)
+endef
+
+# the partition's abstract, one corner per session
+# $(call abstract_run,corner,std_lib,db,out_dir)
+define abstract_run
+mkdir -p $(4)
+ABSTRACT_CORNER=$(1) ABSTRACT_STD_LIB=$(2) ABSTRACT_MACRO_LIBS="$(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib" \
+ABSTRACT_DB=$(3) ABSTRACT_SDC=constraints/meq_stream.func.sdc ABSTRACT_OUT=$(4) FLOW_SCAN_FREE=1 \
+PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+timeout 1800 $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/common/abstract.tcl > $(4)/abstract_$(1).log 2>&1 \
+  || (tail -20 $(4)/abstract_$(1).log; false)
+endef
