@@ -1,0 +1,44 @@
+source /opt/signoff/sdc.tcl
+
+set shift_period 40.0
+
+# core_clk from the tester
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+set_clock_uncertainty -setup [expr {0.03 * $shift_period}] [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the tap bank has only a typical view, so it gets twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+# shift: test mode on, scan enable on
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# the tester holds the reset inactive while it shifts
+set_case_analysis 1 [get_ports core_rst_n]
+
+# drivers and loads
+set data_inputs [get_ports {samp_* err_* hist_rvalid hist_rdata* tap_req tap_write tap_addr* tap_wdata* cfg_* scan_in*}]
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports core_clk]
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $data_inputs
+}
+set_load 0.005 [all_outputs]
+
+# the design limit is the cells' own, and it also binds the SRAM address and mask pins,
+# whose 0.04 ns limit in their view no cell meets
+set_max_transition 1.5 [current_design]
+
+# scan and partition ports, 30% of the shift period each way
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 12.0 $data_inputs
+set_input_delay {*}$outside -min 0.0 $data_inputs
+set_output_delay {*}$outside -max 12.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

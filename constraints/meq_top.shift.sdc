@@ -1,0 +1,65 @@
+source /opt/signoff/sdc.tcl
+
+set shift_period 40.0
+
+# all five clocks from the tester, in phase at the pins
+foreach clock {core_clk ctl_clk rx_clk0 rx_clk1 rx_clk2} {
+  create_clock -name $clock -period $shift_period [get_ports $clock]
+  set_clock_uncertainty -setup [expr {0.03 * $shift_period}] [get_clocks $clock]
+  set_clock_uncertainty -hold 0.05 [get_clocks $clock]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAMs have only a typical view, so they get twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+
+# shift: test mode on, scan enable on
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# the tester holds every reset inactive while it shifts
+set_case_analysis 1 [get_ports {core_rst_n ctl_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2}]
+
+# drivers and loads
+set clock_ports [get_ports {core_clk ctl_clk rx_clk0 rx_clk1 rx_clk2}]
+set core_inputs [get_ports {samp_* scan_in*}]
+set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X $clock_ports
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {rx_data* rx_mark* rx_skip*}]
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $core_inputs
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $axi_inputs
+}
+set_load 0.01 [all_outputs]
+
+# the design limit is the cells' own, and it also binds the SRAM address and mask pins,
+# whose 0.04 ns limit in their view no cell meets
+set_max_transition 1.5 [current_design]
+
+# core_clk: scan ports, samples, transmit lanes and soft output, 30% of the shift period each way
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 12.0 $core_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_inputs
+set_output_delay {*}$core_outside -max 12.0 [get_ports {scan_out* tx_data* tx_mark* tx_skip* soft_*}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out* tx_data* tx_mark* tx_skip* soft_*}]
+
+# ctl_clk: AXI4-Lite
+set ctl_outside [at_mean_arrival ctl_clk]
+set_input_delay {*}$ctl_outside -max 12.0 $axi_inputs
+set_input_delay {*}$ctl_outside -min 0.0 $axi_inputs
+set_output_delay {*}$ctl_outside -max 12.0 $axi_outputs
+set_output_delay {*}$ctl_outside -min 0.0 $axi_outputs
+
+# rx_clkN: receive lanes
+foreach lane {0 1 2} {
+  set lane_inputs [get_ports [list rx_data$lane* rx_mark$lane rx_skip$lane]]
+  set_input_delay -clock rx_clk$lane -max 12.0 $lane_inputs
+  set_input_delay -clock rx_clk$lane -min 2.0 $lane_inputs
+}
