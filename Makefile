@@ -1,0 +1,103 @@
+LEVEL ?= meq_top
+LEVELS := meq_stream meq_top
+
+FLOW_THREADS ?= 4
+
+PDK_DIR    := $(PDK_ROOT)/sky130A/libs.ref
+STD_LIB_DIR := $(PDK_DIR)/sky130_fd_sc_hd/lib
+SLOW_LIB   := $(STD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB   := $(STD_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TECH_LEF   := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+STD_LEF    := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SRAM_DIR   := $(PDK_DIR)/sky130_sram_macros
+SRAMS      := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEFS_PDK := $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+SRAM_LIBS_PDK := $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
+
+# run-time copies of the SRAM views: antenna gate area on every input pin, and no 0.04 ns pin slew limit
+MACRO_DIR := build/macros
+SRAM_LEFS := $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m).lef)
+SRAM_LIBS := $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m).lib)
+
+include tools/tools.mk
+
+RTL_FILES := $(shell if [ -f rtl/files.f ]; then grep -v '^\s*\#' rtl/files.f; else echo rtl/meq_pkg.sv $$(ls rtl/*.sv | grep -v meq_pkg.sv); fi)
+
+STREAM_KEEP := meq_filter meq_update
+TOP_KEEP    := meq_rx_lane meq_tx_framer meq_align meq_combiner meq_regressor meq_axi_regs meq_frame_timer
+
+BUILD   = build/$(LEVEL)
+RESULTS = $(BUILD)/results/sky130hd/$(LEVEL)/base
+
+# a stamp changes only when the content of its inputs does, so a touched file redoes no stage
+define stamp
+mkdir -p $(dir $(1))
+cat $(2) | sha256sum > $(1).new
+cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
+endef
+
+.PHONY: all synth floorplan place place-all abstract check-floorplan macros FORCE
+all: place-all
+
+macros: $(SRAM_LEFS) $(SRAM_LIBS)
+
+$(MACRO_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef flow/common/macro_views.py
+	mkdir -p $(MACRO_DIR)
+	python3 flow/common/macro_views.py lef $< $@
+
+$(MACRO_DIR)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/common/macro_views.py
+	mkdir -p $(MACRO_DIR)
+	python3 flow/common/macro_views.py lib $< $@
+
+# synthesis
+$(BUILD)/synth/inputs.sha: FORCE
+	@$(call stamp,$@,$(RTL_FILES) constraints/$(LEVEL).func.sdc tools/synth.tcl tools/tools.mk)
+
+build/meq_stream/synth/netlist.v: build/meq_stream/synth/inputs.sha $(SRAM_LIBS)
+	$(call synth_run,meq_stream,build/meq_stream/synth,constraints/meq_stream.func.sdc,$(RTL_FILES),,$(STREAM_KEEP))
+
+build/meq_top/synth/netlist.v: build/meq_top/synth/inputs.sha $(SRAM_LIBS)
+	$(call synth_run,meq_top,build/meq_top/synth,constraints/meq_top.func.sdc,$(RTL_FILES),meq_stream,$(TOP_KEEP))
+
+synth: $(BUILD)/synth/netlist.v
+
+# floorplan: sizes, pins and macro places come from the synthesized areas
+$(BUILD)/floorplan/inputs.sha: FORCE
+	@$(call stamp,$@,flow/floorplan.py flow/$(LEVEL)/config.mk flow/$(LEVEL)/pdn.tcl flow/common/*.tcl build/meq_stream/synth/area.txt $(BUILD)/synth/area.txt)
+
+$(BUILD)/floorplan/floorplan.mk: $(BUILD)/floorplan/inputs.sha build/meq_stream/synth/netlist.v $(BUILD)/synth/netlist.v
+	python3 flow/floorplan.py $(LEVEL) --out $(BUILD)/floorplan
+	rm -f $(RESULTS)/2_*
+
+# the flow gets the netlist and SDC by content
+$(RESULTS)/1_2_yosys.v: $(BUILD)/synth/netlist.v
+	mkdir -p $(RESULTS)
+	cmp -s $< $@ || cp $< $@
+	cmp -s constraints/$(LEVEL).func.sdc $(RESULTS)/1_2_yosys.sdc || cp constraints/$(LEVEL).func.sdc $(RESULTS)/1_2_yosys.sdc
+
+floorplan: macros $(RESULTS)/1_2_yosys.v $(BUILD)/floorplan/floorplan.mk
+	$(call flow_run,$(LEVEL),floorplan)
+
+$(BUILD)/place/inputs.sha: FORCE
+	@$(call stamp,$@,flow/$(LEVEL)/config.mk flow/common/*.tcl)
+
+place: floorplan $(BUILD)/place/inputs.sha
+	@if [ $(BUILD)/place/inputs.sha -nt $(RESULTS)/3_1_place_gp_skip_io.odb ]; then rm -f $(RESULTS)/3_*; fi
+	$(call flow_run,$(LEVEL),place)
+	PNR_EXE=$(PNR_EXE) python3 scripts/check_floorplan.py $(LEVEL)
+
+# the partition's abstract from its placed database feeds the top
+STREAM_PLACED := build/meq_stream/results/sky130hd/meq_stream/base/3_place.odb
+build/meq_stream/abstract/meq_stream_slow.lib: $(STREAM_PLACED) constraints/meq_stream.func.sdc flow/common/abstract.tcl
+	$(call abstract_run,slow,$(SLOW_LIB),$(STREAM_PLACED),build/meq_stream/abstract)
+	$(call abstract_run,fast,$(FAST_LIB),$(STREAM_PLACED),build/meq_stream/abstract)
+
+abstract: build/meq_stream/abstract/meq_stream_slow.lib
+
+place-all:
+	$(MAKE) place LEVEL=meq_stream
+	$(MAKE) abstract
+	$(MAKE) place LEVEL=meq_top
+
+check-floorplan:
+	PNR_EXE=$(PNR_EXE) python3 scripts/check_floorplan.py $(LEVEL)

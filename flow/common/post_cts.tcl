@@ -1,0 +1,8 @@
+# port budgets count from the mean clock arrival, which is known only now that the tree is built
+set ::clock_tree_built 1
+read_sdc $::env(MEQ_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

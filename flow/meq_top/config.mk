@@ -1,0 +1,18 @@
+export DESIGN_NAME = meq_top
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PARTITION := $(abspath $(LEVEL_DIR)/../../build/meq_stream/abstract)
+
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_LIBS = $(foreach m,$(SRAMS),$(abspath $(LEVEL_DIR)/../../build/macros/$(m).lib))
+MACRO_LEFS = $(foreach m,$(SRAMS),$(abspath $(LEVEL_DIR)/../../build/macros/$(m).lef)) $(PARTITION)/meq_stream.lef
+MACRO_GDS  = $(foreach m,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
+
+include $(LEVEL_DIR)/../common/config.mk
+
+# the partition's timing view of each corner
+export SLOW_LIB_FILES += $(PARTITION)/meq_stream_slow.lib
+export FAST_LIB_FILES += $(PARTITION)/meq_stream_fast.lib
+
+# four chains with a lockup latch at each change of clock domain
+export SCAN_CHAINS = 4
+export PLACE_DENSITY = 0.60

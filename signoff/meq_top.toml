@@ -1,0 +1,36 @@
+include = "signoff/meq_top.limits.toml"
+design = "designs/meq_top.json"
+patience = 4
+
+[files]
+synth = "build/meq_top/synth/netlist.v"
+def = "build/meq_top/results/sky130hd/meq_top/base/6_final.def"
+gds = "build/meq_top/results/sky130hd/meq_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/meq_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/meq_top.shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "meq_stream"
+lef = "build/meq_stream/views/meq_stream.lef"
+gds = "build/meq_stream/results/sky130hd/meq_stream/base/6_final.gds"
+lib = { slow = "build/meq_stream/views/meq_stream_ss_100C_1v60.lib", typical = "build/meq_stream/views/meq_stream_tt_025C_1v80.lib", fast = "build/meq_stream/views/meq_stream_ff_n40C_1v95.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and lockup latches are added after the floorplan and stitched by location after global placement"
