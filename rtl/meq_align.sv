@@ -40,11 +40,13 @@ module meq_align
   logic [3:0]       armed_now;
   logic [3:0]       live_now;
   logic [3:0]       fwd_now;
+  logic [2:0][8:0]  lane_written;
+  logic [3:0]       written_now;
   logic [3:0][27:0] fwd_data;
   logic [3:0]       fwd_q1;
   logic [3:0]       fwd_q2;
-  logic [3:0]       live_q1;
-  logic [3:0]       live_q2;
+  logic [3:0]       take_q1;
+  logic [3:0]       take_q2;
   logic [1:0]       sym_high_q1;
   logic [1:0]       sym_high_q2;
   logic [3:0]       locked;
@@ -118,6 +120,28 @@ module meq_align
       live_now[p] = locked[p] & (live[p] | (read_zero & armed_now[p]));
       fwd_now[p] = rd_en & wr_en[p] & (wr_addr[p] == rd_sym[7:0]);
     end
+    for (int p = 0; p < 3; p++) begin
+      written_now[p] = fwd_now[p] | ({1'b0, rd_sym[7:0]} < lane_written[p]);
+    end
+    written_now[3] = 1'b1;
+  end
+
+  // entries written since locking
+  // a lane writes symbols 0, 1, 2 and onwards after it locks, so in its first
+  // 256 writes an address below the count holds a symbol of this lock and any
+  // other address holds an older entry whose index bits may still match
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_written <= '0;
+    end else begin
+      for (int p = 0; p < 3; p++) begin
+        if (!lane_lock[p]) begin
+          lane_written[p] <= '0;
+        end else if (lane_wr_en[p] && !lane_written[p][8]) begin
+          lane_written[p] <= lane_written[p] + 9'd1;
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -126,15 +150,15 @@ module meq_align
       live <= '0;
       fwd_q1 <= '0;
       fwd_q2 <= '0;
-      live_q1 <= '0;
-      live_q2 <= '0;
+      take_q1 <= '0;
+      take_q2 <= '0;
     end else begin
       armed <= armed_now;
       live <= live_now;
       fwd_q1 <= fwd_now;
       fwd_q2 <= fwd_q1;
-      live_q1 <= live_now;
-      live_q2 <= live_q1;
+      take_q1 <= live_now & written_now;
+      take_q2 <= take_q1;
     end
   end
 
@@ -167,7 +191,7 @@ module meq_align
       entry = fwd_q2[p] ? fwd_data[p] : rd_data_q[p];
       entry_i[p] = entry[25:13];
       entry_q[p] = entry[12:0];
-      entry_take[p] = live_q2[p] & (entry[27:26] == sym_high_q2);
+      entry_take[p] = take_q2[p] & (entry[27:26] == sym_high_q2);
     end
   end
 

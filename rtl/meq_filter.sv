@@ -38,10 +38,11 @@ module meq_filter
 
   assign start = samp_valid & samp_odd;
 
-  // the pin term opens the gate for the cycle in which the sample sits in the input flop
+  // the pin term opens the gate for the cycle in which the sample sits in the input flop. the gate is
+  // open during reset, so the gated flops are also reset at a clock edge.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      gate_enable <= 1'b0;
+      gate_enable <= 1'b1;
     else
       gate_enable <= samp_valid_pin | start | (|busy[5:1]);
 

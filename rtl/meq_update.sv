@@ -66,9 +66,11 @@ module meq_update
 
   assign active = gate_enable;
 
+  // the gate is open during reset, so the gated flops are also reset at a clock edge. a reset that is
+  // already low at power-up gives them no reset edge in a two-state simulation.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      gate_enable <= 1'b0;
+      gate_enable <= 1'b1;
     else
       gate_enable <= err_valid_pin | hist_rvalid_pin | tap_req_pin | work;
 

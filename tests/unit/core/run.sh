@@ -60,6 +60,11 @@ done
 # a live lane whose entries are always a superframe quarter old
 run late_lane pass +gap=5 +delay=8 +cycles=14000 +lat0=128 +lat1=129 +lat2=140
 
+# a lane that falls behind the read point in its first superframe after locking, after reset
+# and after a relock that leaves entries of the same index bits from the superframe before
+run fresh pass +gap=3 +delay=1 +cycles=6000 +lat0=2 +lat1=9 +lat2=5 +step_lane=0 +step_start=300 +step_period=40 +step_max=12
+run fresh_relock pass +gap=3 +delay=1 +cycles=6500 +lat0=2 +lat1=9 +lat2=5 +drop0=800 +relock0=1000 +step_lane=0 +step_start=4700 +step_period=40 +step_max=12
+
 # read delay limits, with lane 0 stepping across the read point
 run delay1 pass +gap=3 +delay=1 +cycles=14000 +lat0=2 +lat1=9 +lat2=5 +step_lane=0 +step_start=6000 +step_period=50 +step_max=12
 run delay64 pass +gap=6 +delay=64 +cycles=16000 +lat0=1080 +lat1=1079 +lat2=600 +step_lane=1 +step_start=9000 +step_period=200 +step_max=6
@@ -78,6 +83,7 @@ run resync_d1 pass +gap=1 +delay=1 +cycles=12000 +lat0=9 +lat1=8 +lat2=3 +resync
 run mutant_forward fail +gap=5 +delay=8 +cycles=8000 +lat0=128 +lat1=129 +lat2=110 +mutation=forward
 run mutant_gate fail +gap=5 +delay=8 +cycles=8000 +lat0=128 +lat1=129 +lat2=110 +lock1=3000 +mutation=gate
 run mutant_index fail +gap=5 +delay=8 +cycles=8000 +lat0=128 +lat1=129 +lat2=140 +mutation=index
+run mutant_written fail +gap=3 +delay=1 +cycles=6500 +lat0=2 +lat1=9 +lat2=5 +drop0=800 +relock0=1000 +step_lane=0 +step_start=4700 +step_period=40 +step_max=12 +mutation=written
 run mutant_live fail +gap=5 +delay=8 +cycles=8000 +lat0=128 +lat1=129 +lat2=110 +lock1=3000 +mutation=live
 
 echo "$count runs, $failed failed"

@@ -253,6 +253,7 @@ module tb_core;
   int count_marks;
   int count_restarts;
   int count_unknown_live;
+  int count_masked_unwritten;
   int count_clamp_high;
   int count_clamp_low;
   int count_sat;
@@ -569,6 +570,10 @@ module tb_core;
         if (!lane_locked[p] && lane_next_lock[p] >= 0 && cycle >= lane_next_lock[p] && w.n == 0) begin
           lane_locked[p] = 1'b1;
           first = 1'b1;
+          // entries of an earlier lock count as unwritten
+          for (int a = 0; a < 256; a++) begin
+            memory[p * 256 + a].written = 1'b0;
+          end
         end
         if (lane_locked[p]) begin
           bit [12:0] value_i;
@@ -637,6 +642,9 @@ module tb_core;
           end
           if (!live[p]) begin
             all = 1'b0;
+          end else if (!e.written && p < 3) begin
+            all = 1'b0;
+            count_masked_unwritten++;
           end else if (!e.written) begin
             unknown = 1'b1;
           end else if (e.index != 2'(n / 256)) begin
@@ -794,7 +802,10 @@ module tb_core;
       force u_align.entry_take = 4'hf;
     end
     if (mutation == "index") begin
-      force u_align.entry_take = u_align.live_q2;
+      force u_align.entry_take = u_align.take_q2;
+    end
+    if (mutation == "written") begin
+      force u_align.written_now = 4'hf;
     end
     if (mutation == "live") begin
       force u_align.live_now = u_align.locked;
@@ -815,8 +826,9 @@ module tb_core;
              relock_from[0], relock_from[1], relock_from[2], step_lane, mutation);
     $display("cycles checked %0d, soft valid %0d (saturated %0d, above 4096 %0d, below -4096 %0d), nonzero errors %0d",
              checks, count_soft_valid, count_sat, count_clamp_high, count_clamp_low, count_err_nonzero);
-    $display("words %0d, marks %0d, restarts %0d, same-cycle lane reads %0d (%0d summed), live reads of unwritten entries %0d",
-             count_words, count_marks, count_restarts, count_forwarded, count_forwarded_valid, count_unknown_live);
+    $display("words %0d, marks %0d, restarts %0d, same-cycle lane reads %0d (%0d summed), lane entries masked as unwritten since locking %0d, live reads of unwritten entries %0d",
+             count_words, count_marks, count_restarts, count_forwarded, count_forwarded_valid, count_masked_unwritten,
+             count_unknown_live);
     if (errors == 0) begin
       $display("PASS");
     end else begin
