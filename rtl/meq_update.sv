@@ -172,6 +172,7 @@ module meq_update
 
   // pass issue, one tap a cycle while the entries it needs are in
   logic [TAP_ADDR_W-2:0] entry;
+  logic [ENTRY_W-1:0]    entry_index;
   logic                  have_first;
   logic                  have_second;
   logic                  issue;
@@ -256,8 +257,10 @@ module meq_update
   logic signed [GRAD_W-1:0]     s4_step_q [2];
   logic [TAP_ADDR_W-1:0]        s4_tap;
 
-  assign first_word = ctx_hist[pass_ptr][entry[ENTRY_W-1:0]];
-  assign second_word = pass_two ? ctx_hist[pass_next_ptr][entry[ENTRY_W-1:0]] : '0;
+  // an idle pass can point past the last entry of a burst
+  assign entry_index = (entry < BURST) ? entry[ENTRY_W-1:0] : '0;
+  assign first_word = ctx_hist[pass_ptr][entry_index];
+  assign second_word = pass_two ? ctx_hist[pass_next_ptr][entry_index] : '0;
 
   always_ff @(posedge gclk or negedge rst_n)
     if (!rst_n)
