@@ -8,7 +8,8 @@ EQ_BLACKBOXES_meq_top    := meq_stream
 
 EQ_ENV = EQ_STD_LIB=$(SLOW_LIB) EQ_SRAM_LIBS="$(SRAM_LIBS)" EQ_RTL_FILES="$(RTL_FILES)" \
   EQ_BLACKBOXES="$(EQ_BLACKBOXES_$(LEVEL))" EQ_NETLIST=$(BUILD)/synth/netlist.v \
-  EQ_STAGES=$(BUILD)/synth/stages EQ_ODB=$(RESULTS)/3_place.odb EQ_PNR=$(PNR_EXE)
+  EQ_STAGES=$(BUILD)/synth/stages EQ_ODB=$(RESULTS)/3_place.odb EQ_PNR=$(PNR_EXE) \
+  EQ_PLACED_NETLIST=$(EQ_PLACED_NETLIST)
 
 .PHONY: eqcheck eqcheck-place eqcheck-bad fourstate fourstate-bad
 

@@ -1,7 +1,7 @@
 #!/bin/sh
 # usage: run.sh LEVEL synth|place|bad WORK_DIR
 # environment from tools/checks.mk: EQ_STD_LIB, EQ_SRAM_LIBS, EQ_RTL_FILES, EQ_BLACKBOXES,
-# EQ_NETLIST, EQ_STAGES, EQ_ODB, EQ_PNR
+# EQ_NETLIST, EQ_STAGES, EQ_ODB, EQ_PNR, and EQ_PLACED_NETLIST to check a given netlist in place of EQ_ODB
 set -u
 level=$1
 kind=$2
@@ -53,10 +53,16 @@ case $kind in
     diff "$EQ_NETLIST" "$work/in/net.v" > "$work/mutation.diff"
     ;;
   place)
-    [ -f "$EQ_ODB" ] || fail "no placed database $EQ_ODB"
-    printf 'read_db %s\nwrite_verilog %s\n' "$(realpath "$EQ_ODB")" "$work/in/placed.v" > "$work/write_netlist.tcl"
-    timeout 600 "$EQ_PNR" -exit -no_init -threads 4 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
-      || fail "placed netlist not written, see $work/write_netlist.log"
+    # a netlist written by the flow, or one written here from the placed database
+    if [ -n "${EQ_PLACED_NETLIST:-}" ]; then
+      [ -f "$EQ_PLACED_NETLIST" ] || fail "no netlist $EQ_PLACED_NETLIST"
+      cp "$EQ_PLACED_NETLIST" "$work/in/placed.v"
+    else
+      [ -f "$EQ_ODB" ] || fail "no placed database $EQ_ODB"
+      printf 'read_db %s\nwrite_verilog %s\n' "$(realpath "$EQ_ODB")" "$work/in/placed.v" > "$work/write_netlist.tcl"
+      timeout 600 "$EQ_PNR" -exit -no_init -threads 4 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
+        || fail "placed netlist not written, see $work/write_netlist.log"
+    fi
     python3 "$tools/drop_port.py" "$work/in/placed.v" "$work/in/net.v" "$level" scan_out \
       || fail "scan outputs not removed"
     ;;
