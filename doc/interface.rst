@@ -61,7 +61,7 @@ lane 0 (rx then tx), lane 1, samples, soft output, ``core_clk`` and
 ``core_rst_n``, then lane 2. The pin order file of the layout
 (flow/meq_top/pin_order.cfg) gives every pin.
 
-``scan_in[3p+i]`` and ``scan_out[3p+i]`` are chain i of partition ``u_stream<p>``
+``scan_in[3p+i]`` and ``scan_out[3p+i]`` are chain i of partition ``g_stream[p].u_stream``
 (p = 0 to 3, i = 0 to 2); chains 12 to 15 are the top's own. Scan chains are
 stitched in the layout, so the RTL ties the top's own chain outputs low.
 

@@ -399,8 +399,12 @@ Instance                         Macro                               Use
 ``u_align0`` to ``u_align2``,    sky130_sram_1kbyte_1rw1r_32x256_8   alignment, one entry per
 ``u_align_local``                                                    symbol (256 symbols)
 ``u_hist_even``, ``u_hist_odd``  sky130_sram_2kbyte_1rw1r_32x512_8   history (1,024 symbols)
-``u_stream*/u_tap_bank``         sky130_sram_1kbyte_1rw1r_32x256_8   taps, {I acc, Q acc}
+``u_stream/u_tap_bank``          sky130_sram_1kbyte_1rw1r_32x256_8   taps, {I acc, Q acc}
 ===============================  ==================================  ==========================
+
+The alignment buffers are inside ``u_align`` and the history buffers inside
+``u_regressor``. The four partitions are ``g_stream[p].u_stream`` (p = 0 to
+3), the lanes ``g_lane[n].u_lane`` and the framers ``g_framer[n].u_framer``.
 
 Port 0 writes and port 1 reads, except that the history also reads on port 0
 in free cycles. Read data appears after the falling edge and is registered on

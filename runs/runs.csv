@@ -1,0 +1,6 @@
+run,date,commit,level,stage,taps,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+synth-taps,2026-12-22,ebcf3e6,meq_stream,synthesis,16..20,16150..20760,,,,,,,first-synthesis.rst
+synth-1,2026-12-22,df1f869,meq_stream,synthesis,16,16880,-0.87,-78.1,,,,363337,first-placement.rst
+synth-1,2026-12-22,df1f869,meq_top,synthesis,16,9541,-1.89,-203.2,,,,1449347,first-placement.rst
+place-1,2026-12-22,df1f869,meq_stream,placement,16,,-0.12,-0.76,,,,,first-placement.rst
+place-1,2026-12-22,df1f869,meq_top,placement,16,,-4.86,-132,,,,,first-placement.rst
