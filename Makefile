@@ -36,7 +36,7 @@ cat $(2) | sha256sum > $(1).new
 cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
 endef
 
-.PHONY: all synth floorplan place place-all abstract check-floorplan macros FORCE
+.PHONY: all synth floorplan place place-all abstract early picture check-floorplan macros FORCE
 all: place-all
 
 macros: $(SRAM_LEFS) $(SRAM_LIBS)
@@ -69,11 +69,13 @@ $(BUILD)/floorplan/floorplan.mk: $(BUILD)/floorplan/inputs.sha build/meq_stream/
 	python3 flow/floorplan.py $(LEVEL) --out $(BUILD)/floorplan
 	rm -f $(RESULTS)/2_*
 
-# the flow gets the netlist and SDC by content
+# the flow gets the netlist and SDC by content; make is told never to remake these two, so it would
+# keep the flow's database of an older netlist: a new one clears the flow's stages
 $(RESULTS)/1_2_yosys.v: $(BUILD)/synth/netlist.v
 	mkdir -p $(RESULTS)
-	cmp -s $< $@ || cp $< $@
-	cmp -s constraints/$(LEVEL).func.sdc $(RESULTS)/1_2_yosys.sdc || cp constraints/$(LEVEL).func.sdc $(RESULTS)/1_2_yosys.sdc
+	cmp -s $< $@ || (cp $< $@ && rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*)
+	cmp -s constraints/$(LEVEL).func.sdc $(RESULTS)/1_2_yosys.sdc || \
+	  (cp constraints/$(LEVEL).func.sdc $(RESULTS)/1_2_yosys.sdc && rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*)
 
 floorplan: macros $(RESULTS)/1_2_yosys.v $(BUILD)/floorplan/floorplan.mk
 	$(call flow_run,$(LEVEL),floorplan)
@@ -88,9 +90,10 @@ place: floorplan $(BUILD)/place/inputs.sha
 
 # the partition's abstract from its placed database feeds the top
 STREAM_PLACED := build/meq_stream/results/sky130hd/meq_stream/base/3_place.odb
-build/meq_stream/abstract/meq_stream_slow.lib: $(STREAM_PLACED) constraints/meq_stream.func.sdc flow/common/abstract.tcl
+build/meq_stream/abstract/meq_stream_slow.lib: $(STREAM_PLACED) constraints/meq_stream.func.sdc flow/common/abstract.tcl flow/common/macro_views.py
 	$(call abstract_run,slow,$(SLOW_LIB),$(STREAM_PLACED),build/meq_stream/abstract)
 	$(call abstract_run,fast,$(FAST_LIB),$(STREAM_PLACED),build/meq_stream/abstract)
+	python3 flow/common/macro_views.py abstract build/meq_stream/abstract/meq_stream_bloated.lef build/meq_stream/abstract/meq_stream.lef
 
 abstract: build/meq_stream/abstract/meq_stream_slow.lib
 
@@ -98,6 +101,22 @@ place-all:
 	$(MAKE) place LEVEL=meq_stream
 	$(MAKE) abstract
 	$(MAKE) place LEVEL=meq_top
+
+# the sign-off's early check of constraints and taps on the placed layout
+PLACED_DEF = $(BUILD)/place/placed.def
+$(PLACED_DEF): $(RESULTS)/3_place.odb
+	$(call def_run,$<,$@)
+
+early: $(PLACED_DEF)
+	timeout 3600 signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) --out build/signoff/$(LEVEL).early
+
+# a picture of the placed level, drawn by OpenROAD's viewer without a display
+PICTURE_LEFS = $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) $(if $(filter meq_top,$(LEVEL)),build/meq_stream/abstract/meq_stream.lef)
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PLACED_DEF) \
+	  PICTURE_OUT=$(BUILD)/place/$(LEVEL)_placed.png PICTURE_RESOLUTION=$(if $(filter meq_top,$(LEVEL)),2.0,0.5) \
+	  timeout 600 openroad -exit -no_init -threads $(FLOW_THREADS) scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/place/picture.log; false)
 
 check-floorplan:
 	PNR_EXE=$(PNR_EXE) python3 scripts/check_floorplan.py $(LEVEL)

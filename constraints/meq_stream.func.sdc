@@ -2,9 +2,9 @@ source /opt/signoff/sdc.tcl
 
 set core_period 9.412
 
-# core_clk
+# core_clk; each setup uncertainty is 3% of its period, rounded up to the picosecond
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {ceil(30.0 * $core_period) / 1000.0}] [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # on-chip variation
@@ -43,3 +43,10 @@ set_input_delay {*}$outside -max 3.3 $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
 set_output_delay {*}$outside -max 3.3 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# layout flow only: scan_en is left free there (see above), but it changes only between modes, with the
+# clocks stopped or at the shift rate, so its setup against the functional clock is not a real path;
+# the shift mode times it at 40 ns
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  set_false_path -setup -from [get_ports scan_en]
+}

@@ -4,20 +4,20 @@ set core_period 9.412
 set ctl_period 18.824
 set rx_period 15.998
 
-# core_clk
+# core_clk; each setup uncertainty is 3% of its period, rounded up to the picosecond
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {ceil(30.0 * $core_period) / 1000.0}] [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # ctl_clk, from the same PLL and edge-aligned with core_clk, so the two are timed together
 create_clock -name ctl_clk -period $ctl_period -waveform [list 0 $core_period] [get_ports ctl_clk]
-set_clock_uncertainty -setup [expr {0.03 * $ctl_period}] [get_clocks ctl_clk]
+set_clock_uncertainty -setup [expr {ceil(30.0 * $ctl_period) / 1000.0}] [get_clocks ctl_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ctl_clk]
 
 # rx_clk0 to rx_clk2, recovered by the PHY at 62.5 MHz +100 ppm
 foreach lane {0 1 2} {
   create_clock -name rx_clk$lane -period $rx_period [get_ports rx_clk$lane]
-  set_clock_uncertainty -setup [expr {0.03 * $rx_period}] [get_clocks rx_clk$lane]
+  set_clock_uncertainty -setup [expr {ceil(30.0 * $rx_period) / 1000.0}] [get_clocks rx_clk$lane]
   set_clock_uncertainty -hold 0.05 [get_clocks rx_clk$lane]
 }
 
@@ -85,7 +85,13 @@ foreach lane {0 1 2} {
 }
 
 # resets: each reset pin is asynchronous and enters through a two-stage synchronizer,
-# so its path is bounded for skew between the stages and has no hold check
+# so its path is bounded for skew between the stages and has no hold check. Each pin is launched
+# in its own domain, or the bound would not reach the run-state synchronizers whose data input it drives.
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+set_input_delay {*}$ctl_outside 0.0 [get_ports ctl_rst_n]
+foreach lane {0 1 2} {
+  set_input_delay -clock rx_clk$lane 0.0 [get_ports rx_rst_n$lane]
+}
 set reset_ports [get_ports {core_rst_n ctl_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2}]
 set_max_delay 5.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
@@ -100,4 +106,11 @@ foreach lane {0 1 2} {
   set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
   set_max_delay 5.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
+}
+
+# layout flow only: scan_en is left free there (see above), but it changes only between modes, with the
+# clocks stopped or at the shift rate, so its setup against the functional clocks is not a real path;
+# the shift mode times it at 40 ns
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  set_false_path -setup -from [get_ports scan_en]
 }

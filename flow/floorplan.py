@@ -37,7 +37,9 @@ SRAM_GRID_OFFSET = 0.8
 MET5_PITCH = 27.2
 MET5_OFFSET = 13.6
 
-TOP_MARGIN = 20.0
+# the grid counts its strap offset from the first row, so the top's core starts on a row (8 rows up)
+# and its met5 straps line up with those of the partitions, which continue them
+TOP_MARGIN = 8 * ROW_H
 EAST_COLUMN = 40.0
 LEAST_CHANNEL = 20.0
 STREAM_MARGIN_X = 13.8
@@ -336,6 +338,7 @@ def top_files(size, out):
     for index in range(3):
         left = align_x[index] + align_w + 5.0
         macros.append(f"soft_blockage {left:.3f} {align_y:.3f} {align_x[index + 1] - 5.0:.3f} {align_top:.3f}")
+    macros.append(f"soft_blockage {hist_x:.3f} {hist_top_lower + 5.0:.3f} {hist_x + hist_w:.3f} {hist_y_upper - 5.0:.3f}")
     band_top = stream_y + stream_die_h
     edges = [stream_x[0], stream_x[0] + stream_die_w, stream_x[1], stream_x[1] + stream_die_w, hist_x, hist_x + hist_w,
              stream_x[2], stream_x[2] + stream_die_w, stream_x[3], stream_x[3] + stream_die_w]
@@ -369,7 +372,8 @@ def write_common(out, die, core, pins, macros, extra):
         handle.write(f"source {ROOT}/flow/common/macro_place.tcl\n\n")
         handle.write("\n".join(macros) + "\n")
     with open(os.path.join(out, "floorplan.json"), "w") as handle:
-        json.dump({"die": die, "core": core, **extra}, handle, indent=1)
+        soft = sum(1 for line in macros if line.startswith("soft_blockage"))
+        json.dump({"die": die, "core": core, "soft_blockages": soft, **extra}, handle, indent=1)
 
 
 def main():

@@ -24,8 +24,13 @@ ORIENTATIONS = [
     ("meq_stream", r".*", "R0"),
 ]
 
-# placed standard-cell utilization of the free core, before the clock tree
-UTILIZATION = {"meq_stream": (0.45, 0.72), "meq_top": (0.40, 0.72)}
+# placed utilization before the clock tree: at the partition, its standard cells over the core left
+# free by its tap bank; at the top, the standard cells of all levels and every SRAM over the core
+UTILIZATION = {"meq_stream": (0.45, 0.72), "meq_top": (0.50, 0.72)}
+PARTITIONS = 4
+# placed timing at the slow corner is within 5% of the period
+CORE_PERIOD = 9.412
+LEAST_SLACK = -0.05 * CORE_PERIOD
 CHAINS = {"meq_stream": (0, 3), "meq_top": (12, 4)}
 
 
@@ -50,8 +55,10 @@ def probe(level, database, sdc):
         sys.exit("PNR_EXE is not set (the make include in tools/ sets it)")
     with tempfile.TemporaryDirectory() as folder:
         facts_path = os.path.join(folder, "facts.jsonl")
+        flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
         env = dict(os.environ, PROBE_OUT=facts_path, PROBE_DB=database, PROBE_SDC=sdc,
-                   PROBE_LIBS=" ".join(libs), PROBE_SUPPLIES="VDD VSS")
+                   PROBE_LIBS=" ".join(libs), PROBE_SUPPLIES="VDD VSS",
+                   PROBE_RC=f"{flow_home}/platforms/sky130hd/setRC.tcl")
         result = subprocess.run([tool, "-exit", "-no_init", f"{ROOT}/scripts/floorplan_probe.tcl"],
                                 env=env, capture_output=True, text=True, timeout=1800)
         log = result.stdout + result.stderr
@@ -97,11 +104,28 @@ def main():
     if args.level == "meq_top":
         check.expect(abs(width / height - 1.6) < 0.02, f"outline aspect {width / height:.3f}, not 1.6")
 
-    # utilization of the free core by standard cells
+    # utilization
     core_area = (core["x2"] - core["x1"]) * (core["y2"] - core["y1"])
     macro_area = sum((m["x2"] - m["x1"]) * (m["y2"] - m["y1"]) for m in macros)
     cell_area = sum(c["area"] for c in cells if "tapvpwrvgnd" not in c["master"])
-    utilization = cell_area / (core_area - macro_area)
+    summary_path = f"{ROOT}/build/{args.level}/place/summary.json"
+    os.makedirs(os.path.dirname(summary_path), exist_ok=True)
+    if args.level == "meq_stream":
+        utilization = cell_area / (core_area - macro_area)
+        summary = {"cell_area": cell_area, "cells": len(cells), "sram_area": macro_area}
+    else:
+        # the partitions' own cells and tap banks, as placed at their level
+        stream_path = f"{ROOT}/build/meq_stream/place/summary.json"
+        if not os.path.exists(stream_path):
+            sys.exit(f"missing {stream_path}: check meq_stream first")
+        with open(stream_path) as handle:
+            stream = json.load(handle)
+        sram_area = sum((m["x2"] - m["x1"]) * (m["y2"] - m["y1"]) for m in macros if m["master"] != "meq_stream")
+        all_cells = cell_area + PARTITIONS * stream["cell_area"]
+        all_srams = sram_area + PARTITIONS * stream["sram_area"]
+        utilization = (all_cells + all_srams) / core_area
+        summary = {"cell_area": cell_area, "cells": len(cells), "all_levels_cell_area": all_cells,
+                   "all_levels_cells": len(cells) + PARTITIONS * stream["cells"], "all_sram_area": all_srams}
     low, high = UTILIZATION[args.level]
     check.expect(low <= utilization <= high, f"standard-cell utilization {utilization:.3f} outside {low} to {high}")
 
@@ -226,11 +250,21 @@ def main():
     check.expect(not unmatched, f"constraints that match nothing: {unmatched[:3]}")
     unconstrained = re.findall(r"Warning: There (?:is|are) (\d+) unconstrained endpoints?", log)
     check.expect(not unconstrained, f"{unconstrained[0] if unconstrained else 0} unconstrained endpoints")
-    timing = next((f for f in facts if f["kind"] == "timing"), None)
-    check.expect(timing is not None, "no timing was read")
+    timing = {f["clock"]: f for f in facts if f["kind"] == "clock_timing"}
+    core_timing = timing.get("core_clk")
+    check.expect(core_timing is not None and isinstance(core_timing["wns"], float), "no timing of core_clk was read")
+    if core_timing and isinstance(core_timing["wns"], float):
+        check.expect(core_timing["wns"] >= LEAST_SLACK,
+                     f"core_clk worst setup slack {core_timing['wns']:.3f} ns is below {LEAST_SLACK:.3f} ns")
 
-    print(f"{args.level}: utilization {utilization:.3f}, chains {lengths}, "
-          f"worst setup slack {timing['wns'] if timing else float('nan'):.3f} ns (ideal clocks, slow corner)")
+    summary.update({"utilization": utilization, "chains": lengths,
+                    "setup": {clock: {k: f[k] for k in ("wns", "tns", "failing")} for clock, f in timing.items()}})
+    with open(summary_path, "w") as handle:
+        json.dump(summary, handle, indent=1)
+    print(f"{args.level}: utilization {utilization:.3f}, chains {lengths}")
+    for clock, fact in sorted(timing.items()):
+        print(f"{args.level}: {clock} setup WNS {fact['wns']} ns, TNS {fact['tns']:.3f} ns, {fact['failing']} failing endpoints "
+              "(func mode, ideal clocks, ss_100C_1v60)")
     for failure in check.failures:
         print(f"FAIL {failure}")
     print(f"{check.passes} passed, {len(check.failures)} failed")

@@ -60,9 +60,10 @@ foreach inst [$block getInsts] {
   if { $x == "NULL" } {
     set x [$inst findITerm Y]
   }
-  if { [regexp {__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)_} [$master getName] -> kind] && $a != "NULL" && $x != "NULL"
-       && [$a getNet] != "NULL" && [$x getNet] != "NULL" } {
-    fact kind buffer in [[$a getNet] getName] out [[$x getNet] getName] invert [expr {$kind in {inv clkinv}}]
+  # repair inserts inverting bufinv cells as well as buffers and inverters
+  if { [regexp {__(bufinv|clkinvlp|clkinv|inv|bufbuf|clkbuf|clkdlybuf4s\d+|buf|dlygate4sd\d|dlymetal6s\d+s)_\d+$} [$master getName] -> kind]
+       && $a != "NULL" && $x != "NULL" && [$a getNet] != "NULL" && [$x getNet] != "NULL" } {
+    fact kind buffer in [[$a getNet] getName] out [[$x getNet] getName] invert [expr {$kind in {bufinv clkinvlp clkinv inv}}]
   }
   fact kind inst name [$inst getName] master [$master getName] type [$master getType] \
     block [$master isBlock] status [$inst getPlacementStatus] orient [$inst getOrient] \
@@ -118,14 +119,31 @@ foreach net_name $::env(PROBE_SUPPLIES) {
   fact kind grid net $net_name connected [expr {[catch {check_power_grid -net $net_name} message] ? 0 : 1}] message $message
 }
 
-# constraints as the flow reads them
-set ::env(FLOW_SCAN_FREE) 1
+# constraints of the functional mode, with scan_en and test_mode held at 0
 fact kind sdc_begin
 close $out
 puts "sdc_begin"
 read_sdc $::env(PROBE_SDC)
 set out [open $::env(PROBE_OUT) a]
+source $::env(PROBE_RC)
 estimate_parasitics -placement
 fact kind timing wns [sta::worst_slack -max] tns [sta::total_negative_slack -max]
+foreach clock [all_clocks] {
+  set worst "nan"
+  set first [find_timing_paths -path_delay max -to $clock -group_path_count 1 -sort_by_slack]
+  if { [llength $first] > 0 } {
+    set worst [get_property [lindex $first 0] slack]
+  }
+  set total 0.0
+  set failing [find_timing_paths -path_delay max -to $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+  foreach path $failing {
+    set slack [get_property $path slack]
+    set total [expr {$total + $slack}]
+    set worst [expr {min($worst, $slack)}]
+  }
+  fact kind clock_timing clock [get_name $clock] wns $worst tns $total failing [llength $failing]
+}
 close $out
+report_tns
+report_checks -path_delay max -group_path_count 3 -digits 3
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks

@@ -24,3 +24,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# the partition's port budgets, which the top's registers on the other side of each port share
+[[timing.port]]
+name = "core_clk"
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 5

@@ -34,3 +34,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and lockup latches are added after the floorplan and stitched by location after global placement"
+
+# port budgets beside those of the limits: clock drivers, scan ports, and every port in the shift mode
+[[timing.port]]
+name = ["core_clk", "ctl_clk", "rx_clk0", "rx_clk1", "rx_clk2"]
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["rx_data*", "rx_mark*", "rx_skip*"]
+modes = ["shift"]
+input_ns = [2.0, 12.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10

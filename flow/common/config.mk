@@ -28,6 +28,7 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_BUILD)/floorplan/macros.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACE_HALO    = 5 5
+export PRE_TAPCELL_TCL     = $(PROJECT_ROOT)/flow/common/macro_halo.tcl
 export MIN_ROUTING_LAYER   = met1
 export MAX_ROUTING_LAYER   = met4
 export MIN_CLK_ROUTING_LAYER = met3

@@ -21,8 +21,24 @@ def lib_view(text):
     return text
 
 
+def abstract_view(text):
+    # The partition's supply pins are its met5 straps, which the top's met5 straps continue, so met5
+    # is left open over the block: its only met5 shapes are those straps, and signals stop at met4.
+    head, separator, obstructions = text.partition("\n  OBS\n")
+    obstructions, count = re.subn(r"^\s*LAYER met5 ;\n(?:\s*RECT [^\n]*\n)+", "", obstructions, flags=re.M)
+    if not separator or count != 1:
+        sys.exit("no met5 obstruction found")
+    for supply in ("VDD", "VSS"):
+        pin = re.search(rf"^\s*PIN {supply}\n(.*?)^\s*END {supply}$", head, flags=re.M | re.S)
+        if not pin or "LAYER met5 ;" not in pin.group(1):
+            sys.exit(f"supply pin {supply} has no met5 strap")
+    return head + separator + obstructions
+
+
+VIEWS = {"lef": lef_view, "lib": lib_view, "abstract": abstract_view}
+
 kind, source, target = sys.argv[1:4]
 with open(source) as handle:
     text = handle.read()
 with open(target, "w") as handle:
-    handle.write(lef_view(text) if kind == "lef" else lib_view(text))
+    handle.write(VIEWS[kind](text))

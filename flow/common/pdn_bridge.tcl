@@ -1,8 +1,11 @@
-# the SRAM straps stop at the ring and the core straps at the halo, so join each pair that lines up
-# across the gap, or the SRAM's supply stays cut off from the rest of the grid
+# The SRAM straps stop at the ring and the core straps at the halo, and the top's straps stop short of
+# a partition's met5 supply pins, so join each pair that lines up across the gap; otherwise the SRAM or
+# the partition stays cut off from the rest of the grid
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {int(12 * $dbu)}]
+set overlap [expr {int(1 * $dbu)}]
+set met5 [[[ord::get_db] getTech] findLayer met5]
 set bridges 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -14,14 +17,42 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-  foreach left $boxes {
-    lassign $left lx1 ly1 lx2 ly2 swire
-    foreach right $boxes {
-      lassign $right rx1 ry1 rx2 ry2
-      if { $ry1 == $ly1 && $ry2 == $ly2 && $rx1 > $lx2 && $rx1 - $lx2 <= $reach } {
-        odb::dbSBox_create $swire [[[ord::get_db] getTech] findLayer met5] $lx2 $ly1 $rx1 $ly2 STRIPE
-        incr bridges
+
+  # partition supply pins, as placed
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![[$inst getMaster] isBlock] || [string match sky130_sram_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [$inst getOrient] != "R0" } {
+      error "[$inst getName] is [$inst getOrient]; its supply pins are joined only in R0"
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [[$box getTechLayer] getName] == "met5" } {
+          lappend boxes [list [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+            [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}] pin]
+        }
       }
+    }
+  }
+
+  foreach left $boxes {
+    lassign $left lx1 ly1 lx2 ly2 left_wire
+    foreach right $boxes {
+      lassign $right rx1 ry1 rx2 ry2 right_wire
+      if { $ry1 != $ly1 || $ry2 != $ly2 || $rx1 <= $lx2 || $rx1 - $lx2 > $reach } {
+        continue
+      }
+      if { $left_wire == "pin" && $right_wire == "pin" } {
+        continue
+      }
+      set x1 [expr {$left_wire == "pin" ? $lx2 - $overlap : $lx2}]
+      set x2 [expr {$right_wire == "pin" ? $rx1 + $overlap : $rx1}]
+      set swire [expr {$left_wire == "pin" ? $right_wire : $left_wire}]
+      odb::dbSBox_create $swire $met5 $x1 $ly1 $x2 $ly2 STRIPE
+      incr bridges
     }
   }
 }

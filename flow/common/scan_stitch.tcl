@@ -129,16 +129,26 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 # stitch
 set scan_en [port_net $block scan_en]
 set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+if { $vdd == "NULL" || $vss == "NULL" } {
+  error "no VDD or VSS net to join the lockup latches to"
+}
 set lockups 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set flops [lindex $chains $chain]
   set port_index [expr {$chain_first + $chain}]
 
-  # a synchronizer's first stage never ends a chain
-  set last [lindex $flops end]
-  if { [string match *stage1* [$last getName]] } {
-    set flops [lreplace $flops end-1 end $last [lindex $flops end-1]]
+  # a synchronizer's first stage never ends a chain: the nearest flop that is not one goes last
+  for { set index [expr {[llength $flops] - 1}] } { $index >= 0 } { incr index -1 } {
+    if { ![string match *stage1* [[lindex $flops $index] getName]] } {
+      break
+    }
   }
+  if { $index < 0 } {
+    error "chain $port_index holds only synchronizer first stages"
+  }
+  set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
 
   set previous_net [port_net $block "scan_in\[$port_index\]"]
   set previous_clock ""
@@ -147,7 +157,11 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set clock_pin [$inst findITerm CLK]
     set clock [clock_port $clock_pin]
     if { $previous_clock != "" && $clock != $previous_clock } {
+      # the latches come after the supplies were joined, so they are joined here
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${port_index}_$lockups"]
+      foreach {pin net} [list VPWR $vdd VPB $vdd VGND $vss VNB $vss] {
+        [$latch findITerm $pin] connect $net
+      }
       [$latch findITerm D] connect $previous_net
       [$latch findITerm GATE_N] connect $previous_clock_net
       set latch_net [odb::dbNet_create $block "scan_lockup_${port_index}_${lockups}_q"]
