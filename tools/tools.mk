@@ -46,3 +46,11 @@ PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 timeout 1800 $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/common/abstract.tcl > $(4)/abstract_$(1).log 2>&1 \
   || (tail -20 $(4)/abstract_$(1).log; false)
 endef
+
+# a DEF of a database, for the open tools and the sign-off, which cannot read the router's own database
+# $(call def_run,db,def)
+define def_run
+mkdir -p $(dir $(2))
+DEF_DB=$(1) DEF_OUT=$(2) timeout 600 $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/common/write_def.tcl > $(2).log 2>&1 \
+  || (tail -20 $(2).log; false)
+endef
