@@ -7,6 +7,7 @@ PDK_DIR    := $(PDK_ROOT)/sky130A/libs.ref
 STD_LIB_DIR := $(PDK_DIR)/sky130_fd_sc_hd/lib
 SLOW_LIB   := $(STD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB   := $(STD_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYP_LIB    := $(STD_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 TECH_LEF   := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 STD_LEF    := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 SRAM_DIR   := $(PDK_DIR)/sky130_sram_macros
@@ -20,6 +21,7 @@ SRAM_LEFS := $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m).lef)
 SRAM_LIBS := $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m).lib)
 
 include tools/tools.mk
+include tools/checks.mk
 
 RTL_FILES := $(shell if [ -f rtl/files.f ]; then grep -v '^\s*\#' rtl/files.f; else echo rtl/meq_pkg.sv $$(ls rtl/*.sv | grep -v meq_pkg.sv); fi)
 
@@ -93,6 +95,7 @@ STREAM_PLACED := build/meq_stream/results/sky130hd/meq_stream/base/3_place.odb
 build/meq_stream/abstract/meq_stream_slow.lib: $(STREAM_PLACED) constraints/meq_stream.func.sdc flow/common/abstract.tcl flow/common/macro_views.py
 	$(call abstract_run,slow,$(SLOW_LIB),$(STREAM_PLACED),build/meq_stream/abstract)
 	$(call abstract_run,fast,$(FAST_LIB),$(STREAM_PLACED),build/meq_stream/abstract)
+	$(call abstract_run,typical,$(TYP_LIB),$(STREAM_PLACED),build/meq_stream/abstract)
 	python3 flow/common/macro_views.py abstract build/meq_stream/abstract/meq_stream_bloated.lef build/meq_stream/abstract/meq_stream.lef
 
 abstract: build/meq_stream/abstract/meq_stream_slow.lib
@@ -120,3 +123,5 @@ picture: $(PLACED_DEF)
 
 check-floorplan:
 	PNR_EXE=$(PNR_EXE) python3 scripts/check_floorplan.py $(LEVEL)
+
+include ci.mk

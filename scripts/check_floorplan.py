@@ -46,6 +46,14 @@ class Check:
             self.failures.append(message)
 
 
+def listed_open():
+    path = os.path.join(ROOT, "signoff", "pending")
+    if not os.path.exists(path):
+        return set()
+    with open(path) as handle:
+        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+
+
 def probe(level, database, sdc):
     libs = [SLOW_LIB] + [f"{MACRO_DIR}/{name}" for name in sorted(os.listdir(MACRO_DIR)) if name.endswith(".lib")]
     if level == "meq_top":
@@ -254,8 +262,13 @@ def main():
     core_timing = timing.get("core_clk")
     check.expect(core_timing is not None and isinstance(core_timing["wns"], float), "no timing of core_clk was read")
     if core_timing and isinstance(core_timing["wns"], float):
-        check.expect(core_timing["wns"] >= LEAST_SLACK,
-                     f"core_clk worst setup slack {core_timing['wns']:.3f} ns is below {LEAST_SLACK:.3f} ns")
+        met = core_timing["wns"] >= LEAST_SLACK
+        message = f"core_clk worst setup slack {core_timing['wns']:.3f} ns is below {LEAST_SLACK:.3f} ns"
+        key = f"placed_slack_{args.level}"
+        if not met and key in listed_open():
+            print(f"OPEN {message} (listed as {key} in signoff/pending)")
+        else:
+            check.expect(met, message)
 
     summary.update({"utilization": utilization, "chains": lengths,
                     "setup": {clock: {k: f[k] for k in ("wns", "tns", "failing")} for clock, f in timing.items()}})

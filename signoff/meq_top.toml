@@ -25,9 +25,9 @@ lef = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "meq_stream"
-lef = "build/meq_stream/views/meq_stream.lef"
+lef = "build/meq_stream/abstract/meq_stream.lef"
 gds = "build/meq_stream/results/sky130hd/meq_stream/base/6_final.gds"
-lib = { slow = "build/meq_stream/views/meq_stream_ss_100C_1v60.lib", typical = "build/meq_stream/views/meq_stream_tt_025C_1v80.lib", fast = "build/meq_stream/views/meq_stream_ff_n40C_1v95.lib" }
+lib = { slow = "build/meq_stream/abstract/meq_stream_slow.lib", typical = "build/meq_stream/abstract/meq_stream_typical.lib", fast = "build/meq_stream/abstract/meq_stream_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

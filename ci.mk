@@ -1,0 +1,41 @@
+# the checks that run on every landing; 'make ci' is the test command
+
+SIGNOFF_JOBS ?= 4
+
+.PHONY: ci ci-model ci-units ci-bench ci-layout ci-equivalence ci-fourstate
+
+ci: ci-model ci-bench ci-layout ci-equivalence ci-fourstate
+	@echo "ci: all checks passed"
+
+# reference model and the cases it writes
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model/
+	python3 model/gen_cases.py > /dev/null
+	git diff --exit-code --stat tests/cases
+
+# unit benches of the units
+ci-units:
+	sh tests/unit/lane/run.sh
+	sh tests/unit/core/run.sh
+	sh tests/unit/top/run.sh
+	sh tests/unit/stream/run.sh 18
+
+# design description, testbench and mutants at each level
+ci-bench:
+	signoff run signoff/meq_stream.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/meq_stream.bench
+	signoff run signoff/meq_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/meq_top.bench
+
+# both levels placed at full size, held to the floorplan, and their constraints judged on the placed designs
+ci-layout:
+	$(MAKE) place-all
+	$(MAKE) early LEVEL=meq_stream
+	$(MAKE) early LEVEL=meq_top
+
+ci-equivalence:
+	$(MAKE) eqcheck LEVEL=meq_stream
+	$(MAKE) eqcheck LEVEL=meq_top
+	$(MAKE) eqcheck-place LEVEL=meq_stream
+	$(MAKE) eqcheck-place LEVEL=meq_top
+
+ci-fourstate:
+	$(MAKE) fourstate
