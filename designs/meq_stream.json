@@ -49,7 +49,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_stream3",
+    "instance": "dut.g_stream[3].u_stream",
     "plusargs": [
       "+test=regs +verilator+quiet",
       "+test=traffic +seed=1 +verilator+quiet",

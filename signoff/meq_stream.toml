@@ -19,6 +19,9 @@ sdc = ["constraints/meq_stream.shift.sdc"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
