@@ -52,8 +52,8 @@ $(MACRO_DIR)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/common/macro_views.py
 	python3 flow/common/macro_views.py lib $< $@
 
 # synthesis
-$(BUILD)/synth/inputs.sha: FORCE
-	@$(call stamp,$@,$(RTL_FILES) constraints/$(LEVEL).func.sdc tools/synth.tcl tools/tools.mk)
+build/%/synth/inputs.sha: FORCE
+	@$(call stamp,$@,$(RTL_FILES) constraints/$*.func.sdc tools/synth.tcl tools/tools.mk)
 
 build/meq_stream/synth/netlist.v: build/meq_stream/synth/inputs.sha $(SRAM_LIBS)
 	$(call synth_run,meq_stream,build/meq_stream/synth,constraints/meq_stream.func.sdc,$(RTL_FILES),,$(STREAM_KEEP))
@@ -65,9 +65,9 @@ synth: $(BUILD)/synth/netlist.v
 
 # floorplan: sizes, pins and macro places come from the synthesized areas
 $(BUILD)/floorplan/inputs.sha: FORCE
-	@$(call stamp,$@,flow/floorplan.py flow/$(LEVEL)/config.mk flow/$(LEVEL)/pdn.tcl flow/common/*.tcl build/meq_stream/synth/area.txt $(BUILD)/synth/area.txt)
+	@$(call stamp,$@,flow/floorplan.py flow/$(LEVEL)/config.mk flow/$(LEVEL)/pdn.tcl flow/common/*.tcl build/meq_stream/synth/area.txt build/meq_top/synth/area.txt)
 
-$(BUILD)/floorplan/floorplan.mk: $(BUILD)/floorplan/inputs.sha build/meq_stream/synth/netlist.v $(BUILD)/synth/netlist.v
+$(BUILD)/floorplan/floorplan.mk: $(BUILD)/floorplan/inputs.sha build/meq_stream/synth/netlist.v build/meq_top/synth/netlist.v
 	python3 flow/floorplan.py $(LEVEL) --out $(BUILD)/floorplan
 	rm -f $(RESULTS)/2_*
 
