@@ -21,7 +21,6 @@ SRAM_LEFS := $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m).lef)
 SRAM_LIBS := $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m).lib)
 
 include tools/tools.mk
-include tools/checks.mk
 
 RTL_FILES := $(shell if [ -f rtl/files.f ]; then grep -v '^\s*\#' rtl/files.f; else echo rtl/meq_pkg.sv $$(ls rtl/*.sv | grep -v meq_pkg.sv); fi)
 
@@ -124,4 +123,5 @@ picture: $(PLACED_DEF)
 check-floorplan:
 	PNR_EXE=$(PNR_EXE) python3 scripts/check_floorplan.py $(LEVEL)
 
+include tools/checks.mk
 include ci.mk
