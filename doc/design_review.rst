@@ -25,9 +25,11 @@ R1 to R6 come from the first review and S1 to S5 from the second.
        needs at most TAPS cycles per two errors (20 of 34 at TAPS = 20).
        Tap accesses enter at a pass boundary with priority, and a write that
        meets a pass takes effect after it and loads the tap register.
-     - Bench run ``test=adapt``: an error in every frame on all four
-       streams with tap traffic, no error dropped, read-back equal to the
-       model. TAPS 8 and 20: see the status below.
+     - Bench run ``test=workload`` at TAPS 18: an error in every frame on
+       all four streams with tap reads, no error dropped, taps equal to the
+       model (streams 0 to 2) and to the bench's own update of stream 3. The
+       stream unit bench (tests/unit/stream) at TAPS 8, 16, 17, 18 and 20.
+       The top-level runs at TAPS 8 and 20 are not done yet.
    * - R2
      - With the read delay in symbols, the error symbol falls at one of four
        frame cycles, and three of four settings put the error on the
@@ -36,8 +38,9 @@ R1 to R6 come from the first review and S1 to S5 from the second.
      - Read delay in whole frames (1 to 64). The error symbol is always the
        first read of a frame, at phase 7, and its word is on the pins at
        phase 13 (6 cycles after the read).
-     - Bench checks of the error word's phase and tag at read delays 1, 17,
-       63 and 64.
+     - Bench run ``test=delays``: the error word's phase and tag at read
+       delays 1, 17, 63 and 64, changed during traffic. The project's own
+       latency script of the alignment read is not written yet.
    * - R3
      - Comparing only the upper index bits lets stale or unwritten entries
        into the sum with ``soft_valid`` set: a lane that stops without a
@@ -48,9 +51,10 @@ R1 to R6 come from the first review and S1 to S5 from the second.
        written after locking, forwarding of a same-cycle write, and a
        symbol with any lane masked has ``soft_valid`` low, zero soft
        outputs and a zero error.
-     - Bench runs with a stopped lane, a lane reset early in a superframe
-       and a lane delay stepped across the read point, and the four-state
-       simulation of the outputs after reset.
+     - Bench runs ``test=lanes`` (stopped lane), ``test=resets`` (lane reset
+       early in a superframe), ``test=late`` (delay stepped across the read
+       point) and ``test=fresh`` (late in the first 256 symbols after
+       locking), and the four-state run (``make fourstate``).
    * - R4
      - A reset of one side of an elastic buffer alone clears one Gray
        pointer while the other keeps its value, so the core side reads
@@ -58,8 +62,9 @@ R1 to R6 come from the first review and S1 to S5 from the second.
      - high
      - Both sides of each buffer are reset from both domains, the core side
        first, and the lane stays unlocked until the next mark.
-     - Bench reset runs: each rx reset and the core reset alone in
-       mid-traffic, at 320 ns, swept over the cycles of a word crossing.
+     - Bench runs ``test=resets`` and ``test=sweep``: each lane reset and the
+       core reset alone in mid-traffic at 320 ns, swept over ten cycle
+       offsets after a lane word; the lane unit bench (tests/unit/lane).
    * - R5
      - Registering ``core_rst_n``, ``test_mode`` and ``scan_en`` at the
        partition boundary puts them in the scan chains and stops a reset
@@ -68,8 +73,9 @@ R1 to R6 come from the first review and S1 to S5 from the second.
      - Only data ports are registered. The partition's reset is the top's
        synchronized reset, asserted asynchronously, and ``scan_en`` gets a
        buffer tree.
-     - Scan shift simulation through every chain; bench run with the core
-       reset asserted while core_clk is stopped.
+     - Bench run ``test=resets``: the core reset asserted while core_clk is
+       stopped. The scan shift simulation through every chain is not written
+       yet; the floorplan check traces every chain in the placed layouts.
    * - R6
      - The SRAM LEFs block met1 to met4, so a partition with only met1 rails
        and met4 straps cannot reach its tap bank's supply ring.
@@ -77,8 +83,9 @@ R1 to R6 come from the first review and S1 to S5 from the second.
      - Every SRAM gets met5 straps across its ring. The partition's supply
        pins are met5 straps at the top's pitch and offset, which the top's
        straps continue.
-     - Sign-off grid, macros and ir checks at both levels; the floorplan
-       check in CI.
+     - The floorplan check in CI shows every supply pin connected at both
+       levels. The sign-off grid, macros and ir checks need a routed layout
+       and have not run.
    * - S1
      - A lane or control reset clears flops asynchronously that running
        core_clk logic samples, so a valid error can be taken with
@@ -88,8 +95,9 @@ R1 to R6 come from the first review and S1 to S5 from the second.
        it synchronously, and the rx side only after that. Registers that
        the other of ctl_clk and core_clk samples are cleared at an edge of
        their own clock.
-     - Bench reset runs of each lane reset and the control reset in
-       mid-traffic, swept over the cycles of a transfer.
+     - Bench runs ``test=resets`` and ``test=sweep`` (lane and control
+       resets in mid-traffic) and ``test=regs`` (control reset swept over 16
+       offsets of a tap access).
    * - S2
      - A reset of one side during a tap access hangs AXI4-Lite or returns a
        late reply as the data of a later read.
@@ -97,7 +105,9 @@ R1 to R6 come from the first review and S1 to S5 from the second.
      - The control reset cancels the core side's request and reply. A core
        reset answers an accepted access with SLVERR, and accesses while the
        core is in reset or clearing its taps get SLVERR at once.
-     - Bench reset runs during tap accesses at every cycle offset.
+     - Bench run ``test=regs``: core reset swept over 28 cycle offsets and
+       control reset over 16 offsets of a tap access, and an access in the
+       first cycle after each reset.
    * - S3
      - After a core reset the tap bank keeps trained words while the tap
        registers clear, and after power-up a pass adds gradients to random
@@ -106,14 +116,19 @@ R1 to R6 come from the first review and S1 to S5 from the second.
      - After each core reset the update unit clears the bank entries and
        the tap registers before any pass or access, and software reloads
        the taps.
-     - Bench: tap read-back of zero after a core reset, and SLVERR before
-       TAPS_READY.
+     - Bench run ``test=regs``: tap read-back of zero after a core reset, and
+       SLVERR before TAPS_READY.
    * - S4
      - Applying 55% to cells plus SRAMs gives an outline of about half as
        much area again as the stated 4.3 mm2.
      - medium
-     - See the floorplan section of the specification and the status below.
-     - Floorplan check in CI; placement runs at both levels.
+     - Not fixed. The outline keeps the plan's rule (standard cells of all
+       levels after scan plus SRAMs at 55% of the core, 1.6:1), which gives
+       a core of 3,011 x 1,882 um (5.67 mm2) at TAPS 18. At 4.3 mm2 the cells
+       and SRAMs would fill 70% of the core, and the south band cannot hold
+       the four partitions beside the history stack. The outline is listed
+       as open, to be settled with the modem top.
+     - Placement runs at both levels and the floorplan check in CI.
    * - S5
      - Eight lost payload words shift every later partial sum by four
        symbols with matching index bits, for up to a superframe.
@@ -121,5 +136,8 @@ R1 to R6 come from the first review and S1 to S5 from the second.
      - The deframer checks that the tag advances by one each frame and
        drops lock otherwise. A change of a peer's read delay relocks the
        same way.
-     - Bench run with eight payload words removed on one lane, and the
-       model's deframer tests.
+     - Bench run ``test=lanes`` (eight payload words removed on lane 1, a
+       peer's read-delay change on lane 2), the lane unit bench and the
+       model's deframer tests. Where the lost words start inside a frame, up
+       to three partial sums and one error of that frame are wrong before the
+       next tag shows the slip; this weakness stays.
