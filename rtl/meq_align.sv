@@ -27,8 +27,8 @@ module meq_align
 );
 
   // entry 3 is the local partial sum. The read is issued in cycle R (rd_en),
-  // the macros return data late in R+1 and entry_* is valid in R+2, one mux
-  // after the read-data registers.
+  // the macros return data late in R+1 and entry_* is registered after the
+  // forwarding mux, valid in R+3.
 
   logic [3:0]       wr_en;
   logic [3:0][7:0]  wr_addr;
@@ -185,13 +185,28 @@ module meq_align
   // entry select and index check
   // an entry that was never written may be unknown; it is only used when
   // its source is live, and the combiner clears the sum when any take is low
+  logic [3:0][27:0] entry;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      logic [27:0] entry;
-      entry = fwd_q2[p] ? fwd_data[p] : rd_data_q[p];
-      entry_i[p] = entry[25:13];
-      entry_q[p] = entry[12:0];
-      entry_take[p] = take_q2[p] & (entry[27:26] == sym_high_q2);
+      entry[p] = fwd_q2[p] ? fwd_data[p] : rd_data_q[p];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_take <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        entry_take[p] <= take_q2[p] & (entry[p][27:26] == sym_high_q2);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      entry_i[p] <= entry[p][25:13];
+      entry_q[p] <= entry[p][12:0];
     end
   end
 

@@ -23,16 +23,18 @@ module meq_combiner
   output logic [7:0]             err_tag
 );
 
-  // pipeline, with the read in cycle R at pin phase READ_PHASE + 4j:
-  // R rd_en to the macros, R+2 entries, R+3 pair sums, R+4 soft on the pins,
-  // R+5 error to the framers, whose output flops put it on the pins at R+6
+  // pipeline, with the read in cycle R at pin phase READ_PHASE - 1 + 4j:
+  // R rd_en to the macros, R+3 entries, R+4 pair sums, R+5 soft on the pins,
+  // R+6 error to the framers, whose output flops put it on the pins at R+7
 
   logic                 entry_due_q1;
   logic                 entry_due_q2;
+  logic                 entry_due_q3;
   logic                 first_q1;
   logic                 first_q2;
   logic                 first_q3;
   logic                 first_q4;
+  logic                 first_q5;
   logic                 sum_valid;
   logic [SOFT_W-1:0]    pair_low_i;
   logic [SOFT_W-1:0]    pair_high_i;
@@ -101,19 +103,23 @@ module meq_combiner
     if (!rst_n) begin
       entry_due_q1 <= 1'b0;
       entry_due_q2 <= 1'b0;
+      entry_due_q3 <= 1'b0;
       first_q1 <= 1'b0;
       first_q2 <= 1'b0;
       first_q3 <= 1'b0;
       first_q4 <= 1'b0;
+      first_q5 <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
       entry_due_q1 <= rd_en;
       entry_due_q2 <= entry_due_q1;
+      entry_due_q3 <= entry_due_q2;
       first_q1 <= rd_en & (rd_sym[1:0] == 2'd0);
       first_q2 <= first_q1;
       first_q3 <= first_q2;
       first_q4 <= first_q3;
-      sum_valid <= entry_due_q2 & (&entry_take);
+      first_q5 <= first_q4;
+      sum_valid <= entry_due_q3 & (&entry_take);
     end
   end
 
@@ -151,7 +157,7 @@ module meq_combiner
     if (!rst_n) begin
       err_valid <= 1'b0;
     end else begin
-      err_valid <= first_q4;
+      err_valid <= first_q5;
     end
   end
 

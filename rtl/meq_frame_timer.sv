@@ -111,12 +111,25 @@ module meq_frame_timer
     end
   end
 
+  // frame_next - 1, taken from frame so that the decrement runs beside the restart logic
+  logic [7:0] frame_before;
+
+  always_comb begin
+    if (restart || !synced) begin
+      frame_before = 8'hFF;
+    end else if (phase == 5'(FRAME_CYCLES - 1)) begin
+      frame_before = frame;
+    end else begin
+      frame_before = frame - 8'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     psum_sym[1:0] <= psum_slot;
     if (psum_slot == 2'd0) begin
       psum_sym[9:2] <= frame_next;
     end else begin
-      psum_sym[9:2] <= frame_next - 8'd1;
+      psum_sym[9:2] <= frame_before;
     end
   end
 
@@ -145,16 +158,20 @@ module meq_frame_timer
   end
 
   // read schedule
-  // read_en leads the read by one cycle, because the combiner registers it.
-  // The read of slot 3 falls into phase 2 of the next frame.
+  // The read runs one cycle ahead of READ_PHASE, which times the soft output and
+  // the error word, because the alignment entries take a register after forwarding.
+  // read_en leads the read by one more cycle, because the combiner registers it.
+  // The read of slot 3 falls into phase 1 of the next frame.
+  localparam int READ_START = READ_PHASE - 1;
+
   always_comb begin
     read_window = 1'b1;
     read_slot = 2'd0;
     case (phase_next)
-      5'(READ_PHASE - 1): read_slot = 2'd0;
-      5'(READ_PHASE + 3): read_slot = 2'd1;
-      5'(READ_PHASE + 7): read_slot = 2'd2;
-      5'(READ_PHASE + 11 - FRAME_CYCLES): read_slot = 2'd3;
+      5'(READ_START - 1): read_slot = 2'd0;
+      5'(READ_START + 3): read_slot = 2'd1;
+      5'(READ_START + 7): read_slot = 2'd2;
+      5'(READ_START + 11 - FRAME_CYCLES): read_slot = 2'd3;
       default: read_window = 1'b0;
     endcase
   end

@@ -140,13 +140,17 @@ module meq_regressor
   end
 
   // burst engines, one per update unit, with one burst waiting
+  // an engine follows its grants one cycle late, from grant_q
   logic [3:0]               active;
   logic [3:0][9:0]          current;
   logic [3:0][COUNT_W-1:0]  count;
+  logic [3:0]               last;
   logic [3:0]               waiting;
   logic [3:0][9:0]          waiting_sym;
-  logic [3:0]               grant;
-  logic [3:0]               grant_port0;
+  logic [3:0]               grant_q;
+  logic [3:0]               done;
+
+  assign done = grant_q & last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,7 +158,7 @@ module meq_regressor
       waiting <= '0;
     end else begin
       for (int u = 0; u < 4; u++) begin
-        if (active[u] && !(grant[u] && count[u] == COUNT_W'(HIST_BURST - 1))) begin
+        if (active[u] && !done[u]) begin
           if (hist_req[u]) begin
             waiting[u] <= 1'b1;
           end
@@ -170,10 +174,11 @@ module meq_regressor
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 4; u++) begin
-      if (active[u] && !(grant[u] && count[u] == COUNT_W'(HIST_BURST - 1))) begin
-        if (grant[u]) begin
+      if (active[u] && !done[u]) begin
+        if (grant_q[u]) begin
           current[u] <= current[u] - 1'b1;
           count[u] <= count[u] + 1'b1;
+          last[u] <= count[u] == COUNT_W'(HIST_BURST - 2);
         end
         if (hist_req[u]) begin
           waiting_sym[u] <= hist_sym[u];
@@ -181,61 +186,85 @@ module meq_regressor
       end else if (waiting[u]) begin
         current[u] <= waiting_sym[u];
         count[u] <= '0;
+        last[u] <= 1'b0;
         waiting_sym[u] <= hist_sym[u];
       end else begin
         current[u] <= hist_sym[u];
         count[u] <= '0;
+        last[u] <= 1'b0;
       end
+    end
+  end
+
+  // requests as the engines will stand after the grants of the last cycle
+  // A unit granted in the last cycle asks for current - 1, which flips its buffer.
+  // One that took the last entry of its burst sits out a cycle.
+  logic [1:0][3:0] request;
+
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      request[0][u] = active[u] && !done[u] && !(current[u][0] ^ grant_q[u]);
+      request[1][u] = active[u] && !done[u] && (current[u][0] ^ grant_q[u]);
     end
   end
 
   // round-robin grant, two ports a buffer, one while port 0 writes
-  // the first unit in turn gets port 1 and the second port 0
-  logic [1:0][1:0] turn;
-  logic [1:0][1:0] turn_next;
+  // The first unit in turn gets port 1 and the second port 0. turn is one-hot, and
+  // unit v is ahead of unit u when the turn lies after u, up to and including v.
+  logic [1:0][3:0] turn;
+  logic [1:0][3:0] turn_next;
   logic [1:0]      writing;
+  logic [1:0][3:0] pick1;
+  logic [1:0][3:0] pick0;
 
   assign writing[0] = write_valid && !write_sym[0];
   assign writing[1] = write_valid && write_sym[0];
 
-  logic [1:0] granted;
-  logic [1:0] unit;
-
   always_comb begin
-    grant = '0;
-    grant_port0 = '0;
-    turn_next = turn;
-    granted = '0;
-    unit = '0;
     for (int b = 0; b < 2; b++) begin
-      granted = '0;
-      for (int k = 0; k < 4; k++) begin
-        unit = turn[b] + 2'(k);
-        if (active[unit] && current[unit][0] == b[0]) begin
-          if (granted == 2'd0) begin
-            grant[unit] = 1'b1;
-            granted = 2'd1;
-            turn_next[b] = unit + 2'd1;
-          end else if (granted == 2'd1 && !writing[b]) begin
-            grant[unit] = 1'b1;
-            grant_port0[unit] = 1'b1;
-            granted = 2'd2;
-            turn_next[b] = unit + 2'd1;
+      logic [3:0] newest_pick;
+      for (int u = 0; u < 4; u++) begin
+        logic [2:0] ahead;
+        for (int d = 1; d < 4; d++) begin
+          logic turn_between;
+          turn_between = 1'b0;
+          for (int k = 1; k <= d; k++) begin
+            turn_between = turn_between | turn[b][2'(u + k)];
           end
+          ahead[d - 1] = request[b][2'(u + d)] & turn_between;
         end
+        pick1[b][u] = request[b][u] & (ahead == 3'b000);
+        pick0[b][u] = request[b][u] & !writing[b] & (^ahead) & !(&ahead);
       end
+      newest_pick = (pick0[b] != 4'b0000) ? pick0[b] : pick1[b];
+      turn_next[b] = (newest_pick != 4'b0000) ? {newest_pick[2:0], newest_pick[3]} : turn[b];
     end
   end
+
+  // grant registers
+  logic [1:0][3:0] port1_select;
+  logic [1:0][3:0] port0_select;
+  logic [1:0]      writing_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn <= '0;
+      turn <= {4'b0001, 4'b0001};
+      grant_q <= '0;
+      port1_select <= '0;
+      port0_select <= '0;
+      writing_q <= '0;
     end else begin
       turn <= turn_next;
+      grant_q <= pick1[0] | pick0[0] | pick1[1] | pick0[1];
+      port1_select <= pick1;
+      port0_select <= pick0;
+      writing_q <= writing;
     end
   end
 
-  // port registers of both buffers
+  // port registers of both buffers, one cycle after the grant
+  // The write waits a cycle as well, so that it meets the grant that saw it.
+  // write_sym and write_data hold until the next odd sample, at least four cycles on.
   logic [1:0]       port0_en;
   logic [1:0]       port0_we;
   logic [1:0][8:0]  port0_addr;
@@ -252,39 +281,34 @@ module meq_regressor
       port1_en <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        port0_en[b] <= writing[b];
-        port0_we[b] <= writing[b];
-        port1_en[b] <= 1'b0;
-        for (int u = 0; u < 4; u++) begin
-          if (grant[u] && current[u][0] == b[0]) begin
-            if (grant_port0[u]) begin
-              port0_en[b] <= 1'b1;
-            end else begin
-              port1_en[b] <= 1'b1;
-            end
-          end
-        end
+        port0_en[b] <= writing_q[b] | (port0_select[b] != 4'b0000);
+        port1_en[b] <= port1_select[b] != 4'b0000;
       end
+      port0_we <= writing_q;
     end
   end
 
   always_ff @(posedge clk) begin
     port0_wdata <= write_data;
     for (int b = 0; b < 2; b++) begin
-      if (writing[b]) begin
-        port0_addr[b] <= write_sym[9:1];
-      end
+      logic [8:0] read0_addr;
+      logic [8:0] read1_addr;
+      logic [1:0] read0_owner;
+      logic [1:0] read1_owner;
+      read0_addr = '0;
+      read1_addr = '0;
+      read0_owner = '0;
+      read1_owner = '0;
       for (int u = 0; u < 4; u++) begin
-        if (grant[u] && current[u][0] == b[0]) begin
-          if (grant_port0[u]) begin
-            port0_addr[b] <= current[u][9:1];
-            port0_owner[b] <= 2'(u);
-          end else begin
-            port1_addr[b] <= current[u][9:1];
-            port1_owner[b] <= 2'(u);
-          end
-        end
+        read0_addr = read0_addr | ({9{port0_select[b][u]}} & current[u][9:1]);
+        read1_addr = read1_addr | ({9{port1_select[b][u]}} & current[u][9:1]);
+        read0_owner = read0_owner | ({2{port0_select[b][u]}} & 2'(u));
+        read1_owner = read1_owner | ({2{port1_select[b][u]}} & 2'(u));
       end
+      port0_addr[b] <= writing_q[b] ? write_sym[9:1] : read0_addr;
+      port0_owner[b] <= read0_owner;
+      port1_addr[b] <= read1_addr;
+      port1_owner[b] <= read1_owner;
     end
   end
 

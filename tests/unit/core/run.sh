@@ -54,37 +54,37 @@ run() {
 
 # every sample pattern; lane 0 writes one cycle before the read or in its cycle
 for gap in 1 2 3 4 5 6 7 8; do
-  run pattern$gap pass +gap=$gap +delay=8 +cycles=14000 +lat0=128 +lat1=$((gap == 8 ? 129 : 100)) +lat2=110
+  run pattern$gap pass +gap=$gap +delay=8 +cycles=14000 +lat0=127 +lat1=$((gap == 8 ? 128 : 99)) +lat2=109
 done
 
 # a live lane whose entries are always a superframe quarter old
-run late_lane pass +gap=5 +delay=8 +cycles=14000 +lat0=128 +lat1=129 +lat2=140
+run late_lane pass +gap=5 +delay=8 +cycles=14000 +lat0=127 +lat1=128 +lat2=139
 
 # a lane that falls behind the read point in its first superframe after locking, after reset
 # and after a relock that leaves entries of the same index bits from the superframe before
-run fresh pass +gap=3 +delay=1 +cycles=6000 +lat0=2 +lat1=9 +lat2=5 +step_lane=0 +step_start=300 +step_period=40 +step_max=12
-run fresh_relock pass +gap=3 +delay=1 +cycles=6500 +lat0=2 +lat1=9 +lat2=5 +drop0=800 +relock0=1000 +step_lane=0 +step_start=4700 +step_period=40 +step_max=12
+run fresh pass +gap=3 +delay=1 +cycles=6000 +lat0=1 +lat1=8 +lat2=4 +step_lane=0 +step_start=300 +step_period=40 +step_max=12
+run fresh_relock pass +gap=3 +delay=1 +cycles=6500 +lat0=1 +lat1=8 +lat2=4 +drop0=800 +relock0=1000 +step_lane=0 +step_start=4700 +step_period=40 +step_max=12
 
 # read delay limits, with lane 0 stepping across the read point
-run delay1 pass +gap=3 +delay=1 +cycles=14000 +lat0=2 +lat1=9 +lat2=5 +step_lane=0 +step_start=6000 +step_period=50 +step_max=12
-run delay64 pass +gap=6 +delay=64 +cycles=16000 +lat0=1080 +lat1=1079 +lat2=600 +step_lane=1 +step_start=9000 +step_period=200 +step_max=6
-run delay_up pass +gap=2 +delay=1 +delay2=64 +delay_change_at=7001 +cycles=16000 +lat0=3 +lat1=9 +lat2=6
-run delay_down pass +gap=7 +delay=64 +delay2=1 +delay_change_at=9000 +cycles=16000 +lat0=300 +lat1=900 +lat2=1000
-run delay_step pass +gap=4 +delay=8 +delay2=9 +delay_change_at=6008 +cycles=12000 +lat0=128 +lat1=100 +lat2=60
+run delay1 pass +gap=3 +delay=1 +cycles=14000 +lat0=1 +lat1=8 +lat2=4 +step_lane=0 +step_start=6000 +step_period=50 +step_max=12
+run delay64 pass +gap=6 +delay=64 +cycles=16000 +lat0=1079 +lat1=1078 +lat2=599 +step_lane=1 +step_start=9000 +step_period=200 +step_max=6
+run delay_up pass +gap=2 +delay=1 +delay2=64 +delay_change_at=7001 +cycles=16000 +lat0=2 +lat1=8 +lat2=5
+run delay_down pass +gap=7 +delay=64 +delay2=1 +delay_change_at=9000 +cycles=16000 +lat0=299 +lat1=899 +lat2=999
+run delay_step pass +gap=4 +delay=8 +delay2=9 +delay_change_at=6008 +cycles=12000 +lat0=127 +lat1=99 +lat2=59
 
 # lanes that lock late, drop and relock
-run lock pass +gap=5 +delay=8 +cycles=20000 +lat0=100 +lat1=128 +lat2=120 +lock1=5000 +drop2=7000 +relock2=8000 +drop0=15000 +relock0=15001
+run lock pass +gap=5 +delay=8 +cycles=20000 +lat0=99 +lat1=127 +lat2=119 +lock1=5000 +drop2=7000 +relock2=8000 +drop0=15000 +relock0=15001
 
 # resynchronization in mid superframe
-run resync pass +gap=5 +delay=8 +cycles=16000 +lat0=128 +lat1=100 +lat2=110 +resync_at=6103
-run resync_d1 pass +gap=1 +delay=1 +cycles=12000 +lat0=9 +lat1=8 +lat2=3 +resync_at=5000
+run resync pass +gap=5 +delay=8 +cycles=16000 +lat0=127 +lat1=99 +lat2=109 +resync_at=6103
+run resync_d1 pass +gap=1 +delay=1 +cycles=12000 +lat0=8 +lat1=7 +lat2=2 +resync_at=5000
 
 # broken units that the bench must reject
-run mutant_forward fail +gap=5 +delay=8 +cycles=8000 +lat0=128 +lat1=129 +lat2=110 +mutation=forward
-run mutant_gate fail +gap=5 +delay=8 +cycles=8000 +lat0=128 +lat1=129 +lat2=110 +lock1=3000 +mutation=gate
-run mutant_index fail +gap=5 +delay=8 +cycles=8000 +lat0=128 +lat1=129 +lat2=140 +mutation=index
-run mutant_written fail +gap=3 +delay=1 +cycles=6500 +lat0=2 +lat1=9 +lat2=5 +drop0=800 +relock0=1000 +step_lane=0 +step_start=4700 +step_period=40 +step_max=12 +mutation=written
-run mutant_live fail +gap=5 +delay=8 +cycles=8000 +lat0=128 +lat1=129 +lat2=110 +lock1=3000 +mutation=live
+run mutant_forward fail +gap=5 +delay=8 +cycles=8000 +lat0=127 +lat1=128 +lat2=109 +mutation=forward
+run mutant_gate fail +gap=5 +delay=8 +cycles=8000 +lat0=127 +lat1=128 +lat2=109 +lock1=3000 +mutation=gate
+run mutant_index fail +gap=5 +delay=8 +cycles=8000 +lat0=127 +lat1=128 +lat2=139 +mutation=index
+run mutant_written fail +gap=3 +delay=1 +cycles=6500 +lat0=1 +lat1=8 +lat2=4 +drop0=800 +relock0=1000 +step_lane=0 +step_start=4700 +step_period=40 +step_max=12 +mutation=written
+run mutant_live fail +gap=5 +delay=8 +cycles=8000 +lat0=127 +lat1=128 +lat2=109 +lock1=3000 +mutation=live
 
 echo "$count runs, $failed failed"
 [ "$failed" -eq 0 ]

@@ -614,10 +614,10 @@ module tb_core;
       int serial;
       int frame_index;
       j = -1;
-      if (t.phase == READ_PHASE) j = 0;
-      if (t.phase == READ_PHASE + 4) j = 1;
-      if (t.phase == READ_PHASE + 8) j = 2;
-      if (t.phase == READ_PHASE + 12 - FRAME_CYCLES && t.serial > t.first) j = 3;
+      if (t.phase == READ_PHASE - 1) j = 0;
+      if (t.phase == READ_PHASE + 3) j = 1;
+      if (t.phase == READ_PHASE + 7) j = 2;
+      if (t.phase == READ_PHASE + 11 - FRAME_CYCLES && t.serial > t.first) j = 3;
       if (j >= 0) begin
         int n;
         int delay;
@@ -657,9 +657,9 @@ module tb_core;
           end
         end
         if (unknown && all) begin
-          unsure[cycle + 4] = 1'b1;
           unsure[cycle + 5] = 1'b1;
           unsure[cycle + 6] = 1'b1;
+          unsure[cycle + 7] = 1'b1;
           count_unknown_live++;
         end
         s = '{default: 0};
@@ -678,18 +678,18 @@ module tb_core;
             end
           end
         end
-        exp_soft[cycle + 4] = s;
+        exp_soft[cycle + 5] = s;
         if (j == 0) begin
           err_t e;
           e.valid = 1'b1;
           e.i = s.valid ? 8'(slice_error(int'($signed(s.i)))) : 8'd0;
           e.q = s.valid ? 8'(slice_error(int'($signed(s.q)))) : 8'd0;
           e.tag = 8'(n / 4);
-          exp_err[cycle + 5] = e;
+          exp_err[cycle + 6] = e;
           // word 7 of the previous frame, if that frame was sent
           if (t.serial > t.first && !(previous_valid && cycle <= restart_cycle + 2)) begin
             for (int p = 0; p < 3; p++) begin
-              expect_tx(p, cycle + 6, {e.i, e.q}, 1'b0, 1'b0);
+              expect_tx(p, cycle + 7, {e.i, e.q}, 1'b0, 1'b0);
             end
           end
         end
