@@ -36,8 +36,8 @@ R1 to R6 come from the first review and S1 to S5 from the second.
        transmit pins 10 to 19 cycles after the alignment read.
      - high
      - Read delay in whole frames (1 to 64). The error symbol is always the
-       first read of a frame, at phase 7, and its word is on the pins at
-       phase 13 (6 cycles after the read).
+       first read of a frame, at phase 6, and its word is on the pins at
+       phase 13 (7 cycles after the read).
      - Bench run ``test=delays``: the error word's phase and tag at read
        delays 1, 17, 63 and 64, changed during traffic. The project's own
        latency script of the alignment read is not written yet.

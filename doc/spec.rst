@@ -64,13 +64,15 @@ Event                                      Phase
 =========================================  =====================================
 sample *i* of a frame                      2i or 2i+1 (pattern dependent)
 partial sum of symbol 4k+j ready           a+12, with a the phase of sample 2j+1
-alignment read of symbol 4k+j              ``READ_PHASE`` + 4j of frame k+D
+alignment read of symbol 4k+j              ``READ_PHASE`` - 1 + 4j of frame k+D
 soft output of symbol 4k+j                 ``READ_PHASE`` + 4 + 4j of frame k+D
 error word of symbol 4k on tx lanes        ``READ_PHASE`` + 6 of frame k+D
 =========================================  =====================================
 
-``READ_PHASE`` is 7, so the error word is on the transmit pins 6 core cycles
-after the alignment read of its symbol, within the 7-cycle limit. D is the read
+``READ_PHASE`` is 7. The alignment read comes one cycle before it, at phase
+6 + 4j, which leaves a register stage after the forwarding mux, so the error
+word is on the transmit pins 7 core cycles after the alignment read of its
+symbol, at the limit. D is the read
 delay in frames (``CTRL.READ_DELAY``, 1 to 64). Phases of 17 and more fall into
 the next frame. A partial sum is ready when it is held at the top, one cycle
 before it can be on a transmit pin and at the cycle in which it is written into
@@ -413,8 +415,8 @@ the next rising edge. Each macro is reached through ``meq_sram_256x32`` or
 
 The read delay D sets how much lane and PHY delay is absorbed. The remote entry
 of symbol n must be written before its read D frames after the local symbol, so
-the lane delay plus framing must be under 17D core cycles. At D = 64 (10.88 us)
+the lane delay plus framing must be under 17D - 1 core cycles. At D = 64 (10.24 us)
 about 6 symbols are left for framing, elastic buffer and pipeline beyond the
 10.0 us of lane and PHY skew. At D = 64 the local entry of symbol n is read
-(phase 7 + 4j) before instance 3 writes symbol n+256 to the same address (phase
+(phase 6 + 4j) before instance 3 writes symbol n+256 to the same address (phase
 14 + 4j or later).
