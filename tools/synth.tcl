@@ -38,7 +38,12 @@ if {[llength $::env(SYNTH_KEEP_MODULES)] > 0} {
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort high -stages $out_dir/stages
+# the top is built for speed: its balanced build left ripple adders in the combiner that missed the clock by 0.9 ns once placed
+set goal balanced
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+  set goal $::env(SYNTH_GOAL)
+}
+synthesize -effort high -goal $goal -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 stat > $out_dir/stat.txt

@@ -7,6 +7,10 @@ export OPENROAD_EXE := $(PNR_EXE)
 
 SYNTH_THREADS ?= 4
 
+# synthesis goal by level
+SYNTH_GOAL_meq_stream := balanced
+SYNTH_GOAL_meq_top    := speed
+
 # plain flops only; the layout swaps them for their scan twins
 SYNTH_DONT_USE := sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* \
   sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfxbp* sky130_fd_sc_hd__dfrbp* sky130_fd_sc_hd__dfsbp* \
@@ -15,7 +19,7 @@ SYNTH_DONT_USE := sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__
 # $(call synth_run,level,out_dir,sdc,rtl_files,blackboxes,kept_modules)
 define synth_run
 mkdir -p $(2)
-SYNTH_LEVEL=$(1) SYNTH_OUT=$(2) SYNTH_THREADS=$(SYNTH_THREADS) \
+SYNTH_LEVEL=$(1) SYNTH_GOAL=$(SYNTH_GOAL_$(1)) SYNTH_OUT=$(2) SYNTH_THREADS=$(SYNTH_THREADS) \
 SYNTH_STD_LIB=$(SLOW_LIB) SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
 SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_STD_LEF=$(STD_LEF) SYNTH_MACRO_LEFS="$(SRAM_LEFS_PDK)" \
 SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL_DIR=rtl SYNTH_RTL_FILES="$(4)" \
