@@ -4,3 +4,8 @@ synth-1,2026-12-22,df1f869,meq_stream,synthesis,16,16880,-0.87,-78.1,,,,363337,f
 synth-1,2026-12-22,df1f869,meq_top,synthesis,16,9541,-1.89,-203.2,,,,1449347,first-placement.rst
 place-1,2026-12-22,df1f869,meq_stream,placement,16,,-0.12,-0.76,,,,,first-placement.rst
 place-1,2026-12-22,df1f869,meq_top,placement,16,,-4.86,-132,,,,,first-placement.rst
+place-2,2026-12-22,ec26995,meq_stream,placement,18,19205,-0.10,-0.15,,,,387638,placement-taps18.rst
+place-2,2026-12-22,ec26995,meq_top,placement,18,9771,-2.31,-32.15,,,,,placement-taps18.rst
+place-3,2026-12-22,7969b64,meq_top,placement,18,9771,-0.87,-5.48,,,,,placement-taps18.rst
+place-4,2026-12-22,39d0916,meq_stream,placement,18,19205,-0.10,-0.15,,,,387638,placement-taps18.rst
+place-4,2026-12-22,39d0916,meq_top,placement,18,11048,+0.10,0.00,,,,1459307,placement-taps18.rst
