@@ -68,16 +68,16 @@ stitched in the layout, so the RTL ties the top's own chain outputs low.
 Port timing
 ~~~~~~~~~~~
 
-==========================  ============================================================
-Ports                       Budget
-==========================  ============================================================
-``rx_data*``, ``rx_mark*``, changes 2.0 to 7.2 ns after the rising rx_clkN edge at the pin
+===========================  ============================================================
+Ports                        Budget
+===========================  ============================================================
+``rx_data*``, ``rx_mark*``,  changes 2.0 to 7.2 ns after the rising rx_clkN edge at the pin
 ``rx_skip*``
-``tx_*``                    output delay 4.5 ns to core_clk
-``samp_*``                  input delay 4.0 ns to core_clk
-``soft_*``                  output delay 4.7 ns to core_clk
-``s_axi_*``                 8.5 ns each way to ctl_clk
-==========================  ============================================================
+``tx_*``                     output delay 4.5 ns to core_clk
+``samp_*``                   input delay 4.0 ns to core_clk
+``soft_*``                   output delay 4.7 ns to core_clk
+``s_axi_*``                  8.5 ns each way to ctl_clk
+===========================  ============================================================
 
 Partition ports
 ---------------
