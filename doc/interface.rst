@@ -173,7 +173,7 @@ Unnamed bits read as 0 and ignore writes.
   largest value, cleared by a core reset and by any write (WC) to the register,
   which is answered with OKAY. LOCK_LOSS counts losses of lock, not counting a
   lane or core reset. FIFO_HIGH is the elastic buffer's largest
-  occupancy, 0 to 8. DROPs counts errors of stream s dropped for their age and for a full queue,
+  occupancy, 0 to 8. DROPs counts errors of stream s dropped for their age (an error of zero too) and for a full queue,
   and counts nothing while the stream's ADAPT_EN bit is clear. The counters
   clear two core_clk cycles after the core reset is asserted and read 0 until
   it ends.
