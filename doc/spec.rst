@@ -375,6 +375,84 @@ No port accepts a transfer while the logic behind it is in reset. Samples and
 lane words are ignored, transmit lanes send skip words and ``soft_valid`` is low,
 and the AXI4-Lite slave holds its ready outputs low during ctl reset.
 
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 with the long side north, sized so that
+the standard cells of all levels after scan insertion plus the ten SRAMs take
+55% of the top's core. The floorplan generator (flow/floorplan.py) derives
+every size below from the synthesized areas, so the figures follow TAPS; those
+given are for TAPS 18.
+
+=========================================  =====================================
+Quantity                                   Value at TAPS 18
+=========================================  =====================================
+standard cells after scan, all levels      1.02 mm2 (about 142,000 placed cells,
+                                           taps and repair buffers included)
+SRAMs                                      2.09 mm2 (8 x 0.191, 2 x 0.285)
+top core at 55%                            3,011 x 1,882 um (5.67 mm2)
+top die                                    3,055 x 1,926 um
+partition core (die)                       520 x 1,170 um (547 x 1,197 um)
+=========================================  =====================================
+
+The data flow runs from the north edge southward in four bands. The north band
+(150 um) holds the lanes' elastic buffers and synchronizers under their pins,
+the deframers, framers and the sample and soft-output registers. The
+alignment row holds the four alignment SRAMs in pin order (lane 0, lane 1,
+local, lane 2), mirrored so that the write port faces north and the read port
+south, with each top edge 0.8 um above a multiple of 6.9 um. The middle band
+(120 um) holds the combiner, the regressor's arbiter and the partition-port
+registers. The south band holds, from west to east, partitions 0 and 1, the
+two history SRAMs stacked, partitions 3 and 2. Each partition has all its
+signal pins on its north edge, and its tap bank sits flush with its west edge
+with a 40 um column east of it for the adder, addr1 and csb1.
+
+Every macro has a 5 um halo cut from the rows, and rows under 14 um beside a
+macro are dropped, because they would get no tap. The register file sits at
+the west edge beside the AXI4-Lite pins, and the test pins are on the south
+edge.
+
+The requirements give about 4.3 mm2 for the placed block. At that size the
+cells and SRAMs would fill 70% of the core, and the south band cannot hold
+the four partitions beside the history stack, so the outline stays at the
+55% rule and its size is an open item, to be settled with the modem top.
+
+Power
+-----
+
+The top carries met4 straps running north and horizontal met5 straps at a
+27.2 um pitch, offset 13.6 um from the first row. Signals use met1 to met4.
+The SRAMs' supply rings are reachable only from met5, so every SRAM gets met5
+straps across its ring. The partition carries met1 rails, met4 straps and
+met5 straps at the top's pitch and offset. Its supply pins are its met5
+straps, and the top joins each of its own straps to the partition's pin on the
+same track. The static IR-drop limit of 3% is shared, 1.5% inside the
+partition and 1.5% at the top, with 4 mW for each SRAM.
+
+Margins
+-------
+
+=========================================  =====================================
+Margin                                     Value
+=========================================  =====================================
+setup uncertainty                          3% of each period (0.283 ns on
+                                           core_clk); hold 50 ps
+derates                                    5% early and late on cells and nets,
+                                           10% on the SRAMs, which have only a
+                                           typical view
+placement target                           worst setup slack at least -0.47 ns
+                                           (5% of the period) at ss
+crossings                                  at most 5.0 ns, clock latency ignored
+alignment                                  lane delay plus framing under
+                                           17D - 1 core cycles; at D = 64 about
+                                           6 symbols beyond 10.0 us of skew
+history                                    1,024 symbols against a round trip
+                                           of about 525; errors older than 768
+                                           are dropped
+bank                                       TAPS cycles per two errors, 18 of 34
+                                           at TAPS 18
+=========================================  =====================================
+
 Modes
 -----
 
