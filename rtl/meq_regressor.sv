@@ -229,9 +229,9 @@ module meq_regressor
           logic turn_between;
           turn_between = 1'b0;
           for (int k = 1; k <= d; k++) begin
-            turn_between = turn_between | turn[b][2'(u + k)];
+            turn_between = turn_between | turn[b][(u + k) % 4];
           end
-          ahead[d - 1] = request[b][2'(u + d)] & turn_between;
+          ahead[d - 1] = request[b][(u + d) % 4] & turn_between;
         end
         pick1[b][u] = request[b][u] & (ahead == 3'b000);
         pick0[b][u] = request[b][u] & !writing[b] & (^ahead) & !(&ahead);
