@@ -1,0 +1,62 @@
+Mutants and equivalence
+=======================
+
+Mutants
+-------
+
+The sign-off command's mutants check draws 30 mutants over all modules and 20
+more in control logic, and needs 85% and 70% caught.
+
+==========  ========  ===========  ===========  ==============================
+Level       Commit    All          Control      Note
+==========  ========  ===========  ===========  ==============================
+meq_top     efb219a   25 of 30     14 of 20     survivors in the age check,
+                                                reset synchronizers, an idle
+                                                SRAM enable
+meq_top     57f9e70   27 of 30     15 of 20     after the 'ages' run and the
+                                                stronger sweep and workload
+                                                checks
+meq_stream  57f9e70   27 of 30     17 of 20
+==========  ========  ===========  ===========  ==============================
+
+On commit 0ae1f09 the top's check stopped before drawing: with no mutant, the
+runs ``workload`` and ``ages`` failed on the RTL as the check reads it. The
+round-robin search of the history arbiter indexed its request and turn
+vectors with 2-bit casts (``turn[b][2'(u + k)]``), which that reader turned
+into unknowns, so bursts went ungranted. Verilator's own reading, which the
+bench uses, gave the intended modulo-4 wrap. The index is now written as
+``(u + k) % 4``, and the two readings of the arbiter then agreed over 200,000
+random cycles. The mutants check has to be run again on that commit.
+
+Top survivors left at 57f9e70, with the reason none is seen at the ports in
+the functional mode: the alignment write port's idle reads (13), whose data
+nothing uses; ``first_q2`` and ``data_valid`` without reset (23, 30), which
+load from reset registers within the two cycles of synchronized reset;
+``word_index`` without reset (96), which the deframer's clear also resets;
+``psum_due`` before synchronization (110). Survivor 105 (a history read port's
+owner bit) can be seen when two units ask one buffer in the same cycle, and
+93 and 104 were not reached; these three want better tests.
+
+Equivalence
+-----------
+
+The equivalence check (``make eqcheck``, ``make eqcheck-place``) proves the
+synthesized and the placed netlists of both levels equal to the RTL, with the
+SRAMs and the partition compared at their pins and ``scan_en`` held at 0.
+
+=================  ===========  =======  ==========================================
+Netlist            Result       Time     Conditions
+=================  ===========  =======  ==========================================
+meq_stream synth   proved       11 s     unknown RTL values free
+meq_stream placed  proved       17 s     5,387 tap cells dropped
+meq_top synth      proved       3 s      unknown RTL values don't-care, control
+                                         rule off (five clocks)
+meq_top placed     proved       2 s      as above
+=================  ===========  =======  ==========================================
+
+With unknown RTL values left free the top's proof found no answer in 1,172 s
+(357 registers that no reset sets stayed unknown), so the top's job takes
+them as don't-care. The proof then says nothing about those registers before
+their first load, and with the control rule off nothing about glitches on
+clocks and resets or about the clock-domain crossings. A netlist with one
+gate changed (a nand2 made a nor2) is caught at both levels.
