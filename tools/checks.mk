@@ -11,15 +11,15 @@ EQ_ENV = EQ_STD_LIB=$(SLOW_LIB) EQ_SRAM_LIBS="$(SRAM_LIBS)" EQ_RTL_FILES="$(RTL_
   EQ_STAGES=$(BUILD)/synth/stages EQ_ODB=$(RESULTS)/3_place.odb EQ_PNR=$(PNR_EXE) \
   EQ_PLACED_NETLIST=$(EQ_PLACED_NETLIST)
 
-.PHONY: eqcheck eqcheck-place eqcheck-bad fourstate fourstate-bad
+.PHONY: equivalence equivalence-place equivalence-bad fourstate fourstate-bad
 
-eqcheck: macros $(BUILD)/synth/netlist.v
+equivalence: macros $(BUILD)/synth/netlist.v
 	@$(EQ_ENV) sh tools/eqcheck/run.sh $(LEVEL) synth $(CHECK_DIR)/eqcheck/$(LEVEL)/synth
 
-eqcheck-place: macros
+equivalence-place: macros
 	@$(EQ_ENV) sh tools/eqcheck/run.sh $(LEVEL) place $(CHECK_DIR)/eqcheck/$(LEVEL)/place
 
-eqcheck-bad: macros $(BUILD)/synth/netlist.v
+equivalence-bad: macros $(BUILD)/synth/netlist.v
 	@$(EQ_ENV) sh tools/eqcheck/run.sh $(LEVEL) bad $(CHECK_DIR)/eqcheck/$(LEVEL)/bad
 
 # four-state run
