@@ -32,10 +32,10 @@ ci-layout:
 	$(MAKE) early LEVEL=meq_top
 
 ci-equivalence:
-	sh scripts/listed_open.sh equivalence_meq_stream $(MAKE) eqcheck LEVEL=meq_stream
-	sh scripts/listed_open.sh equivalence_meq_top $(MAKE) eqcheck LEVEL=meq_top
-	sh scripts/listed_open.sh equivalence_placed_meq_stream $(MAKE) eqcheck-place LEVEL=meq_stream
-	sh scripts/listed_open.sh equivalence_placed_meq_top $(MAKE) eqcheck-place LEVEL=meq_top
+	sh scripts/listed_open.sh equivalence_meq_stream $(MAKE) equivalence LEVEL=meq_stream
+	sh scripts/listed_open.sh equivalence_meq_top $(MAKE) equivalence LEVEL=meq_top
+	sh scripts/listed_open.sh equivalence_placed_meq_stream $(MAKE) equivalence-place LEVEL=meq_stream
+	sh scripts/listed_open.sh equivalence_placed_meq_top $(MAKE) equivalence-place LEVEL=meq_top
 
 ci-fourstate:
 	$(MAKE) fourstate

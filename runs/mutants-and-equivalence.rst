@@ -40,7 +40,7 @@ owner bit) can be seen when two units ask one buffer in the same cycle, and
 Equivalence
 -----------
 
-The equivalence check (``make eqcheck``, ``make eqcheck-place``) proves the
+The equivalence check (``make equivalence``, ``make equivalence-place``) proves the
 synthesized and the placed netlists of both levels equal to the RTL, with the
 SRAMs and the partition compared at their pins and ``scan_en`` held at 0.
 
