@@ -85,7 +85,9 @@ Partition ports
 ``meq_stream`` is placed four times. Every data port is registered on both sides
 of the boundary, so each crossing costs two cycles. ``core_clk``,
 ``core_rst_n``, ``test_mode``, ``scan_en`` and the scan ports are not
-registered. ``core_rst_n`` is the top's synchronized core reset.
+registered. ``core_rst_n`` comes from a reset synchronizer of the partition's own at
+the top, fed by the core reset pin, so it is asserted asynchronously and
+released on a core_clk edge, in the same cycle as the top's or one apart.
 
 =================  ====  =====  ==============================================================
 Port               Dir   Width  Function

@@ -296,9 +296,20 @@ module meq_top
 
   // streams
   for (genvar p = 0; p < 4; p++) begin : g_stream
+    logic stream_rst_n;
+
+    // each partition gets its own reset synchronizer beside its pins, because the
+    // shared one's buffer tree missed the partitions' recovery time
+    meq_reset_sync u_stream_rst (
+      .clk       (core_clk),
+      .rst_n_in  (core_rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (stream_rst_n)
+    );
+
     meq_stream u_stream (
       .core_clk     (core_clk),
-      .core_rst_n   (core_rst_sync_n),
+      .core_rst_n   (stream_rst_n),
       .test_mode    (test_mode),
       .scan_en      (scan_en),
       .scan_in      (scan_in[3*p +: 3]),
