@@ -16,6 +16,8 @@ Run    Commit    Level       Synthesized     core_clk     Worst path
 3      7969b64   meq_top     9,771           -0.87/-5.48  combiner pair sum, a
                                                           14-bit ripple adder
 4      39d0916   meq_top     11,048          +0.10/0.00
+5      4d2b9fb   meq_top     11,187          +0.19/0.00   (a shared reset tree at
+                                                          -0.53 before, see below)
 =====  ========  ==========  ==============  ===========  ==========================
 
 Run 2 had closed the earlier -4.86 ns, which came from the partition's
@@ -31,6 +33,12 @@ a register follows the forwarding mux (run 3). Run 3's worst path was a
 at this corner, because synthesis judged by its own wire estimate that the
 chain met the clock. Building the top for speed (run 4) adds 1,277 cells at
 the top and leaves +0.10 ns.
+
+After the arbiter's index was rewritten (commit 14df0d6), the top placed at
+-0.53 ns on the recovery path from the shared core reset synchronizer through
+a tree of ten buffers into the partitions' reset pins, timed against the
+partitions' views. Run 5 gives each partition its own reset synchronizer
+beside its pins and places at +0.19 ns.
 
 Run 4 in figures: utilization 0.548 at meq_stream (cells over the core left
 free by the tap bank) and 0.561 at the top (cells of all levels and the ten

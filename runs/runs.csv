@@ -9,3 +9,5 @@ place-2,2026-12-22,ec26995,meq_top,placement,18,9771,-2.31,-32.15,,,,,placement-
 place-3,2026-12-22,7969b64,meq_top,placement,18,9771,-0.87,-5.48,,,,,placement-taps18.rst
 place-4,2026-12-22,39d0916,meq_stream,placement,18,19205,-0.10,-0.15,,,,387638,placement-taps18.rst
 place-4,2026-12-22,39d0916,meq_top,placement,18,11048,+0.10,0.00,,,,1459307,placement-taps18.rst
+place-5,2026-12-22,4d2b9fb,meq_stream,placement,18,19205,-0.10,-0.15,,,,387638,placement-taps18.rst
+place-5,2026-12-22,4d2b9fb,meq_top,placement,18,11187,+0.19,0.00,,,,,placement-taps18.rst
