@@ -17,6 +17,8 @@ meq_top     57f9e70   27 of 30     15 of 20     after the 'ages' run and the
                                                 stronger sweep and workload
                                                 checks
 meq_stream  57f9e70   27 of 30     17 of 20
+meq_top     4d2b9fb   27 of 30     16 of 20     after the arbiter's index fix
+meq_stream  4d2b9fb   26 of 30     17 of 20
 ==========  ========  ===========  ===========  ==============================
 
 On commit 0ae1f09 the top's check stopped before drawing: with no mutant, the
@@ -26,7 +28,7 @@ vectors with 2-bit casts (``turn[b][2'(u + k)]``), which that reader turned
 into unknowns, so bursts went ungranted. Verilator's own reading, which the
 bench uses, gave the intended modulo-4 wrap. The index is now written as
 ``(u + k) % 4``, and the two readings of the arbiter then agreed over 200,000
-random cycles. The mutants check has to be run again on that commit.
+random cycles. The check was run again on commit 4d2b9fb (table above).
 
 Top survivors left at 57f9e70, with the reason none is seen at the ports in
 the functional mode: the alignment write port's idle reads (13), whose data
