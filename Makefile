@@ -2,6 +2,7 @@ LEVEL ?= meq_top
 LEVELS := meq_stream meq_top
 
 FLOW_THREADS ?= 4
+ROUTE_THREADS ?= 8
 
 PDK_DIR    := $(PDK_ROOT)/sky130A/libs.ref
 STD_LIB_DIR := $(PDK_DIR)/sky130_fd_sc_hd/lib
@@ -37,8 +38,8 @@ cat $(2) | sha256sum > $(1).new
 cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
 endef
 
-.PHONY: all synth floorplan place place-all abstract early picture check-floorplan macros FORCE
-all: place-all
+.PHONY: all synth floorplan place place-all final-all cts grt route finish abstract early picture check-floorplan macros FORCE
+all: final-all
 
 macros: $(SRAM_LEFS) $(SRAM_LIBS)
 
@@ -62,9 +63,14 @@ build/meq_top/synth/netlist.v: build/meq_top/synth/inputs.sha $(SRAM_LIBS)
 
 synth: $(BUILD)/synth/netlist.v
 
+# hooks by the stage that sources them
+FLOORPLAN_HOOKS := $(addprefix flow/common/,macro_halo.tcl macro_place.tcl pdn_bridge.tcl pdn_macros.tcl scan_swap.tcl)
+FLOORPLAN_VIEWS_meq_top := $(wildcard build/meq_stream/abstract/meq_stream.lef build/meq_stream/abstract/meq_stream_*.lib)
+PLACE_HOOKS := $(addprefix flow/common/,scan_stitch.tcl tie_padding.tcl)
+
 # floorplan: sizes, pins and macro places come from the synthesized areas
 $(BUILD)/floorplan/inputs.sha: FORCE
-	@$(call stamp,$@,flow/floorplan.py flow/$(LEVEL)/config.mk flow/$(LEVEL)/pdn.tcl flow/common/*.tcl build/meq_stream/synth/area.txt build/meq_top/synth/area.txt)
+	@$(call stamp,$@,flow/floorplan.py flow/$(LEVEL)/config.mk flow/$(LEVEL)/pdn.tcl $(FLOORPLAN_HOOKS) build/meq_stream/synth/area.txt build/meq_top/synth/area.txt $(FLOORPLAN_VIEWS_$(LEVEL)))
 
 $(BUILD)/floorplan/floorplan.mk: $(BUILD)/floorplan/inputs.sha build/meq_stream/synth/netlist.v build/meq_top/synth/netlist.v
 	python3 flow/floorplan.py $(LEVEL) --out $(BUILD)/floorplan
@@ -82,27 +88,72 @@ floorplan: macros $(RESULTS)/1_2_yosys.v $(BUILD)/floorplan/floorplan.mk
 	$(call flow_run,$(LEVEL),floorplan)
 
 $(BUILD)/place/inputs.sha: FORCE
-	@$(call stamp,$@,flow/$(LEVEL)/config.mk flow/common/*.tcl)
+	@$(call stamp,$@,flow/$(LEVEL)/config.mk $(PLACE_HOOKS))
 
 place: floorplan $(BUILD)/place/inputs.sha
 	@if [ $(BUILD)/place/inputs.sha -nt $(RESULTS)/3_1_place_gp_skip_io.odb ]; then rm -f $(RESULTS)/3_*; fi
 	$(call flow_run,$(LEVEL),place)
 	PNR_EXE=$(PNR_EXE) python3 scripts/check_floorplan.py $(LEVEL)
 
-# the partition's abstract from its placed database feeds the top
-STREAM_PLACED := build/meq_stream/results/sky130hd/meq_stream/base/3_place.odb
-build/meq_stream/abstract/meq_stream_slow.lib: $(STREAM_PLACED) constraints/meq_stream.func.sdc flow/common/abstract.tcl flow/common/macro_views.py
-	$(call abstract_run,slow,$(SLOW_LIB),$(STREAM_PLACED),build/meq_stream/abstract)
-	$(call abstract_run,fast,$(FAST_LIB),$(STREAM_PLACED),build/meq_stream/abstract)
-	$(call abstract_run,typical,$(TYP_LIB),$(STREAM_PLACED),build/meq_stream/abstract)
+# later stages: each is redone when its settings or hooks change
+$(BUILD)/cts/inputs.sha: FORCE
+	@$(call stamp,$@,flow/$(LEVEL)/config.mk flow/common/config.mk flow/common/post_cts.tcl constraints/$(LEVEL).func.sdc)
+
+cts: place $(BUILD)/cts/inputs.sha
+	@if [ $(BUILD)/cts/inputs.sha -nt $(RESULTS)/4_1_cts.odb ]; then rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*; fi
+	$(call flow_run,$(LEVEL),cts)
+
+$(BUILD)/grt/inputs.sha: FORCE
+	@$(call stamp,$@,flow/common/pre_grt.tcl flow/common/post_grt.tcl)
+
+grt: cts $(BUILD)/grt/inputs.sha
+	@if [ $(BUILD)/grt/inputs.sha -nt $(RESULTS)/5_1_grt.odb ]; then rm -f $(RESULTS)/5_* $(RESULTS)/6_*; fi
+	$(call flow_run,$(LEVEL),grt)
+
+# detailed routing is most of the run and gets more threads; results repeat at a fixed count
+route: grt
+	$(MAKE) FLOW_THREADS=$(ROUTE_THREADS) route-stage
+
+route-stage:
+	$(call flow_run,$(LEVEL),route)
+
+finish: route
+	$(call flow_run,$(LEVEL),finish)
+
+# the partition's views feed the top: from the routed partition with its parasitics, or from the
+# placed one (ABSTRACT_SOURCE=place) so that the top can be placed before the partition is routed
+ABSTRACT_SOURCE ?= final
+STREAM_RESULTS := build/meq_stream/results/sky130hd/meq_stream/base
+ABSTRACT_DB_place := $(STREAM_RESULTS)/3_place.odb
+ABSTRACT_DB_final := $(STREAM_RESULTS)/6_final.odb
+ABSTRACT_SPEF_final := $(STREAM_RESULTS)/6_final.spef
+ABSTRACT_DB := $(ABSTRACT_DB_$(ABSTRACT_SOURCE))
+ABSTRACT_SPEF := $(ABSTRACT_SPEF_$(ABSTRACT_SOURCE))
+
+build/meq_stream/abstract/inputs.sha: FORCE
+	@$(call stamp,$@,$(ABSTRACT_DB) $(ABSTRACT_SPEF) constraints/meq_stream.func.sdc flow/common/abstract.tcl flow/common/macro_views.py)
+
+build/meq_stream/abstract/meq_stream_slow.lib: build/meq_stream/abstract/inputs.sha
+	$(call abstract_run,slow,$(SLOW_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF))
+	$(call abstract_run,fast,$(FAST_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF))
+	$(call abstract_run,typical,$(TYP_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF))
 	python3 flow/common/macro_views.py abstract build/meq_stream/abstract/meq_stream_bloated.lef build/meq_stream/abstract/meq_stream.lef
 
-abstract: build/meq_stream/abstract/meq_stream_slow.lib
+build/meq_stream/abstract/meq_stream.gds: $(STREAM_RESULTS)/6_final.gds flow/common/gds_pins.py
+	$$PYTHON_EXE flow/common/gds_pins.py $< $@
+
+abstract: build/meq_stream/abstract/meq_stream_slow.lib $(if $(filter final,$(ABSTRACT_SOURCE)),build/meq_stream/abstract/meq_stream.gds)
 
 place-all:
 	$(MAKE) place LEVEL=meq_stream
-	$(MAKE) abstract
+	$(MAKE) abstract ABSTRACT_SOURCE=place
 	$(MAKE) place LEVEL=meq_top
+
+# both levels to GDS, the partition first
+final-all:
+	$(MAKE) finish LEVEL=meq_stream
+	$(MAKE) abstract ABSTRACT_SOURCE=final
+	$(MAKE) finish LEVEL=meq_top
 
 # the sign-off's early check of constraints and taps on the placed layout
 PLACED_DEF = $(BUILD)/place/placed.def

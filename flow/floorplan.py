@@ -44,6 +44,7 @@ EAST_COLUMN = 40.0
 LEAST_CHANNEL = 20.0
 STREAM_MARGIN_X = 13.8
 STREAM_MARGIN_Y = 13.6
+BANK_CHANNEL = 24.0
 
 
 def snap(value, grid):
@@ -233,8 +234,8 @@ def stream_files(size, out):
     # south over its write register, and addr1 and csb1 on the east side beside the adder
     bank_w, bank_h = size["sram"][SRAM_256]
     bank_x = core[0]
-    bank_top = snap_down(core[1] + 60.0 + bank_h, SRAM_GRID) + SRAM_GRID_OFFSET
-    if bank_top - bank_h < core[1] + 60.0:
+    bank_top = snap_down(core[1] + BANK_CHANNEL + bank_h, SRAM_GRID) + SRAM_GRID_OFFSET
+    if bank_top - bank_h < core[1] + BANK_CHANNEL:
         bank_top += SRAM_GRID
     bank_y = round(bank_top - bank_h, 3)
     macros = [
@@ -243,6 +244,11 @@ def stream_files(size, out):
         "# tap bank",
         f"set bank [lindex [macro_instances {SRAM_256}] 0]",
         f"place_at [$bank getName] {bank_x} {bank_y} R0",
+        "",
+        "# Every net to the bank's south and west pins runs through the channel under it and the east column.",
+        "# Logic placed there crowded both, so the placer is kept out of them.",
+        f"soft_blockage {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {bank_y - 5.0:.3f}",
+        f"soft_blockage {bank_x + bank_w + 5.0:.3f} {core[1]:.3f} {core[2]:.3f} {bank_top:.3f}",
     ]
     write_common(out, die, core, pins, macros, extra={"bank": [bank_x, bank_y, bank_top]})
     return die, core

@@ -14,18 +14,22 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # A placed partition has no clock tree yet, and its single clock net of some 3,700 sinks gave the view
 # 21 ns of insertion and 28 ns of clock-to-output. A tree is built here, in this session only, so that
 # the view carries a tree's insertion and clock slew; the database is not written back.
-set tree_built 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match clkbuf_* [$inst getName]] } {
-    set tree_built 1
-    break
+if { $::env(ABSTRACT_SPEF) != "" } {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  set tree_built 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match clkbuf_* [$inst getName]] } {
+      set tree_built 1
+      break
+    }
   }
+  if { !$tree_built } {
+    clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+      -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+  }
+  estimate_parasitics -placement
 }
-if { !$tree_built } {
-  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-}
-estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 report_clock_latency > $::env(ABSTRACT_OUT)/latency_$corner.txt

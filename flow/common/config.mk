@@ -45,6 +45,7 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/tie_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_grt.tcl
 export PROJECT_FLOW = $(PROJECT_ROOT)/flow
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/common/pdn_bridge.tcl

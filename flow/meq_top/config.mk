@@ -5,7 +5,7 @@ PARTITION := $(abspath $(LEVEL_DIR)/../../build/meq_stream/abstract)
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 MACRO_LIBS = $(foreach m,$(SRAMS),$(abspath $(LEVEL_DIR)/../../build/macros/$(m).lib))
 MACRO_LEFS = $(foreach m,$(SRAMS),$(abspath $(LEVEL_DIR)/../../build/macros/$(m).lef)) $(PARTITION)/meq_stream.lef
-MACRO_GDS  = $(foreach m,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
+MACRO_GDS  = $(foreach m,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds) $(PARTITION)/meq_stream.gds
 
 include $(LEVEL_DIR)/../common/config.mk
 
