@@ -27,8 +27,8 @@ ASPECT = 1.6
 PLACED_AREA_UM2 = 4.3e6
 
 # bands of meq_top, north to south
-NORTH_BAND = 150.0
-MIDDLE_BAND = 120.0
+NORTH_BAND = 100.0
+MIDDLE_BAND = 170.0
 SRAM_GAP = 60.0
 SRAM_GRID = 6.9
 SRAM_GRID_OFFSET = 0.8
@@ -42,6 +42,8 @@ MET5_OFFSET = 13.6
 TOP_MARGIN = 8 * ROW_H
 EAST_COLUMN = 40.0
 LEAST_CHANNEL = 20.0
+# the grid reaches the outer partitions only through their inner channel, and pdngen left 20 um empty
+OUTER_CHANNEL = 30.0
 STREAM_MARGIN_X = 13.8
 STREAM_MARGIN_Y = 13.6
 BANK_CHANNEL = 24.0
@@ -302,7 +304,11 @@ def top_files(size, out):
     free = core_w - 4 * stream_die_w - hist_w
     if free < 4 * LEAST_CHANNEL:
         sys.exit(f"south band is {4 * LEAST_CHANNEL - free:.0f} um short of its channels")
-    channel = free / 4 - 1.0
+    # the history stack's channels carry its read data and addresses north to the middle band, so
+    # they get what the two outer channels, which carry only test pins, do not need
+    outer_channel = OUTER_CHANNEL
+    inner_channel = (free - 2 * outer_channel) / 2 - 1.0
+    channels = [outer_channel, inner_channel, inner_channel, outer_channel]
     # the partitions' met5 straps continue the top's, so their origin sits on the strap pitch
     stream_y = round(core[1] - STREAM_MARGIN_Y, 3)
     x = core[0]
@@ -310,10 +316,10 @@ def top_files(size, out):
     for index in range(5):
         if index == 2:
             hist_x = snap(x, SITE_W)
-            x = hist_x + hist_w + channel
+            x = hist_x + hist_w + channels[index]
             continue
         stream_x.append(snap(x, SITE_W))
-        x = stream_x[-1] + stream_die_w + channel
+        x = stream_x[-1] + stream_die_w + channels[min(index, 3)]
     stream_order = [0, 1, 3, 2]
     hist_top_upper = snap_down(align_y - MIDDLE_BAND, SRAM_GRID) + SRAM_GRID_OFFSET
     hist_y_upper = round(hist_top_upper - hist_h, 3)
@@ -333,17 +339,16 @@ def top_files(size, out):
     macros = ["set block [ord::get_db_block]", "", "# alignment row, in pin order"]
     for index, pattern in enumerate(["*u_align0.*", "*u_align1.*", "*u_align_local.*", "*u_align2.*"]):
         macros.append(f"place_at [instance_named {SRAM_256} {pattern}] {align_x[index]} {align_y} MX")
-    macros += ["", "# history stack under the combiner"]
-    macros.append(f"place_at [instance_named {SRAM_512} *u_hist_even.*] {hist_x} {hist_y_upper} R0")
+    macros += ["", "# history stack under the combiner, the upper one mirrored so that its port 0 faces the middle band"]
+    macros.append(f"place_at [instance_named {SRAM_512} *u_hist_even.*] {hist_x} {hist_y_upper} MX")
     macros.append(f"place_at [instance_named {SRAM_512} *u_hist_odd.*] {hist_x} {hist_y_lower} R0")
     macros += ["", "# partitions, west to east"]
     for slot_index, stream in enumerate(stream_order):
         macros.append(f"place_at [instance_named meq_stream *g_stream*{stream}*.u_stream] "
                       f"{stream_x[slot_index]} {stream_y} R0")
-    macros += ["", "# soft blockages over the channels; the halos round the macros are the flow's"]
-    for index in range(3):
-        left = align_x[index] + align_w + 5.0
-        macros.append(f"soft_blockage {left:.3f} {align_y:.3f} {align_x[index + 1] - 5.0:.3f} {align_top:.3f}")
+    # soft blockages over the narrow channels; the halos round the macros are the flow's. The wide
+    # spaces between the alignment SRAMs stay open, so that the north band's logic can spread there.
+    macros += ["", "# soft blockages over the channels"]
     macros.append(f"soft_blockage {hist_x:.3f} {hist_top_lower + 5.0:.3f} {hist_x + hist_w:.3f} {hist_y_upper - 5.0:.3f}")
     band_top = stream_y + stream_die_h
     edges = [stream_x[0], stream_x[0] + stream_die_w, stream_x[1], stream_x[1] + stream_die_w, hist_x, hist_x + hist_w,

@@ -20,7 +20,8 @@ MFG = 0.005
 ORIENTATIONS = [
     ("sky130_sram_1kbyte_1rw1r_32x256_8", r".*u_align.*", "MX"),
     ("sky130_sram_1kbyte_1rw1r_32x256_8", r".*u_tap_bank.*", "R0"),
-    ("sky130_sram_2kbyte_1rw1r_32x512_8", r".*u_hist_.*", "R0"),
+    ("sky130_sram_2kbyte_1rw1r_32x512_8", r".*u_hist_even.*", "MX"),
+    ("sky130_sram_2kbyte_1rw1r_32x512_8", r".*u_hist_odd.*", "R0"),
     ("meq_stream", r".*", "R0"),
 ]
 

@@ -2,6 +2,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(MEQ_SDC)
 set_propagated_clock [all_clocks]
+if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
+  source $::env(CLOCK_BALANCE_TCL)
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -16,3 +16,8 @@ export FAST_LIB_FILES += $(PARTITION)/meq_stream_fast.lib
 # four chains with a lockup latch at each change of clock domain
 export SCAN_CHAINS = 4
 export PLACE_DENSITY = 0.60
+
+# clock trees: skew bounded, since the builder otherwise spends it on timing, and ctl_clk's tree may
+# wait for core_clk's, whose registers it exchanges data with
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.3 -latency_for_inputs trees
+export CLOCK_BALANCE_TCL = $(LEVEL_DIR)/clock_balance.tcl
