@@ -87,8 +87,10 @@ foreach lane {0 1 2} {
 # resets: each reset pin is asynchronous and enters through a two-stage synchronizer,
 # so its path is bounded for skew between the stages and has no hold check. Each pin is launched
 # in its own domain, or the bound would not reach the run-state synchronizers whose data input it drives.
-set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_input_delay {*}$ctl_outside 0.0 [get_ports ctl_rst_n]
+# The bound counts from the pin, not from the mean arrival of the tree, since nothing outside
+# times these pins against the clock.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock ctl_clk 0.0 [get_ports ctl_rst_n]
 foreach lane {0 1 2} {
   set_input_delay -clock rx_clk$lane 0.0 [get_ports rx_rst_n$lane]
 }
