@@ -5,7 +5,7 @@ patience = 3
 [files]
 synth = "build/meq_stream/synth/netlist.v"
 def = "build/meq_stream/results/sky130hd/meq_stream/base/6_final.def"
-gds = "build/meq_stream/results/sky130hd/meq_stream/base/6_final.gds"
+gds = "build/meq_stream/abstract/meq_stream.gds"
 
 [[mode]]
 name = "func"
@@ -48,3 +48,10 @@ input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 5
+
+# the SRAM's view limits every input to 0.04 ns of slew, which no cell of the library reaches at
+# these loads; the inputs are held to the SDC's limit instead (its read and write timing is
+# characterised over the slews that the view's tables span)
+[[timing.macro_pin]]
+name = ["u_tap_bank.u_macro/addr0*", "u_tap_bank.u_macro/addr1*", "u_tap_bank.u_macro/din0*", "u_tap_bank.u_macro/wmask0*", "u_tap_bank.u_macro/csb0", "u_tap_bank.u_macro/csb1", "u_tap_bank.u_macro/web0"]
+reason = "the SRAM view's 0.04 ns input slew limit is below what any sky130_fd_sc_hd driver gives at the pin's load; the pins are held to the SDC's limit"

@@ -26,7 +26,7 @@ lef = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[macro]]
 name = "meq_stream"
 lef = "build/meq_stream/abstract/meq_stream.lef"
-gds = "build/meq_stream/results/sky130hd/meq_stream/base/6_final.gds"
+gds = "build/meq_stream/abstract/meq_stream.gds"
 lib = { slow = "build/meq_stream/abstract/meq_stream_slow.lib", typical = "build/meq_stream/abstract/meq_stream_typical.lib", fast = "build/meq_stream/abstract/meq_stream_fast.lib" }
 
 [[inserted]]
@@ -64,3 +64,9 @@ input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# the SRAMs' views limit every input to 0.04 ns of slew, which no cell of the library reaches at
+# these loads; the inputs are held to the SDC's limit instead
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/din0*", "*u_macro/wmask0*", "*u_macro/csb0", "*u_macro/csb1", "*u_macro/web0"]
+reason = "the SRAM views' 0.04 ns input slew limit is below what any sky130_fd_sc_hd driver gives at the pins' load; the pins are held to the SDC's limit"
