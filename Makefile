@@ -38,7 +38,7 @@ cat $(2) | sha256sum > $(1).new
 cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
 endef
 
-.PHONY: all synth floorplan place place-all final-all cts grt route finish abstract early picture check-floorplan macros FORCE
+.PHONY: all synth floorplan place place-all final-all cts grt route finish abstract early picture picture-final check-floorplan macros FORCE
 all: final-all
 
 macros: $(SRAM_LEFS) $(SRAM_LIBS)
@@ -140,7 +140,7 @@ build/meq_stream/abstract/meq_stream_slow.lib: build/meq_stream/abstract/inputs.
 	python3 flow/common/macro_views.py abstract build/meq_stream/abstract/meq_stream_bloated.lef build/meq_stream/abstract/meq_stream.lef
 
 build/meq_stream/abstract/meq_stream.gds: $(STREAM_RESULTS)/6_final.gds flow/common/gds_pins.py
-	$$PYTHON_EXE flow/common/gds_pins.py $< $@
+	python3 flow/common/gds_pins.py $< $@
 
 abstract: build/meq_stream/abstract/meq_stream_slow.lib $(if $(filter final,$(ABSTRACT_SOURCE)),build/meq_stream/abstract/meq_stream.gds)
 
@@ -163,13 +163,21 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb
 early: $(PLACED_DEF)
 	timeout 3600 signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) --out build/signoff/$(LEVEL).early
 
-# a picture of the placed level, drawn by OpenROAD's viewer without a display
+# a picture of the placed or routed level, drawn by OpenROAD's viewer without a display
 PICTURE_LEFS = $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS) $(if $(filter meq_top,$(LEVEL)),build/meq_stream/abstract/meq_stream.lef)
+PICTURE_RESOLUTION = $(if $(filter meq_top,$(LEVEL)),2.0,0.5)
 picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PLACED_DEF) \
-	  PICTURE_OUT=$(BUILD)/place/$(LEVEL)_placed.png PICTURE_RESOLUTION=$(if $(filter meq_top,$(LEVEL)),2.0,0.5) \
-	  timeout 600 openroad -exit -no_init -threads $(FLOW_THREADS) scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1 \
-	  || (tail -20 $(BUILD)/place/picture.log; false)
+	$(call picture_run,$(PLACED_DEF),$(BUILD)/place/$(LEVEL)_placed.png)
+
+picture-final: $(RESULTS)/6_final.def
+	$(call picture_run,$<,$(BUILD)/$(LEVEL)_final.png)
+
+define picture_run
+QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(1) \
+  PICTURE_OUT=$(2) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+  timeout 600 openroad -exit -no_init -threads $(FLOW_THREADS) scripts/layout_picture.tcl > $(2).log 2>&1 \
+  || (tail -20 $(2).log; false)
+endef
 
 check-floorplan:
 	PNR_EXE=$(PNR_EXE) python3 scripts/check_floorplan.py $(LEVEL)

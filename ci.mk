@@ -20,14 +20,14 @@ ci-units:
 	sh tests/unit/top/run.sh
 	sh tests/unit/stream/run.sh 18
 
-# design description, testbench and mutants at each level
+# design description, testbench, coverage and mutants at each level
 ci-bench:
-	signoff run signoff/meq_stream.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/meq_stream.bench
-	signoff run signoff/meq_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/meq_top.bench
+	signoff run signoff/meq_stream.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/meq_stream.bench
+	signoff run signoff/meq_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/meq_top.bench
 
-# both levels placed at full size, held to the floorplan, and their constraints judged on the placed designs
+# both levels at full size to GDS, held to the floorplan, and their constraints judged on the placed designs
 ci-layout:
-	$(MAKE) place-all
+	$(MAKE) final-all
 	$(MAKE) early LEVEL=meq_stream
 	$(MAKE) early LEVEL=meq_top
 
