@@ -2,6 +2,9 @@ include = "signoff/meq_top.limits.toml"
 design = "designs/meq_top.json"
 patience = 4
 
+# ctl_clk comes from the same PLL as core_clk at half its rate, edge-aligned, and the two are timed together
+related_clocks = [["core_clk", "ctl_clk"]]
+
 [files]
 synth = "build/meq_top/synth/netlist.v"
 def = "build/meq_top/results/sky130hd/meq_top/base/6_final.def"
@@ -70,3 +73,32 @@ load_ff = 10
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/din0*", "*u_macro/wmask0*", "*u_macro/csb0", "*u_macro/csb1", "*u_macro/web0"]
 reason = "the SRAM views' 0.04 ns input slew limit is below what any sky130_fd_sc_hd driver gives at the pins' load; the pins are held to the SDC's limit"
+
+# clock-domain crossings of the receive lanes and the asynchronous reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.u_fifo.read_gray", "g_lane[*].u_lane.u_fifo.write_gray"]
+reason = "elastic-buffer pointers, Gray-coded, each bit into a two-stage synchronizer of the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane.u_fifo.entry"]
+to = ["g_lane[*].u_lane.u_fifo.word_data", "g_lane[*].u_lane.u_fifo.word_mark"]
+reason = "buffer words, taken only behind the synchronized write pointer, two core cycles after they were written"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_lane[*].u_lane.core_run"]
+to = ["g_lane[*].u_lane.u_rx_reset.stage1", "g_lane[*].u_lane.u_rx_reset.stage2"]
+reason = "the lane's core-side run state resets the rx side through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ctl_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2"]
+modes = ["func"]
+reason = "asynchronous reset pins, each asserted at once and released through a two-stage reset synchronizer of the domain it resets"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "negative-level lockup latches where a top scan chain changes clock domain; transparent only in shift"
