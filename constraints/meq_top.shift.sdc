@@ -60,6 +60,18 @@ set_output_delay {*}$ctl_outside -min 0.0 $axi_outputs
 # rx_clkN: receive lanes
 foreach lane {0 1 2} {
   set lane_inputs [get_ports [list rx_data$lane* rx_mark$lane rx_skip$lane]]
-  set_input_delay -clock rx_clk$lane -max 12.0 $lane_inputs
-  set_input_delay -clock rx_clk$lane -min 2.0 $lane_inputs
+  set lane_outside [at_mean_arrival rx_clk$lane]
+  set_input_delay {*}$lane_outside -max 12.0 $lane_inputs
+  set_input_delay {*}$lane_outside -min 2.0 $lane_inputs
+}
+
+# rx_clkN and core_clk: the lanes' crossings keep the bound of the func mode and have no hold check.
+# In shift every flop takes its scan input, so the crossing registers' data pins carry nothing, and the
+# short rx trees end about 2.5 ns before core_clk's. Scan chains cross these domains only through
+# negative-level lockup latches, which hold their data for half a shift period.
+foreach lane {0 1 2} {
+  set_max_delay 5.0 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
+  set_max_delay 5.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
 }
