@@ -32,6 +32,13 @@ def abstract_view(text):
         pin = re.search(rf"^\s*PIN {supply}\n(.*?)^\s*END {supply}$", head, flags=re.M | re.S)
         if not pin or "LAYER met5 ;" not in pin.group(1):
             sys.exit(f"supply pin {supply} has no met5 strap")
+
+    # The abstract ties each input's gate area to the layer on which the partition's own wire reaches the
+    # gate, so the top's router saw no gate under its lower wires and left one at 738 times the gate area
+    # in met3 side area, which the sign-off counts. The area is given for every layer.
+    head, count = re.subn(r"ANTENNAGATEAREA ([0-9.]+) LAYER met[0-9] ;", r"ANTENNAGATEAREA \1 ;", head)
+    if count == 0:
+        sys.exit("no gate area on the partition's inputs")
     return head + separator + obstructions
 
 

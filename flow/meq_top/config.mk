@@ -21,3 +21,7 @@ export PLACE_DENSITY = 0.60
 # wait for core_clk's, whose registers it exchanges data with
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.3 -latency_for_inputs trees
 export CLOCK_BALANCE_TCL = $(LEVEL_DIR)/clock_balance.tcl
+
+# repair keeps margins on slew and load: antenna diodes added after repair pushed long nets over the limits
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
