@@ -183,4 +183,6 @@ check-floorplan:
 	PNR_EXE=$(PNR_EXE) python3 scripts/check_floorplan.py $(LEVEL)
 
 include tools/checks.mk
+include tests/checks.mk
+include scripts/checks.mk
 include ci.mk

@@ -2,9 +2,9 @@
 
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-model ci-units ci-bench ci-layout ci-equivalence ci-fourstate
+.PHONY: ci ci-model ci-units ci-bench ci-layout ci-equivalence ci-fourstate ci-checks
 
-ci: ci-model ci-bench ci-layout ci-equivalence ci-fourstate
+ci: ci-model ci-bench ci-layout ci-equivalence ci-fourstate ci-checks
 	@echo "ci: all checks passed"
 
 # reference model and the cases it writes
@@ -39,3 +39,9 @@ ci-equivalence:
 
 ci-fourstate:
 	$(MAKE) fourstate
+
+# own checks of the RTL and the routed layouts, each also run on a bad input that must fail
+ci-checks:
+	$(MAKE) latency latency-bad
+	$(MAKE) scan-fourstate scan-fourstate-bad scan
+	$(MAKE) layout-checks layout-checks-bad

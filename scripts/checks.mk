@@ -1,0 +1,157 @@
+# layout and timing checks of both levels
+
+LAYOUT_CHECK_DIR ?= build/checks
+STA_EXE ?= sta
+CHECK_THREADS ?= 4
+STREAM_RESULTS := build/meq_stream/results/sky130hd/meq_stream/base
+TOP_RESULTS    := build/meq_top/results/sky130hd/meq_top/base
+SLOW_CORNER := ss_100C_1v60
+FAST_CORNER := ff_n40C_1v95
+
+# flat inputs: the final netlists and extracted parasitics, or with FLAT_SOURCE=estimated the netlists of the
+# latest database of each level with parasitics estimated from its placement
+FLAT_SOURCE ?= final
+FLAT_DIR = $(LAYOUT_CHECK_DIR)/flat/$(FLAT_SOURCE)
+ifeq ($(FLAT_SOURCE),estimated)
+ESTIMATE_STREAM_DB ?= $(lastword $(wildcard $(addprefix $(STREAM_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+ESTIMATE_TOP_DB    ?= $(lastword $(wildcard $(addprefix $(TOP_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+FLAT_PARTITION_NETLIST ?= $(FLAT_DIR)/meq_stream.v
+FLAT_TOP_NETLIST       ?= $(FLAT_DIR)/meq_top.v
+FLAT_PARTITION_SPEF_SLOW ?= $(FLAT_DIR)/meq_stream_estimated.spef
+FLAT_TOP_SPEF_SLOW       ?= $(FLAT_DIR)/meq_top_estimated.spef
+else
+FLAT_PARTITION_NETLIST ?= $(STREAM_RESULTS)/6_final.v
+FLAT_TOP_NETLIST       ?= $(TOP_RESULTS)/6_final.v
+FLAT_PARTITION_SPEF_SLOW ?= $(STREAM_RESULTS)/6_final.spef
+FLAT_TOP_SPEF_SLOW       ?= $(TOP_RESULTS)/6_final.spef
+endif
+FLAT_PARTITION_SPEF_FAST ?= $(FLAT_PARTITION_SPEF_SLOW)
+FLAT_TOP_SPEF_FAST       ?= $(FLAT_TOP_SPEF_SLOW)
+FLAT_PATHS ?= 10
+
+# databases of the level checks
+LEVEL_STAGE ?= 6_final
+LEVEL_DIR = $(LAYOUT_CHECK_DIR)/level/$(LEVEL_STAGE)
+LEVEL_FACTS = $(LEVEL_DIR)/meq_stream.jsonl $(LEVEL_DIR)/meq_top.jsonl
+
+# limits may be tightened for a trial, as in CLOCK_TREE_ARGS='--target core_clk,0.01,4.5'
+CLOCK_TREE_ARGS ?= --ctl-balance 0.3
+FLAT_TIMING_ARGS ?=
+GRAY_BUS_ARGS ?=
+HOLD_BUFFER_ARGS ?=
+UTILIZATION_ARGS ?=
+
+# each check writes its report and passes on its exit code
+define layout_check
+@mkdir -p $(LAYOUT_CHECK_DIR); python3 scripts/layout_checks.py $(1) > $(LAYOUT_CHECK_DIR)/$(2).txt 2>&1; \
+  status=$$?; cat $(LAYOUT_CHECK_DIR)/$(2).txt; exit $$status
+endef
+
+.PHONY: layout-checks clock-tree flat-timing gray-bus hold-buffers utilization layout-checks-bad
+
+layout-checks: clock-tree flat-timing gray-bus hold-buffers utilization
+
+# netlists and estimated parasitics of the latest databases
+$(LAYOUT_CHECK_DIR)/flat/estimated/meq_stream.v $(LAYOUT_CHECK_DIR)/flat/estimated/meq_stream_estimated.spef: $(ESTIMATE_STREAM_DB) scripts/export_level.tcl
+	$(call export_level,$(ESTIMATE_STREAM_DB),meq_stream)
+
+$(LAYOUT_CHECK_DIR)/flat/estimated/meq_top.v $(LAYOUT_CHECK_DIR)/flat/estimated/meq_top_estimated.spef: $(ESTIMATE_TOP_DB) scripts/export_level.tcl
+	$(call export_level,$(ESTIMATE_TOP_DB),meq_top)
+
+# $(call export_level,db,level)
+define export_level
+@test -n "$(1)" || (echo "FAIL export: no database of $(2)"; false)
+mkdir -p $(LAYOUT_CHECK_DIR)/flat/estimated
+EXPORT_TECH_LEF=$(TECH_LEF) EXPORT_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" EXPORT_DB=$(1) \
+  EXPORT_NETLIST=$(LAYOUT_CHECK_DIR)/flat/estimated/$(2).v EXPORT_SPEF=$(LAYOUT_CHECK_DIR)/flat/estimated/$(2)_estimated.spef \
+  EXPORT_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+  timeout 900 $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/export_level.tcl > $(LAYOUT_CHECK_DIR)/flat/estimated/$(2).log 2>&1 \
+  || (tail -20 $(LAYOUT_CHECK_DIR)/flat/estimated/$(2).log; false)
+endef
+
+# the flat design at one corner; a missing final input is reported by the probe's recipe, not by make
+FLAT_FILES = $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(sort $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) \
+  $(FLAT_PARTITION_SPEF_SLOW) $(FLAT_PARTITION_SPEF_FAST))
+FLAT_INPUTS = $(if $(filter estimated,$(FLAT_SOURCE)),$(FLAT_FILES),$(wildcard $(FLAT_FILES))) \
+  constraints/meq_top.func.sdc scripts/flat_probe.tcl $(SRAM_LIBS)
+
+# $(call flat_probe,corner,std_lib,top_spef,partition_spef)
+define flat_probe
+@for input in $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(3) $(4); do \
+  test -f $$input || { echo "FAIL flat $(1): missing $$input"; exit 1; }; done
+mkdir -p $(FLAT_DIR)
+FLAT_OUT=$(FLAT_DIR)/$(1).jsonl.part FLAT_CORNER=$(1) FLAT_LIBS="$(2) $(SRAM_LIBS)" \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+  FLAT_TOP_SPEF=$(3) FLAT_PARTITION_SPEF=$(4) FLAT_SDC=constraints/meq_top.func.sdc FLAT_PATHS=$(FLAT_PATHS) \
+  timeout 1800 $(STA_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_probe.tcl > $(FLAT_DIR)/$(1).log 2>&1 \
+  || (tail -20 $(FLAT_DIR)/$(1).log; false)
+mv $(FLAT_DIR)/$(1).jsonl.part $(FLAT_DIR)/$(1).jsonl
+endef
+
+# the probes are redone when their inputs' content changes
+$(FLAT_DIR)/inputs.sha: FORCE
+	@$(call stamp,$@,$(FLAT_INPUTS))
+
+$(FLAT_DIR)/$(SLOW_CORNER).jsonl: $(FLAT_DIR)/inputs.sha
+	$(call flat_probe,$(SLOW_CORNER),$(SLOW_LIB),$(FLAT_TOP_SPEF_SLOW),$(FLAT_PARTITION_SPEF_SLOW))
+
+$(FLAT_DIR)/$(FAST_CORNER).jsonl: $(FLAT_DIR)/inputs.sha
+	$(call flat_probe,$(FAST_CORNER),$(FAST_LIB),$(FLAT_TOP_SPEF_FAST),$(FLAT_PARTITION_SPEF_FAST))
+
+FLAT_FACTS = $(FLAT_DIR)/$(SLOW_CORNER).jsonl $(FLAT_DIR)/$(FAST_CORNER).jsonl
+
+clock-tree: $(FLAT_FACTS)
+	$(call layout_check,clock-tree $(FLAT_FACTS) $(CLOCK_TREE_ARGS),clock_tree_$(FLAT_SOURCE))
+
+flat-timing: $(FLAT_FACTS)
+	$(call layout_check,flat-timing $(FLAT_FACTS) $(FLAT_TIMING_ARGS),flat_timing_$(FLAT_SOURCE))
+
+gray-bus: $(FLAT_FACTS)
+	$(call layout_check,gray-bus $(FLAT_FACTS) $(GRAY_BUS_ARGS),gray_bus_$(FLAT_SOURCE))
+
+# cells and outline of each level's database, read afresh on every call since a run takes seconds
+# $(call level_probe,db)
+define level_probe
+@test -f $(1) || { echo "FAIL level: missing $(1)"; exit 1; }
+mkdir -p $(LEVEL_DIR)
+LEVEL_DB=$(1) LEVEL_OUT=$@.part timeout 900 $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/level_probe.tcl > $@.log 2>&1 \
+  || (tail -20 $@.log; false)
+mv $@.part $@
+endef
+
+LEVEL_STREAM_DB ?= $(STREAM_RESULTS)/$(LEVEL_STAGE).odb
+LEVEL_TOP_DB    ?= $(TOP_RESULTS)/$(LEVEL_STAGE).odb
+
+$(LEVEL_DIR)/meq_stream.jsonl: scripts/level_probe.tcl FORCE
+	$(call level_probe,$(LEVEL_STREAM_DB))
+
+$(LEVEL_DIR)/meq_top.jsonl: scripts/level_probe.tcl FORCE
+	$(call level_probe,$(LEVEL_TOP_DB))
+
+hold-buffers: $(LEVEL_FACTS)
+	$(call layout_check,hold-buffers $(LEVEL_FACTS) $(HOLD_BUFFER_ARGS),hold_buffers_$(LEVEL_STAGE))
+
+utilization: $(LEVEL_FACTS)
+	$(call layout_check,utilization $(LEVEL_FACTS) $(UTILIZATION_ARGS),utilization_$(LEVEL_STAGE))
+
+# every check is seen to fail on a tightened limit and on a damaged copy of its facts
+BAD_DIR = $(LAYOUT_CHECK_DIR)/bad
+layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
+	@rm -rf $(BAD_DIR); mkdir -p $(BAD_DIR)
+	head -n 1000 $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/cut.jsonl
+	grep -v '"kind": "gray_register".*write_gray\[2\]' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/no_bit.jsonl
+	grep -v '"kind": "boundary"' $(FLAT_DIR)/$(FAST_CORNER).jsonl > $(BAD_DIR)/no_boundary.jsonl
+	sed 's/"setup_wns": [-0-9.e]*/"setup_wns": "nan"/' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/unparsed.jsonl
+	grep -v '"block": 0' $(LEVEL_DIR)/meq_stream.jsonl > $(BAD_DIR)/no_cells.jsonl
+	@sh scripts/expect_failure.sh $(BAD_DIR) \
+	  "python3 scripts/layout_checks.py clock-tree $(FLAT_FACTS) --target core_clk,0.001,0.001" \
+	  "python3 scripts/layout_checks.py clock-tree $(BAD_DIR)/cut.jsonl" \
+	  "python3 scripts/layout_checks.py flat-timing $(FLAT_FACTS) --min-slack 100" \
+	  "python3 scripts/layout_checks.py flat-timing $(FLAT_DIR)/$(SLOW_CORNER).jsonl $(BAD_DIR)/no_boundary.jsonl" \
+	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/unparsed.jsonl" \
+	  "python3 scripts/layout_checks.py gray-bus $(FLAT_FACTS) --max-delay 0.1 --max-skew 0.001" \
+	  "python3 scripts/layout_checks.py gray-bus $(BAD_DIR)/no_bit.jsonl" \
+	  "python3 scripts/layout_checks.py hold-buffers $(LEVEL_FACTS) --limit 0.0001" \
+	  "python3 scripts/layout_checks.py hold-buffers $(BAD_DIR)/no_cells.jsonl" \
+	  "python3 scripts/layout_checks.py utilization $(LEVEL_FACTS) --limit 0.1" \
+	  "python3 scripts/layout_checks.py utilization $(LEVEL_DIR)/meq_top.jsonl"

@@ -1,0 +1,197 @@
+# facts of the flat design at one corner for layout_checks.py, written as JSON lines
+set out [open $::env(FLAT_OUT) w]
+proc fact { args } {
+  global out
+  set items {}
+  foreach {key value} $args {
+    if { [string is double -strict $value] } {
+      lappend items "\"$key\": $value"
+    } else {
+      lappend items "\"$key\": \"[string map {\\ \\\\ \" \\\"} $value]\""
+    }
+  }
+  puts $out "{[join $items {, }]}"
+  flush $out
+}
+
+proc pin_named { inst name } {
+  foreach pin [get_pins -of_objects $inst] {
+    if { [get_property $pin lib_pin_name] == $name } {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc register_clock_pin { inst } {
+  foreach pin [get_pins -of_objects $inst] {
+    if { [get_property $pin is_register_clock] } {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# late or early arrival, the later or earlier of the edges asked for
+proc arrival { pin side {edges {rise fall}} } {
+  set values {}
+  foreach edge $edges {
+    set value [get_property $pin arrival_${side}_$edge]
+    if { [string is double -strict $value] && abs($value) < 1e6 } {
+      lappend values $value
+    }
+  }
+  if { $values == {} } {
+    return "nan"
+  }
+  return [tcl::mathfunc::$side {*}$values]
+}
+
+# netlists: the partition's module is linked under each of its instances
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design meq_top
+set partitions {}
+foreach inst [get_cells *] {
+  if { [get_property $inst ref_name] == "meq_stream" } {
+    lappend partitions [get_full_name $inst]
+  }
+}
+fact kind session corner $::env(FLAT_CORNER) top_netlist $::env(FLAT_TOP_NETLIST) \
+  partition_netlist $::env(FLAT_PARTITION_NETLIST) top_spef $::env(FLAT_TOP_SPEF) \
+  partition_spef $::env(FLAT_PARTITION_SPEF) partitions [llength $partitions]
+
+# constraints with the built trees propagated
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# parasitics, the partition's under each instance
+read_spef $::env(FLAT_TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path $partition $::env(FLAT_PARTITION_SPEF)
+}
+with_output_to_variable annotation { report_parasitic_annotation }
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+fact kind annotation unannotated_drivers $unannotated
+
+# timing summary
+fact kind timing setup_wns [worst_slack -max] setup_tns [total_negative_slack -max] \
+  hold_wns [worst_slack -min] hold_tns [total_negative_slack -min]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $side -to $clock -group_path_count 1 -sort_by_slack]
+    set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    fact kind clock_slack clock $name check $check slack $worst
+  }
+}
+
+# clock sinks: register, latch and SRAM clock pins; a clock gate's own pin is left out and its registers kept
+foreach pin [all_registers -clock_pins] {
+  set inst [get_cells -of_objects $pin]
+  set type flop
+  if { [get_property $inst is_macro] || [get_property $inst is_memory] } {
+    set type sram
+  } elseif { [get_property $inst is_clock_gate] } {
+    set type gate
+  } elseif { [regexp {__dl} [get_property $inst ref_name]] } {
+    set type latch
+  }
+  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  fact kind sink pin [get_full_name $pin] cell [get_property $inst ref_name] type $type \
+    clocks [join $clocks " "] late [arrival $pin max rise] early [arrival $pin min rise]
+}
+
+# registers that cross between ctl_clk and core_clk; pin arrivals are read only after the paths are
+# done with, because a new arrival search frees the path ends
+set crossings {}
+foreach {from to} {ctl_clk core_clk core_clk ctl_clk} {
+  set paths [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+               -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    if { ![get_property $start is_port] } {
+      lappend crossings [list $from $to $start [get_property $path endpoint_clock_pin] [get_property $path slack]]
+    }
+  }
+}
+foreach crossing $crossings {
+  lassign $crossing from to start capture slack
+  set launch [register_clock_pin [get_cells -of_objects $start]]
+  if { $launch == "" } {
+    continue
+  }
+  fact kind crossing from $from to $to launch [get_full_name $launch] capture [get_full_name $capture] \
+    launch_late [arrival $launch max rise] launch_early [arrival $launch min rise] \
+    capture_late [arrival $capture max rise] capture_early [arrival $capture min rise] slack $slack
+}
+
+# worst paths of the whole design, and those through each partition's ports
+proc path_fact { kind check partition path } {
+  set points [get_property $path points]
+  set start_clock [get_property $path startpoint_clock]
+  set end_clock [get_property $path endpoint_clock]
+  fact kind $kind check $check partition $partition slack [get_property $path slack] \
+    start [get_full_name [get_property $path startpoint]] end [get_full_name [get_property $path endpoint]] \
+    start_clock [expr {$start_clock == "NULL" || $start_clock == "" ? "" : [get_name $start_clock]}] \
+    end_clock [expr {$end_clock == "NULL" || $end_clock == "" ? "" : [get_name $end_clock]}] \
+    arrival [get_property [lindex $points end] arrival]
+}
+set path_count $::env(FLAT_PATHS)
+foreach {check side} {setup max hold min} {
+  foreach path [find_timing_paths -path_delay $side -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
+    path_fact worst $check "" $path
+  }
+}
+foreach partition $partitions {
+  set ports [get_pins -of_objects [get_cells $partition]]
+  foreach {check side} {setup max hold min} {
+    foreach path [find_timing_paths -path_delay $side -through $ports -group_path_count $path_count \
+                    -endpoint_path_count 1 -sort_by_slack] {
+      path_fact boundary $check $partition $path
+    }
+  }
+}
+
+# gray pointer bits: the launch register and the first synchronizer stage, found by name
+set gray_pattern {(write|read)_gray\[\d+\]|u_(write|read)_sync\.stage1\[\d+\]}
+foreach inst [all_registers -cells] {
+  set name [get_full_name $inst]
+  if { ![regexp $gray_pattern $name] } {
+    continue
+  }
+  set clock_pin [register_clock_pin $inst]
+  set data_pin [pin_named $inst D]
+  set q_pin [pin_named $inst Q]
+  if { $clock_pin == "" || $data_pin == "" || $q_pin == "" } {
+    fact kind gray_register name $name complete 0
+    continue
+  }
+  fact kind gray_register name $name complete 1 clock [join [lmap c [get_property $clock_pin clocks] { get_name $c }] " "] \
+    clock_late [arrival $clock_pin max rise] clock_early [arrival $clock_pin min rise] \
+    d_late [arrival $data_pin max] d_early [arrival $data_pin min] \
+    q_late [arrival $q_pin max] q_early [arrival $q_pin min] \
+    d_net [get_full_name [get_nets -of_objects $data_pin]] q_net [get_full_name [get_nets -of_objects $q_pin]]
+}
+
+# the bound of each pointer crossing as the constraints set it
+foreach lane_clock [lmap clock [get_clocks rx_clk*] { get_name $clock }] {
+  foreach {from to} [list $lane_clock core_clk core_clk $lane_clock] {
+    foreach path [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set end [get_full_name [get_property $path endpoint]]
+      if { [regexp {_sync\.stage1\[\d+\]} $end] } {
+        set points [get_property $path points]
+        fact kind gray_path from $from to $to \
+          start [get_full_name [get_property $path startpoint]] end $end slack [get_property $path slack] \
+          arrival [get_property [lindex $points end] arrival]
+      }
+    }
+  }
+}
+fact kind end
+close $out

@@ -1,0 +1,418 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import os
+import re
+import sys
+
+# the requirements' clock tree targets at the slow corner: skew, insertion (ns)
+TREE_TARGETS = {"core_clk": (0.6, 4.5), "rx_clk0": (0.5, 3.5), "rx_clk1": (0.5, 3.5), "rx_clk2": (0.5, 3.5)}
+MEASURED_CLOCKS = ["core_clk", "ctl_clk", "rx_clk0", "rx_clk1", "rx_clk2"]
+SLOW_CORNER = "ss_100C_1v60"
+GRAY_DELAY = 5.0
+GRAY_SKEW = 1.0
+HOLD_SHARE = 0.02
+UTILIZATION_RULE = 0.55
+PARTITIONS = 4
+
+# fill and tap cells are no part of the standard-cell area
+FILLER_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
+FILLER_MASTER = re.compile(r"__(fill|decap|tapvpwrvgnd)_")
+
+
+class Failed(Exception):
+    pass
+
+
+class Check:
+    def __init__(self, name):
+        self.name = name
+        self.failures = []
+
+    def expect(self, condition, message):
+        if not condition:
+            self.failures.append(message)
+        return condition
+
+    def finish(self, summary):
+        for failure in self.failures:
+            print(f"  failed: {failure}")
+        verdict = "FAIL" if self.failures else "PASS"
+        print(f"{verdict} {self.name}: {summary}")
+        return 1 if self.failures else 0
+
+
+def read_facts(path, closed=True):
+    if not os.path.exists(path):
+        raise Failed(f"missing {path}")
+    facts = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            try:
+                facts.append(json.loads(line))
+            except json.JSONDecodeError:
+                raise Failed(f"{path} line {number} is not parsed: {line[:120]!r}")
+    if closed and (not facts or facts[-1].get("kind") != "end"):
+        raise Failed(f"{path} ends early (the probe did not finish)")
+    return facts
+
+
+def of_kind(facts, kind, path, allow_empty=False):
+    found = [fact for fact in facts if fact.get("kind") == kind]
+    if not found and not allow_empty:
+        raise Failed(f"{path} has no '{kind}' section")
+    return found
+
+
+def number(value, what):
+    if isinstance(value, (int, float)) and math.isfinite(value) and abs(value) < 1e6:
+        return float(value)
+    raise Failed(f"{what} is not a figure: {value!r}")
+
+
+def session_line(facts, path):
+    session = of_kind(facts, "session", path)[0]
+    spefs = [session["top_spef"], session["partition_spef"]]
+    estimated = any("estimated" in os.path.basename(spef) for spef in spefs)
+    source = "ESTIMATED parasitics from placement, not extracted" if estimated else "extracted parasitics"
+    print(f"  {session['corner']}: top {session['top_netlist']} with {session['partitions']} partitions of "
+          f"{session['partition_netlist']}; {source} ({', '.join(spefs)})")
+    return session
+
+
+def flat_sets(paths):
+    sets = []
+    for path in paths:
+        facts = read_facts(path)
+        session = session_line(facts, path)
+        if int(session["partitions"]) != PARTITIONS:
+            raise Failed(f"{path}: {session['partitions']} partitions linked, not {PARTITIONS}")
+        sets.append((session["corner"], path, facts))
+    return sets
+
+
+# clock trees
+def clock_tree(args):
+    check = Check("clock-tree")
+    targets = dict(TREE_TARGETS)
+    for item in args.target:
+        name, skew, insertion = item.split(",")
+        targets[name] = (float(skew), float(insertion))
+    summary = []
+    for corner, path, facts in flat_sets(args.facts):
+        sinks = of_kind(facts, "sink", path)
+        gates = sum(1 for sink in sinks if sink["type"] == "gate")
+        unclocked = sum(1 for sink in sinks if not sink["clocks"])
+        print(f"  {corner}: {len(sinks)} clock pins, {gates} clock-gate pins left out, {unclocked} without a clock")
+        arrival = {}
+        for clock in MEASURED_CLOCKS:
+            members = [sink for sink in sinks if sink["type"] != "gate" and clock in sink["clocks"].split()]
+            if not check.expect(members, f"{corner}: {clock} reaches no sink"):
+                continue
+            late = {sink["pin"]: number(sink["late"], f"{clock} arrival at {sink['pin']}") for sink in members}
+            early = [number(sink["early"], f"{clock} early arrival at {sink['pin']}") for sink in members]
+            arrival[clock] = late
+            latest = max(late, key=late.get)
+            earliest = min(late, key=late.get)
+            insertion = late[latest]
+            skew = insertion - late[earliest]
+            kinds = {kind: sum(1 for sink in members if sink["type"] == kind) for kind in ("flop", "latch", "sram")}
+            limit = targets.get(clock)
+            judged = limit is not None and corner == args.judged_corner
+            verdict = ""
+            if judged:
+                ok = check.expect(skew <= limit[0], f"{corner}: {clock} skew {skew:.3f} ns over {limit[0]} ns")
+                ok &= check.expect(insertion <= limit[1], f"{corner}: {clock} insertion {insertion:.3f} ns over {limit[1]} ns")
+                verdict = f" against {limit[0]} / {limit[1]} ns: {'met' if ok else 'MISSED'}"
+            elif limit is None:
+                verdict = " (no target)"
+            else:
+                verdict = " (reported; targets are judged at the slow corner)"
+            print(f"  {corner}: {clock} {len(members)} sinks ({kinds['flop']} flops, {kinds['latch']} latches, "
+                  f"{kinds['sram']} SRAM pins) insertion {insertion:.3f} ns (late, at {latest}), earliest "
+                  f"{late[earliest]:.3f} ns (at {earliest}), skew {skew:.3f} ns, least early arrival {min(early):.3f} ns{verdict}")
+            if judged:
+                summary.append(f"{clock} {skew:.3f}/{insertion:.3f}")
+
+        # ctl_clk against core_clk at the registers that cross
+        crossings = of_kind(facts, "crossing", path, allow_empty=True)
+        if not check.expect(crossings, f"{corner}: no register crosses between ctl_clk and core_clk"):
+            continue
+        differences = []
+        for crossing in crossings:
+            launch = number(crossing["launch_late"], f"arrival at {crossing['launch']}")
+            capture = number(crossing["capture_late"], f"arrival at {crossing['capture']}")
+            core, control = (capture, launch) if crossing["from"] == "ctl_clk" else (launch, capture)
+            differences.append((core - control, crossing["launch"], crossing["capture"]))
+        worst = max(differences, key=lambda item: abs(item[0]))
+        mean = sum(item[0] for item in differences) / len(differences)
+        launch_regs = {item[1] for item in differences}
+        capture_regs = {item[2] for item in differences}
+        print(f"  {corner}: ctl/core crossings {len(differences)} paths ({len(launch_regs)} launch, {len(capture_regs)} "
+              f"capture registers), core minus ctl arrival from {min(d[0] for d in differences):.3f} to "
+              f"{max(d[0] for d in differences):.3f} ns, mean {mean:.3f} ns, worst {worst[0]:.3f} ns "
+              f"({worst[1]} to {worst[2]})")
+        if args.ctl_balance is not None:
+            check.expect(abs(worst[0]) <= args.ctl_balance,
+                         f"{corner}: ctl/core arrival difference {worst[0]:.3f} ns over {args.ctl_balance} ns")
+        if corner == args.judged_corner:
+            summary.append(f"ctl/core {worst[0]:.3f}")
+    if not summary:
+        check.expect(False, f"no figures at the judged corner {args.judged_corner}")
+    return check.finish(f"skew/insertion (ns) at {args.judged_corner}: " + ", ".join(summary))
+
+
+# flat timing
+def flat_timing(args):
+    check = Check("flat-timing")
+    summary = []
+    for corner, path, facts in flat_sets(args.facts):
+        timing = of_kind(facts, "timing", path)[0]
+        annotation = of_kind(facts, "annotation", path)[0]
+        figures = {key: number(timing[key], f"{corner} {key}") for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns")}
+        print(f"  {corner}: setup WNS {figures['setup_wns']:.3f} ns, TNS {figures['setup_tns']:.3f} ns; "
+              f"hold WNS {figures['hold_wns']:.3f} ns, TNS {figures['hold_tns']:.3f} ns; "
+              f"{annotation['unannotated_drivers']} drivers without parasitics")
+        for fact in of_kind(facts, "clock_slack", path):
+            print(f"  {corner}: {fact['clock']} worst {fact['check']} slack {fact['slack']}")
+        check.expect(figures["setup_wns"] >= args.min_slack, f"{corner}: setup WNS {figures['setup_wns']:.3f} ns below {args.min_slack} ns")
+        check.expect(figures["hold_wns"] >= args.min_slack, f"{corner}: hold WNS {figures['hold_wns']:.3f} ns below {args.min_slack} ns")
+        for kind in ("setup", "hold"):
+            paths = sorted((fact for fact in of_kind(facts, "worst", path) if fact["check"] == kind), key=lambda fact: fact["slack"])
+            if not check.expect(paths, f"{corner}: no {kind} path was reported"):
+                continue
+            for fact in paths[:args.paths]:
+                slack = number(fact["slack"], f"{corner} worst slack")
+                print(f"  {corner}: worst {kind} {slack:.3f} ns {fact['start']} ({fact['start_clock']}) -> {fact['end']} ({fact['end_clock']})")
+        boundary = of_kind(facts, "boundary", path)
+        for kind in ("setup", "hold"):
+            paths = sorted((fact for fact in boundary if fact["check"] == kind), key=lambda fact: fact["slack"])
+            if not check.expect(paths, f"{corner}: no {kind} path crosses a partition boundary"):
+                continue
+            for fact in paths[:args.paths]:
+                slack = number(fact["slack"], f"{corner} boundary slack")
+                print(f"  {corner}: boundary {kind} {slack:.3f} ns {fact['start']} ({fact['start_clock']}) -> "
+                      f"{fact['end']} ({fact['end_clock']}), through {fact['partition']}")
+        summary.append(f"{corner} setup {figures['setup_wns']:.3f} (TNS {figures['setup_tns']:.1f}), "
+                       f"hold {figures['hold_wns']:.3f} (TNS {figures['hold_tns']:.1f})")
+    return check.finish("; ".join(summary) + f" ns, against {args.min_slack} ns")
+
+
+# gray pointer buses
+LAUNCH = re.compile(r"^(?P<bus>.*u_fifo)\.(?P<side>write|read)_gray\[(?P<bit>\d+)\]")
+CAPTURE = re.compile(r"^(?P<bus>.*u_fifo)\.u_(?P<side>write|read)_sync\.stage1\[(?P<bit>\d+)\]")
+
+
+def gray_bus(args):
+    check = Check("gray-bus")
+    summary = []
+    for corner, path, facts in flat_sets(args.facts):
+        registers = of_kind(facts, "gray_register", path)
+        paths = of_kind(facts, "gray_path", path)
+        buses = {}
+        for register in registers:
+            check.expect(register["complete"] == 1, f"{corner}: {register['name']} lacks a clock, D or Q pin")
+            for role, pattern in (("launch", LAUNCH), ("capture", CAPTURE)):
+                match = pattern.match(register["name"])
+                if match:
+                    key = (match["bus"], match["side"])
+                    buses.setdefault(key, {}).setdefault(int(match["bit"]), {})[role] = register
+        pairs = {(fact["start"].rsplit("/", 1)[0], fact["end"].rsplit("/", 1)[0]) for fact in paths if fact["end"].endswith("/D")}
+        check.expect(len(buses) == args.buses, f"{corner}: {len(buses)} pointer buses found, not {args.buses}")
+        worst_delay = 0.0
+        worst_skew = 0.0
+        for (bus, side), bits in sorted(buses.items()):
+            if not check.expect(sorted(bits) == list(range(args.bits)), f"{corner}: {bus} {side} pointer has bits {sorted(bits)}"):
+                continue
+            delays = []
+            windows = []
+            for bit, pair in sorted(bits.items()):
+                if not check.expect(set(pair) == {"launch", "capture"}, f"{corner}: {bus} {side} bit {bit} lacks a register"):
+                    continue
+                launch, capture = pair["launch"], pair["capture"]
+                check.expect((launch["name"], capture["name"]) in pairs,
+                             f"{corner}: no timed path from {launch['name']} to {capture['name']}")
+                check.expect(launch["clock"] != capture["clock"], f"{corner}: {launch['name']} and {capture['name']} share a clock")
+                late = number(launch["clock_late"], "launch clock arrival")
+                d_late = number(capture["d_late"], f"arrival at {capture['name']}/D")
+                d_early = number(capture["d_early"], f"early arrival at {capture['name']}/D")
+                capture_late = number(capture["clock_late"], "capture clock arrival")
+                capture_early = number(capture["clock_early"], "capture clock early arrival")
+                delay = d_late - late
+                delays.append(delay)
+                windows.append((d_late - capture_late, d_early - capture_early))
+                check.expect(delay <= args.max_delay, f"{corner}: {bus} {side} bit {bit} takes {delay:.3f} ns, over {args.max_delay} ns")
+            if len(windows) != args.bits:
+                continue
+            # arrival at each first stage against that stage's own clock, late and early apart
+            late_skew = max(window[0] for window in windows) - min(window[0] for window in windows)
+            early_skew = max(window[1] for window in windows) - min(window[1] for window in windows)
+            skew = max(late_skew, early_skew)
+            check.expect(skew <= args.max_skew, f"{corner}: {bus} {side} pointer skew {skew:.3f} ns, over {args.max_skew} ns")
+            worst_delay = max(worst_delay, max(delays))
+            worst_skew = max(worst_skew, skew)
+            print(f"  {corner}: {bus} {side} pointer ({launch['clock']} to {capture['clock']}): launch to first stage "
+                  f"{min(delays):.3f} to {max(delays):.3f} ns, bit-to-bit skew {late_skew:.3f} ns late, {early_skew:.3f} ns early")
+        summary.append(f"{corner} delay {worst_delay:.3f} ns, skew {worst_skew:.3f} ns")
+    return check.finish("; ".join(summary) + f" against {args.max_delay} and {args.max_skew} ns")
+
+
+# level databases
+def level_cells(path):
+    facts = read_facts(path)
+    session = of_kind(facts, "session", path)[0]
+    core = of_kind(facts, "core", path)[0]
+    insts = of_kind(facts, "inst", path)
+    macros = [inst for inst in insts if inst["block"] == 1]
+    fillers = []
+    cells = []
+    for inst in insts:
+        if inst["block"] == 0:
+            filler = inst["type"] in FILLER_TYPES or FILLER_MASTER.search(inst["master"])
+            (fillers if filler else cells).append(inst)
+    return session, core, macros, fillers, cells
+
+
+def union_area(boxes):
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def free_core(core, macros, halo):
+    boxes = []
+    for macro in macros:
+        box = (max(core["x1"], macro["x1"] - halo), max(core["y1"], macro["y1"] - halo),
+               min(core["x2"], macro["x2"] + halo), min(core["y2"], macro["y2"] + halo))
+        if box[0] < box[2] and box[1] < box[3]:
+            boxes.append(box)
+    core_area = (core["x2"] - core["x1"]) * (core["y2"] - core["y1"])
+    return core_area, core_area - union_area(boxes)
+
+
+def hold_buffers(args):
+    check = Check("hold-buffers")
+    pattern = re.compile(args.pattern)
+    summary = []
+    for path in args.level:
+        session, core, macros, fillers, cells = level_cells(path)
+        if not check.expect(cells, f"{path}: no standard cells"):
+            continue
+        area = sum(cell["area"] for cell in cells)
+        holds = [cell for cell in cells if pattern.match(cell["name"].rsplit("/", 1)[-1])]
+        hold_area = sum(cell["area"] for cell in holds)
+        share = hold_area / area
+        delay_cells = [cell for cell in cells if re.search(r"__(clkdlybuf|dlygate|dlymetal)", cell["master"])]
+        repaired = [cell for cell in cells if cell["source"] == "TIMING"]
+        masters = {}
+        for cell in holds:
+            masters[cell["master"]] = masters.get(cell["master"], 0) + 1
+        print(f"  {session['design']} ({session['database']}): {len(holds)} hold buffers named {args.pattern}, "
+              f"{hold_area:.1f} um2 of {area:.1f} um2 standard cells ({100 * share:.3f}%)")
+        print(f"  {session['design']}: hold buffer cells {dict(sorted(masters.items()))}; for comparison, delay cells "
+              f"of any origin {len(delay_cells)} ({sum(c['area'] for c in delay_cells):.1f} um2), cells placed by timing "
+              f"repair {len(repaired)} ({sum(c['area'] for c in repaired):.1f} um2)")
+        check.expect(share < args.limit, f"{session['design']}: hold buffers take {100 * share:.3f}% of the standard-cell area, "
+                                         f"not under {100 * args.limit:.1f}%")
+        summary.append(f"{session['design']} {100 * share:.3f}%")
+    return check.finish(", ".join(summary) + f" of standard-cell area, against {100 * args.limit:.1f}%")
+
+
+def utilization(args):
+    check = Check("utilization")
+    levels = {}
+    for path in args.level:
+        session, core, macros, fillers, cells = level_cells(path)
+        check.expect(cells, f"{path}: no standard cells")
+        levels[session["design"]] = (session, core, macros, fillers, cells)
+    for name in ("meq_stream", "meq_top"):
+        if name not in levels:
+            raise Failed(f"no database of {name} was given")
+    summary = []
+    figures = {}
+    for name, (session, core, macros, fillers, cells) in levels.items():
+        core_area, free = free_core(core, macros, args.halo)
+        area = sum(cell["area"] for cell in cells)
+        taps = sum(cell["area"] for cell in fillers if "tap" in cell["master"])
+        figures[name] = (area, macros)
+        value = area / free
+        print(f"  {name} ({session['database']}): {len(cells)} standard cells {area:.0f} um2 (taps {taps:.0f} um2 apart), "
+              f"core {core_area:.0f} um2, free of {len(macros)} macros and {args.halo} um halos {free:.0f} um2: {100 * value:.1f}%")
+        summary.append(f"{name} {100 * value:.1f}%")
+        if args.limit is not None:
+            check.expect(value <= args.limit, f"{name}: {100 * value:.1f}% over {100 * args.limit:.1f}%")
+    stream_area, stream_macros = figures["meq_stream"]
+    session, core, macros, fillers, cells = levels["meq_top"]
+    partitions = [macro for macro in macros if macro["master"] == "meq_stream"]
+    check.expect(len(partitions) == PARTITIONS, f"meq_top places {len(partitions)} partitions, not {PARTITIONS}")
+    srams = sum(macro["area"] for macro in macros if macro["master"] != "meq_stream")
+    srams += len(partitions) * sum(macro["area"] for macro in stream_macros)
+    all_cells = figures["meq_top"][0] + len(partitions) * stream_area
+    core_area = (core["x2"] - core["x1"]) * (core["y2"] - core["y1"])
+    total = (all_cells + srams) / core_area
+    side = "above" if total > UTILIZATION_RULE else "at or below"
+    print(f"  all levels: standard cells {all_cells:.0f} um2 plus SRAMs {srams:.0f} um2 over the top's core {core_area:.0f} um2: "
+          f"{100 * total:.1f}%, {side} the {100 * UTILIZATION_RULE:.0f}% rule")
+    if args.limit is not None:
+        check.expect(total <= args.limit, f"all levels {100 * total:.1f}% over {100 * args.limit:.1f}%")
+    summary.append(f"all levels {100 * total:.1f}% (rule {100 * UTILIZATION_RULE:.0f}%)")
+    return check.finish(", ".join(summary))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    tree = commands.add_parser("clock-tree")
+    tree.add_argument("facts", nargs="+")
+    tree.add_argument("--target", action="append", default=[], help="CLOCK,SKEW,INSERTION in ns")
+    tree.add_argument("--judged-corner", default=SLOW_CORNER)
+    tree.add_argument("--ctl-balance", type=float, help="largest ctl/core arrival difference in ns")
+
+    timing = commands.add_parser("flat-timing")
+    timing.add_argument("facts", nargs="+")
+    timing.add_argument("--min-slack", type=float, default=0.0)
+    timing.add_argument("--paths", type=int, default=3)
+
+    gray = commands.add_parser("gray-bus")
+    gray.add_argument("facts", nargs="+")
+    gray.add_argument("--max-delay", type=float, default=GRAY_DELAY)
+    gray.add_argument("--max-skew", type=float, default=GRAY_SKEW)
+    gray.add_argument("--buses", type=int, default=6)
+    gray.add_argument("--bits", type=int, default=4)
+
+    hold = commands.add_parser("hold-buffers")
+    hold.add_argument("level", nargs="+")
+    hold.add_argument("--limit", type=float, default=HOLD_SHARE)
+    hold.add_argument("--pattern", default=r"hold\d+$")
+
+    fill = commands.add_parser("utilization")
+    fill.add_argument("level", nargs="+")
+    fill.add_argument("--limit", type=float)
+    fill.add_argument("--halo", type=float, default=5.0)
+
+    args = parser.parse_args()
+    run = {"clock-tree": clock_tree, "flat-timing": flat_timing, "gray-bus": gray_bus,
+           "hold-buffers": hold_buffers, "utilization": utilization}[args.command]
+    try:
+        sys.exit(run(args))
+    except (Failed, KeyError, ValueError, TypeError) as error:
+        print(f"FAIL {args.command}: {type(error).__name__ if not isinstance(error, Failed) else 'input'}: {error}")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
