@@ -20,5 +20,7 @@ for layer_index in layout.layer_indexes():
         copied += 1
 if copied == 0:
     sys.exit(f"{source}: no pin shapes on datatype 16")
-layout.write(target)
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(target, options)
 print(f"{copied} pin shapes copied to their drawing layers")
