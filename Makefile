@@ -184,5 +184,6 @@ check-floorplan:
 
 include tools/checks.mk
 include tests/checks.mk
+include tests/taps.mk
 include scripts/checks.mk
 include ci.mk

@@ -42,6 +42,7 @@ ci-fourstate:
 
 # own checks of the RTL and the routed layouts, each also run on a bad input that must fail
 ci-checks:
+	$(MAKE) -j 3 taps-8 taps-16 taps-20
 	$(MAKE) latency latency-bad
 	$(MAKE) scan-fourstate scan-fourstate-bad scan
 	$(MAKE) layout-checks layout-checks-bad
