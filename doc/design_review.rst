@@ -28,8 +28,11 @@ R1 to R6 come from the first review and S1 to S5 from the second.
      - Bench run ``test=workload`` at TAPS 18: an error in every frame on
        all four streams with tap reads, no error dropped, taps equal to the
        model (streams 0 to 2) and to the bench's own update of stream 3. The
+       same run and ``test=regs`` at TAPS 8, 16 and 20 (``make taps``, in
+       CI): no error dropped, 24, 48 and 60 taps equal to the model. The
        stream unit bench (tests/unit/stream) at TAPS 8, 16, 17, 18 and 20.
-       The top-level runs at TAPS 8 and 20 are not done yet.
+       The workload writes no tap during adaptation, so the order of a
+       write that meets a pass is tested only in the unit bench.
    * - R2
      - With the read delay in symbols, the error symbol falls at one of four
        frame cycles, and three of four settings put the error on the
@@ -39,8 +42,11 @@ R1 to R6 come from the first review and S1 to S5 from the second.
        first read of a frame, at phase 6, and its word is on the pins at
        phase 13 (7 cycles after the read).
      - Bench run ``test=delays``: the error word's phase and tag at read
-       delays 1, 17, 63 and 64, changed during traffic. The project's own
-       latency script of the alignment read is not written yet.
+       delays 1, 17, 63 and 64, changed during traffic. The latency check
+       (``make latency``) measures 7 cycles from each error symbol's
+       alignment read to its error word on the pins at each of the four
+       delays (about 770 error words each), and fails at 8 on a copy of the
+       RTL with one more register stage.
    * - R3
      - Comparing only the upper index bits lets stale or unwritten entries
        into the sum with ``soft_valid`` set: a lane that stops without a
@@ -63,8 +69,10 @@ R1 to R6 come from the first review and S1 to S5 from the second.
      - Both sides of each buffer are reset from both domains, the core side
        first, and the lane stays unlocked until the next mark.
      - Bench runs ``test=resets`` and ``test=sweep``: each lane reset and the
-       core reset alone in mid-traffic at 320 ns, swept over ten cycle
-       offsets after a lane word; the lane unit bench (tests/unit/lane).
+       core reset alone in mid-traffic at the minimum length of 320 ns, each
+       lane's reset alone swept over ten core-cycle offsets after a lane
+       word; the lane unit bench (tests/unit/lane). The release edge is swept
+       only on lane 1, and the core reset's sweep only against lane 0.
    * - R5
      - Registering ``core_rst_n``, ``test_mode`` and ``scan_en`` at the
        partition boundary puts them in the scan chains and stops a reset
@@ -74,8 +82,11 @@ R1 to R6 come from the first review and S1 to S5 from the second.
        synchronized reset, asserted asynchronously, and ``scan_en`` gets a
        buffer tree.
      - Bench run ``test=resets``: the core reset asserted while core_clk is
-       stopped. The scan shift simulation through every chain is not written
-       yet; the floorplan check traces every chain in the placed layouts.
+       stopped. The scan shift simulation (``make scan`` and ``make
+       scan-fourstate``) shifts a pattern through all 16 chains of the routed
+       netlists, the four partitions' included, in two and in four states;
+       each chain returns it after exactly its traced length (1,227 or 1,228
+       flops in a partition, 964 to 967 at the top).
    * - R6
      - The SRAM LEFs block met1 to met4, so a partition with only met1 rails
        and met4 straps cannot reach its tap bank's supply ring.
@@ -84,8 +95,8 @@ R1 to R6 come from the first review and S1 to S5 from the second.
        pins are met5 straps at the top's pitch and offset, which the top's
        straps continue.
      - The floorplan check in CI shows every supply pin connected at both
-       levels. The sign-off grid, macros and ir checks need a routed layout
-       and have not run.
+       levels. The sign-off's grid, macros and ir checks pass on the routed
+       layouts of both levels (first full pass).
    * - S1
      - A lane or control reset clears flops asynchronously that running
        core_clk logic samples, so a valid error can be taken with

@@ -39,6 +39,20 @@ load from reset registers within the two cycles of synchronized reset;
 owner bit) can be seen when two units ask one buffer in the same cycle, and
 93 and 104 were not reached; these three want better tests.
 
+The five survivors 93, 104 and 105 (top) and 9 and 12 (meq_stream) were then
+applied by hand to a copy of the current RTL and run against the strengthened
+testbench of commit 4b59419. 104 (lane 0's deframer writing on 7 words a
+frame) is killed by ``fresh``, 105 by ``workload`` and ``ages``, 9 (one error
+value dropped in stream 3) and 12 (the low saturation of the I accumulator at
+-32766) by ``ages``. 93 (a unit's waiting symbol not reloaded when it asks in
+the cycle that a burst ends) cannot be reached: a unit with a burst waiting
+has two requests outstanding and cannot ask again until the first burst's
+last word returns, at least 4 cycles after the burst ends, and a counter in
+the copy found the condition in no run. The sign-off command draws its
+mutants anew on each RTL, so these numbers do not carry over to later draws.
+Mutants in streams 0 to 2 are judged only against the model's cases, which
+never saturate, so mutants like 9 and 12 placed there would survive.
+
 Equivalence
 -----------
 
