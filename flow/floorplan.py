@@ -34,6 +34,8 @@ SRAM_GRID = 6.9
 SRAM_GRID_OFFSET = 0.8
 
 # power grid shared by both levels (met5 straps of the partition continue the top's)
+MET4_PITCH = 27.14
+MET4_OFFSET = 13.57
 MET5_PITCH = 27.2
 MET5_OFFSET = 13.6
 
@@ -180,6 +182,26 @@ def stream_outline(size):
     return core_width, core_height
 
 
+def clear_of_straps(x, width, core_x):
+    # A partition edge within 1.5 um of a met4 strap's centre left the strap's end too close to the
+    # partition's met4 obstruction (a spacing fault at the top). The edge is moved by whole sites until
+    # both edges keep 3 um from the centres, which come every half pitch, VDD and VSS in turn.
+    half_pitch = MET4_PITCH / 2
+
+    def clearance(left):
+        gaps = []
+        for edge in (left, left + width):
+            phase = (edge - core_x - MET4_OFFSET) % half_pitch
+            gaps.append(min(phase, half_pitch - phase))
+        return min(gaps)
+
+    for step in range(40):
+        for candidate in (x + step * SITE_W, x - step * SITE_W):
+            if clearance(candidate) >= 3.0:
+                return snap(candidate, SITE_W)
+    sys.exit(f"no place near {x} keeps a partition clear of the met4 straps")
+
+
 def pin_tcl(pins, layer, edge, die, positions, pin_width, pin_depth):
     lines = []
     llx, lly, urx, ury = die
@@ -320,6 +342,7 @@ def top_files(size, out):
             continue
         stream_x.append(snap(x, SITE_W))
         x = stream_x[-1] + stream_die_w + channels[min(index, 3)]
+    stream_x = [clear_of_straps(x, stream_die_w, core[0]) for x in stream_x]
     stream_order = [0, 1, 3, 2]
     hist_top_upper = snap_down(align_y - MIDDLE_BAND, SRAM_GRID) + SRAM_GRID_OFFSET
     hist_y_upper = round(hist_top_upper - hist_h, 3)

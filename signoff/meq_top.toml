@@ -46,8 +46,8 @@ driver = "sky130_fd_sc_hd__clkbuf_8"
 [[timing.port]]
 name = ["scan_in*", "scan_en", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["rx_data*", "rx_mark*", "rx_skip*"]
