@@ -396,16 +396,27 @@ partition core (die)                       520 x 1,170 um (547 x 1,197 um)
 =========================================  =====================================
 
 The data flow runs from the north edge southward in four bands. The north band
-(150 um) holds the lanes' elastic buffers and synchronizers under their pins,
-the deframers, framers and the sample and soft-output registers. The
-alignment row holds the four alignment SRAMs in pin order (lane 0, lane 1,
-local, lane 2), mirrored so that the write port faces north and the read port
-south, with each top edge 0.8 um above a multiple of 6.9 um. The middle band
-(120 um) holds the combiner, the regressor's arbiter and the partition-port
-registers. The south band holds, from west to east, partitions 0 and 1, the
-two history SRAMs stacked, partitions 3 and 2. Each partition has all its
-signal pins on its north edge, and its tap bank sits flush with its west edge
-with a 40 um column east of it for the adder, addr1 and csb1.
+(100 um) holds the lanes' elastic buffers and synchronizers under their pins,
+the deframers, framers and the sample and soft-output registers, which also
+spread into the spaces between the alignment SRAMs. The alignment row holds
+the four alignment SRAMs in pin order (lane 0, lane 1, local, lane 2),
+mirrored so that the write port faces north and the read port south, with
+each top edge 0.8 um above a multiple of 6.9 um. The middle band (170 um)
+holds the combiner, the regressor's arbiter and the partition-port registers.
+The south band holds, from west to east, partitions 0 and 1, the two history
+SRAMs stacked, partitions 3 and 2. The upper history SRAM is mirrored so that
+its port 0 faces the middle band, and both read ports 1 face the 60 um gap
+between the two. The channels beside the history stack (41 um) carry its
+read data and addresses north, and the two outer channels (30 um) carry only
+test pins and the supply straps that reach the outer partitions. Each
+partition's edges keep 3 um from the centres of the top's met4 straps.
+
+Each partition has all its signal pins on its north edge. Its tap bank sits
+flush with its west edge, 24 um above the core edge, with a 40 um column east
+of it for addr1, csb1 and a met4 strap. Every net to the bank's south and
+west pins runs through the channel under the bank and the east column, so
+both are kept free of logic by soft placement blockages. With logic placed
+there, global routing of the partition failed (250 nets against 165 tracks).
 
 Every macro has a 5 um halo cut from the rows, and rows under 14 um beside a
 macro are dropped, because they would get no tap. The register file sits at
@@ -428,6 +439,29 @@ met5 straps at the top's pitch and offset. Its supply pins are its met5
 straps, and the top joins each of its own straps to the partition's pin on the
 same track. The static IR-drop limit of 3% is shared, 1.5% inside the
 partition and 1.5% at the top, with 4 mW for each SRAM.
+
+Clock trees
+-----------
+
+Each clock gets its own tree, built after placement with its skew bounded at
+0.3 ns at the top. The partition's tree is built inside the partition, and its
+insertion enters the partition's timing views, so the top's tree drives each
+partition's clock pin that much earlier than its own registers. ctl_clk's
+registers exchange data with core_clk's, and the two clocks are timed
+together, so after the trees are built clock buffers are added ahead of
+ctl_clk's root until its mean arrival is within 0.15 ns of core_clk's at the
+slow corner. The rx_clk trees are short and serve only their lane.
+
+=================  ===============  ==================
+Clock              Skew, at most    Insertion, at most
+=================  ===============  ==================
+core_clk           0.6 ns           4.5 ns
+rx_clk0 to 2       0.5 ns           3.5 ns
+=================  ===============  ==================
+
+Skew and insertion count over all sinks of a clock across both levels, at
+the slow corner. At every register pair that crosses between ctl_clk and
+core_clk, the two clock arrivals differ by at most 0.3 ns at either corner.
 
 Margins
 -------
