@@ -52,9 +52,10 @@ Until the first ``samp_sync`` the block ignores samples, transmits skip words
 and keeps ``soft_valid`` low.
 
 Around a resynchronization whose ``samp_sync`` is at the pins in cycle s, reads
-and transmit words of the old timing continue up to cycle s+2. From then on the
-local alignment entries count as unwritten, and partial sums still on their way
-from the old timing are neither sent nor used.
+and transmit words of the old timing continue up to cycle s+2. Soft outputs of
+those reads follow them as usual, up to cycle s+7. From then on the local
+alignment entries count as unwritten, and partial sums still on their way from
+the old timing are neither sent nor used.
 
 All phases below are counted at the pins: a phase names the core cycle in which
 an input is at its pin or an output is on its pin.
