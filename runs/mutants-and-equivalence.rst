@@ -76,3 +76,39 @@ them as don't-care. The proof then says nothing about those registers before
 their first load, and with the control rule off nothing about glitches on
 clocks and resets or about the clock-domain crossings. A netlist with one
 gate changed (a nand2 made a nor2) is caught at both levels.
+
+Survivors of the draw on commit 1607611
+---------------------------------------
+
+CI's draw on commit 1607611 left 27 of 30 (90%) and 17 of 20 control mutants
+caught at the top, and 28 of 30 (93%) and 17 of 20 at meq_stream. Each survivor
+was applied by hand to a copy of the RTL and run through all 11 runs.
+
+==========  ==========  ========================================  ========================================
+Level       Id          Mutant                                    Result
+==========  ==========  ========================================  ========================================
+meq_top     109         ``psum_due`` window stuck at 1            killed by ``traffic`` (both seeds) since
+                                                                  commit 9234dfc, which ends the run with a
+                                                                  resynchronization 2 cycles late: old
+                                                                  partial sums would go out as slot 0
+                                                                  with a mark
+meq_top     96          lane 2's ``word_index`` never reset       not seen in functional mode: the
+                                                                  deframer's clear holds it for at least
+                                                                  two edges after reset
+meq_top     93          waiting symbol not reloaded               not reachable (see above)
+meq_top     13, 23, 31  see above                                 not seen at the ports (see above)
+meq_stream  19          ``scaled_im[8]`` stuck at 1 in the        equivalent: bit 8 never decides whether
+                        saturation compare                        a 17-bit value exceeds 4095 (all 2^17
+                                                                  values compared)
+meq_stream  96          ``tap_req`` stuck at 1 in the field load  equivalent at the top: the bridge holds
+                                                                  the fields until the acknowledge
+meq_stream  107         a tap write also starts a read            equivalent at the top: the second
+                                                                  acknowledge comes while the bridge is
+                                                                  idle, and the next access waits for the
+                                                                  AXI4-Lite write response
+meq_stream  103         update unit's clock gate always open      timing only: the unit starts one cycle
+                                                                  sooner from idle, within the specified
+                                                                  bounds, and is not seen
+meq_stream  4           filter clock gate's test enable stuck     test mode only, which the functional
+                        at 0                                      bench never enters
+==========  ==========  ========================================  ========================================
