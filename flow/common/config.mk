@@ -20,6 +20,7 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export ADDITIONAL_GDS  = $(MACRO_GDS)
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+export RCX_RULES_MAX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # floorplan
 include $(LEVEL_BUILD)/floorplan/floorplan.mk
@@ -47,5 +48,6 @@ export HOLD_SLACK_MARGIN = 0.15
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_drt.tcl
 export PROJECT_FLOW = $(PROJECT_ROOT)/flow
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/common/pdn_bridge.tcl

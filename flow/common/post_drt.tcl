@@ -1,0 +1,7 @@
+# Antenna repair during detailed routing adds repeaters after the last repair of loads, and one left
+# 1.6 ns of slew at the top. Limits, setup and hold are repaired once more on parasitics of the routed
+# layout, extracted with the maximum rules that the sign-off uses at the slow corner, and the layout is
+# routed again where it changed.
+repair_routed_timing -hold_margin 0.05 \
+  -extract_args [list -ext_model_file $::env(RCX_RULES_MAX)] \
+  -design_args [list -slew_margin 20 -cap_margin 20]
