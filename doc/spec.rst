@@ -450,8 +450,9 @@ insertion enters the partition's timing views, so the top's tree drives each
 partition's clock pin that much earlier than its own registers. ctl_clk's
 registers exchange data with core_clk's, and the two clocks are timed
 together, so after the trees are built clock buffers are added ahead of
-ctl_clk's root until its mean arrival is within 0.15 ns of core_clk's at the
-slow corner. The rx_clk trees are short and serve only their lane.
+ctl_clk's root until its mean arrival, on placement estimates at the slow
+corner, is no earlier than core_clk's (extraction of the routed top reads
+core_clk about 0.17 ns later against ctl_clk than those estimates do). The rx_clk trees are short and serve only their lane.
 
 =================  ===============  ==================
 Clock              Skew, at most    Insertion, at most
@@ -461,7 +462,8 @@ rx_clk0 to 2       0.5 ns           3.5 ns
 =================  ===============  ==================
 
 Skew and insertion count over all sinks of a clock across both levels, at
-the slow corner. At every register pair that crosses between ctl_clk and
+the slow corner, on parasitics extracted with the kit's maximum rules (its
+minimum rules at the fast corner). At every register pair that crosses between ctl_clk and
 core_clk, the two clock arrivals differ by at most 0.3 ns at either corner.
 
 Margins
