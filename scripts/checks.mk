@@ -19,14 +19,19 @@ FLAT_PARTITION_NETLIST ?= $(FLAT_DIR)/meq_stream.v
 FLAT_TOP_NETLIST       ?= $(FLAT_DIR)/meq_top.v
 FLAT_PARTITION_SPEF_SLOW ?= $(FLAT_DIR)/meq_stream_estimated.spef
 FLAT_TOP_SPEF_SLOW       ?= $(FLAT_DIR)/meq_top_estimated.spef
-else
-FLAT_PARTITION_NETLIST ?= $(STREAM_RESULTS)/6_final.v
-FLAT_TOP_NETLIST       ?= $(TOP_RESULTS)/6_final.v
-FLAT_PARTITION_SPEF_SLOW ?= $(STREAM_RESULTS)/6_final.spef
-FLAT_TOP_SPEF_SLOW       ?= $(TOP_RESULTS)/6_final.spef
-endif
 FLAT_PARTITION_SPEF_FAST ?= $(FLAT_PARTITION_SPEF_SLOW)
 FLAT_TOP_SPEF_FAST       ?= $(FLAT_TOP_SPEF_SLOW)
+else
+# each level's final database extracted again for each corner, with the kit's maximum rules for the slow
+# corner and its minimum rules for the fast one
+FLAT_PARTITION_NETLIST ?= $(STREAM_RESULTS)/6_final.v
+FLAT_TOP_NETLIST       ?= $(TOP_RESULTS)/6_final.v
+FLAT_PARTITION_SPEF_SLOW ?= $(FLAT_DIR)/spef/meq_stream_max.spef
+FLAT_TOP_SPEF_SLOW       ?= $(FLAT_DIR)/spef/meq_top_max.spef
+FLAT_PARTITION_SPEF_FAST ?= $(FLAT_DIR)/spef/meq_stream_min.spef
+FLAT_TOP_SPEF_FAST       ?= $(FLAT_DIR)/spef/meq_top_min.spef
+endif
+RCX_RULES_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
 FLAT_PATHS ?= 10
 
 # databases of the level checks
@@ -69,11 +74,35 @@ EXPORT_TECH_LEF=$(TECH_LEF) EXPORT_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" EXPORT_DB=$(1
   || (tail -20 $(LAYOUT_CHECK_DIR)/flat/estimated/$(2).log; false)
 endef
 
+# $(call extract_level,level,max|min)
+define extract_level
+@test -f $(FLAT_$(1)_DB) || { echo "FAIL extract: missing $(FLAT_$(1)_DB)"; exit 1; }
+mkdir -p $(FLAT_DIR)/spef
+EXTRACT_DB=$(FLAT_$(1)_DB) EXTRACT_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(2).calibre EXTRACT_SPEF=$@.part \
+  timeout 1800 $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/extract_level.tcl > $@.log 2>&1 \
+  || (tail -20 $@.log; false)
+mv $@.part $@
+endef
+FLAT_meq_stream_DB = $(STREAM_RESULTS)/6_final.odb
+FLAT_meq_top_DB    = $(TOP_RESULTS)/6_final.odb
+
+$(FLAT_DIR)/spef/%_max.spef: $(FLAT_DIR)/spef/%.sha
+	$(call extract_level,$*,max)
+
+$(FLAT_DIR)/spef/%_min.spef: $(FLAT_DIR)/spef/%.sha
+	$(call extract_level,$*,min)
+
+.PRECIOUS: $(FLAT_DIR)/spef/%.sha
+# redone when the database or the script changes
+$(FLAT_DIR)/spef/%.sha: FORCE
+	@mkdir -p $(FLAT_DIR)/spef; $(call stamp,$@,$(FLAT_$*_DB) scripts/extract_level.tcl)
+
 # the flat design at one corner; a missing final input is reported by the probe's recipe, not by make
 FLAT_FILES = $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(sort $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) \
   $(FLAT_PARTITION_SPEF_SLOW) $(FLAT_PARTITION_SPEF_FAST))
-FLAT_INPUTS = $(if $(filter estimated,$(FLAT_SOURCE)),$(FLAT_FILES),$(wildcard $(FLAT_FILES))) \
-  constraints/meq_top.func.sdc scripts/flat_probe.tcl $(SRAM_LIBS)
+FLAT_SPEFS = $(sort $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) $(FLAT_PARTITION_SPEF_SLOW) $(FLAT_PARTITION_SPEF_FAST))
+FLAT_INPUTS = $(if $(filter estimated,$(FLAT_SOURCE)),$(FLAT_FILES),$(wildcard $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)) \
+  $(FLAT_SPEFS)) constraints/meq_top.func.sdc scripts/flat_probe.tcl $(SRAM_LIBS)
 
 # $(call flat_probe,corner,std_lib,top_spef,partition_spef)
 define flat_probe
@@ -89,7 +118,7 @@ mv $(FLAT_DIR)/$(1).jsonl.part $(FLAT_DIR)/$(1).jsonl
 endef
 
 # the probes are redone when their inputs' content changes
-$(FLAT_DIR)/inputs.sha: FORCE
+$(FLAT_DIR)/inputs.sha: $(if $(filter estimated,$(FLAT_SOURCE)),,$(FLAT_SPEFS)) FORCE
 	@$(call stamp,$@,$(FLAT_INPUTS))
 
 $(FLAT_DIR)/$(SLOW_CORNER).jsonl: $(FLAT_DIR)/inputs.sha
@@ -142,6 +171,7 @@ layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 	grep -v '"kind": "gray_register".*write_gray\[2\]' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/no_bit.jsonl
 	grep -v '"kind": "boundary"' $(FLAT_DIR)/$(FAST_CORNER).jsonl > $(BAD_DIR)/no_boundary.jsonl
 	sed 's/"setup_wns": [-0-9.e]*/"setup_wns": "nan"/' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/unparsed.jsonl
+	sed 's/"unannotated_loaded": [0-9]*/"unannotated_loaded": 3/' $(FLAT_DIR)/$(FAST_CORNER).jsonl > $(BAD_DIR)/unannotated.jsonl
 	grep -v '"block": 0' $(LEVEL_DIR)/meq_stream.jsonl > $(BAD_DIR)/no_cells.jsonl
 	@sh scripts/expect_failure.sh $(BAD_DIR) \
 	  "python3 scripts/layout_checks.py clock-tree $(FLAT_FACTS) --target core_clk,0.001,0.001" \
@@ -149,6 +179,7 @@ layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 	  "python3 scripts/layout_checks.py flat-timing $(FLAT_FACTS) --min-slack 100" \
 	  "python3 scripts/layout_checks.py flat-timing $(FLAT_DIR)/$(SLOW_CORNER).jsonl $(BAD_DIR)/no_boundary.jsonl" \
 	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/unparsed.jsonl" \
+	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/unannotated.jsonl" \
 	  "python3 scripts/layout_checks.py gray-bus $(FLAT_FACTS) --max-delay 0.1 --max-skew 0.001" \
 	  "python3 scripts/layout_checks.py gray-bus $(BAD_DIR)/no_bit.jsonl" \
 	  "python3 scripts/layout_checks.py hold-buffers $(LEVEL_FACTS) --limit 0.0001" \

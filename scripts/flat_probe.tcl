@@ -74,9 +74,40 @@ read_spef $::env(FLAT_TOP_SPEF)
 foreach partition $partitions {
   read_spef -path $partition $::env(FLAT_PARTITION_SPEF)
 }
-with_output_to_variable annotation { report_parasitic_annotation }
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-fact kind annotation unannotated_drivers $unannotated
+# drivers without parasitics, split into those whose net has loads and those that drive nothing (tie cells'
+# unused outputs, SRAM outputs left open, dummy loads of the clock tree)
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
+  set unannotated "unparsed"
+}
+set loaded 0
+set listed 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if { $name == "" || [string match "Found *" $name] } {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } {
+    set pin [get_ports -quiet $name]
+  }
+  if { $pin == "" } {
+    set loaded "unparsed"
+    break
+  }
+  incr listed
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net != "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
+    incr loaded
+    if { $loaded <= 10 } {
+      fact kind unannotated_loaded pin $name net [get_full_name $net]
+    }
+  }
+}
+if { $loaded != "unparsed" && [string is integer -strict $unannotated] && $listed != $unannotated } {
+  set loaded "unparsed"
+}
+fact kind annotation unannotated_drivers $unannotated unannotated_loaded $loaded
 
 # timing summary
 fact kind timing setup_wns [worst_slack -max] setup_tns [total_negative_slack -max] \

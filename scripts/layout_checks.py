@@ -173,7 +173,12 @@ def flat_timing(args):
         figures = {key: number(timing[key], f"{corner} {key}") for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns")}
         print(f"  {corner}: setup WNS {figures['setup_wns']:.3f} ns, TNS {figures['setup_tns']:.3f} ns; "
               f"hold WNS {figures['hold_wns']:.3f} ns, TNS {figures['hold_tns']:.3f} ns; "
-              f"{annotation['unannotated_drivers']} drivers without parasitics")
+              f"{annotation['unannotated_drivers']} drivers without parasitics, "
+              f"{annotation.get('unannotated_loaded', 'an unknown number')} of them with loads")
+        loaded = number(annotation.get("unannotated_loaded", "missing"), f"{corner} unannotated_loaded")
+        for fact in of_kind(facts, "unannotated_loaded", path, allow_empty=True):
+            print(f"  {corner}: no parasitics on {fact['net']}, driven by {fact['pin']}")
+        check.expect(loaded == 0, f"{corner}: {loaded} drivers with loads have no parasitics")
         for fact in of_kind(facts, "clock_slack", path):
             print(f"  {corner}: {fact['clock']} worst {fact['check']} slack {fact['slack']}")
         check.expect(figures["setup_wns"] >= args.min_slack, f"{corner}: setup WNS {figures['setup_wns']:.3f} ns below {args.min_slack} ns")
