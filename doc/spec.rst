@@ -436,10 +436,17 @@ The top carries met4 straps running north and horizontal met5 straps at a
 27.2 um pitch, offset 13.6 um from the first row. Signals use met1 to met4.
 The SRAMs' supply rings are reachable only from met5, so every SRAM gets met5
 straps across its ring. The partition carries met1 rails, met4 straps and
-met5 straps at the top's pitch and offset. Its supply pins are its met5
-straps, and the top joins each of its own straps to the partition's pin on the
-same track. The static IR-drop limit of 3% is shared, 1.5% inside the
-partition and 1.5% at the top, with 4 mW for each SRAM.
+met5 straps at the top's pitch and offset, run out to its west and east
+edges. Its supply pins are its met5 straps, and the top joins each of its own
+straps to the partition's pin on the same track; where a partition lies
+within 12 um of the core's west or east edge, its straps are run out to that
+edge. The modem top feeds the met5 straps at the core's west and east edges,
+and in the partitions' rows the current passes along the partitions' own
+straps. The static IR-drop limit of 3% is shared, 1.5% inside the partition
+and 1.5% at the top, with 4 mW for each SRAM. The full sign-off run feeds
+each level over all its met5 straps; ``make ir-edge-feed`` runs the same
+power and IR-drop checks with feed points only at the straps' ends on the
+west and east edges.
 
 Clock trees
 -----------

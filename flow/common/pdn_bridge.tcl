@@ -38,6 +38,25 @@ foreach net_name {VDD VSS} {
     }
   }
 
+  # a partition's strap that ends within reach of the core's west or east edge is run out to that edge,
+  # where the modem top's grid feeds the top's met5 straps
+  set core [$block getCoreArea]
+  set any_wire [lindex [$net getSWires] 0]
+  foreach pin_box $boxes {
+    lassign $pin_box px1 py1 px2 py2 kind
+    if { $kind != "pin" } {
+      continue
+    }
+    if { $px1 > [$core xMin] && $px1 - [$core xMin] <= $reach } {
+      odb::dbSBox_create $any_wire $met5 [$core xMin] $py1 [expr {$px1 + $overlap}] $py2 STRIPE
+      incr bridges
+    }
+    if { $px2 < [$core xMax] && [$core xMax] - $px2 <= $reach } {
+      odb::dbSBox_create $any_wire $met5 [expr {$px2 - $overlap}] $py1 [$core xMax] $py2 STRIPE
+      incr bridges
+    }
+  }
+
   foreach left $boxes {
     lassign $left lx1 ly1 lx2 ly2 left_wire
     foreach right $boxes {

@@ -20,4 +20,5 @@ macro_straps sky130_sram_* $core_lly 1
 
 # partitions: their supply pins are met5 straps on this grid's pitch and offset; the top's straps are
 # meant to continue them, but the partition's abstract blocks met5 over its whole area, so no strap is
-# drawn over it yet and its supply pins are joined only where the core straps meet its edge
+# drawn over it yet and its supply pins are joined only where the core straps meet its edge, or where
+# it lies within reach of the core's west or east edge (flow/common/pdn_bridge.tcl)
