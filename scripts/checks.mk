@@ -186,3 +186,19 @@ layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 	  "python3 scripts/layout_checks.py hold-buffers $(BAD_DIR)/no_cells.jsonl" \
 	  "python3 scripts/layout_checks.py utilization $(LEVEL_FACTS) --limit 0.1" \
 	  "python3 scripts/layout_checks.py utilization $(LEVEL_DIR)/meq_top.jsonl"
+
+# static IR drop with each supply fed only at its met5 straps' ends on the level's west and east edges,
+# where the architecture feeds them; the full sign-off run feeds every met5 strap, its block pins.
+# A copy of the level's sign-off configuration gets the feed points that scripts/power_sources.py
+# writes, and the sign-off command runs its power and IR-drop checks on it alone.
+IR_EDGE_DIR = build/ir_edge
+.PHONY: ir-edge-feed
+ir-edge-feed:
+	@test -f $(RESULTS)/6_final.def || { echo "FAIL ir-edge-feed: missing $(RESULTS)/6_final.def"; exit 1; }
+	@# the top counts each partition with the power of the partition's own full run, and with none without it
+	@test $(LEVEL) != meq_top || test -f build/signoff/meq_stream/report.json \
+	  || { echo "FAIL ir-edge-feed: the top needs the partition's full sign-off run in build/signoff/meq_stream"; exit 1; }
+	mkdir -p $(IR_EDGE_DIR)
+	python3 scripts/power_sources.py $(RESULTS)/6_final.def > $(IR_EDGE_DIR)/$(LEVEL).power.toml
+	cat signoff/$(LEVEL).toml $(IR_EDGE_DIR)/$(LEVEL).power.toml > $(IR_EDGE_DIR)/$(LEVEL).toml
+	signoff run $(IR_EDGE_DIR)/$(LEVEL).toml --only power,ir -j $(SIGNOFF_JOBS) --out $(IR_EDGE_DIR)/$(LEVEL)
