@@ -169,6 +169,8 @@ PICTURE_RESOLUTION = $(if $(filter meq_top,$(LEVEL)),2.0,0.5)
 picture: $(PLACED_DEF)
 	$(call picture_run,$(PLACED_DEF),$(BUILD)/place/$(LEVEL)_placed.png)
 
+# the routed top at 3 um a pixel, about 1,000 pixels wide, as the README shows it
+picture-final: PICTURE_RESOLUTION = $(if $(filter meq_top,$(LEVEL)),3.0,0.75)
 picture-final: $(RESULTS)/6_final.def
 	$(call picture_run,$<,$(BUILD)/$(LEVEL)_final.png)
 
