@@ -38,7 +38,7 @@ ci-equivalence:
 	sh scripts/listed_open.sh equivalence_placed_meq_top $(MAKE) equivalence-place LEVEL=meq_top
 
 ci-fourstate:
-	$(MAKE) fourstate
+	$(MAKE) fourstate fourstate-bad
 
 # own checks of the RTL and the routed layouts, each also run on a bad input that must fail
 ci-checks:
