@@ -11,3 +11,10 @@ place-4,2026-12-22,39d0916,meq_stream,placement,18,19205,-0.10,-0.15,,,,387638,p
 place-4,2026-12-22,39d0916,meq_top,placement,18,11048,+0.10,0.00,,,,1459307,placement-taps18.rst
 place-5,2026-12-22,4d2b9fb,meq_stream,placement,18,19205,-0.10,-0.15,,,,387638,placement-taps18.rst
 place-5,2026-12-22,4d2b9fb,meq_top,placement,18,11187,+0.19,0.00,,,,,placement-taps18.rst
+route-1,2026-12-23,18da4ce,meq_top,global route,18,,,,,99000,,,first-full-pass.rst
+route-2,2026-12-23,10fd7b2,meq_top,global route,18,,,,,12300,,,first-full-pass.rst
+signoff-1,2026-12-23,d887153,meq_stream,sign-off,18,19204,+0.061,0.00,0.143,,0,233081,first-full-pass.rst
+signoff-4,2026-12-23,4890ff2,meq_stream,sign-off,18,19204,+0.119,0.00,0.141,453,0,233134,first-full-pass.rst
+signoff-4,2026-12-23,4890ff2,meq_top,sign-off,18,10568,+1.026,0.00,0.121,11222,0,188787,first-full-pass.rst
+signoff-5,2026-12-23,daf8d3a,meq_stream,sign-off,18,19204,+0.119,0.00,0.141,453,0,233134,first-full-pass.rst
+signoff-5,2026-12-23,daf8d3a,meq_top,sign-off,18,10568,+1.041,0.00,0.087,11882,0,189199,first-full-pass.rst

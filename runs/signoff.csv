@@ -13,16 +13,16 @@ meq_stream,synth_cells,19204
 meq_stream,timed_endpoints,16431
 meq_stream,wire_length_um,958584
 meq_top,bench_cycles_per_symbol,4.25
-meq_top,cell_area_um2,188787
+meq_top,cell_area_um2,189199
 meq_top,core_area_um2,5.68199e+06
 meq_top,die_area_um2,5.89833e+06
 meq_top,excepted_endpoints,408
 meq_top,exceptions,15
-meq_top,hold_slack_ns,0.120634
+meq_top,hold_slack_ns,0.086529
 meq_top,max_delays_ns,5
 meq_top,period_ns,9.412
-meq_top,power_mw,278.665
-meq_top,setup_slack_ns,1.02582
+meq_top,power_mw,278.933
+meq_top,setup_slack_ns,1.04105
 meq_top,synth_cells,10568
 meq_top,timed_endpoints,18163
-meq_top,wire_length_um,2.09207e+06
+meq_top,wire_length_um,2.11196e+06
