@@ -96,7 +96,10 @@ R1 to R6 come from the first review and S1 to S5 from the second.
        straps continue.
      - The floorplan check in CI shows every supply pin connected at both
        levels. The sign-off's grid, macros and ir checks pass on the routed
-       layouts of both levels (first full pass).
+       layouts of both levels (first full pass), and so do its power and ir
+       checks with the supplies fed only at the met5 straps' west and east
+       ends (``make ir-edge-feed``: 0.104% in the partition, 0.352% at the
+       top).
    * - S1
      - A lane or control reset clears flops asynchronously that running
        core_clk logic samples, so a valid error can be taken with
@@ -135,7 +138,8 @@ R1 to R6 come from the first review and S1 to S5 from the second.
      - medium
      - Not fixed. The outline keeps the plan's rule (standard cells of all
        levels after scan plus SRAMs at 55% of the core, 1.6:1), which gives
-       a core of 3,011 x 1,882 um (5.67 mm2) at TAPS 18. At 4.3 mm2 the cells
+       a core of 3,014.8 x 1,885.0 um (5.68 mm2) and a die of 5.90 mm2 at
+       TAPS 18 with the frozen RTL. At 4.3 mm2 the cells
        and SRAMs would fill 70% of the core, and the south band cannot hold
        the four partitions beside the history stack. The outline is listed
        as open, to be settled with the modem top.
