@@ -126,17 +126,31 @@ ABSTRACT_SOURCE ?= final
 STREAM_RESULTS := build/meq_stream/results/sky130hd/meq_stream/base
 ABSTRACT_DB_place := $(STREAM_RESULTS)/3_place.odb
 ABSTRACT_DB_final := $(STREAM_RESULTS)/6_final.odb
-ABSTRACT_SPEF_final := $(STREAM_RESULTS)/6_final.spef
 ABSTRACT_DB := $(ABSTRACT_DB_$(ABSTRACT_SOURCE))
-ABSTRACT_SPEF := $(ABSTRACT_SPEF_$(ABSTRACT_SOURCE))
+# the routed partition's parasitics for each view: extracted with the kit's maximum rules for the slow
+# view and its minimum rules for the fast one, and the flow's own nominal extraction for the typical one
+ABSTRACT_SPEF_final_slow := build/meq_stream/abstract/meq_stream_max.spef
+ABSTRACT_SPEF_final_fast := build/meq_stream/abstract/meq_stream_min.spef
+ABSTRACT_SPEF_final_typical := $(STREAM_RESULTS)/6_final.spef
+ABSTRACT_SPEFS := $(if $(filter final,$(ABSTRACT_SOURCE)),$(ABSTRACT_SPEF_final_slow) $(ABSTRACT_SPEF_final_fast) $(ABSTRACT_SPEF_final_typical))
 
-build/meq_stream/abstract/inputs.sha: FORCE
-	@$(call stamp,$@,$(ABSTRACT_DB) $(ABSTRACT_SPEF) constraints/meq_stream.func.sdc flow/common/abstract.tcl flow/common/macro_views.py)
+build/meq_stream/abstract/meq_stream_%.spef: build/meq_stream/abstract/extract.sha
+	mkdir -p $(dir $@)
+	EXTRACT_DB=$(ABSTRACT_DB_final) EXTRACT_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$*.calibre \
+	  EXTRACT_SPEF=$@.part timeout 1800 $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/common/extract_corner.tcl \
+	  > $@.log 2>&1 || (tail -20 $@.log; false)
+	mv $@.part $@
+
+build/meq_stream/abstract/extract.sha: FORCE
+	@$(call stamp,$@,$(ABSTRACT_DB_final) flow/common/extract_corner.tcl)
+
+build/meq_stream/abstract/inputs.sha: $(ABSTRACT_SPEFS) FORCE
+	@$(call stamp,$@,$(ABSTRACT_DB) $(ABSTRACT_SPEFS) constraints/meq_stream.func.sdc flow/common/abstract.tcl flow/common/macro_views.py)
 
 build/meq_stream/abstract/meq_stream_slow.lib: build/meq_stream/abstract/inputs.sha
-	$(call abstract_run,slow,$(SLOW_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF))
-	$(call abstract_run,fast,$(FAST_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF))
-	$(call abstract_run,typical,$(TYP_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF))
+	$(call abstract_run,slow,$(SLOW_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF_$(ABSTRACT_SOURCE)_slow))
+	$(call abstract_run,fast,$(FAST_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF_$(ABSTRACT_SOURCE)_fast))
+	$(call abstract_run,typical,$(TYP_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF_$(ABSTRACT_SOURCE)_typical))
 	python3 flow/common/macro_views.py abstract build/meq_stream/abstract/meq_stream_bloated.lef build/meq_stream/abstract/meq_stream.lef
 
 build/meq_stream/abstract/meq_stream.gds: $(STREAM_RESULTS)/6_final.gds flow/common/gds_pins.py

@@ -79,7 +79,7 @@ define extract_level
 @test -f $(FLAT_$(1)_DB) || { echo "FAIL extract: missing $(FLAT_$(1)_DB)"; exit 1; }
 mkdir -p $(FLAT_DIR)/spef
 EXTRACT_DB=$(FLAT_$(1)_DB) EXTRACT_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(2).calibre EXTRACT_SPEF=$@.part \
-  timeout 1800 $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/extract_level.tcl > $@.log 2>&1 \
+  timeout 1800 $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) flow/common/extract_corner.tcl > $@.log 2>&1 \
   || (tail -20 $@.log; false)
 mv $@.part $@
 endef
@@ -95,7 +95,7 @@ $(FLAT_DIR)/spef/%_min.spef: $(FLAT_DIR)/spef/%.sha
 .PRECIOUS: $(FLAT_DIR)/spef/%.sha
 # redone when the database or the script changes
 $(FLAT_DIR)/spef/%.sha: FORCE
-	@mkdir -p $(FLAT_DIR)/spef; $(call stamp,$@,$(FLAT_$*_DB) scripts/extract_level.tcl)
+	@mkdir -p $(FLAT_DIR)/spef; $(call stamp,$@,$(FLAT_$*_DB) flow/common/extract_corner.tcl)
 
 # the flat design at one corner; a missing final input is reported by the probe's recipe, not by make
 FLAT_FILES = $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(sort $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) \
