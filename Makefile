@@ -97,7 +97,7 @@ place: floorplan $(BUILD)/place/inputs.sha
 
 # later stages: each is redone when its settings or hooks change
 $(BUILD)/cts/inputs.sha: FORCE
-	@$(call stamp,$@,flow/$(LEVEL)/config.mk flow/common/config.mk flow/common/post_cts.tcl $(wildcard flow/$(LEVEL)/clock_balance.tcl) constraints/$(LEVEL).func.sdc)
+	@$(call stamp,$@,flow/$(LEVEL)/config.mk flow/common/config.mk flow/common/post_cts.tcl flow/common/keep_port_buffers.tcl $(wildcard flow/$(LEVEL)/clock_balance.tcl) constraints/$(LEVEL).func.sdc)
 
 cts: place $(BUILD)/cts/inputs.sha
 	@if [ $(BUILD)/cts/inputs.sha -nt $(RESULTS)/4_1_cts.odb ]; then rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*; fi

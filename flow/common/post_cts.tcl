@@ -6,6 +6,7 @@ if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
   source $::env(CLOCK_BALANCE_TCL)
 }
 estimate_parasitics -placement
+source $::env(PROJECT_FLOW)/common/keep_port_buffers.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose
