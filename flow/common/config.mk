@@ -49,5 +49,6 @@ export HOLD_SLACK_MARGIN = 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_drt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/pre_drt.tcl
 export PROJECT_FLOW = $(PROJECT_ROOT)/flow
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/common/pdn_bridge.tcl

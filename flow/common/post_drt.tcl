@@ -5,3 +5,13 @@
 repair_routed_timing -hold_margin 0.05 \
   -extract_args [list -ext_model_file $::env(RCX_RULES_MAX)] \
   -design_args [list -slew_margin 20 -cap_margin 20]
+
+# the mcon keep-outs of pre_drt.tcl guide only the router and leave the layout with it
+set removed 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if { [[[$obstruction getBBox] getTechLayer] getName] == "mcon" } {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+puts "mcon keep-outs removed: $removed"
