@@ -3,7 +3,8 @@
 # sees only the LEF, put its own li1-to-met1 via 0.125 um beside it on two sdfstp_1 pins of the top, and
 # the two cuts merged into one mcon of 0.295 um (the kit's rule ct.1_b allows 0.17). The keep-outs make
 # the router keep its cuts clear of those mcons; post_drt.tcl removes them after the last routing.
-# Shapes in um, in the cell's own coordinates, from the cells' layouts in the kit's GDS.
+# Shapes in um, in the cell's own coordinates, from the cells' layouts in the kit's GDS, as
+# scripts/hidden_mcons.py lists them for the cells that both levels use.
 set ::meq_hidden_mcons {
   sky130_fd_sc_hd__sdfstp_* {6.640 1.445 6.810 1.615}
   sky130_fd_sc_hd__sdfrtp_* {6.505 0.765 6.675 0.935}
