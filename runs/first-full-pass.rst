@@ -39,6 +39,11 @@ daf8d3a  meq_stream  detailed    0 violations, 958,584 um of signal wire, as
 daf8d3a  meq_top     detailed    0 violations, 2,111,958 um of signal wire;
                      route       global route 11,882 tracks over the adjusted
                                  capacity, none over the real one
+324410f  meq_stream  detailed    0 violations, 964,947 um of signal wire
+                     route
+324410f  meq_top     detailed    0 violations, 2,104,163 um of signal wire;
+                     route       global route 11,176 tracks over the adjusted
+                                 capacity, none over the real one
 =======  ==========  ==========  ============================================
 
 Sign-off runs
@@ -68,26 +73,45 @@ Run    Commit    Level       Verdict and misses
 4      4890ff2   meq_top     SIGNOFF PASS, 30 checks passed, 4 not applicable
 5      daf8d3a   meq_stream  SIGNOFF PASS, 28 checks passed, 6 not applicable
 5      daf8d3a   meq_top     SIGNOFF PASS, 30 checks passed, 4 not applicable
+6      6de41e8   meq_top     SIGNOFF FAIL, 29 checks passed; electrical: the
+                             ports rx_data2[10] and rx_data2[12] met a flop's
+                             D pin with no buffer between, since setup repair
+                             after the tree had removed their input buffers
+7      5a72b80   meq_stream  SIGNOFF PASS, 28 checks passed, 6 not applicable
+7      5a72b80   meq_top     SIGNOFF FAIL, 29 checks passed; drc: four markers of
+                             ct.1_b (mcon longer than 0.17 um) at the set pins
+                             of two sdfstp_1 flops, where the router's via cut
+                             merged with an mcon of the cell's layout that its
+                             LEF leaves out
+8      324410f   meq_stream  SIGNOFF PASS, 28 checks passed, 6 not applicable
+8      324410f   meq_top     SIGNOFF PASS, 30 checks passed, 4 not applicable
 =====  ========  ==========  ===================================================
 
-Run 5 is the pass on record. Between runs 4 and 5 only the supply grid
+Run 8 is the pass on record. Between runs 4 and 5 only the supply grid
 changed: the partition's met5 straps run out to its outline, and the top's
-join them to the core's edges (see IR drop below). Run 4's top differed from
-run 3's by one more clock buffer ahead of ctl_clk's root (see Clock trees
-below). Run 5's figures are in runs/signoff.csv, written by the sign-off
-command, and short excerpts of both reports in runs/signoff/ (written by
-scripts/signoff_excerpt.py).
+join them to the core's edges (see IR drop below). For run 6 the
+partition's slow and fast timing views were written on parasitics extracted
+with the kit's maximum and minimum rules, in place of the flow's one nominal
+extraction, and the top was built again on them. For run 7 every buffer on a
+signal port's net is kept through timing repair, at both levels. For run 8
+the router keeps its cuts clear of the mcons that the layouts of the sdfstp
+and sdfrtp cells hold inside a pin's li1 shape and their LEFs leave out
+(keep-outs laid before detailed routing and removed after it). Run 4's top
+differed from run 3's by one more clock buffer ahead of ctl_clk's root (see
+Clock trees below). Run 8's figures are in runs/signoff.csv, written by the
+sign-off command, and short excerpts of both reports in runs/signoff/
+(written by scripts/signoff_excerpt.py).
 
 ==============================  ================  ================
-Figure (run 5)                  meq_stream        meq_top
+Figure (run 8)                  meq_stream        meq_top
 ==============================  ================  ================
-setup slack, worst mode/corner  0.119 ns          1.041 ns
-hold slack, worst mode/corner   0.141 ns          0.087 ns
-power (tt, workload)            46.9 mW           278.9 mW, all
+setup slack, worst mode/corner  0.399 ns          0.916 ns
+hold slack, worst mode/corner   0.133 ns          0.109 ns
+power (tt, workload)            47.1 mW           280.0 mW, all
                                                   levels
 static IR drop (every met5      0.077%            0.055%
 strap fed)
-standard-cell area              233,134 um2       189,200 um2
+standard-cell area              234,638 um2       189,692 um2
 router and DRC violations       0 and 0           0 and 0
 mutants caught (all, control)   96.7%, 85%        90%, 90%
 line and branch coverage        100%, 99.2%       98.5%, 97.9%
@@ -102,34 +126,37 @@ both netlists together.
 Own checks on the routed levels
 -------------------------------
 
-``make layout-checks`` on the run-5 layouts, each level's final database
+``make layout-checks`` on the run-8 layouts, each level's final database
 extracted again with the kit's maximum rules (ss) and minimum rules (ff), with
-run 4's figures where they differ:
+the figures of runs 4 and 5 where they show a spread:
 
 ========================  ====================================================
 Check                     Result
 ========================  ====================================================
-clock trees (ss)          core_clk skew 0.484 ns, insertion 3.980 ns (limits
-                          0.6 and 4.5; run 4: 0.338 and 4.047); rx_clk0 to 2
-                          skew at most 0.069 ns, insertion at most 1.202 ns
-                          (0.5 and 3.5); ctl/core crossings differ by 0.072
-                          to 0.261 ns at ss and 0.069 to 0.140 ns at ff (0.3;
-                          run 4: -0.021 to 0.122 and 0.007 to 0.070)
-flat timing               ss setup 0.041 ns, hold 0.454 ns; ff setup
-                          3.229 ns, hold 0.122 ns; 634 drivers without
+clock trees (ss)          core_clk skew 0.380 ns, insertion 3.874 ns (limits
+                          0.6 and 4.5; runs 4 and 5: 0.338 and 0.484 ns of
+                          skew); rx_clk0 to 2 skew at most 0.030 ns,
+                          insertion at most 1.228 ns (0.5 and 3.5); ctl/core
+                          crossings differ by 0.022 to 0.250 ns at ss and
+                          0.052 to 0.143 ns at ff (0.3; runs 4 and 5: at most
+                          0.122 and 0.261 ns)
+flat timing               ss setup 0.228 ns, hold 0.470 ns; ff setup
+                          3.153 ns, hold 0.091 ns; 672 drivers without
                           parasitics, none of them with a load
-Gray buses                launch to first stage at most 0.954 ns (ss), bit
-                          skew at most 0.083 ns (limits 5.0 and 1.0)
-hold buffers              0.086% (meq_stream) and 0.725% (meq_top) of
-                          standard-cell area (limit 2%; run 4: 1.149% at
-                          the top)
-utilization               meq_stream 56.8%, meq_top's own logic 11.5%, all
-                          levels with the SRAMs over the top's core 56.6%
+Gray buses                launch to first stage at most 0.938 ns (ss), bit
+                          skew at most 0.104 ns (limits 5.0 and 1.0)
+hold buffers              0.354% (meq_stream) and 1.278% (meq_top) of
+                          standard-cell area (limit 2%)
+utilization               meq_stream 57.2%, meq_top's own logic 11.5%, all
+                          levels with the SRAMs over the top's core 56.7%
 ========================  ====================================================
 
-The flat setup slack (0.041 ns) is the partition's filter path from a tap
-operand to the product register, read with the maximum extraction rules;
-the partition's own sign-off reads 0.119 ns on its own extraction.
+In runs 4 and 5 the flat setup slack was 0.041 ns, on the partition's filter
+path from a tap operand to the product register read with the maximum
+extraction rules, where the partition's own sign-off read 0.119 ns. In runs 7 and 8
+the partition's sign-off reads 0.399 ns and the flat check 0.228 ns. The
+layouts of runs 7 and 8 differ only in detailed routing, and their own
+checks differ by at most 0.010 ns.
 
 Clock trees
 -----------
@@ -145,7 +172,8 @@ crossings differed by at most 0.122 ns. In run 5 the top was placed anew
 with the changed grid; the balance stopped at 13 buffers, 0.014 ns after
 core_clk on the estimate, and the extracted crossings differ by up to
 0.261 ns at ss: the estimate's offset against extraction, 0.17 to 0.19 ns,
-is not corrected for, and leaves 0.04 ns of the 0.3 ns.
+is not corrected for, and leaves 0.04 ns of the 0.3 ns. In run 8 the
+balance stopped at 13 buffers and the crossings differ by up to 0.250 ns.
 
 IR drop with the supplies fed at the edges
 ------------------------------------------
@@ -167,6 +195,10 @@ Commit    Level       Drop (limit 1.5%)          Note
 daf8d3a   meq_stream  VDD 0.101%, VSS 0.104%,    71 and 71 feed points
                       at the tap bank
 daf8d3a   meq_top     VDD 0.344%, VSS 0.352%,    123 and 123 feed points, 278.9
+                      at u_align/u_align1        mW over all levels
+324410f   meq_stream  VDD 0.101%, VSS 0.104%,    71 and 71 feed points
+                      at the tap bank
+324410f   meq_top     VDD 0.344%, VSS 0.352%,    123 and 123 feed points, 280.0
                       at u_align/u_align1        mW over all levels
 ========  ==========  =========================  ================================
 
@@ -191,8 +223,9 @@ Weaknesses
   signoff/pending).
 * Paths through an SRAM are timed on the SRAMs' typical-only views with a
   10% derate.
-* The ctl_clk balance is judged on placement estimates; run 5's worst
-  crossing is 0.261 ns against the 0.3 ns of the specification.
+* The ctl_clk balance is judged on placement estimates; the worst crossing
+  is 0.250 ns in run 8 (0.261 ns in run 5) against the 0.3 ns of the
+  specification.
 * The flat timing netlists leave out the antenna diodes, which the flow
   writes as physical cells, so their pin capacitance is missing there (the
   sign-off's electrical check counts them as capacitance).
@@ -207,6 +240,13 @@ Weaknesses
 * The top's equivalence proof takes unknown RTL values as don't-care.
 * Mutants that survive the sign-off's draw and are not reachable at the pins
   are listed in runs/mutants-and-equivalence.rst.
+* The router's mcon keep-outs are a table of the two cell families that
+  scripts/hidden_mcons.py finds with an unlisted mcon inside a pin's li1
+  shape among the cells in use at commit 324410f (sdfrtp reset, sdfstp
+  set); a cell that later runs bring in is covered only if the probe is run
+  again and the table extended.
+* The IR-drop run fed at the edges is run by hand after the full sign-off,
+  not in CI.
 
 Not run
 -------

@@ -18,3 +18,8 @@ signoff-4,2026-12-23,4890ff2,meq_stream,sign-off,18,19204,+0.119,0.00,0.141,453,
 signoff-4,2026-12-23,4890ff2,meq_top,sign-off,18,10568,+1.026,0.00,0.121,11222,0,188787,first-full-pass.rst
 signoff-5,2026-12-23,daf8d3a,meq_stream,sign-off,18,19204,+0.119,0.00,0.141,453,0,233134,first-full-pass.rst
 signoff-5,2026-12-23,daf8d3a,meq_top,sign-off,18,10568,+1.041,0.00,0.087,11882,0,189199,first-full-pass.rst
+signoff-6,2026-12-23,6de41e8,meq_top,sign-off,18,10568,+1.241,0.00,0.108,,0,189690,first-full-pass.rst
+signoff-7,2026-12-23,5a72b80,meq_stream,sign-off,18,19204,+0.399,0.00,0.133,453,0,234638,first-full-pass.rst
+signoff-7,2026-12-23,5a72b80,meq_top,sign-off,18,10568,+0.976,0.00,0.110,11176,4,189690,first-full-pass.rst
+signoff-8,2026-12-23,324410f,meq_stream,sign-off,18,19204,+0.399,0.00,0.133,453,0,234638,first-full-pass.rst
+signoff-8,2026-12-23,324410f,meq_top,sign-off,18,10568,+0.916,0.00,0.109,11176,0,189692,first-full-pass.rst

@@ -1,28 +1,28 @@
 name,figure,value
 meq_stream,bench_cycles_per_symbol,4.25
-meq_stream,cell_area_um2,233134
+meq_stream,cell_area_um2,234638
 meq_stream,core_area_um2,607958
 meq_stream,die_area_um2,655128
 meq_stream,excepted_endpoints,0
 meq_stream,exceptions,5
-meq_stream,hold_slack_ns,0.141174
+meq_stream,hold_slack_ns,0.133176
 meq_stream,period_ns,9.412
-meq_stream,power_mw,46.8809
-meq_stream,setup_slack_ns,0.11851
+meq_stream,power_mw,47.1106
+meq_stream,setup_slack_ns,0.399093
 meq_stream,synth_cells,19204
 meq_stream,timed_endpoints,16431
-meq_stream,wire_length_um,958584
+meq_stream,wire_length_um,964947
 meq_top,bench_cycles_per_symbol,4.25
-meq_top,cell_area_um2,189199
+meq_top,cell_area_um2,189692
 meq_top,core_area_um2,5.68199e+06
 meq_top,die_area_um2,5.89833e+06
 meq_top,excepted_endpoints,408
 meq_top,exceptions,15
-meq_top,hold_slack_ns,0.086529
+meq_top,hold_slack_ns,0.109312
 meq_top,max_delays_ns,5
 meq_top,period_ns,9.412
-meq_top,power_mw,278.933
-meq_top,setup_slack_ns,1.04105
+meq_top,power_mw,279.962
+meq_top,setup_slack_ns,0.91617
 meq_top,synth_cells,10568
 meq_top,timed_endpoints,18163
-meq_top,wire_length_um,2.11196e+06
+meq_top,wire_length_um,2.10416e+06
