@@ -110,7 +110,9 @@ if { [llength $others] > $chain_count } {
 }
 set total 0
 dict for {clock insts} $domains { incr total [llength $insts] }
-set length [expr {int(ceil(double($total) / $chain_count))}]
+# each chain within one flop of the others
+set length [expr {$total / $chain_count}]
+set longer [expr {$total % $chain_count}]
 
 set chains {}
 set taken 0
@@ -119,7 +121,11 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   if { $chain < [llength $others] } {
     set other [serpentine [dict get $domains [lindex $others $chain]] $dbu]
   }
-  set core_count [expr {$chain == $chain_count - 1 ? [llength $core_flops] - $taken : max(0, $length - [llength $other])}]
+  set chain_length [expr {$chain < $longer ? $length + 1 : $length}]
+  set core_count [expr {$chain == $chain_count - 1 ? [llength $core_flops] - $taken : $chain_length - [llength $other]}]
+  if { $core_count < 0 } {
+    error "chain $chain: [llength $other] flops of another domain exceed its $chain_length"
+  }
   set core_part [lrange $core_flops $taken [expr {$taken + $core_count - 1}]]
   incr taken $core_count
   set half [expr {[llength $core_part] / 2}]
