@@ -151,7 +151,7 @@ build/meq_stream/abstract/meq_stream_slow.lib: build/meq_stream/abstract/inputs.
 	$(call abstract_run,slow,$(SLOW_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF_$(ABSTRACT_SOURCE)_slow))
 	$(call abstract_run,fast,$(FAST_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF_$(ABSTRACT_SOURCE)_fast))
 	$(call abstract_run,typical,$(TYP_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF_$(ABSTRACT_SOURCE)_typical))
-	python3 flow/common/macro_views.py abstract build/meq_stream/abstract/meq_stream_bloated.lef build/meq_stream/abstract/meq_stream.lef
+	python3 flow/common/macro_views.py $(if $(filter place,$(ABSTRACT_SOURCE)),placed_abstract,abstract) build/meq_stream/abstract/meq_stream_bloated.lef build/meq_stream/abstract/meq_stream.lef
 
 build/meq_stream/abstract/meq_stream.gds: $(STREAM_RESULTS)/6_final.gds flow/common/gds_pins.py
 	python3 flow/common/gds_pins.py $< $@

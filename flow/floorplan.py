@@ -20,18 +20,32 @@ MET3_TRACKS = (0.34, 0.68)
 ROW_H = 2.72
 MFG = 0.005
 
-# targets of the plan
-TOP_UTIL = 0.55
-STREAM_UTIL = 0.60
+# the outline rule: the standard cells of all levels after scan at 55% of the top's core less its SRAMs
+RULE_UTIL = 0.55
 ASPECT = 1.6
+ASPECT_RANGE = (1.585, 1.615)
 PLACED_AREA_UM2 = 4.3e6
+
+# the partition's routed cells at 65% of its core beside the tap bank, its channel and its column;
+# routing adds taps, tree and repair cells to the scan netlist's area (234,638 over 219,971 um2 in the
+# first full pass)
+STREAM_UTIL = 0.65
+STREAM_GROWTH = 1.067
+
+# arrangement of meq_top: "stacked" keeps the four alignment SRAMs in the north row and the history
+# stack between the partitions; "split" puts both history SRAMs and two alignment SRAMs in the north
+# row and stacks the other two alignment SRAMs between the partitions
+ARRANGEMENT = "split"
 
 # bands of meq_top, north to south
 NORTH_BAND = 100.0
-MIDDLE_BAND = 170.0
+MIDDLE_BAND = 130.0
 SRAM_GAP = 60.0
 SRAM_GRID = 6.9
 SRAM_GRID_OFFSET = 0.8
+# least spaces beside the SRAMs of the north row, and under the stack of the south band
+ROW_GAP = 40.0
+STACK_FOOT = 40.0
 
 # power grid shared by both levels (met5 straps of the partition continue the top's)
 MET4_PITCH = 27.14
@@ -46,6 +60,8 @@ EAST_COLUMN = 40.0
 LEAST_CHANNEL = 20.0
 # the grid reaches the outer partitions only through their inner channel, and pdngen left 20 um empty
 OUTER_CHANNEL = 30.0
+# the channels beside the stack between the partitions carry its SRAMs' pins north to the middle band
+INNER_CHANNEL = 40.0
 STREAM_MARGIN_X = 13.8
 STREAM_MARGIN_Y = 13.6
 BANK_CHANNEL = 24.0
@@ -150,36 +166,68 @@ def sizes():
     all_srams = 4 * sram_area[SRAM_256] + sum(top["srams"][m] * sram_area[m] for m in sram_area)
     all_cells = 4 * stream_cells + top_cells
 
-    top_core_area = (all_cells + all_srams) / TOP_UTIL
-    stream_core_area = stream_cells / STREAM_UTIL + sram_area[SRAM_256]
+    rule_core_area = all_cells / RULE_UTIL + all_srams
+    rule_width = math.sqrt(rule_core_area * ASPECT)
     return {
         "stream": stream, "top": top, "sram": sram, "sram_area": sram_area,
         "stream_cells_after_scan": stream_cells, "top_cells_after_scan": top_cells,
         "all_cells_after_scan": all_cells, "all_sram_area": all_srams,
-        "top_core_area": top_core_area, "stream_core_area": stream_core_area,
+        "rule_core_area": rule_core_area, "rule_core": [round(rule_width, 1), round(rule_core_area / rule_width, 1)],
+        "rule_die_area": (rule_width + 2 * TOP_MARGIN) * (rule_core_area / rule_width + 2 * TOP_MARGIN),
         "placed_outline_area": PLACED_AREA_UM2,
-        "placed_outline_utilization": (all_cells + all_srams) / PLACED_AREA_UM2,
     }
 
 
-def top_outline(size):
-    width = snap(math.sqrt(size["top_core_area"] * ASPECT), SITE_W)
-    height = snap(size["top_core_area"] / width, ROW_H)
-    return width, height
+def bank_band(size):
+    # height of the tap bank, the channel under it and its grid step, above the partition's core edge
+    bank_h = size["sram"][SRAM_256][1]
+    bank_top = snap_down(STREAM_MARGIN_Y + BANK_CHANNEL + bank_h, SRAM_GRID) + SRAM_GRID_OFFSET
+    if bank_top - bank_h < STREAM_MARGIN_Y + BANK_CHANNEL:
+        bank_top += SRAM_GRID
+    return round(bank_top - STREAM_MARGIN_Y, 3)
 
 
 def stream_outline(size):
-    # the partitions fill the south band of the top, so their height follows from the top's bands
-    top_width, top_height = top_outline(size)
-    align_height = size["sram"][SRAM_256][1]
-    south = top_height - NORTH_BAND - align_height - MIDDLE_BAND - 2 * SRAM_GAP / 3
-    core_height = snap_down(south, MET5_PITCH)
-    core_width = snap(size["stream_core_area"] / core_height, SITE_W)
     # the tap bank sits on the west edge, and a column east of it holds the update unit's adder,
     # a met4 strap that ties the grid above and below it together, and addr1 and csb1
-    least_width = math.ceil((size["sram"][SRAM_256][0] + EAST_COLUMN) / SITE_W) * SITE_W
-    core_width = max(core_width, round(least_width, 3))
-    return core_width, core_height
+    core_width = round(math.ceil((size["sram"][SRAM_256][0] + EAST_COLUMN) / SITE_W) * SITE_W, 3)
+    # the core height is a whole number of met5 pitches, so the straps end alike at both edges
+    routed = size["stream_cells_after_scan"] * STREAM_GROWTH
+    beside = routed / STREAM_UTIL
+    pitches = round((bank_band(size) + beside / core_width) / MET5_PITCH)
+    while routed / (core_width * (pitches * MET5_PITCH - bank_band(size))) > STREAM_UTIL + 0.005:
+        pitches += 1
+    return core_width, round(pitches * MET5_PITCH, 3)
+
+
+def stream_density(size, core_width, core_height):
+    return size["stream_cells_after_scan"] * STREAM_GROWTH / (core_width * (core_height - bank_band(size)))
+
+
+def top_outline(size, stream_die):
+    # the least core that the arrangement's rows and bands need, then widened or heightened to 1.6:1
+    stream_w, stream_h = stream_die
+    align_w, align_h = size["sram"][SRAM_256]
+    hist_w, hist_h = size["sram"][SRAM_512]
+    # the partitions stand STREAM_MARGIN_Y below the core edge, so their straps continue the top's
+    south_h = stream_h - STREAM_MARGIN_Y
+    if ARRANGEMENT == "stacked":
+        need_w = 4 * stream_w + hist_w + 2 * OUTER_CHANNEL + 2 * INNER_CHANNEL
+        need_h = south_h + MIDDLE_BAND + align_h + NORTH_BAND + SRAM_GRID
+    elif ARRANGEMENT == "split":
+        south_w = 4 * stream_w + align_w + 2 * OUTER_CHANNEL + 2 * INNER_CHANNEL
+        north_w = 2 * align_w + 2 * hist_w + 5 * ROW_GAP
+        need_w = max(south_w, north_w)
+        need_h = south_h + MIDDLE_BAND + hist_h + NORTH_BAND + SRAM_GRID
+    else:
+        sys.exit(f"unknown arrangement {ARRANGEMENT}")
+    die_h = need_h + 2 * TOP_MARGIN
+    die_w = max(need_w + 2 * TOP_MARGIN, ASPECT_RANGE[0] * die_h)
+    if die_w / die_h > ASPECT_RANGE[1]:
+        die_h = die_w / ASPECT_RANGE[1]
+    width = math.ceil((die_w - 2 * TOP_MARGIN) / SITE_W) * SITE_W
+    height = math.ceil((die_h - 2 * TOP_MARGIN) / ROW_H) * ROW_H
+    return round(width, 3), round(height, 3), round(need_w, 1), round(need_h, 1)
 
 
 def clear_of_straps(x, width, core_x):
@@ -258,9 +306,7 @@ def stream_files(size, out):
     # south over its write register, and addr1 and csb1 on the east side beside the adder
     bank_w, bank_h = size["sram"][SRAM_256]
     bank_x = core[0]
-    bank_top = snap_down(core[1] + BANK_CHANNEL + bank_h, SRAM_GRID) + SRAM_GRID_OFFSET
-    if bank_top - bank_h < core[1] + BANK_CHANNEL:
-        bank_top += SRAM_GRID
+    bank_top = round(core[1] + bank_band(size), 3)
     bank_y = round(bank_top - bank_h, 3)
     macros = [
         "set block [ord::get_db_block]",
@@ -274,12 +320,27 @@ def stream_files(size, out):
         f"soft_blockage {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {bank_y - 5.0:.3f}",
         f"soft_blockage {bank_x + bank_w + 5.0:.3f} {core[1]:.3f} {core[2]:.3f} {bank_top:.3f}",
     ]
-    write_common(out, die, core, pins, macros, extra={"bank": [bank_x, bank_y, bank_top]})
+    write_common(out, die, core, pins, macros, extra={
+        "bank": [bank_x, bank_y, bank_top], "density_beside_bank": round(stream_density(size, core_w, core_h), 4),
+        "orientations": {"*u_tap_bank*": "R0"}})
     return die, core
 
 
+def grid_top(limit):
+    # the highest SRAM top edge at or below limit on the SRAMs' grid
+    top = snap_down(limit, SRAM_GRID) + SRAM_GRID_OFFSET
+    if top > limit + 1e-6:
+        top -= SRAM_GRID
+    return round(top, 3)
+
+
 def top_files(size, out):
-    core_w, core_h = top_outline(size)
+    # the partition as it was laid out
+    with open(os.path.join(ROOT, "build", "meq_stream", "floorplan", "floorplan.json")) as handle:
+        stream_die = json.load(handle)["die"]
+    stream_die_w = stream_die[2] - stream_die[0]
+    stream_die_h = stream_die[3] - stream_die[1]
+    core_w, core_h, _, _ = top_outline(size, (stream_die_w, stream_die_h))
     m = TOP_MARGIN
     die = (0.0, 0.0, snap(core_w + 2 * m, SITE_W), snap(core_h + 2 * m, MFG))
     core = (m, m, m + core_w, m + core_h)
@@ -287,8 +348,7 @@ def top_files(size, out):
     align_w, align_h = size["sram"][SRAM_256]
     hist_w, hist_h = size["sram"][SRAM_512]
 
-    # north edge: lane 0, lane 1, samples and soft output, core clock and reset, lane 2;
-    # each group is centred over its alignment SRAM, which sit in the same order
+    # north edge: lane 0, lane 1, samples and soft output, core clock and reset, lane 2
     lanes = [group(ports, f"rx_clk{n}", f"rx_rst_n{n}", f"rx_data{n}", f"rx_mark{n}", f"rx_skip{n}",
                    f"tx_data{n}", f"tx_mark{n}", f"tx_skip{n}") for n in range(3)]
     local = group(ports, "samp_valid", "samp_sync", "samp_i", "samp_q", "soft_valid", "soft_i", "soft_q",
@@ -301,89 +361,130 @@ def top_files(size, out):
     if missing:
         sys.exit(f"ports without a place: {sorted(missing)}")
 
-    # alignment row: four SRAMs spread evenly, mirrored so that din0 faces north
-    slot = (core_w - 4 * align_w) / 4
-    align_x = [snap(core[0] + slot / 2 + i * (align_w + slot), SITE_W) for i in range(4)]
-    align_top = snap_down(core[3] - NORTH_BAND, SRAM_GRID) + SRAM_GRID_OFFSET
-    if align_top > core[3] - NORTH_BAND:
-        align_top -= SRAM_GRID
-    align_y = round(align_top - align_h, 3)
+    # partitions at the core's south edge, their origin on the strap pitch, so that their met5
+    # straps continue the top's
+    stream_y = round(core[1] - STREAM_MARGIN_Y, 3)
+    band_top = stream_y + stream_die_h
+    row_top = grid_top(core[3] - NORTH_BAND)
+    macros = ["set block [ord::get_db_block]", ""]
+    orientations = {}
+
+    if ARRANGEMENT == "stacked":
+        # alignment row in pin order, mirrored so that din0 faces north; the history stack under the
+        # combiner between partitions 1 and 3
+        slot = (core_w - 4 * align_w) / 4
+        north_x = [snap(core[0] + slot / 2 + i * (align_w + slot), SITE_W) for i in range(4)]
+        north = [(SRAM_256, "*u_align0.*", north_x[0], align_h, "MX"), (SRAM_256, "*u_align1.*", north_x[1], align_h, "MX"),
+                 (SRAM_256, "*u_align_local.*", north_x[2], align_h, "MX"), (SRAM_256, "*u_align2.*", north_x[3], align_h, "MX")]
+        pin_centres = [x + align_w / 2 for x in north_x]
+        row_bottom = row_top - align_h
+        stack_w = hist_w
+        stack_master = SRAM_512
+        stack = ["*u_hist_even.*", "*u_hist_odd.*"]
+    else:
+        # north row: lane 0's alignment SRAM, the history pair under the sample pins, lane 2's alignment
+        # SRAM, all mirrored so that port 0 faces the north band; lane 1's and the local alignment SRAMs
+        # stack between partitions 1 and 3
+        widths = [align_w, hist_w, hist_w, align_w]
+        gap = (core_w - sum(widths)) / 5
+        north_x = []
+        x = core[0] + gap
+        for width in widths:
+            north_x.append(snap(x, SITE_W))
+            x += width + gap
+        north = [(SRAM_256, "*u_align0.*", north_x[0], align_h, "MX"), (SRAM_512, "*u_hist_even.*", north_x[1], hist_h, "MX"),
+                 (SRAM_512, "*u_hist_odd.*", north_x[2], hist_h, "MX"), (SRAM_256, "*u_align2.*", north_x[3], align_h, "MX")]
+        # lane 1 over the space between lane 0's SRAM and the history pair, the local pins between the two
+        pin_centres = [north_x[0] + align_w / 2, (north_x[0] + align_w + north_x[1]) / 2,
+                       (north_x[1] + hist_w + north_x[2]) / 2, north_x[3] + align_w / 2]
+        row_bottom = row_top - hist_h
+        stack_w = align_w
+        stack_master = SRAM_256
+        stack = ["*u_align1.*", "*u_align_local.*"]
+    if row_bottom - band_top < MIDDLE_BAND - 1e-6:
+        sys.exit(f"middle band of {row_bottom - band_top:.1f} um, less than {MIDDLE_BAND}")
 
     pitch = 6 * MET2_TRACKS[1]
     pins = []
-    for index, names in enumerate(north_groups):
-        centre = align_x[index] + align_w / 2
-        half = max(len(names) * pitch / 2 + pitch, align_w / 2)
+    spans = []
+    for names, centre in zip(north_groups, pin_centres):
+        half = len(names) * pitch / 2 + pitch
+        spans.append((centre - half, centre + half))
         pins += pin_tcl(names, "met2", "N", die, spread(len(names), centre - half, centre + half, pitch, MET2_TRACKS), 0.28, 1.0)
-    pins += pin_tcl(west, "met3", "W", die, spread(len(west), core[1] + core_h / 2, core[3] - NORTH_BAND, 4 * MET3_TRACKS[1], MET3_TRACKS), 0.3, 1.0)
+    for first, second in zip(spans, spans[1:]):
+        if first[1] > second[0]:
+            sys.exit("north pin groups overlap")
+    pins += pin_tcl(west, "met3", "W", die, spread(len(west), band_top, core[3] - NORTH_BAND, 4 * MET3_TRACKS[1], MET3_TRACKS), 0.3, 1.0)
 
-    # south band: u_stream0, u_stream1, the history stack, u_stream3, u_stream2
-    # the partition as it was laid out
-    with open(os.path.join(ROOT, "build", "meq_stream", "floorplan", "floorplan.json")) as handle:
-        stream_die = json.load(handle)["die"]
-    stream_die_w = stream_die[2] - stream_die[0]
-    stream_die_h = stream_die[3] - stream_die[1]
-    free = core_w - 4 * stream_die_w - hist_w
-    if free < 4 * LEAST_CHANNEL:
-        sys.exit(f"south band is {4 * LEAST_CHANNEL - free:.0f} um short of its channels")
-    # the history stack's channels carry its read data and addresses north to the middle band, so
-    # they get what the two outer channels, which carry only test pins, do not need
-    outer_channel = OUTER_CHANNEL
-    inner_channel = (free - 2 * outer_channel) / 2 - 1.0
-    channels = [outer_channel, inner_channel, inner_channel, outer_channel]
-    # the partitions' met5 straps continue the top's, so their origin sits on the strap pitch
-    stream_y = round(core[1] - STREAM_MARGIN_Y, 3)
+    # south band: u_stream0, u_stream1, the stack, u_stream3, u_stream2
+    free = core_w - 4 * stream_die_w - stack_w
+    if free < 2 * OUTER_CHANNEL + 2 * LEAST_CHANNEL:
+        sys.exit(f"south band is {2 * OUTER_CHANNEL + 2 * LEAST_CHANNEL - free:.0f} um short of its channels")
+    inner_channel = (free - 2 * OUTER_CHANNEL) / 2 - 1.0
+    channels = [OUTER_CHANNEL, inner_channel, inner_channel, OUTER_CHANNEL]
     x = core[0]
     stream_x = []
     for index in range(5):
         if index == 2:
-            hist_x = snap(x, SITE_W)
-            x = hist_x + hist_w + channels[index]
+            stack_x = snap(x, SITE_W)
+            x = stack_x + stack_w + channels[index]
             continue
         stream_x.append(snap(x, SITE_W))
         x = stream_x[-1] + stream_die_w + channels[min(index, 3)]
     stream_x = [clear_of_straps(x, stream_die_w, core[0]) for x in stream_x]
     stream_order = [0, 1, 3, 2]
-    hist_top_upper = snap_down(align_y - MIDDLE_BAND, SRAM_GRID) + SRAM_GRID_OFFSET
-    hist_y_upper = round(hist_top_upper - hist_h, 3)
-    hist_top_lower = snap_down(hist_y_upper - SRAM_GAP, SRAM_GRID) + SRAM_GRID_OFFSET
-    hist_y_lower = round(hist_top_lower - hist_h, 3)
-    if stream_y + stream_die_h > align_y - MIDDLE_BAND + 1e-6:
-        sys.exit("partitions reach into the middle band")
+
+    if ARRANGEMENT == "stacked":
+        # the upper history SRAM mirrored so that its port 0 faces the middle band
+        stack_h = hist_h
+        upper_top = grid_top(min(row_bottom - MIDDLE_BAND, band_top))
+        lower_top = grid_top(upper_top - stack_h - SRAM_GAP)
+    else:
+        # at the foot of the band, so that the space above it joins the middle band; both read ports
+        # face the gap between the two
+        stack_h = align_h
+        lower_top = grid_top(core[1] + STACK_FOOT + stack_h + SRAM_GRID)
+        upper_top = grid_top(lower_top + SRAM_GAP + stack_h + SRAM_GRID)
+    stack_y = [round(upper_top - stack_h, 3), round(lower_top - stack_h, 3)]
+    if stack_y[1] < core[1] or upper_top > band_top + 1e-6:
+        sys.exit("the stack does not fit beside the partitions")
 
     # test pins in the four channels of the south edge
-    ends = [stream_x[0] + stream_die_w, stream_x[1] + stream_die_w, hist_x + hist_w, stream_x[2] + stream_die_w]
-    starts = [stream_x[1], hist_x, stream_x[2], stream_x[3]]
+    ends = [stream_x[0] + stream_die_w, stream_x[1] + stream_die_w, stack_x + stack_w, stream_x[2] + stream_die_w]
+    starts = [stream_x[1], stack_x, stream_x[2], stream_x[3]]
     share = math.ceil(len(south) / 4)
     for index in range(4):
         names = south[index * share:(index + 1) * share]
         pins += pin_tcl(names, "met2", "S", die, spread(len(names), ends[index], starts[index], 2 * MET2_TRACKS[1], MET2_TRACKS), 0.28, 1.0)
 
-    macros = ["set block [ord::get_db_block]", "", "# alignment row, in pin order"]
-    for index, pattern in enumerate(["*u_align0.*", "*u_align1.*", "*u_align_local.*", "*u_align2.*"]):
-        macros.append(f"place_at [instance_named {SRAM_256} {pattern}] {align_x[index]} {align_y} MX")
-    macros += ["", "# history stack under the combiner, the upper one mirrored so that its port 0 faces the middle band"]
-    macros.append(f"place_at [instance_named {SRAM_512} *u_hist_even.*] {hist_x} {hist_y_upper} MX")
-    macros.append(f"place_at [instance_named {SRAM_512} *u_hist_odd.*] {hist_x} {hist_y_lower} R0")
+    macros.append("# north row, in pin order")
+    for master, pattern, x, height, orient in north:
+        macros.append(f"place_at [instance_named {master} {pattern}] {x} {round(row_top - height, 3)} {orient}")
+        orientations[pattern] = orient
+    macros += ["", "# stack between partitions 1 and 3, the upper SRAM mirrored"]
+    macros.append(f"place_at [instance_named {stack_master} {stack[0]}] {stack_x} {stack_y[0]} MX")
+    macros.append(f"place_at [instance_named {stack_master} {stack[1]}] {stack_x} {stack_y[1]} R0")
+    orientations[stack[0]] = "MX"
+    orientations[stack[1]] = "R0"
     macros += ["", "# partitions, west to east"]
     for slot_index, stream in enumerate(stream_order):
         macros.append(f"place_at [instance_named meq_stream *g_stream*{stream}*.u_stream] "
                       f"{stream_x[slot_index]} {stream_y} R0")
-    # soft blockages over the narrow channels; the halos round the macros are the flow's. The wide
-    # spaces between the alignment SRAMs stay open, so that the north band's logic can spread there.
+    orientations["*u_stream"] = "R0"
+    # soft blockages over the narrow channels; the halos round the macros are the flow's. The spaces
+    # between the SRAMs of the north row stay open, so that the north band's logic can spread there.
     macros += ["", "# soft blockages over the channels"]
-    macros.append(f"soft_blockage {hist_x:.3f} {hist_top_lower + 5.0:.3f} {hist_x + hist_w:.3f} {hist_y_upper - 5.0:.3f}")
-    band_top = stream_y + stream_die_h
-    edges = [stream_x[0], stream_x[0] + stream_die_w, stream_x[1], stream_x[1] + stream_die_w, hist_x, hist_x + hist_w,
+    macros.append(f"soft_blockage {stack_x:.3f} {lower_top + 5.0:.3f} {stack_x + stack_w:.3f} {stack_y[0] - 5.0:.3f}")
+    edges = [stream_x[0], stream_x[0] + stream_die_w, stream_x[1], stream_x[1] + stream_die_w, stack_x, stack_x + stack_w,
              stream_x[2], stream_x[2] + stream_die_w, stream_x[3], stream_x[3] + stream_die_w]
     for index in range(1, len(edges) - 1, 2):
         macros.append(f"soft_blockage {edges[index] + 5.0:.3f} {core[1]:.3f} {edges[index + 1] - 5.0:.3f} {band_top:.3f}")
 
     write_common(out, die, core, pins, macros, extra={
-        "align_x": align_x, "align_y": align_y, "align_top": align_top,
-        "hist_x": hist_x, "hist_y": [hist_y_upper, hist_y_lower],
+        "arrangement": ARRANGEMENT, "north_x": north_x, "row_top": row_top, "row_bottom": row_bottom,
+        "middle_band": round(row_bottom - band_top, 3), "stack_x": stack_x, "stack_y": stack_y,
         "stream_x": stream_x, "stream_order": stream_order, "stream_y": stream_y,
-        "stream_die": [stream_die_w, stream_die_h]})
+        "stream_die": [stream_die_w, stream_die_h], "orientations": orientations})
 
     order = os.path.join(ROOT, "flow", "meq_top", "pin_order.cfg")
     with open(order, "w") as handle:
@@ -420,17 +521,21 @@ def main():
         die, core = stream_files(size, args.out)
     else:
         die, core = top_files(size, args.out)
-    top_w, top_h = top_outline(size)
     report = dict(size)
-    report["top_core"] = [top_w, top_h]
     report["stream_core"] = list(stream_outline(size))
-    placed_w = math.sqrt(PLACED_AREA_UM2 * ASPECT)
-    report["placed_outline"] = [round(placed_w, 1), round(PLACED_AREA_UM2 / placed_w, 1)]
+    if args.level == "meq_top":
+        with open(os.path.join(args.out, "floorplan.json")) as handle:
+            plan = json.load(handle)
+        report["top_core"] = [round(core[2] - core[0], 3), round(core[3] - core[1], 3)]
+        report["top_need"] = list(top_outline(size, plan["stream_die"])[2:])
+    report["die"] = [die[2] - die[0], die[3] - die[1]]
+    report["die_area"] = round(report["die"][0] * report["die"][1])
+    report["die_aspect"] = round(report["die"][0] / report["die"][1], 4)
     with open(os.path.join(args.out, "sizes.json"), "w") as handle:
         json.dump(report, handle, indent=1)
-    print(json.dumps({k: report[k] for k in ("top_core", "stream_core", "placed_outline",
-                                               "all_cells_after_scan", "all_sram_area",
-                                               "placed_outline_utilization")}))
+    print(json.dumps({k: report[k] for k in ("die", "die_area", "die_aspect", "stream_core", "rule_core",
+                                               "rule_die_area", "all_cells_after_scan", "all_sram_area")
+                      if k in report}))
 
 
 if __name__ == "__main__":

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -16,18 +17,15 @@ SUPPLY_LAYERS = {"met1", "met4", "met5"}
 HALO = 5.0
 MFG = 0.005
 
-# expected orientation of each macro, by master and name
-ORIENTATIONS = [
-    ("sky130_sram_1kbyte_1rw1r_32x256_8", r".*u_align.*", "MX"),
-    ("sky130_sram_1kbyte_1rw1r_32x256_8", r".*u_tap_bank.*", "R0"),
-    ("sky130_sram_2kbyte_1rw1r_32x512_8", r".*u_hist_even.*", "MX"),
-    ("sky130_sram_2kbyte_1rw1r_32x512_8", r".*u_hist_odd.*", "R0"),
-    ("meq_stream", r".*", "R0"),
-]
+# SRAMs keep their met4 supply sides across the met5 straps and their pin faces north and south
+ALLOWED_ORIENTATIONS = {"R0", "MX", "MY", "R180"}
+# a band clear of macros across the top's full width, for the east-west traffic
+LEAST_CLEAR_BAND = 120.0
 
-# placed utilization before the clock tree: at the partition, its standard cells over the core left
-# free by its tap bank; at the top, the standard cells of all levels and every SRAM over the core
-UTILIZATION = {"meq_stream": (0.45, 0.72), "meq_top": (0.50, 0.72)}
+# placed utilization before the clock tree: at the partition, its standard cells over its core beside
+# the tap bank, the bank's channel and its column; at the top, the standard cells of all levels over
+# the top's core less every SRAM
+UTILIZATION = {"meq_stream": (0.45, 0.66), "meq_top": (0.30, 0.60)}
 PARTITIONS = 4
 # placed timing at the slow corner is within 5% of the period
 CORE_PERIOD = 9.412
@@ -111,7 +109,7 @@ def main():
                  f"die {die} is not the floorplan's {plan['die']}")
     width, height = die["x2"] - die["x1"], die["y2"] - die["y1"]
     if args.level == "meq_top":
-        check.expect(abs(width / height - 1.6) < 0.02, f"outline aspect {width / height:.3f}, not 1.6")
+        check.expect(1.58 <= width / height <= 1.62, f"outline aspect {width / height:.3f}, outside 1.58 to 1.62")
 
     # utilization
     core_area = (core["x2"] - core["x1"]) * (core["y2"] - core["y1"])
@@ -120,7 +118,8 @@ def main():
     summary_path = f"{ROOT}/build/{args.level}/place/summary.json"
     os.makedirs(os.path.dirname(summary_path), exist_ok=True)
     if args.level == "meq_stream":
-        utilization = cell_area / (core_area - macro_area)
+        bank_band = (core["x2"] - core["x1"]) * (plan["bank"][2] - core["y1"])
+        utilization = cell_area / (core_area - bank_band)
         summary = {"cell_area": cell_area, "cells": len(cells), "sram_area": macro_area}
     else:
         # the partitions' own cells and tap banks, as placed at their level
@@ -132,7 +131,7 @@ def main():
         sram_area = sum((m["x2"] - m["x1"]) * (m["y2"] - m["y1"]) for m in macros if m["master"] != "meq_stream")
         all_cells = cell_area + PARTITIONS * stream["cell_area"]
         all_srams = sram_area + PARTITIONS * stream["sram_area"]
-        utilization = (all_cells + all_srams) / core_area
+        utilization = all_cells / (core_area - all_srams)
         summary = {"cell_area": cell_area, "cells": len(cells), "all_levels_cell_area": all_cells,
                    "all_levels_cells": len(cells) + PARTITIONS * stream["cells"], "all_sram_area": all_srams}
     low, high = UTILIZATION[args.level]
@@ -145,15 +144,26 @@ def main():
         check.expect(inside, f"{macro['name']} lies outside the die")
         on_grid = all(abs(round(macro[k] / MFG) * MFG - macro[k]) < 1e-6 for k in ("x1", "y1"))
         check.expect(on_grid, f"{macro['name']} is off the manufacturing grid")
-        rules = [o for m, n, o in ORIENTATIONS if m == macro["master"] and re.fullmatch(n, macro["name"])]
-        check.expect(bool(rules), f"{macro['name']} has no orientation rule")
+        rules = [o for pattern, o in plan["orientations"].items() if fnmatch.fnmatchcase(macro["name"], pattern)]
+        check.expect(len(rules) == 1, f"{macro['name']} has {len(rules)} orientation rules")
         if rules:
             check.expect(macro["orient"] == rules[0], f"{macro['name']} is {macro['orient']}, not {rules[0]}")
+        check.expect(macro["orient"] in ALLOWED_ORIENTATIONS, f"{macro['name']} is rotated ({macro['orient']})")
         check.expect(macro["unconnected_supply"] == 0, f"{macro['name']} has an unconnected supply pin")
     for index, first in enumerate(macros):
         for second in macros[index + 1:]:
             overlap = first["x1"] < second["x2"] and second["x1"] < first["x2"] and first["y1"] < second["y2"] and second["y1"] < first["y2"]
             check.expect(not overlap, f"{first['name']} overlaps {second['name']}")
+    if args.level == "meq_top":
+        # the widest band that no macro crosses, between the partitions and the north row
+        spans = sorted((m["y1"], m["y2"]) for m in macros)
+        clear = 0.0
+        reach = spans[0][1]
+        for low, high in spans[1:]:
+            clear = max(clear, low - reach)
+            reach = max(reach, high)
+        check.expect(clear >= LEAST_CLEAR_BAND, f"widest band clear of macros is {clear:.1f} um, less than {LEAST_CLEAR_BAND}")
+        summary_band = clear
     intruders = [c["name"] for c in cells if "tapvpwrvgnd" not in c["master"] and any(
         c["x1"] < m["x2"] + HALO - 0.01 and m["x1"] - HALO + 0.01 < c["x2"] and c["y1"] < m["y2"] + HALO - 0.01 and m["y1"] - HALO + 0.01 < c["y2"]
         for m in macros)]
@@ -251,7 +261,7 @@ def main():
         reached += length
     check.expect(reached == len(flops), f"chains hold {reached} of {len(flops)} scan flops")
     if lengths and min(lengths) > 0:
-        check.expect(max(lengths) / min(lengths) < 1.05, f"chain lengths {lengths} differ by more than 5%")
+        check.expect(max(lengths) - min(lengths) <= 1, f"chain lengths {lengths} differ by more than one flop")
 
     # constraints: nothing unmatched, no unconstrained endpoint
     sdc_log = log.split("sdc_begin", 1)[-1] if "sdc_begin" in log else log
@@ -271,6 +281,8 @@ def main():
         else:
             check.expect(met, message)
 
+    if args.level == "meq_top":
+        summary["clear_band"] = summary_band
     summary.update({"utilization": utilization, "chains": lengths,
                     "setup": {clock: {k: f[k] for k in ("wns", "tns", "failing")} for clock, f in timing.items()}})
     with open(summary_path, "w") as handle:

@@ -21,7 +21,7 @@ def lib_view(text):
     return text
 
 
-def abstract_view(text):
+def abstract_view(text, placed=False):
     # The partition's supply pins are its met5 straps, which the top's met5 straps continue, so met5
     # is left open over the block: its only met5 shapes are those straps, and signals stop at met4.
     head, separator, obstructions = text.partition("\n  OBS\n")
@@ -37,12 +37,18 @@ def abstract_view(text):
     # gate, so the top's router saw no gate under its lower wires and left one at 738 times the gate area
     # in met3 side area, which the sign-off counts. The area is given for every layer.
     head, count = re.subn(r"ANTENNAGATEAREA ([0-9.]+) LAYER met[0-9] ;", r"ANTENNAGATEAREA \1 ;", head)
-    if count == 0:
+    if count == 0 and not placed:
         sys.exit("no gate area on the partition's inputs")
     return head + separator + obstructions
 
 
-VIEWS = {"lef": lef_view, "lib": lib_view, "abstract": abstract_view}
+def placed_abstract_view(text):
+    # a placed partition has no wires yet, so its abstract has no gate areas; such a view serves only
+    # to place the top early
+    return abstract_view(text, placed=True)
+
+
+VIEWS = {"lef": lef_view, "lib": lib_view, "abstract": abstract_view, "placed_abstract": placed_abstract_view}
 
 kind, source, target = sys.argv[1:4]
 with open(source) as handle:
