@@ -161,7 +161,7 @@ hold-buffers: $(LEVEL_FACTS)
 	$(call layout_check,hold-buffers $(LEVEL_FACTS) $(HOLD_BUFFER_ARGS),hold_buffers_$(LEVEL_STAGE))
 
 utilization: $(LEVEL_FACTS)
-	$(call layout_check,utilization $(LEVEL_FACTS) $(UTILIZATION_ARGS),utilization_$(LEVEL_STAGE))
+	$(call layout_check,utilization $(LEVEL_FACTS) --sizes build/meq_top/floorplan/sizes.json $(UTILIZATION_ARGS),utilization_$(LEVEL_STAGE))
 
 # every check is seen to fail on a tightened limit and on a damaged copy of its facts
 BAD_DIR = $(LAYOUT_CHECK_DIR)/bad
@@ -173,6 +173,7 @@ layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 	sed 's/"setup_wns": [-0-9.e]*/"setup_wns": "nan"/' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/unparsed.jsonl
 	sed 's/"unannotated_loaded": [0-9]*/"unannotated_loaded": 3/' $(FLAT_DIR)/$(FAST_CORNER).jsonl > $(BAD_DIR)/unannotated.jsonl
 	grep -v '"block": 0' $(LEVEL_DIR)/meq_stream.jsonl > $(BAD_DIR)/no_cells.jsonl
+	sed 's/"all_sram_area": [0-9.]*/"all_sram_area": 1.0/' build/meq_top/floorplan/sizes.json > $(BAD_DIR)/sizes.json
 	@sh scripts/expect_failure.sh $(BAD_DIR) \
 	  "python3 scripts/layout_checks.py clock-tree $(FLAT_FACTS) --target core_clk,0.001,0.001" \
 	  "python3 scripts/layout_checks.py clock-tree $(BAD_DIR)/cut.jsonl" \
@@ -184,8 +185,9 @@ layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 	  "python3 scripts/layout_checks.py gray-bus $(BAD_DIR)/no_bit.jsonl" \
 	  "python3 scripts/layout_checks.py hold-buffers $(LEVEL_FACTS) --limit 0.0001" \
 	  "python3 scripts/layout_checks.py hold-buffers $(BAD_DIR)/no_cells.jsonl" \
-	  "python3 scripts/layout_checks.py utilization $(LEVEL_FACTS) --limit 0.1" \
-	  "python3 scripts/layout_checks.py utilization $(LEVEL_DIR)/meq_top.jsonl"
+	  "python3 scripts/layout_checks.py utilization $(LEVEL_FACTS) --sizes build/meq_top/floorplan/sizes.json --limit 0.1" \
+	  "python3 scripts/layout_checks.py utilization $(LEVEL_DIR)/meq_top.jsonl --sizes build/meq_top/floorplan/sizes.json" \
+	  "python3 scripts/layout_checks.py utilization $(LEVEL_FACTS) --sizes $(BAD_DIR)/sizes.json"
 
 # static IR drop with each supply fed only at its met5 straps' ends on the level's west and east edges,
 # where the architecture feeds them; the full sign-off run feeds every met5 strap, its block pins.
@@ -202,3 +204,28 @@ ir-edge-feed:
 	python3 scripts/power_sources.py $(RESULTS)/6_final.def > $(IR_EDGE_DIR)/$(LEVEL).power.toml
 	cat signoff/$(LEVEL).toml $(IR_EDGE_DIR)/$(LEVEL).power.toml > $(IR_EDGE_DIR)/$(LEVEL).toml
 	signoff run $(IR_EDGE_DIR)/$(LEVEL).toml --only power,ir -j $(SIGNOFF_JOBS) --out $(IR_EDGE_DIR)/$(LEVEL)
+
+# a floorplan judged at global route: clock trees, Gray buses and timing on placement parasitics of the
+# routed-globally databases, hold buffers, the lengths of the Gray and SRAM nets, and a congestion map
+GRT_JUDGE_DIR = build/checks_grt
+GRT_JUDGE = FLAT_SOURCE=estimated LAYOUT_CHECK_DIR=$(GRT_JUDGE_DIR) LEVEL_STAGE=5_1_grt \
+  ESTIMATE_STREAM_DB=$(STREAM_RESULTS)/5_1_grt.odb ESTIMATE_TOP_DB=$(TOP_RESULTS)/5_1_grt.odb
+.PHONY: grt-judge
+grt-judge:
+	$(MAKE) $(GRT_JUDGE) $(GRT_JUDGE_DIR)/flat/estimated/meq_stream.v $(GRT_JUDGE_DIR)/flat/estimated/meq_top.v
+	-$(MAKE) -k $(GRT_JUDGE) clock-tree gray-bus flat-timing hold-buffers
+	WIRE_DB=$(TOP_RESULTS)/5_1_grt.odb WIRE_OUT=$(GRT_JUDGE_DIR)/wires.jsonl \
+	  timeout 900 $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/wire_probe.tcl > $(GRT_JUDGE_DIR)/wires.log 2>&1 \
+	  || (tail -20 $(GRT_JUDGE_DIR)/wires.log; false)
+	python3 scripts/layout_checks.py wires $(GRT_JUDGE_DIR)/wires.jsonl | tee $(GRT_JUDGE_DIR)/wires.txt
+	python3 scripts/congestion_map.py build/meq_top/reports/sky130hd/meq_top/base/congestion.rpt \
+	  $(GRT_JUDGE_DIR)/level/5_1_grt/meq_top.jsonl $(GRT_JUDGE_DIR)/meq_top_congestion.png
+	grep -A10 'Final congestion report' build/meq_top/logs/sky130hd/meq_top/base/5_1_grt.log | tail -n 8
+
+.PHONY: grt-judge-bad
+grt-judge-bad:
+	grep -v '"group": "gray"' $(GRT_JUDGE_DIR)/wires.jsonl > $(GRT_JUDGE_DIR)/no_gray.jsonl
+	head -n 20 $(GRT_JUDGE_DIR)/wires.jsonl > $(GRT_JUDGE_DIR)/cut.jsonl
+	@sh scripts/expect_failure.sh $(GRT_JUDGE_DIR) \
+	  "python3 scripts/layout_checks.py wires $(GRT_JUDGE_DIR)/no_gray.jsonl" \
+	  "python3 scripts/layout_checks.py wires $(GRT_JUDGE_DIR)/cut.jsonl"

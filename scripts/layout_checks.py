@@ -365,16 +365,49 @@ def utilization(args):
     check.expect(len(partitions) == PARTITIONS, f"meq_top places {len(partitions)} partitions, not {PARTITIONS}")
     srams = sum(macro["area"] for macro in macros if macro["master"] != "meq_stream")
     srams += len(partitions) * sum(macro["area"] for macro in stream_macros)
-    all_cells = figures["meq_top"][0] + len(partitions) * stream_area
     core_area = (core["x2"] - core["x1"]) * (core["y2"] - core["y1"])
-    total = (all_cells + srams) / core_area
-    side = "above" if total > UTILIZATION_RULE else "at or below"
-    print(f"  all levels: standard cells {all_cells:.0f} um2 plus SRAMs {srams:.0f} um2 over the top's core {core_area:.0f} um2: "
-          f"{100 * total:.1f}%, {side} the {100 * UTILIZATION_RULE:.0f}% rule")
+    free = core_area - srams
+
+    # the outline rule: standard cells of all levels over the top's core less its SRAMs, at the start
+    # from the scan netlists and as placed in the routed levels
+    with open(args.sizes) as handle:
+        sizes = json.load(handle)
+    starting_cells = number(sizes["all_cells_after_scan"], "cells after scan")
+    if not check.expect(abs(number(sizes["all_sram_area"], "SRAM area") - srams) < 1.0,
+                        f"SRAM area {srams:.0f} um2 of the layout differs from {sizes['all_sram_area']:.0f} um2 of {args.sizes}"):
+        raise Failed("the floorplan's sizes and the layout disagree")
+    placed_cells = figures["meq_top"][0] + len(partitions) * stream_area
+    starting = starting_cells / free
+    placed = placed_cells / free
+    rule_core = starting_cells / UTILIZATION_RULE + srams
+    print(f"  outline rule: top core {core_area:.0f} um2 less SRAMs {srams:.0f} um2 leaves {free:.0f} um2; at "
+          f"{100 * UTILIZATION_RULE:.0f}% of it the scan netlists' {starting_cells:.0f} um2 would need a core of {rule_core:.0f} um2")
+    print(f"  all levels: starting {100 * starting:.1f}% (scan netlists, {starting_cells:.0f} um2), "
+          f"placed {100 * placed:.1f}% (routed levels, {placed_cells:.0f} um2)")
     if args.limit is not None:
-        check.expect(total <= args.limit, f"all levels {100 * total:.1f}% over {100 * args.limit:.1f}%")
-    summary.append(f"all levels {100 * total:.1f}% (rule {100 * UTILIZATION_RULE:.0f}%)")
+        check.expect(placed <= args.limit, f"all levels placed {100 * placed:.1f}% over {100 * args.limit:.1f}%")
+    summary.append(f"all levels starting {100 * starting:.1f}%, placed {100 * placed:.1f}% of the core less SRAMs "
+                   f"(rule {100 * UTILIZATION_RULE:.0f}%)")
     return check.finish(", ".join(summary))
+
+
+# net lengths of a floorplan attempt
+def wires(args):
+    check = Check("wires")
+    facts = read_facts(args.facts)
+    nets = of_kind(facts, "net", args.facts)
+    groups = {}
+    for net in nets:
+        groups.setdefault(net["group"], []).append(number(net["length"], f"length of {net['name']}"))
+    for name in ("gray", "align0", "align1", "align2", "align_local", "hist_even", "hist_odd"):
+        check.expect(name in groups, f"no nets of {name}")
+    summary = []
+    for name, lengths in sorted(groups.items()):
+        lengths.sort()
+        print(f"  {name}: {len(lengths)} nets, longest {lengths[-1]:.0f} um, median {lengths[len(lengths) // 2]:.0f} um, "
+              f"total {sum(lengths):.0f} um")
+        summary.append(f"{name} {lengths[-1]:.0f}")
+    return check.finish("longest half-perimeter (um): " + ", ".join(summary))
 
 
 def main():
@@ -408,10 +441,14 @@ def main():
     fill.add_argument("level", nargs="+")
     fill.add_argument("--limit", type=float)
     fill.add_argument("--halo", type=float, default=5.0)
+    fill.add_argument("--sizes", required=True, help="the top floorplan's sizes.json")
+
+    wire = commands.add_parser("wires")
+    wire.add_argument("facts")
 
     args = parser.parse_args()
     run = {"clock-tree": clock_tree, "flat-timing": flat_timing, "gray-bus": gray_bus,
-           "hold-buffers": hold_buffers, "utilization": utilization}[args.command]
+           "hold-buffers": hold_buffers, "utilization": utilization, "wires": wires}[args.command]
     try:
         sys.exit(run(args))
     except (Failed, KeyError, ValueError, TypeError) as error:
