@@ -8,10 +8,10 @@ EQ_BLACKBOXES_meq_top    := meq_stream
 
 EQ_ENV = EQ_STD_LIB=$(SLOW_LIB) EQ_SRAM_LIBS="$(SRAM_LIBS)" EQ_RTL_FILES="$(RTL_FILES)" \
   EQ_BLACKBOXES="$(EQ_BLACKBOXES_$(LEVEL))" EQ_NETLIST=$(BUILD)/synth/netlist.v \
-  EQ_STAGES=$(BUILD)/synth/stages EQ_ODB=$(RESULTS)/3_place.odb EQ_PNR=$(PNR_EXE) \
-  EQ_PLACED_NETLIST=$(EQ_PLACED_NETLIST)
+  EQ_STAGES=$(BUILD)/synth/stages EQ_ODB=$(RESULTS)/3_place.odb EQ_ROUTED_ODB=$(RESULTS)/6_final.odb \
+  EQ_TECH_LEF=$(TECH_LEF) EQ_PNR=$(PNR_EXE) EQ_PLACED_NETLIST=$(EQ_PLACED_NETLIST)
 
-.PHONY: equivalence equivalence-place equivalence-bad fourstate fourstate-bad
+.PHONY: equivalence equivalence-place equivalence-route equivalence-bad equivalence-route-bad fourstate fourstate-bad
 
 equivalence: macros $(BUILD)/synth/netlist.v
 	@$(EQ_ENV) sh tools/eqcheck/run.sh $(LEVEL) synth $(CHECK_DIR)/eqcheck/$(LEVEL)/synth
@@ -19,8 +19,14 @@ equivalence: macros $(BUILD)/synth/netlist.v
 equivalence-place: macros
 	@$(EQ_ENV) sh tools/eqcheck/run.sh $(LEVEL) place $(CHECK_DIR)/eqcheck/$(LEVEL)/place
 
+equivalence-route: macros
+	@$(EQ_ENV) sh tools/eqcheck/run.sh $(LEVEL) route $(CHECK_DIR)/eqcheck/$(LEVEL)/route
+
 equivalence-bad: macros $(BUILD)/synth/netlist.v
 	@$(EQ_ENV) sh tools/eqcheck/run.sh $(LEVEL) bad $(CHECK_DIR)/eqcheck/$(LEVEL)/bad
+
+equivalence-route-bad: macros
+	@$(EQ_ENV) sh tools/eqcheck/run.sh $(LEVEL) route-bad $(CHECK_DIR)/eqcheck/$(LEVEL)/route-bad
 
 # four-state run
 fourstate:

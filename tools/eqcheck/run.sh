@@ -1,7 +1,8 @@
 #!/bin/sh
-# usage: run.sh LEVEL synth|place|bad WORK_DIR
-# environment from tools/checks.mk: EQ_STD_LIB, EQ_SRAM_LIBS, EQ_RTL_FILES, EQ_BLACKBOXES,
-# EQ_NETLIST, EQ_STAGES, EQ_ODB, EQ_PNR, and EQ_PLACED_NETLIST to check a given netlist in place of EQ_ODB
+# usage: run.sh LEVEL synth|place|route|bad|route-bad WORK_DIR
+# environment from tools/checks.mk: EQ_STD_LIB, EQ_SRAM_LIBS, EQ_RTL_FILES, EQ_BLACKBOXES, EQ_NETLIST,
+# EQ_STAGES, EQ_ODB, EQ_ROUTED_ODB, EQ_TECH_LEF, EQ_PNR, and EQ_PLACED_NETLIST to check a given netlist in
+# place of EQ_ODB
 set -u
 level=$1
 kind=$2
@@ -30,8 +31,13 @@ boxes=""
 for box in $EQ_BLACKBOXES; do
   boxes="$boxes --blackbox $box"
 done
+# the layout's netlists hold the scan chains
+scan=no
+case $kind in
+  place|route|route-bad) scan=yes ;;
+esac
 remove=""
-if [ "$kind" = place ]; then
+if [ $scan = yes ]; then
   remove="--remove-port scan_out"
 fi
 gatesyn ref --top "$level" $boxes $remove --lib "$EQ_STD_LIB" $libs -I rtl --ignore-assertions \
@@ -66,6 +72,28 @@ case $kind in
     python3 "$tools/drop_port.py" "$work/in/placed.v" "$work/in/net.v" "$level" scan_out \
       || fail "scan outputs not removed"
     ;;
+  route|route-bad)
+    # written from the final database without fill, tap and decap cells; the antenna diodes stay in,
+    # and the check must let off exactly those as cells that only load a net
+    [ -f "$EQ_ROUTED_ODB" ] || fail "no routed database $EQ_ROUTED_ODB"
+    export_start=$(date +%s)
+    EXPORT_TECH_LEF=$EQ_TECH_LEF EXPORT_LIBS="$EQ_STD_LIB $EQ_SRAM_LIBS" EXPORT_DB=$(realpath "$EQ_ROUTED_ODB") \
+      EXPORT_NETLIST=$work/in/routed.v EXPORT_SPEF= \
+      timeout 600 "$EQ_PNR" -exit -no_init -threads 4 "$root/scripts/export_level.tcl" > "$work/write_netlist.log" 2>&1 \
+      || fail "routed netlist not written, see $work/write_netlist.log"
+    export_seconds=$(( $(date +%s) - export_start ))
+    antenna=$(sed -n 's/^antenna cells: \([0-9][0-9]*\)$/\1/p' "$work/write_netlist.log")
+    [ -n "$antenna" ] || fail "no count of antenna cells in $work/write_netlist.log"
+    left_out=$(sed -n 's/^left out: //p' "$work/write_netlist.log" | tr '\n' ',' | sed 's/,$//; s/sky130_fd_sc_hd__//g; s/,/, /g')
+    if [ "$kind" = route-bad ]; then
+      # one hold buffer, which the flow adds after placement, made an inverter: the check has to find it
+      python3 "$tools/invert_hold.py" "$work/in/routed.v" "$work/in/mutated.v" > "$work/mutation.txt" \
+        || fail "no hold buffer to change"
+      mv "$work/in/mutated.v" "$work/in/routed.v"
+    fi
+    python3 "$tools/drop_port.py" "$work/in/routed.v" "$work/in/net.v" "$level" scan_out \
+      || fail "scan outputs not removed"
+    ;;
   *)
     fail "unknown kind $kind"
     ;;
@@ -73,10 +101,10 @@ esac
 
 # job
 sed "s|@LIBERTY@|$liberty|" "$tools/$level.yaml" > "$work/job.yaml"
-if [ "$kind" = place ]; then
+if [ $scan = yes ]; then
   printf '# scan flops are in: functional mode only, scan outputs left out\nconstants: {scan_en: 0}\n' >> "$work/job.yaml"
 fi
-if [ "$kind" != place ] && [ -d "$EQ_STAGES" ]; then
+if [ $scan = no ] && [ -d "$EQ_STAGES" ]; then
   cp -r "$EQ_STAGES" "$work/in/stages"
   echo "hints: ['in/stages']" >> "$work/job.yaml"
 fi
@@ -94,6 +122,26 @@ if [ "$kind" = bad ]; then
     exit 0
   fi
   fail "changed gate not found, exit $status, ${seconds} s: $verdict"
+fi
+if [ "$kind" = route-bad ]; then
+  if [ $status -eq 1 ]; then
+    echo "eqcheck $level route-bad: PASS (changed hold buffer found, exit 1, ${seconds} s: $(cat "$work/mutation.txt"))"
+    exit 0
+  fi
+  fail "changed hold buffer not found, exit $status, ${seconds} s: $verdict"
+fi
+
+# the routed netlist: nothing dropped by the checker, and only the antenna diodes let off
+if [ "$kind" = route ] && [ $status -eq 0 ]; then
+  counts=$(python3 -c 'import json, sys; counted = json.load(open(sys.argv[1]))["counted"]; print(counted["instances_dropped"][1], counted["sinks_let_off"])' \
+    "$work/report.json") || fail "no counts in $work/report.json"
+  set -- $counts
+  [ "$1" = 0 ] || fail "the checker dropped $1 cells of the routed netlist"
+  [ "$2" = "$antenna" ] || fail "the checker let off $2 cells that only load a net, against $antenna antenna diodes"
+  echo "eqcheck $level route: PASS (exit 0, ${seconds} s, netlist written in ${export_seconds} s)"
+  echo "  left out before the check: $left_out; $antenna antenna diodes kept and let off"
+  echo "  $verdict"
+  exit 0
 fi
 
 if [ $status -eq 0 ]; then
