@@ -36,6 +36,10 @@ ci-equivalence:
 	sh scripts/listed_open.sh equivalence_meq_top $(MAKE) equivalence LEVEL=meq_top
 	sh scripts/listed_open.sh equivalence_placed_meq_stream $(MAKE) equivalence-place LEVEL=meq_stream
 	sh scripts/listed_open.sh equivalence_placed_meq_top $(MAKE) equivalence-place LEVEL=meq_top
+	sh scripts/listed_open.sh equivalence_routed_meq_stream $(MAKE) equivalence-route LEVEL=meq_stream
+	sh scripts/listed_open.sh equivalence_routed_meq_top $(MAKE) equivalence-route LEVEL=meq_top
+	$(MAKE) equivalence-route-bad LEVEL=meq_stream
+	$(MAKE) equivalence-route-bad LEVEL=meq_top
 
 ci-fourstate:
 	$(MAKE) fourstate fourstate-bad
