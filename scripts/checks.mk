@@ -22,10 +22,11 @@ FLAT_TOP_SPEF_SLOW       ?= $(FLAT_DIR)/meq_top_estimated.spef
 FLAT_PARTITION_SPEF_FAST ?= $(FLAT_PARTITION_SPEF_SLOW)
 FLAT_TOP_SPEF_FAST       ?= $(FLAT_TOP_SPEF_SLOW)
 else
-# each level's final database extracted again for each corner, with the kit's maximum rules for the slow
-# corner and its minimum rules for the fast one
-FLAT_PARTITION_NETLIST ?= $(STREAM_RESULTS)/6_final.v
-FLAT_TOP_NETLIST       ?= $(TOP_RESULTS)/6_final.v
+# each level's final database: its netlist written again with the antenna diodes, which the flow's own
+# netlist leaves out as physical cells, and its parasitics extracted again for each corner, with the kit's
+# maximum rules for the slow corner and its minimum rules for the fast one
+FLAT_PARTITION_NETLIST ?= $(FLAT_DIR)/netlist/meq_stream.v
+FLAT_TOP_NETLIST       ?= $(FLAT_DIR)/netlist/meq_top.v
 FLAT_PARTITION_SPEF_SLOW ?= $(FLAT_DIR)/spef/meq_stream_max.spef
 FLAT_TOP_SPEF_SLOW       ?= $(FLAT_DIR)/spef/meq_top_max.spef
 FLAT_PARTITION_SPEF_FAST ?= $(FLAT_DIR)/spef/meq_stream_min.spef
@@ -74,6 +75,18 @@ EXPORT_TECH_LEF=$(TECH_LEF) EXPORT_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" EXPORT_DB=$(1
   || (tail -20 $(LAYOUT_CHECK_DIR)/flat/estimated/$(2).log; false)
 endef
 
+# netlists of the final databases, antenna diodes included
+$(LAYOUT_CHECK_DIR)/flat/final/netlist/%.v: $(LAYOUT_CHECK_DIR)/flat/final/netlist/%.sha
+	@test -f $(FLAT_$*_DB) || { echo "FAIL export: missing $(FLAT_$*_DB)"; exit 1; }
+	EXPORT_TECH_LEF=$(TECH_LEF) EXPORT_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" EXPORT_DB=$(FLAT_$*_DB) EXPORT_NETLIST=$@.part \
+	  timeout 900 $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/export_level.tcl > $@.log 2>&1 \
+	  || (tail -20 $@.log; false)
+	mv $@.part $@
+
+.PRECIOUS: $(LAYOUT_CHECK_DIR)/flat/final/netlist/%.sha
+$(LAYOUT_CHECK_DIR)/flat/final/netlist/%.sha: FORCE
+	@mkdir -p $(dir $@); $(call stamp,$@,$(FLAT_$*_DB) scripts/export_level.tcl)
+
 # $(call extract_level,level,max|min)
 define extract_level
 @test -f $(FLAT_$(1)_DB) || { echo "FAIL extract: missing $(FLAT_$(1)_DB)"; exit 1; }
@@ -97,12 +110,11 @@ $(FLAT_DIR)/spef/%_min.spef: $(FLAT_DIR)/spef/%.sha
 $(FLAT_DIR)/spef/%.sha: FORCE
 	@mkdir -p $(FLAT_DIR)/spef; $(call stamp,$@,$(FLAT_$*_DB) flow/common/extract_corner.tcl)
 
-# the flat design at one corner; a missing final input is reported by the probe's recipe, not by make
+# the flat design at one corner
 FLAT_FILES = $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(sort $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) \
   $(FLAT_PARTITION_SPEF_SLOW) $(FLAT_PARTITION_SPEF_FAST))
 FLAT_SPEFS = $(sort $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) $(FLAT_PARTITION_SPEF_SLOW) $(FLAT_PARTITION_SPEF_FAST))
-FLAT_INPUTS = $(if $(filter estimated,$(FLAT_SOURCE)),$(FLAT_FILES),$(wildcard $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)) \
-  $(FLAT_SPEFS)) constraints/meq_top.func.sdc scripts/flat_probe.tcl $(SRAM_LIBS)
+FLAT_INPUTS = $(FLAT_FILES) constraints/meq_top.func.sdc scripts/flat_probe.tcl $(SRAM_LIBS)
 
 # $(call flat_probe,corner,std_lib,top_spef,partition_spef)
 define flat_probe
@@ -118,7 +130,7 @@ mv $(FLAT_DIR)/$(1).jsonl.part $(FLAT_DIR)/$(1).jsonl
 endef
 
 # the probes are redone when their inputs' content changes
-$(FLAT_DIR)/inputs.sha: $(if $(filter estimated,$(FLAT_SOURCE)),,$(FLAT_SPEFS)) FORCE
+$(FLAT_DIR)/inputs.sha: $(if $(filter estimated,$(FLAT_SOURCE)),,$(FLAT_SPEFS) $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST)) FORCE
 	@$(call stamp,$@,$(FLAT_INPUTS))
 
 $(FLAT_DIR)/$(SLOW_CORNER).jsonl: $(FLAT_DIR)/inputs.sha
@@ -172,6 +184,7 @@ layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 	grep -v '"kind": "boundary"' $(FLAT_DIR)/$(FAST_CORNER).jsonl > $(BAD_DIR)/no_boundary.jsonl
 	sed 's/"setup_wns": [-0-9.e]*/"setup_wns": "nan"/' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/unparsed.jsonl
 	sed 's/"unannotated_loaded": [0-9]*/"unannotated_loaded": 3/' $(FLAT_DIR)/$(FAST_CORNER).jsonl > $(BAD_DIR)/unannotated.jsonl
+	sed 's/"unmatched": [0-9]*/"unmatched": 72/' $(FLAT_DIR)/$(FAST_CORNER).jsonl > $(BAD_DIR)/unmatched.jsonl
 	grep -v '"block": 0' $(LEVEL_DIR)/meq_stream.jsonl > $(BAD_DIR)/no_cells.jsonl
 	@sh scripts/expect_failure.sh $(BAD_DIR) \
 	  "python3 scripts/layout_checks.py clock-tree $(FLAT_FACTS) --target core_clk,0.001,0.001" \
@@ -180,12 +193,31 @@ layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 	  "python3 scripts/layout_checks.py flat-timing $(FLAT_DIR)/$(SLOW_CORNER).jsonl $(BAD_DIR)/no_boundary.jsonl" \
 	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/unparsed.jsonl" \
 	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/unannotated.jsonl" \
+	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/unmatched.jsonl" \
 	  "python3 scripts/layout_checks.py gray-bus $(FLAT_FACTS) --max-delay 0.1 --max-skew 0.001" \
 	  "python3 scripts/layout_checks.py gray-bus $(BAD_DIR)/no_bit.jsonl" \
 	  "python3 scripts/layout_checks.py hold-buffers $(LEVEL_FACTS) --limit 0.0001" \
 	  "python3 scripts/layout_checks.py hold-buffers $(BAD_DIR)/no_cells.jsonl" \
 	  "python3 scripts/layout_checks.py utilization $(LEVEL_FACTS) --limit 0.1" \
 	  "python3 scripts/layout_checks.py utilization $(LEVEL_DIR)/meq_top.jsonl"
+
+# the flow's own netlists, which leave out the antenna diodes, on the same parasitics must fail the flat
+# timing check
+FLOW_NETLIST_DIR = $(LAYOUT_CHECK_DIR)/flow_netlists
+.PHONY: flat-timing-bad
+flat-timing-bad: $(FLAT_SPEFS)
+	@mkdir -p $(FLOW_NETLIST_DIR)
+	@$(MAKE) --no-print-directory flat-timing LAYOUT_CHECK_DIR=$(FLOW_NETLIST_DIR) FLAT_SOURCE=final \
+	  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_PARTITION_NETLIST=$(STREAM_RESULTS)/6_final.v \
+	  FLAT_TOP_SPEF_SLOW=$(FLAT_TOP_SPEF_SLOW) FLAT_TOP_SPEF_FAST=$(FLAT_TOP_SPEF_FAST) \
+	  FLAT_PARTITION_SPEF_SLOW=$(FLAT_PARTITION_SPEF_SLOW) FLAT_PARTITION_SPEF_FAST=$(FLAT_PARTITION_SPEF_FAST) \
+	  > $(FLOW_NETLIST_DIR)/run.txt 2>&1; status=$$?; \
+	grep -E '^  failed|^FAIL' $(FLOW_NETLIST_DIR)/run.txt; \
+	if [ $$status -ne 0 ] && grep -q 'names of the parasitics are not in the netlists' $(FLOW_NETLIST_DIR)/run.txt; then \
+	  echo "PASS flat-timing-bad: the flow's own netlists failed"; \
+	else \
+	  echo "FAIL flat-timing-bad: the flow's own netlists were not failed on their missing names (exit $$status)"; exit 1; \
+	fi
 
 # static IR drop with each supply fed only at its met5 straps' ends on the level's west and east edges,
 # where the architecture feeds them; the full sign-off run feeds every met5 strap, its block pins.

@@ -69,11 +69,33 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics, the partition's under each instance
-read_spef $::env(FLAT_TOP_SPEF)
-foreach partition $partitions {
-  read_spef -path $partition $::env(FLAT_PARTITION_SPEF)
+# parasitics, the partition's under each instance. The reader's messages are kept: a name of the
+# parasitics that the netlists lack, such as an antenna diode's pin, takes its load with it.
+proc read_parasitics { args } {
+  sta::redirect_string_begin
+  set failed [catch { read_spef {*}$args } result]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if { $failed } {
+    error $result
+  }
+  return $messages
 }
+set spef_messages [read_parasitics $::env(FLAT_TOP_SPEF)]
+foreach partition $partitions {
+  append spef_messages [read_parasitics -path $partition $::env(FLAT_PARTITION_SPEF)]
+}
+set unmatched 0
+foreach line [split $spef_messages "\n"] {
+  if { [string match "*not found*" $line] } {
+    incr unmatched
+    if { $unmatched <= 10 } {
+      fact kind spef_unmatched message [string trim $line]
+    }
+  }
+}
+fact kind spef_names unmatched $unmatched
+
 # drivers without parasitics, split into those whose net has loads and those that drive nothing (tie cells'
 # unused outputs, SRAM outputs left open, dummy loads of the clock tree)
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

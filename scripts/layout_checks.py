@@ -179,6 +179,11 @@ def flat_timing(args):
         for fact in of_kind(facts, "unannotated_loaded", path, allow_empty=True):
             print(f"  {corner}: no parasitics on {fact['net']}, driven by {fact['pin']}")
         check.expect(loaded == 0, f"{corner}: {loaded} drivers with loads have no parasitics")
+        unmatched = number(of_kind(facts, "spef_names", path)[0].get("unmatched", "missing"), f"{corner} spef unmatched")
+        print(f"  {corner}: {unmatched:.0f} names of the parasitics not found in the netlists")
+        for fact in of_kind(facts, "spef_unmatched", path, allow_empty=True):
+            print(f"  {corner}: {fact['message']}")
+        check.expect(unmatched == 0, f"{corner}: {unmatched:.0f} names of the parasitics are not in the netlists")
         for fact in of_kind(facts, "clock_slack", path):
             print(f"  {corner}: {fact['clock']} worst {fact['check']} slack {fact['slack']}")
         check.expect(figures["setup_wns"] >= args.min_slack, f"{corner}: setup WNS {figures['setup_wns']:.3f} ns below {args.min_slack} ns")
