@@ -104,7 +104,8 @@ cts: place $(BUILD)/cts/inputs.sha
 	$(call flow_run,$(LEVEL),cts)
 
 $(BUILD)/grt/inputs.sha: FORCE
-	@$(call stamp,$@,flow/common/pre_grt.tcl flow/common/post_grt.tcl flow/common/pre_drt.tcl flow/common/post_drt.tcl)
+	@$(call stamp,$@,flow/common/pre_grt.tcl flow/common/post_grt.tcl flow/common/pre_drt.tcl flow/common/hidden_mcons.txt \
+	  scripts/hidden_mcons.py flow/common/post_drt.tcl)
 
 grt: cts $(BUILD)/grt/inputs.sha
 	@if [ $(BUILD)/grt/inputs.sha -nt $(RESULTS)/5_1_grt.odb ]; then rm -f $(RESULTS)/5_* $(RESULTS)/6_*; fi

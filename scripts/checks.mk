@@ -219,6 +219,25 @@ flat-timing-bad: $(FLAT_SPEFS)
 	  echo "FAIL flat-timing-bad: the flow's own netlists were not failed on their missing names (exit $$status)"; exit 1; \
 	fi
 
+# the router's mcon keep-out step, run on the level's global-route database with the sdfrtp entry taken
+# out of its table, must stop the flow
+MCON_BAD_DIR = $(LAYOUT_CHECK_DIR)/mcon_bad/$(LEVEL)
+.PHONY: hidden-mcons-bad
+hidden-mcons-bad:
+	@test -f $(RESULTS)/5_1_grt.odb || { echo "FAIL hidden-mcons-bad: missing $(RESULTS)/5_1_grt.odb"; exit 1; }
+	@mkdir -p $(MCON_BAD_DIR)
+	@grep -v '^sky130_fd_sc_hd__sdfrtp_' flow/common/hidden_mcons.txt > $(MCON_BAD_DIR)/table.txt
+	@printf 'read_db %s\nsource flow/common/pre_drt.tcl\n' $(RESULTS)/5_1_grt.odb > $(MCON_BAD_DIR)/step.tcl
+	@HIDDEN_MCON_TABLE=$(MCON_BAD_DIR)/table.txt GDS_FILES=$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+	  SC_LEF=$(STD_LEF) timeout 600 $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) $(MCON_BAD_DIR)/step.tcl \
+	  > $(MCON_BAD_DIR)/step.log 2>&1; status=$$?; \
+	grep -E 'NOT IN THE TABLE|^hidden mcons' $(MCON_BAD_DIR)/step.log; \
+	if [ $$status -ne 0 ] && grep -q 'NOT IN THE TABLE' $(MCON_BAD_DIR)/step.log && ! grep -q '^mcon keep-outs' $(MCON_BAD_DIR)/step.log; then \
+	  echo "PASS hidden-mcons-bad: the step stopped $(LEVEL) on a table without the sdfrtp entry"; \
+	else \
+	  echo "FAIL hidden-mcons-bad: the step did not stop $(LEVEL) (exit $$status), see $(MCON_BAD_DIR)/step.log"; exit 1; \
+	fi
+
 # static IR drop with each supply fed only at its met5 straps' ends on the level's west and east edges,
 # where the architecture feeds them; the full sign-off run feeds every met5 strap, its block pins.
 # A copy of the level's sign-off configuration gets the feed points that scripts/power_sources.py
