@@ -226,9 +226,11 @@ Weaknesses
 * The ctl_clk balance is judged on placement estimates; the worst crossing
   is 0.250 ns in run 8 (0.261 ns in run 5) against the 0.3 ns of the
   specification.
-* The flat timing netlists leave out the antenna diodes, which the flow
-  writes as physical cells, so their pin capacitance is missing there (the
-  sign-off's electrical check counts them as capacitance).
+* The flat timing netlists left out the antenna diodes, which the flow
+  writes as physical cells, so their pin capacitance was missing there. The
+  check now reads netlists with the diodes (Antenna diodes in the flat
+  timing and the mcon probe in the flow, "Antenna diodes in the flat
+  timing").
 * The hold-buffer count takes the cells whose names the hold repair gives
   (``hold`` and a number); buffers that other repairs put on hold paths are
   listed beside it for comparison, not counted.
@@ -237,20 +239,26 @@ Weaknesses
 * The TAPS runs write no tap during adaptation; a write that meets a pass is
   tested only in the stream unit bench. The lane reset's release edge is
   swept only on lane 1.
-* The top's equivalence proof takes unknown RTL values as don't-care.
+* The top's equivalence proof took unknown RTL values as don't-care. They
+  came from the arbiter's index casts, fixed since, and both levels now
+  prove with them free (Mutants and equivalence, "Unknown RTL values at
+  the top").
 * Mutants that survive the sign-off's draw and are not reachable at the pins
   are listed in runs/mutants-and-equivalence.rst.
 * The router's mcon keep-outs are a table of the two cell families that
   scripts/hidden_mcons.py finds with an unlisted mcon inside a pin's li1
-  shape among the cells in use at commit 324410f (sdfrtp reset, sdfstp
-  set); a cell that later runs bring in is covered only if the probe is run
-  again and the table extended.
+  shape (sdfrtp reset, sdfstp set). The probe now runs before detailed
+  routing and stops the flow on a cell in use whose hidden mcon the table
+  leaves out (Antenna diodes in the flat timing and the mcon probe in the
+  flow, "The mcon probe before detailed routing"). It does not look at
+  macros or at mcons outside the pins' li1 shapes.
 * The IR-drop run fed at the edges is run by hand after the full sign-off,
   not in CI.
 
 Not run
 -------
 
-Equivalence of the routed netlists (the equivalence check covers the
-synthesized and placed netlists); DRC density (the sign-off's deck does not
-check it); timing with SRAM views other than typical.
+DRC density (the sign-off's deck does not check it); timing with SRAM views
+other than typical. The equivalence of the routed netlists was not run in
+this pass and has been proved since (Mutants and equivalence,
+"Equivalence").

@@ -56,26 +56,84 @@ never saturate, so mutants like 9 and 12 placed there would survive.
 Equivalence
 -----------
 
-The equivalence check (``make equivalence``, ``make equivalence-place``) proves the
-synthesized and the placed netlists of both levels equal to the RTL, with the
-SRAMs and the partition compared at their pins and ``scan_en`` held at 0.
+The equivalence check proves the synthesized, placed and routed netlists of
+both levels equal to the RTL (``make equivalence``, ``equivalence-place`` and
+``equivalence-route``), with the SRAMs and the partition compared at their
+pins. The placed and routed netlists are compared in functional mode, with
+``scan_en`` held at 0 and the scan outputs left out. The routed netlist is
+written from the final database without its fill, tap and decap cells, which
+have no signal pin. Its antenna diodes stay in. They drive nothing, and the
+check fails unless they are exactly the cells that the proof sets aside. The
+top's job has the control rule off because the top has five clocks.
 
-=================  ===========  =======  ==========================================
-Netlist            Result       Time     Conditions
-=================  ===========  =======  ==========================================
-meq_stream synth   proved       11 s     unknown RTL values free
-meq_stream placed  proved       17 s     5,387 tap cells dropped
-meq_top synth      proved       3 s      unknown RTL values don't-care, control
-                                         rule off (five clocks)
-meq_top placed     proved       2 s      as above
-=================  ===========  =======  ==========================================
+Runs on the layouts of commit c3eb44e with 4 threads, times as the check
+prints them (writing the routed netlist takes under a second). CI's
+``ci-equivalence``, with both bad inputs of the routed netlists, took 43 s.
 
-With unknown RTL values left free the top's proof found no answer in 1,172 s
-(357 registers that no reset sets stayed unknown), so the top's job takes
-them as don't-care. The proof then says nothing about those registers before
-their first load, and with the control rule off nothing about glitches on
-clocks and resets or about the clock-domain crossings. A netlist with one
-gate changed (a nand2 made a nor2) is caught at both levels.
+=================  ========  ======  ============================================
+Netlist            Result    Time    Conditions
+=================  ========  ======  ============================================
+meq_stream synth   proved    5 s
+meq_stream placed  proved    6 s     5,404 tap cells dropped by the check
+meq_stream routed  proved    5 s     32,834 fill and 5,404 tap cells left out,
+                                     72 antenna diodes set aside
+meq_top synth      proved    2 s     control rule off
+meq_top placed     proved    4 s     control rule off, 21,851 tap cells dropped
+meq_top routed     proved    5 s     control rule off, 181,720 fill and 21,851
+                                     tap cells left out, 220 antenna diodes set
+                                     aside
+=================  ========  ======  ============================================
+
+Each bad input must end with exit 1 (not equivalent):
+
+==========  =====================  ==============================  ======
+Level       Target                 Change                          Time
+==========  =====================  ==============================  ======
+meq_stream  equivalence-bad        nand2 ``_09642_`` made a nor2   37 s
+meq_top     equivalence-bad        nand2 ``_216_`` made a nor2     5 s
+meq_stream  equivalence-route-bad  hold buffer ``hold1849``        2 s
+                                   (clkdlybuf4s50_1) made an
+                                   inverter
+meq_top     equivalence-route-bad  hold buffer ``hold5401``        1 s
+                                   (dlygate4sd2_1) made an
+                                   inverter
+==========  =====================  ==============================  ======
+
+With the control rule off, the top's proof says nothing about glitches on
+clocks and resets or about the clock-domain crossings.
+
+Unknown RTL values at the top
+-----------------------------
+
+From commit 606a53c to commit d9ab9e4 the top's job took unknown RTL values
+as don't-care, because with them left free the proof of the synthesized top
+had found no answer in 1,172 s. The job file put this down to the
+registers that no reset sets. The cause was the history arbiter's
+round-robin search in meq_regressor, which indexed its turn and request
+vectors with 2-bit casts (``turn[b][2'(u + k)]``). The reader that builds the
+proof's reference keeps the sign of the integer sum through the cast, so the
+indexes 2 and 3 read as -2 and -1, which name no element, and those reads
+gave unknown values. The unknowns reached the registered grant data and the
+alignment entries. Commit b88e3ff wrote the index as ``(u + k) % 4``, and the
+reference of that RTL holds no such unknown.
+
+The top was synthesized again from each RTL and proved with unknown values
+free:
+
+===========================  ===============  ================================
+RTL                          Netlist          Result
+===========================  ===============  ================================
+606a53c                      synthesized      no answer within a 900 s
+                                              budget (the search stopped at
+                                              590 s)
+b88e3ff (index changed       synthesized      proved in 2 s
+only)
+c3eb44e                      synth, placed,   proved in 2, 4 and 5 s
+                             routed
+===========================  ===============  ================================
+
+Both jobs therefore leave unknown RTL values free, and no unknown of the RTL
+may take whatever value serves the proof.
 
 Survivors of the draw on commit 1607611
 ---------------------------------------
