@@ -27,6 +27,7 @@ equivalence-bad: macros $(BUILD)/synth/netlist.v
 
 equivalence-route-bad: macros
 	@$(EQ_ENV) sh tools/eqcheck/run.sh $(LEVEL) route-bad $(CHECK_DIR)/eqcheck/$(LEVEL)/route-bad
+	@$(EQ_ENV) sh tools/eqcheck/run.sh $(LEVEL) route-sink $(CHECK_DIR)/eqcheck/$(LEVEL)/route-sink
 
 # four-state run
 fourstate:

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: run.sh LEVEL synth|place|route|bad|route-bad WORK_DIR
+# usage: run.sh LEVEL synth|place|route|bad|route-bad|route-sink WORK_DIR
 # environment from tools/checks.mk: EQ_STD_LIB, EQ_SRAM_LIBS, EQ_RTL_FILES, EQ_BLACKBOXES, EQ_NETLIST,
 # EQ_STAGES, EQ_ODB, EQ_ROUTED_ODB, EQ_TECH_LEF, EQ_PNR, and EQ_PLACED_NETLIST to check a given netlist in
 # place of EQ_ODB
@@ -34,7 +34,7 @@ done
 # the layout's netlists hold the scan chains
 scan=no
 case $kind in
-  place|route|route-bad) scan=yes ;;
+  place|route|route-bad|route-sink) scan=yes ;;
 esac
 remove=""
 if [ $scan = yes ]; then
@@ -72,7 +72,7 @@ case $kind in
     python3 "$tools/drop_port.py" "$work/in/placed.v" "$work/in/net.v" "$level" scan_out \
       || fail "scan outputs not removed"
     ;;
-  route|route-bad)
+  route|route-bad|route-sink)
     # written from the final database without fill, tap and decap cells; the antenna diodes stay in,
     # and the check must let off exactly those as cells that only load a net
     [ -f "$EQ_ROUTED_ODB" ] || fail "no routed database $EQ_ROUTED_ODB"
@@ -90,6 +90,11 @@ case $kind in
       python3 "$tools/invert_hold.py" "$work/in/routed.v" "$work/in/mutated.v" > "$work/mutation.txt" \
         || fail "no hold buffer to change"
       mv "$work/in/mutated.v" "$work/in/routed.v"
+    fi
+    if [ "$kind" = route-sink ]; then
+      # one more diode, which the database does not hold: the count of cells let off has to catch it
+      sed -i '0,/^endmodule/s//  sky130_fd_sc_hd__diode_2 unlisted_load (.DIODE(core_clk));\nendmodule/' "$work/in/routed.v"
+      grep -q unlisted_load "$work/in/routed.v" || fail "no extra load added"
     fi
     python3 "$tools/drop_port.py" "$work/in/routed.v" "$work/in/net.v" "$level" scan_out \
       || fail "scan outputs not removed"
@@ -132,12 +137,19 @@ if [ "$kind" = route-bad ]; then
 fi
 
 # the routed netlist: nothing dropped by the checker, and only the antenna diodes let off
-if [ "$kind" = route ] && [ $status -eq 0 ]; then
+if { [ "$kind" = route ] || [ "$kind" = route-sink ]; } && [ $status -eq 0 ]; then
   counts=$(python3 -c 'import json, sys; counted = json.load(open(sys.argv[1]))["counted"]; print(counted["instances_dropped"][1], counted["sinks_let_off"])' \
     "$work/report.json") || fail "no counts in $work/report.json"
   set -- $counts
-  [ "$1" = 0 ] || fail "the checker dropped $1 cells of the routed netlist"
-  [ "$2" = "$antenna" ] || fail "the checker let off $2 cells that only load a net, against $antenna antenna diodes"
+  problem=""
+  [ "$1" = 0 ] || problem="the checker dropped $1 cells of the routed netlist"
+  [ "$2" = "$antenna" ] || problem="the checker let off $2 cells that only load a net, against $antenna antenna diodes"
+  if [ "$kind" = route-sink ]; then
+    [ -n "$problem" ] || fail "extra load not found, ${seconds} s"
+    echo "eqcheck $level route-sink: PASS (extra load found, ${seconds} s: $problem)"
+    exit 0
+  fi
+  [ -z "$problem" ] || fail "$problem"
   echo "eqcheck $level route: PASS (exit 0, ${seconds} s, netlist written in ${export_seconds} s)"
   echo "  left out before the check: $left_out; $antenna antenna diodes kept and let off"
   echo "  $verdict"
