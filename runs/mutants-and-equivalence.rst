@@ -68,7 +68,7 @@ top's job has the control rule off because the top has five clocks.
 
 Runs on the layouts of commit c3eb44e with 4 threads, times as the check
 prints them (writing the routed netlist takes under a second). CI's
-``ci-equivalence``, with both bad inputs of the routed netlists, took 43 s.
+``ci-equivalence``, with the bad inputs of the routed netlists, took 42 s.
 
 =================  ========  ======  ============================================
 Netlist            Result    Time    Conditions
@@ -98,6 +98,11 @@ meq_top     equivalence-route-bad  hold buffer ``hold5401``        1 s
                                    (dlygate4sd2_1) made an
                                    inverter
 ==========  =====================  ==============================  ======
+
+``equivalence-route-bad`` also adds one diode on ``core_clk`` to the routed
+netlist, which the database does not hold. The proof passes, and the run
+must fail on the count of cells set aside (73 against 72 antenna diodes at
+meq_stream, 221 against 220 at meq_top, 5 s each).
 
 With the control rule off, the top's proof says nothing about glitches on
 clocks and resets or about the clock-domain crossings.
