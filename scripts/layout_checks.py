@@ -71,6 +71,12 @@ def number(value, what):
     raise Failed(f"{what} is not a figure: {value!r}")
 
 
+def area_figure(value, what):
+    if isinstance(value, (int, float)) and math.isfinite(value) and value > 0:
+        return float(value)
+    raise Failed(f"{what} is not an area: {value!r}")
+
+
 def session_line(facts, path):
     session = of_kind(facts, "session", path)[0]
     spefs = [session["top_spef"], session["partition_spef"]]
@@ -372,8 +378,8 @@ def utilization(args):
     # from the scan netlists and as placed in the routed levels
     with open(args.sizes) as handle:
         sizes = json.load(handle)
-    starting_cells = number(sizes["all_cells_after_scan"], "cells after scan")
-    if not check.expect(abs(number(sizes["all_sram_area"], "SRAM area") - srams) < 1.0,
+    starting_cells = area_figure(sizes["all_cells_after_scan"], "cells after scan")
+    if not check.expect(abs(area_figure(sizes["all_sram_area"], "SRAM area") - srams) < 1.0,
                         f"SRAM area {srams:.0f} um2 of the layout differs from {sizes['all_sram_area']:.0f} um2 of {args.sizes}"):
         raise Failed("the floorplan's sizes and the layout disagree")
     placed_cells = figures["meq_top"][0] + len(partitions) * stream_area
