@@ -40,7 +40,7 @@ foreach net [$block getNets] {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [[$inst getMaster] isBlock] && [regexp {u_(align[0-9a-z_]*|hist_even|hist_odd)} [$inst getName] -> macro] } {
+    if { [[$inst getMaster] isBlock] && [regexp {u_(align0|align1|align2|align_local|hist_even|hist_odd)\.u_macro} [$inst getName] -> macro] } {
       set group $macro
       break
     }
