@@ -38,7 +38,7 @@ cat $(2) | sha256sum > $(1).new
 cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
 endef
 
-.PHONY: all synth floorplan place place-all final-all cts grt route finish abstract early picture picture-final check-floorplan macros FORCE
+.PHONY: all synth floorplan place place-all final-all cts grt route eco eco-stage finish abstract early picture picture-final check-floorplan macros FORCE
 all: final-all
 
 macros: $(SRAM_LEFS) $(SRAM_LIBS)
@@ -117,7 +117,27 @@ route: grt
 route-stage:
 	$(call flow_run,$(LEVEL),route)
 
-finish: route
+# timing ECO on the routed database, redone when its inputs' content changes; the final stage reads its
+# result as the routed database
+include flow/common/eco.mk
+ECO_INPUTS = $(RESULTS)/5_3_fillcell.odb flow/common/eco.tcl flow/common/eco.mk $(wildcard flow/$(LEVEL)/eco.mk) \
+  flow/common/pre_grt.tcl flow/common/pre_drt.tcl constraints/$(LEVEL).func.sdc
+
+$(BUILD)/eco/inputs.sha: FORCE
+	@$(call stamp,$@,$(ECO_INPUTS))
+
+$(RESULTS)/5_4_eco.odb: $(BUILD)/eco/inputs.sha
+	rm -f $@ $(RESULTS)/5_4_eco.sdc
+	$(ECO_ENV) $(call flow_run,$(LEVEL),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
+eco: route
+	$(MAKE) eco-stage
+
+eco-stage: $(RESULTS)/5_4_eco.odb
+	cmp -s $< $(RESULTS)/5_route.odb || cp $< $(RESULTS)/5_route.odb
+	cmp -s $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc || cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
+finish: eco
 	$(call flow_run,$(LEVEL),finish)
 
 # the partition's views feed the top: from the routed partition with its parasitics, or from the
