@@ -1,0 +1,5 @@
+# ctl_clk's trunk is sized on the extracted layout until its registers' arrivals centre on core_clk's at the
+# crossings. The specification allows 0.3 ns between them, and the stage acts above half of that.
+ECO_BALANCE_CLOCKS := ctl_clk core_clk
+ECO_BALANCE_AIM := 0.15
+ECO_BALANCE_CELLS := */sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__clkinv_*
