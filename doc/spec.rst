@@ -459,7 +459,10 @@ registers exchange data with core_clk's, and the two clocks are timed
 together, so after the trees are built clock buffers are added ahead of
 ctl_clk's root until its mean arrival, on placement estimates at the slow
 corner, is no earlier than core_clk's (extraction of the routed top reads
-core_clk about 0.17 ns later against ctl_clk than those estimates do). The rx_clk trees are short and serve only their lane.
+core_clk about 0.17 ns later against ctl_clk than those estimates do). After
+detailed routing an ECO stage extracts the top at both corners and resizes the
+buffers of ctl_clk's trunk, the chain from its port to its first branch, until
+the arrival differences at the crossings centre on zero. The rx_clk trees are short and serve only their lane.
 
 =================  ===============  ==================
 Clock              Skew, at most    Insertion, at most
