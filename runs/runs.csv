@@ -23,3 +23,4 @@ signoff-7,2026-12-23,5a72b80,meq_stream,sign-off,18,19204,+0.399,0.00,0.133,453,
 signoff-7,2026-12-23,5a72b80,meq_top,sign-off,18,10568,+0.976,0.00,0.110,11176,4,189690,first-full-pass.rst
 signoff-8,2026-12-23,324410f,meq_stream,sign-off,18,19204,+0.399,0.00,0.133,453,0,234638,first-full-pass.rst
 signoff-8,2026-12-23,324410f,meq_top,sign-off,18,10568,+0.916,0.00,0.109,11176,0,189692,first-full-pass.rst
+eco-1,2026-12-23,cec91a8,meq_top,ECO,18,,+1.158,0.00,0.118,,0,,eco-clock-balance.rst
