@@ -144,13 +144,16 @@ build/meq_stream/abstract/meq_stream_%.spef: build/meq_stream/abstract/extract.s
 build/meq_stream/abstract/extract.sha: FORCE
 	@$(call stamp,$@,$(ABSTRACT_DB_final) flow/common/extract_corner.tcl)
 
+ABSTRACT_SDC := constraints/meq_stream.func.sdc
+ABSTRACT_MACRO_LIBS := $(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+
 build/meq_stream/abstract/inputs.sha: $(ABSTRACT_SPEFS) FORCE
 	@$(call stamp,$@,$(ABSTRACT_DB) $(ABSTRACT_SPEFS) constraints/meq_stream.func.sdc flow/common/abstract.tcl flow/common/macro_views.py)
 
 build/meq_stream/abstract/meq_stream_slow.lib: build/meq_stream/abstract/inputs.sha
-	$(call abstract_run,slow,$(SLOW_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF_$(ABSTRACT_SOURCE)_slow))
-	$(call abstract_run,fast,$(FAST_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF_$(ABSTRACT_SOURCE)_fast))
-	$(call abstract_run,typical,$(TYP_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF_$(ABSTRACT_SOURCE)_typical))
+	$(call abstract_run,slow,$(SLOW_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF_$(ABSTRACT_SOURCE)_slow),$(ABSTRACT_SDC),$(ABSTRACT_MACRO_LIBS))
+	$(call abstract_run,fast,$(FAST_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF_$(ABSTRACT_SOURCE)_fast),$(ABSTRACT_SDC),$(ABSTRACT_MACRO_LIBS))
+	$(call abstract_run,typical,$(TYP_LIB),$(ABSTRACT_DB),build/meq_stream/abstract,$(ABSTRACT_SPEF_$(ABSTRACT_SOURCE)_typical),$(ABSTRACT_SDC),$(ABSTRACT_MACRO_LIBS))
 	python3 flow/common/macro_views.py abstract build/meq_stream/abstract/meq_stream_bloated.lef build/meq_stream/abstract/meq_stream.lef
 
 build/meq_stream/abstract/meq_stream.gds: $(STREAM_RESULTS)/6_final.gds flow/common/gds_pins.py
