@@ -40,12 +40,12 @@ timeout 7200 $(MAKE) -f $(FLOW_HOME)/Makefile \
   $(2)
 endef
 
-# the partition's abstract, one corner per session
-# $(call abstract_run,corner,std_lib,db,out_dir,spef)
+# a level's abstract and timing views, one corner per session
+# $(call abstract_run,corner,std_lib,db,out_dir,spef,sdc,macro_libs)
 define abstract_run
 mkdir -p $(4)
-ABSTRACT_SPEF=$(5) ABSTRACT_CORNER=$(1) ABSTRACT_STD_LIB=$(2) ABSTRACT_MACRO_LIBS="$(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib" \
-ABSTRACT_DB=$(3) ABSTRACT_SDC=constraints/meq_stream.func.sdc ABSTRACT_OUT=$(4) FLOW_SCAN_FREE=1 \
+ABSTRACT_SPEF=$(5) ABSTRACT_CORNER=$(1) ABSTRACT_STD_LIB=$(2) ABSTRACT_MACRO_LIBS="$(7)" \
+ABSTRACT_DB=$(3) ABSTRACT_SDC=$(6) ABSTRACT_OUT=$(4) FLOW_SCAN_FREE=1 \
 PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 timeout 1800 $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/common/abstract.tcl > $(4)/abstract_$(1).log 2>&1 \
   || (tail -20 $(4)/abstract_$(1).log; false)
