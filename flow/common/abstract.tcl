@@ -1,11 +1,12 @@
-# the partition's views for the top, one corner per session, because with several corners loaded
-# every view gets the slow corner's clock-to-output; set_driving_cell stays out of the view
+# a level's timing view of one corner and its abstract, one corner per session, because with several
+# corners loaded every view gets the slow corner's clock-to-output; set_driving_cell stays out of the view
 set corner $::env(ABSTRACT_CORNER)
 read_liberty $::env(ABSTRACT_STD_LIB)
 foreach lib $::env(ABSTRACT_MACRO_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ABSTRACT_DB)
+set level [[ord::get_db_block] getName]
 
 set ::abstract_view 1
 read_sdc $::env(ABSTRACT_SDC)
@@ -34,7 +35,77 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 report_clock_latency > $::env(ABSTRACT_OUT)/latency_$corner.txt
 
-write_timing_model -library_name meq_stream_$corner $::env(ABSTRACT_OUT)/meq_stream_$corner.lib
-if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_OUT)/meq_stream_bloated.lef
+write_timing_model -library_name ${level}_$corner $::env(ABSTRACT_OUT)/${level}_$corner.lib
+if { $corner != "slow" } {
+  exit
 }
+
+# The grid's pins hold only its own met5 straps, while a level has more met5 supply shapes: the bridges
+# to its core's edges, its partitions' straps and the straps over its SRAMs. With ABSTRACT_SUPPLY_PINS set,
+# each such shape that no pin covers is added to its pin in this session, so that the level above sees
+# where it can feed the level and which met5 tracks are taken; the database is not written back. The
+# partition's view for the top is written without it, since the top was laid out on that view.
+set block [ord::get_db_block]
+set met5 [[ord::get_db_tech] findLayer met5]
+set supply_bterms {}
+if { [info exists ::env(ABSTRACT_SUPPLY_PINS)] } {
+  set supply_bterms [$block getBTerms]
+}
+foreach bterm $supply_bterms {
+  set net [$bterm getNet]
+  if { [$net getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  set pin [lindex [$bterm getBPins] 0]
+  set covered {}
+  foreach box [$pin getBoxes] {
+    if { [$box getTechLayer] == $met5 } {
+      lappend covered [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [$box getTechLayer] == $met5 } {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box getTechLayer] == $met5 } {
+          set rect [$box getBox]
+          [$inst getTransform] apply $rect
+          lappend shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+  }
+
+  set added 0
+  foreach shape $shapes {
+    lassign $shape x1 y1 x2 y2
+    set inside 0
+    foreach cover $covered {
+      lassign $cover cx1 cy1 cx2 cy2
+      if { $x1 >= $cx1 && $y1 >= $cy1 && $x2 <= $cx2 && $y2 <= $cy2 } {
+        set inside 1
+        break
+      }
+    }
+    if { !$inside } {
+      odb::dbBox_create $pin $met5 $x1 $y1 $x2 $y2
+      lappend covered $shape
+      incr added
+    }
+  }
+  puts "supply pin [$bterm getName]: $added met5 shapes added to [llength [$pin getBoxes]]"
+}
+
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_OUT)/${level}_bloated.lef

@@ -21,6 +21,23 @@ def lib_view(text):
     return text
 
 
+def gate_area_on_every_layer(head):
+    # The abstract ties each input's gate area to the layer on which the level's own wire reaches the
+    # gate, so the top's router saw no gate under its lower wires and left one at 738 times the gate area
+    # in met3 side area, which the sign-off counts. The area is given for every layer.
+    head, count = re.subn(r"ANTENNAGATEAREA ([0-9.]+) LAYER met[0-9] ;", r"ANTENNAGATEAREA \1 ;", head)
+    if count == 0:
+        sys.exit("no gate area on the level's inputs")
+    return head
+
+
+def supply_pins_on_met5(head):
+    for supply in ("VDD", "VSS"):
+        pin = re.search(rf"^\s*PIN {supply}\n(.*?)^\s*END {supply}$", head, flags=re.M | re.S)
+        if not pin or "LAYER met5 ;" not in pin.group(1):
+            sys.exit(f"supply pin {supply} has no met5 strap")
+
+
 def abstract_view(text):
     # The partition's supply pins are its met5 straps, which the top's met5 straps continue, so met5
     # is left open over the block: its only met5 shapes are those straps, and signals stop at met4.
@@ -28,21 +45,20 @@ def abstract_view(text):
     obstructions, count = re.subn(r"^\s*LAYER met5 ;\n(?:\s*RECT [^\n]*\n)+", "", obstructions, flags=re.M)
     if not separator or count != 1:
         sys.exit("no met5 obstruction found")
-    for supply in ("VDD", "VSS"):
-        pin = re.search(rf"^\s*PIN {supply}\n(.*?)^\s*END {supply}$", head, flags=re.M | re.S)
-        if not pin or "LAYER met5 ;" not in pin.group(1):
-            sys.exit(f"supply pin {supply} has no met5 strap")
-
-    # The abstract ties each input's gate area to the layer on which the partition's own wire reaches the
-    # gate, so the top's router saw no gate under its lower wires and left one at 738 times the gate area
-    # in met3 side area, which the sign-off counts. The area is given for every layer.
-    head, count = re.subn(r"ANTENNAGATEAREA ([0-9.]+) LAYER met[0-9] ;", r"ANTENNAGATEAREA \1 ;", head)
-    if count == 0:
-        sys.exit("no gate area on the partition's inputs")
-    return head + separator + obstructions
+    supply_pins_on_met5(head)
+    return gate_area_on_every_layer(head) + separator + obstructions
 
 
-VIEWS = {"lef": lef_view, "lib": lib_view, "abstract": abstract_view}
+def closed_view(text):
+    # the top keeps met5 obstructed too, since the straps over its partitions' tap banks are not in its pins
+    head, separator, obstructions = text.partition("\n  OBS\n")
+    if not separator or "LAYER met5 ;" not in obstructions:
+        sys.exit("no met5 obstruction found")
+    supply_pins_on_met5(head)
+    return gate_area_on_every_layer(head) + separator + obstructions
+
+
+VIEWS = {"lef": lef_view, "lib": lib_view, "abstract": abstract_view, "closed": closed_view}
 
 kind, source, target = sys.argv[1:4]
 with open(source) as handle:
