@@ -205,4 +205,5 @@ include tools/checks.mk
 include tests/checks.mk
 include tests/taps.mk
 include scripts/checks.mk
+include handoff.mk
 include ci.mk
