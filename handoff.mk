@@ -82,3 +82,61 @@ $(HANDOFF)/$(LEVEL).%.sdc: $(HANDOFF)/$(LEVEL)_slow.spef $(HANDOFF)/inputs.sha $
 	  || (tail -20 $@.log; false)
 	mv $@.part $@
 
+# the views as an integrator reads them, one level and corner per session: the router reads the abstract
+# among the kit's LEFs, the timing view and a netlist with one pin set (the one with supply pins once), and
+# the timer times each level on its netlist, parasitics and constraints, the top on the partition's views
+HANDOFF_CHECK = build/handoff/check
+HANDOFF_KIT_LEFS = $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS)
+HANDOFF_LEFS_meq_stream = build/handoff/meq_stream/meq_stream.lef
+HANDOFF_LEFS_meq_top    = build/handoff/meq_stream/meq_stream.lef build/handoff/meq_top/meq_top.lef
+HANDOFF_CHECK_LIBS = $(HANDOFF_LIB_$(2)) $(HANDOFF_MACRO_LIBS_$(1)) $(if $(filter meq_top,$(1)),build/handoff/meq_stream/meq_stream_$(2).lib)
+
+# $(call handoff_views,level,corner,views_dir,lefs,log,netlist_suffix)
+define handoff_views
+VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(3) VIEWS_LEFS="$(HANDOFF_KIT_LEFS) $(4)" VIEWS_LIBS="$(HANDOFF_CHECK_LIBS)" VIEWS_NETLIST=$(6) \
+  timeout 600 $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/handoff_views.tcl > $(5) 2>&1
+endef
+
+# $(call handoff_timing,level,corner,netlist,sdc,spef,log)
+define handoff_timing
+TIMING_LEVEL=$(1) TIMING_CORNER=$(2) TIMING_LIBS="$(HANDOFF_CHECK_LIBS)" TIMING_NETLIST=$(3) TIMING_SDC=$(4) TIMING_SPEF=$(5) \
+  timeout 900 $(STA_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_timing.tcl > $(6) 2>&1
+endef
+
+# a probe passes only on exit 0 with its PASS line
+HANDOFF_PASSED = grep -q '^PASS' $(1) || status=1;
+
+.PHONY: handoff-check handoff-check-bad
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK); rm -f $(HANDOFF_CHECK)/*.log; status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_views,$(level),$(corner),build/handoff/$(level),$(HANDOFF_LEFS_$(level)),$(HANDOFF_CHECK)/views_$(level)_$(corner).log) || status=1; \
+	  $(call HANDOFF_PASSED,$(HANDOFF_CHECK)/views_$(level)_$(corner).log) \
+	  $(call handoff_timing,$(level),$(corner),build/handoff/$(level)/$(level).v,build/handoff/$(level)/$(level).func.sdc,build/handoff/$(level)/$(level)_$(corner).spef,$(HANDOFF_CHECK)/timing_$(level)_$(corner).log) || status=1; \
+	  $(call HANDOFF_PASSED,$(HANDOFF_CHECK)/timing_$(level)_$(corner).log)) \
+	  $(call handoff_views,$(level),slow,build/handoff/$(level),$(HANDOFF_LEFS_$(level)),$(HANDOFF_CHECK)/views_$(level)_pg.log,.pg) || status=1; \
+	  $(call HANDOFF_PASSED,$(HANDOFF_CHECK)/views_$(level)_pg.log)) \
+	grep -h '^\(view\|timing\|PASS\|FAIL\)' $(HANDOFF_CHECK)/*.log > $(HANDOFF_CHECK)/report.txt; cat $(HANDOFF_CHECK)/report.txt; \
+	if [ $$status -ne 0 ]; then echo "FAIL handoff-check: a probe failed, see $(HANDOFF_CHECK)"; exit 1; fi; \
+	echo "PASS handoff-check: $(words $(HANDOFF_LEVELS)) levels at $(words $(HANDOFF_CORNERS)) corners"
+
+# each probe is seen to fail on a damaged copy of one of the partition's views: a timing view and a netlist
+# with a pin renamed, an abstract without a pin, parasitics cut after 10,000 nets, and constraints without the clock
+HANDOFF_BAD = build/handoff/bad
+HANDOFF_GOOD = build/handoff/meq_stream
+handoff-check-bad:
+	@test -f $(HANDOFF_GOOD)/meq_stream_slow.lib || { echo "FAIL handoff-check-bad: no views in $(HANDOFF_GOOD), from make handoff"; exit 1; }
+	@rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)/lib $(HANDOFF_BAD)/netlist
+	sed 's/pin("cfg_adapt")/pin("cfg_adapt_renamed")/' $(HANDOFF_GOOD)/meq_stream_slow.lib > $(HANDOFF_BAD)/lib/meq_stream_slow.lib
+	ln -s $(abspath $(HANDOFF_GOOD))/meq_stream.v $(HANDOFF_BAD)/lib/meq_stream.v
+	sed 's/\bcfg_adapt\b/cfg_adapt_renamed/g' $(HANDOFF_GOOD)/meq_stream.v > $(HANDOFF_BAD)/netlist/meq_stream.v
+	ln -s $(abspath $(HANDOFF_GOOD))/meq_stream_slow.lib $(HANDOFF_BAD)/netlist/meq_stream_slow.lib
+	sed '/^  PIN cfg_adapt$$/,/^  END cfg_adapt$$/d' $(HANDOFF_GOOD)/meq_stream.lef > $(HANDOFF_BAD)/no_pin.lef
+	awk '/^\*D_NET/ { nets++ } nets <= 10000' $(HANDOFF_GOOD)/meq_stream_slow.spef > $(HANDOFF_BAD)/cut.spef
+	grep -v 'create_clock' $(HANDOFF_GOOD)/meq_stream.func.sdc > $(HANDOFF_BAD)/no_clock.sdc
+	@sh scripts/expect_failure.sh handoff-check-bad $(HANDOFF_BAD) \
+	  '$(call handoff_views,meq_stream,slow,$(HANDOFF_BAD)/lib,$(HANDOFF_LEFS_meq_stream),/dev/stdout)' \
+	  '$(call handoff_views,meq_stream,slow,$(HANDOFF_BAD)/netlist,$(HANDOFF_LEFS_meq_stream),/dev/stdout)' \
+	  '$(call handoff_views,meq_stream,slow,$(HANDOFF_GOOD),$(HANDOFF_BAD)/no_pin.lef,/dev/stdout)' \
+	  '$(call handoff_timing,meq_stream,slow,$(HANDOFF_GOOD)/meq_stream.v,$(HANDOFF_GOOD)/meq_stream.func.sdc,$(HANDOFF_BAD)/cut.spef,/dev/stdout)' \
+	  '$(call handoff_timing,meq_stream,slow,$(HANDOFF_GOOD)/meq_stream.v,$(HANDOFF_BAD)/no_clock.sdc,$(HANDOFF_GOOD)/meq_stream_slow.spef,/dev/stdout)'

@@ -173,7 +173,7 @@ layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 	sed 's/"setup_wns": [-0-9.e]*/"setup_wns": "nan"/' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/unparsed.jsonl
 	sed 's/"unannotated_loaded": [0-9]*/"unannotated_loaded": 3/' $(FLAT_DIR)/$(FAST_CORNER).jsonl > $(BAD_DIR)/unannotated.jsonl
 	grep -v '"block": 0' $(LEVEL_DIR)/meq_stream.jsonl > $(BAD_DIR)/no_cells.jsonl
-	@sh scripts/expect_failure.sh $(BAD_DIR) \
+	@sh scripts/expect_failure.sh layout-checks-bad $(BAD_DIR) \
 	  "python3 scripts/layout_checks.py clock-tree $(FLAT_FACTS) --target core_clk,0.001,0.001" \
 	  "python3 scripts/layout_checks.py clock-tree $(BAD_DIR)/cut.jsonl" \
 	  "python3 scripts/layout_checks.py flat-timing $(FLAT_FACTS) --min-slack 100" \

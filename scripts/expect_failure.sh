@@ -1,7 +1,8 @@
 #!/bin/sh
 # runs each command on a bad input and passes only if every one of them fails with a FAIL line
-folder=$1
-shift
+name=$1
+folder=$2
+shift 2
 index=0
 missed=0
 for command in "$@"; do
@@ -18,7 +19,7 @@ for command in "$@"; do
   fi
 done
 if [ $missed -ne 0 ]; then
-  echo "FAIL layout-checks-bad: $missed of $index bad inputs passed"
+  echo "FAIL $name: $missed of $index bad inputs passed"
   exit 1
 fi
-echo "PASS layout-checks-bad: all $index bad inputs failed"
+echo "PASS $name: all $index bad inputs failed"
