@@ -190,9 +190,11 @@ layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 # static IR drop with each supply fed only at its met5 straps' ends on the level's west and east edges,
 # where the architecture feeds them; the full sign-off run feeds every met5 strap, its block pins.
 # A copy of the level's sign-off configuration gets the feed points that scripts/power_sources.py
-# writes, and the sign-off command runs its power and IR-drop checks on it alone.
+# writes, and the sign-off command runs its power and IR-drop checks on it alone. The drop of each
+# supply is then held to the level's share in a report of its own, which is written also when the run fails.
 IR_EDGE_DIR = build/ir_edge
-.PHONY: ir-edge-feed
+IR_EDGE_REPORT = $(IR_EDGE_DIR)/$(LEVEL).ir_drop.txt
+.PHONY: ir-edge-feed ir-edge-bad signoff signoff-all
 ir-edge-feed:
 	@test -f $(RESULTS)/6_final.def || { echo "FAIL ir-edge-feed: missing $(RESULTS)/6_final.def"; exit 1; }
 	@# the top counts each partition with the power of the partition's own full run, and with none without it
@@ -201,4 +203,40 @@ ir-edge-feed:
 	mkdir -p $(IR_EDGE_DIR)
 	python3 scripts/power_sources.py $(RESULTS)/6_final.def > $(IR_EDGE_DIR)/$(LEVEL).power.toml
 	cat signoff/$(LEVEL).toml $(IR_EDGE_DIR)/$(LEVEL).power.toml > $(IR_EDGE_DIR)/$(LEVEL).toml
-	signoff run $(IR_EDGE_DIR)/$(LEVEL).toml --only power,ir -j $(SIGNOFF_JOBS) --out $(IR_EDGE_DIR)/$(LEVEL)
+	timeout 3600 signoff run $(IR_EDGE_DIR)/$(LEVEL).toml --only power,ir -j $(SIGNOFF_JOBS) --out $(IR_EDGE_DIR)/$(LEVEL); \
+	  run=$$?; python3 scripts/ir_edge_report.py $(LEVEL) $(IR_EDGE_DIR)/$(LEVEL)/report.json signoff/$(LEVEL).limits.toml \
+	  > $(IR_EDGE_REPORT); report=$$?; cat $(IR_EDGE_REPORT); test $$run -eq 0 && test $$report -eq 0
+
+# the share is seen to fail on damaged copies of the partition's edge-fed report: a drop over the share,
+# a supply fed over its whole pins, a missing drop, an unparsed drop and a run without its power check
+IR_EDGE_BAD_DIR = $(IR_EDGE_DIR)/bad
+IR_EDGE_GOOD = $(IR_EDGE_DIR)/meq_stream/report.json
+ir-edge-bad:
+	@test -f $(IR_EDGE_GOOD) || { echo "FAIL ir-edge-bad: missing $(IR_EDGE_GOOD), from make ir-edge-feed LEVEL=meq_stream"; exit 1; }
+	@rm -rf $(IR_EDGE_BAD_DIR); mkdir -p $(IR_EDGE_BAD_DIR)
+	sed 's/"text": "[0-9.]* % (at most/"text": "1.6 % (at most/' $(IR_EDGE_GOOD) > $(IR_EDGE_BAD_DIR)/over.json
+	sed 's/VSS at the [0-9]* points of power.sources/VSS over its 114 pin shapes on met5/' $(IR_EDGE_GOOD) > $(IR_EDGE_BAD_DIR)/pins.json
+	sed 's/"name": "drop\/VSS"/"name": "drop\/VSS_X"/' $(IR_EDGE_GOOD) > $(IR_EDGE_BAD_DIR)/no_drop.json
+	sed 's/"text": "\([0-9.]*\) % (at most/"text": "\1 per cent (at most/' $(IR_EDGE_GOOD) > $(IR_EDGE_BAD_DIR)/unparsed.json
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["power"]; print(json.dumps(report))' \
+	  $(IR_EDGE_GOOD) > $(IR_EDGE_BAD_DIR)/no_power.json
+	@sh scripts/expect_failure.sh ir-edge-bad $(IR_EDGE_BAD_DIR) \
+	  "python3 scripts/ir_edge_report.py meq_stream $(IR_EDGE_BAD_DIR)/over.json signoff/meq_stream.limits.toml" \
+	  "python3 scripts/ir_edge_report.py meq_stream $(IR_EDGE_BAD_DIR)/pins.json signoff/meq_stream.limits.toml" \
+	  "python3 scripts/ir_edge_report.py meq_stream $(IR_EDGE_BAD_DIR)/no_drop.json signoff/meq_stream.limits.toml" \
+	  "python3 scripts/ir_edge_report.py meq_stream $(IR_EDGE_BAD_DIR)/unparsed.json signoff/meq_stream.limits.toml" \
+	  "python3 scripts/ir_edge_report.py meq_stream $(IR_EDGE_BAD_DIR)/no_power.json signoff/meq_stream.limits.toml" \
+	  "python3 scripts/ir_edge_report.py meq_stream $(IR_EDGE_GOOD) $(IR_EDGE_BAD_DIR)/missing.limits.toml"
+
+# the full sign-off of one level, then its edge-fed IR-drop run; the partition goes first, since both the
+# top's check of levels and its edge-fed run read the partition's full run
+signoff:
+	@test $(LEVEL) != meq_top || test -f build/signoff/meq_stream/report.json \
+	  || { echo "FAIL signoff: the top needs the partition's full sign-off run, make signoff LEVEL=meq_stream"; exit 1; }
+	timeout 14400 signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)
+	$(MAKE) ir-edge-feed LEVEL=$(LEVEL)
+	$(MAKE) ir-edge-bad
+
+signoff-all:
+	$(MAKE) signoff LEVEL=meq_stream
+	$(MAKE) signoff LEVEL=meq_top
