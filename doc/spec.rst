@@ -446,7 +446,8 @@ straps. The static IR-drop limit of 3% is shared, 1.5% inside the partition
 and 1.5% at the top, with 4 mW for each SRAM. The full sign-off run feeds
 each level over all its met5 straps; ``make ir-edge-feed`` runs the same
 power and IR-drop checks with feed points only at the straps' ends on the
-west and east edges.
+west and east edges, and fails unless each supply drops within the level's
+1.5%. ``make signoff`` runs both.
 
 Clock trees
 -----------
