@@ -115,9 +115,9 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are the only supplies. Their pins are met5 straps at a
-27.2 um pitch. In the abstract of ``meq_top`` the pins hold every met5
-shape of the supplies: the top's own straps, the straps that run out to the
-core's west and east edges, and the partitions' straps in their rows. The
+27.2 um pitch. In the abstract of ``meq_top`` the pins hold the top's
+own straps, the straps over its SRAMs, the bridges that run straps out to
+the core's west and east edges, and the partitions' supply pins. The
 modem top must feed the straps at those two edges, where the architecture
 feeds them. ``make signoff`` checks the static drop of each level with that
 feed against its 1.5% share of the specification's 3%.
@@ -132,9 +132,10 @@ abstracts differ in nothing else. Those straps lie on tracks where the top
 draws only straps of the same supply, and the top routes no signal on met5,
 so the top's layout does not depend on the difference.
 
-Every input of both abstracts gives its gate area for every routing layer.
-The abstract ties the area to the layer on which the level's own wire reaches
-the gate, and an outer router then protects no gate under its lower wires.
+Every input of both abstracts gives its gate area without a layer, so that
+it counts on every routing layer. As the router writes it, the area is tied
+to the layer on which the level's own wire reaches the gate, and an outer
+router then sees no gate under its lower wires.
 
 Checks
 ------
