@@ -1,0 +1,142 @@
+# hand-off views of both levels in build/handoff/LEVEL, from the routed layouts; the partition goes first,
+# since the top's timing views read the partition's
+
+HANDOFF_LEVELS := meq_stream meq_top
+HANDOFF = build/handoff/$(LEVEL)
+HANDOFF_DB = $(RESULTS)/6_final.odb
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+
+# corners: cell library and the kit's extraction rules; the typical parasitics are the flow's own
+# extraction with the nominal rules
+HANDOFF_LIB_slow    = $(SLOW_LIB)
+HANDOFF_LIB_typical = $(TYP_LIB)
+HANDOFF_LIB_fast    = $(FAST_LIB)
+HANDOFF_RULES_slow = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+HANDOFF_RULES_fast = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# macros inside each level, with the partition's own hand-off view of the same corner at the top
+HANDOFF_MACRO_LIBS_meq_stream = $(MACRO_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+HANDOFF_MACRO_LIBS_meq_top    = $(SRAM_LIBS)
+HANDOFF_PARTITION_LIB = $(if $(filter meq_top,$(LEVEL)),build/handoff/meq_stream/meq_stream_$(1).lib)
+
+# the partition keeps met5 open for the straps that continue its own, as its view for the top does; the
+# top keeps every layer obstructed
+HANDOFF_LEF_VIEW_meq_stream = abstract
+HANDOFF_LEF_VIEW_meq_top    = closed
+
+HANDOFF_FILES = $(addprefix $(HANDOFF)/$(LEVEL),.gds .lef .v .pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+
+.PHONY: handoff handoff-level
+handoff: macros
+	$(MAKE) handoff-level LEVEL=meq_stream
+	$(MAKE) handoff-level LEVEL=meq_top
+
+handoff-level: $(HANDOFF_FILES)
+	@echo "handoff $(LEVEL): $(words $(HANDOFF_FILES)) views in $(HANDOFF)"
+
+# every view of a level is redone when the content of the routed layout, the constraints or the scripts changes
+$(HANDOFF)/inputs.sha: FORCE
+	@test -f $(HANDOFF_DB) || { echo "FAIL handoff: missing $(HANDOFF_DB)"; exit 1; }
+	@$(call stamp,$@,$(addprefix $(RESULTS)/6_final,.odb .gds .v .spef) $(foreach mode,$(HANDOFF_MODES),constraints/$(LEVEL).$(mode).sdc) \
+	  $(addprefix flow/common/,abstract.tcl extract_corner.tcl macro_views.py gds_pins.py write_netlist.tcl write_sdc.tcl))
+
+# layout, with the pin shapes on their drawing layers
+$(HANDOFF)/$(LEVEL).gds: $(HANDOFF)/inputs.sha
+	python3 flow/common/gds_pins.py $(RESULTS)/6_final.gds $@
+
+# parasitics of each corner
+$(HANDOFF)/$(LEVEL)_typical.spef: $(HANDOFF)/inputs.sha
+	cp $(RESULTS)/6_final.spef $@
+
+$(HANDOFF)/$(LEVEL)_%.spef: $(HANDOFF)/inputs.sha
+	EXTRACT_DB=$(HANDOFF_DB) EXTRACT_RULES=$(HANDOFF_RULES_$*) EXTRACT_SPEF=$@.part \
+	  timeout 1800 $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/common/extract_corner.tcl > $@.log 2>&1 \
+	  || (tail -20 $@.log; false)
+	mv $@.part $@
+
+# timing view of each corner, in a session of its own; the slow one also writes the abstract, with every
+# met5 shape of the supplies in their pins
+$(HANDOFF)/$(LEVEL)_%.lib: export ABSTRACT_SUPPLY_PINS = all
+$(HANDOFF)/$(LEVEL)_%.lib: $(HANDOFF)/$(LEVEL)_%.spef $(HANDOFF)/inputs.sha $(call HANDOFF_PARTITION_LIB,%)
+	$(call abstract_run,$*,$(HANDOFF_LIB_$*),$(HANDOFF_DB),$(HANDOFF),$<,constraints/$(LEVEL).func.sdc,$(HANDOFF_MACRO_LIBS_$(LEVEL)) $(call HANDOFF_PARTITION_LIB,$*))
+
+$(HANDOFF)/$(LEVEL).lef: $(HANDOFF)/$(LEVEL)_slow.lib
+	python3 flow/common/macro_views.py $(HANDOFF_LEF_VIEW_$(LEVEL)) $(HANDOFF)/$(LEVEL)_bloated.lef $@
+
+# netlists, with and without supply pins
+$(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL).pg.v &: $(HANDOFF)/inputs.sha
+	NETLIST_DB=$(HANDOFF_DB) NETLIST_OUT=$@.part NETLIST_PG_OUT=$(HANDOFF)/$(LEVEL).pg.v.part \
+	  timeout 600 $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/common/write_netlist.tcl > $@.log 2>&1 \
+	  || (tail -20 $@.log; false)
+	mv $(HANDOFF)/$(LEVEL).pg.v.part $(HANDOFF)/$(LEVEL).pg.v
+	mv $@.part $@
+
+# constraints of each mode as the timer reads them on the routed layout at the slow corner, so that
+# port budgets name the register clock pin that stands at the mean clock arrival
+$(HANDOFF)/$(LEVEL).%.sdc: $(HANDOFF)/$(LEVEL)_slow.spef $(HANDOFF)/inputs.sha $(call HANDOFF_PARTITION_LIB,slow)
+	env -u FLOW_SCAN_FREE SDC_DB=$(HANDOFF_DB) SDC_LIBS="$(SLOW_LIB) $(HANDOFF_MACRO_LIBS_$(LEVEL)) $(call HANDOFF_PARTITION_LIB,slow)" \
+	  SDC_SPEF=$< SDC_IN=constraints/$(LEVEL).$*.sdc SDC_OUT=$@.part \
+	  timeout 600 $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/common/write_sdc.tcl > $@.log 2>&1 \
+	  || (tail -20 $@.log; false)
+	mv $@.part $@
+
+# the views as an integrator reads them, one level and corner per session: the router reads the abstract
+# among the kit's LEFs, the timing view and a netlist with one pin set (the one with supply pins once), and
+# the timer times each level on its netlist, parasitics and constraints, the top on the partition's views
+HANDOFF_CHECK = build/handoff/check
+HANDOFF_KIT_LEFS = $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS)
+HANDOFF_LEFS_meq_stream = build/handoff/meq_stream/meq_stream.lef
+HANDOFF_LEFS_meq_top    = build/handoff/meq_stream/meq_stream.lef build/handoff/meq_top/meq_top.lef
+HANDOFF_CHECK_LIBS = $(HANDOFF_LIB_$(2)) $(HANDOFF_MACRO_LIBS_$(1)) $(if $(filter meq_top,$(1)),build/handoff/meq_stream/meq_stream_$(2).lib)
+
+# $(call handoff_views,level,corner,views_dir,lefs,log,netlist_suffix)
+define handoff_views
+VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(3) VIEWS_LEFS="$(HANDOFF_KIT_LEFS) $(4)" VIEWS_LIBS="$(HANDOFF_CHECK_LIBS)" VIEWS_NETLIST=$(6) \
+  timeout 600 $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/handoff_views.tcl > $(5) 2>&1
+endef
+
+# $(call handoff_timing,level,corner,netlist,sdc,spef,log)
+define handoff_timing
+TIMING_LEVEL=$(1) TIMING_CORNER=$(2) TIMING_LIBS="$(HANDOFF_CHECK_LIBS)" TIMING_NETLIST=$(3) TIMING_SDC=$(4) TIMING_SPEF=$(5) \
+  timeout 900 $(STA_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_timing.tcl > $(6) 2>&1
+endef
+
+# a probe passes only on exit 0 with its PASS line
+HANDOFF_PASSED = grep -q '^PASS' $(1) || status=1;
+
+.PHONY: handoff-check handoff-check-bad
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK); rm -f $(HANDOFF_CHECK)/*.log; status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_views,$(level),$(corner),build/handoff/$(level),$(HANDOFF_LEFS_$(level)),$(HANDOFF_CHECK)/views_$(level)_$(corner).log) || status=1; \
+	  $(call HANDOFF_PASSED,$(HANDOFF_CHECK)/views_$(level)_$(corner).log) \
+	  $(call handoff_timing,$(level),$(corner),build/handoff/$(level)/$(level).v,build/handoff/$(level)/$(level).func.sdc,build/handoff/$(level)/$(level)_$(corner).spef,$(HANDOFF_CHECK)/timing_$(level)_$(corner).log) || status=1; \
+	  $(call HANDOFF_PASSED,$(HANDOFF_CHECK)/timing_$(level)_$(corner).log)) \
+	  $(call handoff_views,$(level),slow,build/handoff/$(level),$(HANDOFF_LEFS_$(level)),$(HANDOFF_CHECK)/views_$(level)_pg.log,.pg) || status=1; \
+	  $(call HANDOFF_PASSED,$(HANDOFF_CHECK)/views_$(level)_pg.log)) \
+	grep -h '^\(view\|timing\|PASS\|FAIL\)' $(HANDOFF_CHECK)/*.log > $(HANDOFF_CHECK)/report.txt; cat $(HANDOFF_CHECK)/report.txt; \
+	if [ $$status -ne 0 ]; then echo "FAIL handoff-check: a probe failed, see $(HANDOFF_CHECK)"; exit 1; fi; \
+	echo "PASS handoff-check: $(words $(HANDOFF_LEVELS)) levels at $(words $(HANDOFF_CORNERS)) corners"
+
+# each probe is seen to fail on a damaged copy of one of the partition's views: a timing view and a netlist
+# with a pin renamed, an abstract without a pin, parasitics cut after 10,000 nets, and constraints without the clock
+HANDOFF_BAD = build/handoff/bad
+HANDOFF_GOOD = build/handoff/meq_stream
+handoff-check-bad:
+	@test -f $(HANDOFF_GOOD)/meq_stream_slow.lib || { echo "FAIL handoff-check-bad: no views in $(HANDOFF_GOOD), from make handoff"; exit 1; }
+	@rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)/lib $(HANDOFF_BAD)/netlist
+	sed 's/pin("cfg_adapt")/pin("cfg_adapt_renamed")/' $(HANDOFF_GOOD)/meq_stream_slow.lib > $(HANDOFF_BAD)/lib/meq_stream_slow.lib
+	ln -s $(abspath $(HANDOFF_GOOD))/meq_stream.v $(HANDOFF_BAD)/lib/meq_stream.v
+	sed 's/\bcfg_adapt\b/cfg_adapt_renamed/g' $(HANDOFF_GOOD)/meq_stream.v > $(HANDOFF_BAD)/netlist/meq_stream.v
+	ln -s $(abspath $(HANDOFF_GOOD))/meq_stream_slow.lib $(HANDOFF_BAD)/netlist/meq_stream_slow.lib
+	sed '/^  PIN cfg_adapt$$/,/^  END cfg_adapt$$/d' $(HANDOFF_GOOD)/meq_stream.lef > $(HANDOFF_BAD)/no_pin.lef
+	awk '/^\*D_NET/ { nets++ } nets <= 10000' $(HANDOFF_GOOD)/meq_stream_slow.spef > $(HANDOFF_BAD)/cut.spef
+	grep -v 'create_clock' $(HANDOFF_GOOD)/meq_stream.func.sdc > $(HANDOFF_BAD)/no_clock.sdc
+	@sh scripts/expect_failure.sh handoff-check-bad $(HANDOFF_BAD) \
+	  '$(call handoff_views,meq_stream,slow,$(HANDOFF_BAD)/lib,$(HANDOFF_LEFS_meq_stream),/dev/stdout)' \
+	  '$(call handoff_views,meq_stream,slow,$(HANDOFF_BAD)/netlist,$(HANDOFF_LEFS_meq_stream),/dev/stdout)' \
+	  '$(call handoff_views,meq_stream,slow,$(HANDOFF_GOOD),$(HANDOFF_BAD)/no_pin.lef,/dev/stdout)' \
+	  '$(call handoff_timing,meq_stream,slow,$(HANDOFF_GOOD)/meq_stream.v,$(HANDOFF_GOOD)/meq_stream.func.sdc,$(HANDOFF_BAD)/cut.spef,/dev/stdout)' \
+	  '$(call handoff_timing,meq_stream,slow,$(HANDOFF_GOOD)/meq_stream.v,$(HANDOFF_BAD)/no_clock.sdc,$(HANDOFF_GOOD)/meq_stream_slow.spef,/dev/stdout)'
