@@ -5,6 +5,9 @@ PNR_EXE   := $(shell command -v laypnr)
 
 export OPENROAD_EXE := $(PNR_EXE)
 
+# the repair on routed parasitics after detailed routing, sourced by flow/common/post_drt.tcl
+export ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
+
 SYNTH_THREADS ?= 4
 
 # synthesis goal by level
