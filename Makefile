@@ -105,7 +105,7 @@ cts: place $(BUILD)/cts/inputs.sha
 
 $(BUILD)/grt/inputs.sha: FORCE
 	@$(call stamp,$@,flow/common/pre_grt.tcl flow/common/post_grt.tcl flow/common/pre_drt.tcl flow/common/hidden_mcons.txt \
-	  scripts/hidden_mcons.py flow/common/post_drt.tcl)
+	  scripts/hidden_mcons.py flow/common/post_drt.tcl tools/routed_repair.tcl)
 
 grt: cts $(BUILD)/grt/inputs.sha
 	@if [ $(BUILD)/grt/inputs.sha -nt $(RESULTS)/5_1_grt.odb ]; then rm -f $(RESULTS)/5_* $(RESULTS)/6_*; fi
