@@ -228,3 +228,16 @@ include tests/taps.mk
 include scripts/checks.mk
 include handoff.mk
 include ci.mk
+
+# the floorplan check is seen to fail on a rotated SRAM and on a band under the north row narrowed to 80 um
+FLOORPLAN_BAD_DIR = build/checks/floorplan_bad
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	@test -f build/meq_top/results/sky130hd/meq_top/base/3_place.odb || { echo "FAIL check-floorplan-bad: no placed top"; exit 1; }
+	@rm -rf $(FLOORPLAN_BAD_DIR); mkdir -p $(FLOORPLAN_BAD_DIR)
+	BAD_DB=build/meq_top/results/sky130hd/meq_top/base/3_place.odb BAD_OUT=$(FLOORPLAN_BAD_DIR) \
+	  timeout 600 $(PNR_EXE) -exit -no_init scripts/floorplan_bad.tcl > $(FLOORPLAN_BAD_DIR)/damage.log 2>&1 \
+	  || (tail -20 $(FLOORPLAN_BAD_DIR)/damage.log; false)
+	@sh scripts/expect_failure.sh check-floorplan-bad $(FLOORPLAN_BAD_DIR) \
+	  "PNR_EXE=$(PNR_EXE) python3 scripts/check_floorplan.py meq_top --db $(FLOORPLAN_BAD_DIR)/rotated.odb" \
+	  "PNR_EXE=$(PNR_EXE) python3 scripts/check_floorplan.py meq_top --db $(FLOORPLAN_BAD_DIR)/band.odb"

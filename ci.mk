@@ -50,5 +50,6 @@ ci-checks:
 	$(MAKE) latency latency-bad
 	$(MAKE) scan-fourstate scan-fourstate-bad scan
 	$(MAKE) layout-checks layout-checks-bad
+	$(MAKE) check-floorplan-bad
 	$(MAKE) hidden-mcons-bad LEVEL=meq_stream
 	$(MAKE) hidden-mcons-bad LEVEL=meq_top
