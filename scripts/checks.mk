@@ -281,12 +281,13 @@ ir-edge-bad:
 	  "python3 scripts/ir_edge_report.py meq_stream $(IR_EDGE_BAD_DIR)/no_power.json signoff/meq_stream.limits.toml" \
 	  "python3 scripts/ir_edge_report.py meq_stream $(IR_EDGE_GOOD) $(IR_EDGE_BAD_DIR)/missing.limits.toml"
 
-# the full sign-off of one level, then its edge-fed IR-drop run; the partition goes first, since both the
-# top's check of levels and its edge-fed run read the partition's full run
+# the full sign-off of one level (SIGNOFF_ARGS=--record renews runs/signoff.csv), then its edge-fed IR-drop
+# run; the partition goes first, since both the top's check of levels and its edge-fed run read the
+# partition's full run
 signoff:
 	@test $(LEVEL) != meq_top || test -f build/signoff/meq_stream/report.json \
 	  || { echo "FAIL signoff: the top needs the partition's full sign-off run, make signoff LEVEL=meq_stream"; exit 1; }
-	timeout 14400 signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)
+	timeout 14400 signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL)
 	$(MAKE) ir-edge-feed LEVEL=$(LEVEL)
 	$(MAKE) ir-edge-bad
 
