@@ -312,6 +312,10 @@ grt-judge:
 	python3 scripts/congestion_map.py build/meq_top/reports/sky130hd/meq_top/base/congestion.rpt \
 	  $(GRT_JUDGE_DIR)/level/5_1_grt/meq_top.jsonl $(GRT_JUDGE_DIR)/meq_top_congestion.png
 	grep -A10 'Final congestion report' build/meq_top/logs/sky130hd/meq_top/base/5_1_grt.log | tail -n 8
+	REAL_DB=$(TOP_RESULTS)/5_1_grt.odb REAL_REPORT=$(GRT_JUDGE_DIR)/real_congestion.rpt \
+	  timeout 900 $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/real_overflow.tcl > $(GRT_JUDGE_DIR)/real_overflow.log 2>&1 \
+	  || (tail -20 $(GRT_JUDGE_DIR)/real_overflow.log; false)
+	grep -A10 'Final congestion report' $(GRT_JUDGE_DIR)/real_overflow.log | tail -n 8
 
 .PHONY: grt-judge-bad
 grt-judge-bad:
