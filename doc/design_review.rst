@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time later on the same basis. Each
 finding below gives the failing case, its severity, the fix that the design
 carries or the reason for none, and the test or run that covers it. Findings
-R1 to R6 come from the first review and S1 to S5 from the second.
+R1 to R6 come from the first review, S1 to S5 from the second, and O1 to O4
+from the review of the corrected outline rule.
 
 .. list-table::
    :header-rows: 1
@@ -136,14 +137,13 @@ R1 to R6 come from the first review and S1 to S5 from the second.
      - Applying 55% to cells plus SRAMs gives an outline of about half as
        much area again as the stated 4.3 mm2.
      - medium
-     - Not fixed. The outline keeps the plan's rule (standard cells of all
-       levels after scan plus SRAMs at 55% of the core, 1.6:1), which gives
-       a core of 3,014.8 x 1,885.0 um (5.68 mm2) and a die of 5.90 mm2 at
-       TAPS 18 with the frozen RTL. At 4.3 mm2 the cells
-       and SRAMs would fill 70% of the core, and the south band cannot hold
-       the four partitions beside the history stack. The outline is listed
-       as open, to be settled with the modem top.
-     - Placement runs at both levels and the floorplan check in CI.
+     - The rule now applies 55% to the standard cells of all levels after
+       scan over the top's core less its SRAMs, which gives the goal of at
+       most 4,150,000 um2. The outline was made as small as the partitions
+       allow (findings O1 to O4): 2,894.3 x 1,827.8 um, 5,290,354 um2, 27.5%
+       over the goal, which stays open in signoff/pending.
+     - Floorplan attempts of runs/floorplan-attempts.rst; the die-area goal
+       in the full sign-off.
    * - S5
      - Eight lost payload words shift every later partial sum by four
        symbols with matching index bits, for up to a superframe.
@@ -156,3 +156,45 @@ R1 to R6 come from the first review and S1 to S5 from the second.
        model's deframer tests. Where the lost words start inside a frame, up
        to three partial sums and one error of that frame are wrong before the
        next tag shows the slip; this weakness stays.
+   * - O1
+     - At 4.15 mm2 each partition gets about 0.56 mm2 with no channel, its
+       cells would place at about 78% and route at about 87%, and the routed
+       cells of all levels already fill 60% of the free core.
+     - high
+     - Confirmed and sharpened: four partitions side by side need at least
+       2,709 um of core width beside the narrowest SRAM stack, against
+       2,519 um. The partition is held to 65% beside its bank (547.4 x
+       1,142.4 um die, routed at 65.1%). Three arrangements were tried and
+       the smallest that routes was released, 5.29 mm2. The goal stays open.
+     - Floorplan attempts 1 to 3 (runs/floorplan-attempts.rst); sign-off run
+       9 of runs/outline-closure.rst with the die-area goal listed.
+   * - O2
+     - Rotated SRAMs leave 19 um gaps for their pin faces, and far read pins
+       overload the macros' outputs.
+     - high
+     - Every SRAM stays in R0 or MX. The floorplan check refuses any other
+       orientation and any macro whose orientation differs from the
+       floorplan's.
+     - Floorplan check at placement of both levels in CI, and
+       ``make check-floorplan-bad`` (a history SRAM turned to R90 fails it).
+   * - O3
+     - Rotated SRAMs put their met4 supply sides parallel to the met5
+       straps, so at most one supply of each can be joined.
+     - high
+     - As O2. Every SRAM's ring is crossed by met5 straps of the top's grid.
+     - Sign-off grid and IR-drop checks at both levels, and the edge-fed IR
+       drop of ``make signoff``.
+   * - O4
+     - With the history SRAMs in the north row, only about 52 um stays open
+       for the east-west traffic of at least 265 nets.
+     - high
+     - The released arrangement does put the history SRAMs in the north row,
+       with a band of 138 um between them and the partitions across the full
+       width. The floorplan check wants at least 120 um clear of macros.
+       That band is the congested part of the layout: 15,263 tracks over the
+       adjusted capacity, none over the real tracks, and detailed routing
+       ends with no violation. A taller band lowers the adjusted overflow
+       (1,465 at 200 um) for 0.6% of die area per 10 um.
+     - Global-route overflow and congestion maps of attempts 1 and 3, with
+       the band study of attempt 3; ``make check-floorplan-bad`` (a band
+       narrowed to 97 um fails it).

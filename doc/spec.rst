@@ -379,38 +379,63 @@ and the AXI4-Lite slave holds its ready outputs low during ctl reset.
 Floorplan
 ---------
 
-The outline is a rectangle of 1.6:1 with the long side north, sized so that
-the standard cells of all levels after scan insertion plus the ten SRAMs take
-55% of the top's core. The floorplan generator (flow/floorplan.py) derives
-every size below from the synthesized areas, so the figures follow TAPS; those
-given are for TAPS 18.
+The outline is a rectangle with the long side north and a width over height
+of 1.58 to 1.62. The outline rule puts the standard cells of all levels after
+scan insertion at 55% of the top's core less its ten SRAMs. The floorplan
+generator (flow/floorplan.py) derives every size below from the synthesized
+areas, so the figures follow TAPS; those given are for TAPS 18 and the frozen
+RTL.
 
 =========================================  =====================================
 Quantity                                   Value at TAPS 18
 =========================================  =====================================
-standard cells after scan, all levels      1.02 mm2 (about 142,000 placed cells,
-                                           taps and repair buffers included)
-SRAMs                                      2.09 mm2 (8 x 0.191, 2 x 0.285)
-top core at 55%                            3,011 x 1,882 um (5.67 mm2)
-top die                                    3,055 x 1,926 um
-partition core (die)                       520 x 1,170 um (547 x 1,197 um)
+standard cells after scan, all levels      1,029,308 um2 (4 x 219,971 + 149,424)
+SRAMs                                      2,094,777 um2 (8 x 190,713 +
+                                           2 x 284,538)
+core by the rule                           1,029,308 / 0.55 + 2,094,777 =
+                                           3,966,246 um2, 2,519 x 1,575 um
+die by the rule (22 um margins)            about 2,563 x 1,618 um, 4.15 mm2
+partition core (die)                       519.8 x 1,115.2 um (547.4 x 1,142.4 um)
+top core (die)                             2,850.6 x 1,784.3 um
+                                           (2,894.3 x 1,827.8 um, 5.29 mm2)
 =========================================  =====================================
 
-The data flow runs from the north edge southward in four bands. The north band
-(100 um) holds the lanes' elastic buffers and synchronizers under their pins,
-the deframers, framers and the sample and soft-output registers, which also
-spread into the spaces between the alignment SRAMs. The alignment row holds
-the four alignment SRAMs in pin order (lane 0, lane 1, local, lane 2),
-mirrored so that the write port faces north and the read port south, with
-each top edge 0.8 um above a multiple of 6.9 um. The middle band (170 um)
-holds the combiner, the regressor's arbiter and the partition-port registers.
-The south band holds, from west to east, partitions 0 and 1, the two history
-SRAMs stacked, partitions 3 and 2. The upper history SRAM is mirrored so that
-its port 0 faces the middle band, and both read ports 1 face the 60 um gap
-between the two. The channels beside the history stack (41 um) carry its
-read data and addresses north, and the two outer channels (30 um) carry only
-test pins and the supply straps that reach the outer partitions. Each
-partition's edges keep 3 um from the centres of the top's met4 straps.
+The rule's outline cannot hold the design. The partition's width is fixed by
+its tap bank, the column east of it and its margins (479.78 + 40 + 2 x 13.8 =
+547.4 um), and its height by holding its routed cells to about 65% of the core
+beside the bank, which gives 41 met5 pitches of core. Four partitions side by
+side with the narrowest SRAM stack between them need 2,709 um of core width
+against the rule's 2,519 um. Of three arrangements (runs/floorplan-attempts.rst)
+the split one below is the smallest that routes. Its height is the sum of the
+partition (1,129 um inside the core), the middle band (130 um), the history
+SRAMs (416.54 um) and the north band (100 um), and its width follows from the
+aspect. The die of 5,290,354 um2 misses the goal of 4,150,000 um2 by 27.5%,
+and the goal stays open. Measured on the routed levels, the cells fill 34.4%
+of the core less SRAMs from the scan netlists and 37.7% as placed.
+
+The data flow runs from the north edge southward in three bands. The north
+band (100 um) holds the lanes' elastic buffers and synchronizers under their
+pins, the deframers, framers and the sample and soft-output registers. Below
+it, the north row holds lane 0's alignment SRAM, the two history SRAMs under
+the sample pins and lane 2's alignment SRAM, 105 um apart, all mirrored so
+that port 0 faces the north band, with each top edge 0.8 um above a multiple
+of 6.9 um. The middle band (138 um) runs the full width between the north row
+and the partitions, clear of macros, and holds the combiner, the regressor's
+arbiter and the partition-port registers. The south band holds, from west to
+east, partitions 0 and 1, a stack of two alignment SRAMs, partitions 3 and 2.
+The stack (lane 1's above the local one) stands 44 um above the core edge, so
+that the 225 um above it joins the middle band. The upper SRAM is mirrored,
+and both read ports face the 60 um gap between the two. The channels beside
+the stack (61 and 63 um) carry its pins north, and the two outer channels (25
+um) carry test pins and the supply straps that reach the outer partitions.
+Each partition's edges keep 3 um from the centres of the top's met4 straps.
+
+The north pins are grouped in pin order: lane 0 over its alignment SRAM, lane
+1 over the space between that SRAM and the history pair, the sample, soft
+output and core clock pins over the space between the two history SRAMs, and
+lane 2 over its alignment SRAM. The AXI4-Lite pins are on the west edge between
+the partitions' tops and the north band, and the test pins on the south edge
+in the four channels.
 
 Each partition has all its signal pins on its north edge. Its tap bank sits
 flush with its west edge, 24 um above the core edge, with a 40 um column east
@@ -420,14 +445,9 @@ both are kept free of logic by soft placement blockages. With logic placed
 there, global routing of the partition failed (250 nets against 165 tracks).
 
 Every macro has a 5 um halo cut from the rows, and rows under 14 um beside a
-macro are dropped, because they would get no tap. The register file sits at
-the west edge beside the AXI4-Lite pins, and the test pins are on the south
-edge.
-
-The requirements give about 4.3 mm2 for the placed block. At that size the
-cells and SRAMs would fill 70% of the core, and the south band cannot hold
-the four partitions beside the history stack, so the outline stays at the
-55% rule and its size is an open item, to be settled with the modem top.
+macro are dropped, because they would get no tap. The floorplan check
+(scripts/check_floorplan.py) holds every SRAM to R0 or MX, as the floorplan
+gives it, and wants a band of at least 120 um clear of macros across the top.
 
 Power
 -----
