@@ -5,6 +5,7 @@ TAPS_VALUES ?= 8 16 18 20
 
 taps: $(addprefix taps-,$(TAPS_VALUES))
 
-# each value builds in its own folder, so that they can run side by side
-taps-%:
+# each value builds in its own folder, so that they can run side by side; the rule is a static pattern
+# rule, because make looks for no implicit rule for a phony target
+$(addprefix taps-,$(TAPS_VALUES)): taps-%:
 	BUILD_DIR=$(CURDIR)/build/taps/$* sh tests/taps/run.sh $*
