@@ -101,7 +101,8 @@
       "+test=fresh +seed=9 +verilator+quiet",
       "+test=ages +seed=10 +verilator+quiet",
       "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+11 +verilator+quiet",
-      "+test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23 +verilator+quiet"
+      "+test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23 +verilator+quiet",
+      "+test=overlap +seed=12 +verilator+quiet"
     ],
     "timescale": "1ns/1ps"
   },

@@ -40,6 +40,7 @@ runs="
 +test=ages +seed=10 +verilator+quiet
 +test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+11 +verilator+quiet
 +test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23 +verilator+quiet
++test=overlap +seed=12 +verilator+quiet
 "
 
 passed=0

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build the top-level testbench at other values of TAPS and run the workload and register runs.
+# Build the top-level testbench at other values of TAPS and run the workload, register and tap-write runs.
 set -u
 cd "$(dirname "$0")/../.."
 root=$(pwd)
@@ -7,7 +7,7 @@ build=${BUILD_DIR:-$root/build/taps}
 cases=${CASES_DIR:-$root/tests/cases}
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 taps_values=${*:-8 16 18 20}
-runs="workload regs"
+runs="workload regs overlap"
 status=0
 mkdir -p "$build"
 summary=$build/summary.txt
