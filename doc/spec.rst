@@ -359,10 +359,12 @@ ctl_rst_n     Clears the AXI4-Lite slave and CTRL (to reset values). The
 rx_rst_nN     Lane N only. Its core side (deframer, read pointer) is
               cleared synchronously two core_clk cycles after
               assertion, and its rx side right after the core side. On
-              release the core side starts first and the rx side two
-              rx_clkN cycles later. The lane stays unlocked until the
-              next mark after release, and the other lanes and the core
-              keep running.
+              release the core side starts at the third core_clk edge
+              after the pin rises and the rx side at the second rx_clkN
+              edge after that, so the first word taken is the one
+              sampled on the next rx_clkN edge. The lane stays unlocked
+              until the next mark after release, and the other lanes
+              and the core keep running.
 ============  ==========================================================
 
 Each reset must be held low for at least 320 ns with all clocks running (34
