@@ -44,5 +44,6 @@ ci-fourstate:
 ci-checks:
 	$(MAKE) -j 3 taps-8 taps-16 taps-20
 	$(MAKE) latency latency-bad
+	$(MAKE) bench-bad
 	$(MAKE) scan-fourstate scan-fourstate-bad scan
 	$(MAKE) layout-checks layout-checks-bad

@@ -1,8 +1,12 @@
-# the alignment-read latency and the scan shift of the routed netlists
+# the alignment-read latency, the scan shift of the routed netlists and the testbench's broken expectations
 
 TEST_DIR ?= build/tests
 
-.PHONY: latency latency-bad scan scan-bad scan-netlists scan-fourstate scan-fourstate-bad
+.PHONY: latency latency-bad scan scan-bad scan-netlists scan-fourstate scan-fourstate-bad bench-bad
+
+# the top-level testbench with the expectations of its tap-write and release checks broken on purpose
+bench-bad:
+	@sh tests/bench_bad.sh $(TEST_DIR)/bench_bad
 
 # alignment read to transmit pins
 latency:
