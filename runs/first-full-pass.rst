@@ -219,13 +219,16 @@ Weaknesses
 ----------
 
 * The outline is 5.90 mm2 against about 4.3 mm2 in the requirements, and
-  the partitions' scan chains are 27% longer than the top's (both in
-  signoff/pending).
+  the partitions' scan chains are 27% longer than the top's. The outline is
+  5.29 mm2 since (runs/floorplan-attempts.rst), still open against the
+  die-area goal; the chains of each level are within one flop since, which
+  is what the plan now asks.
 * Paths through an SRAM are timed on the SRAMs' typical-only views with a
   10% derate.
 * The ctl_clk balance is judged on placement estimates; the worst crossing
   is 0.250 ns in run 8 (0.261 ns in run 5) against the 0.3 ns of the
-  specification.
+  specification. An ECO stage now balances it on extracted parasitics
+  (runs/eco-clock-balance.rst, runs/outline-closure.rst: 0.116 ns).
 * The flat timing netlists left out the antenna diodes, which the flow
   writes as physical cells, so their pin capacitance was missing there. The
   check now reads netlists with the diodes (Antenna diodes in the flat
@@ -238,7 +241,9 @@ Weaknesses
   run uses the kit's.
 * The TAPS runs write no tap during adaptation; a write that meets a pass is
   tested only in the stream unit bench. The lane reset's release edge is
-  swept only on lane 1.
+  swept only on lane 1. Both are in the top-level testbench since
+  (``test=overlap``, and ``test=sweep`` over all three lanes and the core
+  reset; runs/bench-integration.rst).
 * The top's equivalence proof took unknown RTL values as don't-care. They
   came from the arbiter's index casts, fixed since, and both levels now
   prove with them free (Mutants and equivalence, "Unknown RTL values at
@@ -253,7 +258,8 @@ Weaknesses
   flow, "The mcon probe before detailed routing"). It does not look at
   macros or at mcons outside the pins' li1 shapes.
 * The IR-drop run fed at the edges is run by hand after the full sign-off,
-  not in CI.
+  not in CI. ``make signoff`` runs it after the full sign-off since and holds
+  each supply to 1.5%; it is still not in CI.
 
 Not run
 -------

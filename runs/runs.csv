@@ -24,3 +24,15 @@ signoff-7,2026-12-23,5a72b80,meq_top,sign-off,18,10568,+0.976,0.00,0.110,11176,4
 signoff-8,2026-12-23,324410f,meq_stream,sign-off,18,19204,+0.399,0.00,0.133,453,0,234638,first-full-pass.rst
 signoff-8,2026-12-23,324410f,meq_top,sign-off,18,10568,+0.916,0.00,0.109,11176,0,189692,first-full-pass.rst
 eco-1,2026-12-23,cec91a8,meq_top,ECO,18,,+1.158,0.00,0.118,,0,,eco-clock-balance.rst
+fp-1,2026-12-23,57254bf,meq_top,global route,18,,+0.50,0.00,,4451,,,floorplan-attempts.rst
+fp-3,2026-12-23,57254bf,meq_top,global route,18,,+0.92,0.00,,15263,,,floorplan-attempts.rst
+fp-3,2026-12-23,57254bf,meq_top,detailed route,18,,,,,15263,0,,floorplan-attempts.rst
+fp-3-band170,2026-12-23,57254bf,meq_top,global route,18,,+1.17,0.00,,4350,0,,floorplan-attempts.rst
+fp-3-band185,2026-12-23,57254bf,meq_top,global route,18,,+0.61,0.00,,3618,,,floorplan-attempts.rst
+fp-3-band200,2026-12-23,57254bf,meq_top,global route,18,,+1.41,0.00,,1465,,,floorplan-attempts.rst
+fp-3-density,2026-12-23,57254bf,meq_top,global route,18,,+1.39,0.00,,16105,,,floorplan-attempts.rst
+fp-3-fences170,2026-12-23,57254bf,meq_top,global route,18,,-3.46,,,5361,,,floorplan-attempts.rst
+signoff-9,2026-12-23,46d7683,meq_stream,sign-off,18,19204,+0.486,0.00,0.135,417,0,234570,outline-closure.rst
+signoff-9,2026-12-23,46d7683,meq_top,sign-off,18,10568,+1.327,0.00,0.107,15321,0,188260,outline-closure.rst
+signoff-10,2026-12-23,e9dcb57,meq_stream,sign-off,18,19204,+0.486,0.00,0.135,417,0,234570,outline-closure.rst
+signoff-10,2026-12-23,e9dcb57,meq_top,sign-off,18,10568,+1.327,0.00,0.107,15321,0,188260,outline-closure.rst
