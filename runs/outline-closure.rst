@@ -127,10 +127,26 @@ Weaknesses
   extraction; the own check then measured 0.116 ns on a fresh one.
 - Paths through an SRAM still rest on typical-only views with a 10% derate.
 
+Hand-off views and IR drop
+--------------------------
+
+The hand-off views were written again from this layout (``make handoff``,
+``make handoff-check``, commit 310a3c7). Every view of both levels loads and
+agrees on its pins, and each level timed on its own views reads, setup / hold
+in ns:
+
+==========  ================  ================  ================
+Level       slow              typical           fast
+==========  ================  ================  ================
+meq_stream  0.347 / 0.374     3.457 / 0.274     3.669 / 0.150
+meq_top     1.304 / 0.394     2.987 / 0.182     3.540 / 0.103
+==========  ================  ================  ================
+
+The edge-fed IR drop of run 10 (``make signoff``) read 0.1035% (VSS) in the
+partition and 0.3511% (VDD) at the top, against 1.5% each.
+
 Not run
 -------
 
-The hand-off views were written and timed on the first-pass layout
-(runs/handoff-views.rst), not yet on this one; ``make handoff`` rebuilds them
-from it. The edge-fed IR drop of run 10 (``make signoff``) read 0.1035% (VSS)
-in the partition and 0.3511% (VDD) at the top.
+DRC and LVS of the hand-off GDS apart from the sign-off's own; timing with
+SRAM views other than typical; a second balance round of the ECO stage.
