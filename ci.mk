@@ -50,7 +50,7 @@ ci-checks:
 	$(MAKE) latency latency-bad
 	$(MAKE) bench-bad
 	$(MAKE) scan-fourstate scan-fourstate-bad scan
-	$(MAKE) layout-checks layout-checks-bad
+	$(MAKE) layout-checks layout-checks-bad gray-bus-bad
 	$(MAKE) check-floorplan-bad
 	$(MAKE) hidden-mcons-bad LEVEL=meq_stream
 	$(MAKE) hidden-mcons-bad LEVEL=meq_top

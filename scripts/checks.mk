@@ -53,7 +53,7 @@ define layout_check
   status=$$?; cat $(LAYOUT_CHECK_DIR)/$(2).txt; exit $$status
 endef
 
-.PHONY: layout-checks clock-tree flat-timing gray-bus hold-buffers utilization layout-checks-bad
+.PHONY: layout-checks clock-tree flat-timing gray-bus gray-bus-bad hold-buffers utilization layout-checks-bad
 
 layout-checks: clock-tree flat-timing gray-bus hold-buffers utilization
 
@@ -147,8 +147,62 @@ clock-tree: $(FLAT_FACTS)
 flat-timing: $(FLAT_FACTS)
 	$(call layout_check,flat-timing $(FLAT_FACTS) $(FLAT_TIMING_ARGS),flat_timing_$(FLAT_SOURCE))
 
-gray-bus: $(FLAT_FACTS)
-	$(call layout_check,gray-bus $(FLAT_FACTS) $(GRAY_BUS_ARGS),gray_bus_$(FLAT_SOURCE))
+# Gray pointer buses: the top alone with its parasitics and the partition's timing view of each corner,
+# since every pointer and synchronizer lies in the top
+GRAY_DIR = $(LAYOUT_CHECK_DIR)/gray/$(FLAT_SOURCE)
+GRAY_PARTITION_LIB_$(SLOW_CORNER) = build/meq_stream/abstract/meq_stream_slow.lib
+GRAY_PARTITION_LIB_$(FAST_CORNER) = build/meq_stream/abstract/meq_stream_fast.lib
+GRAY_FACTS = $(GRAY_DIR)/$(SLOW_CORNER).jsonl $(GRAY_DIR)/$(FAST_CORNER).jsonl
+
+# $(call gray_probe,corner,std_lib,top_spef)
+define gray_probe
+@for input in $(FLAT_TOP_NETLIST) $(3) $(GRAY_PARTITION_LIB_$(1)); do \
+  test -f $$input || { echo "FAIL gray-bus $(1): missing $$input"; exit 1; }; done
+mkdir -p $(GRAY_DIR)
+GRAY_OUT=$@.part GRAY_CORNER=$(1) GRAY_LIBS="$(2) $(SRAM_LIBS) $(GRAY_PARTITION_LIB_$(1))" GRAY_NETLIST=$(FLAT_TOP_NETLIST) \
+  GRAY_SPEF=$(3) GRAY_SDC=constraints/meq_top.func.sdc \
+  timeout 900 $(STA_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/gray_bus.tcl > $(GRAY_DIR)/$(1).log 2>&1 \
+  || (tail -20 $(GRAY_DIR)/$(1).log; false)
+mv $@.part $@
+endef
+
+$(GRAY_DIR)/inputs.sha: $(if $(filter estimated,$(FLAT_SOURCE)),,$(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) $(FLAT_TOP_NETLIST)) FORCE
+	@mkdir -p $(GRAY_DIR); $(call stamp,$@,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) \
+	  $(GRAY_PARTITION_LIB_$(SLOW_CORNER)) $(GRAY_PARTITION_LIB_$(FAST_CORNER)) constraints/meq_top.func.sdc scripts/gray_bus.tcl $(SRAM_LIBS))
+
+$(GRAY_DIR)/$(SLOW_CORNER).jsonl: $(GRAY_DIR)/inputs.sha
+	$(call gray_probe,$(SLOW_CORNER),$(SLOW_LIB),$(FLAT_TOP_SPEF_SLOW))
+
+$(GRAY_DIR)/$(FAST_CORNER).jsonl: $(GRAY_DIR)/inputs.sha
+	$(call gray_probe,$(FAST_CORNER),$(FAST_LIB),$(FLAT_TOP_SPEF_FAST))
+
+gray-bus: $(GRAY_FACTS)
+	@python3 scripts/gray_bus.py $(GRAY_FACTS) --json $(GRAY_DIR)/table.jsonl $(GRAY_BUS_ARGS) > $(LAYOUT_CHECK_DIR)/gray_bus_$(FLAT_SOURCE).txt 2>&1; \
+	  status=$$?; cat $(LAYOUT_CHECK_DIR)/gray_bus_$(FLAT_SOURCE).txt; exit $$status
+
+# the Gray-bus check is seen to fail on tightened limits, a missing bus, a missing bit, a missing corner,
+# an unparsed line, a probe that ended early and a path without parasitics
+GRAY_BAD_DIR = $(LAYOUT_CHECK_DIR)/gray_bad
+GRAY_SLOW_FACTS = $(GRAY_DIR)/$(SLOW_CORNER).jsonl
+.PHONY: gray-bus-bad
+gray-bus-bad: $(GRAY_FACTS)
+	@rm -rf $(GRAY_BAD_DIR); mkdir -p $(GRAY_BAD_DIR)
+	grep -v 'g_lane\[1\]\.u_lane/u_fifo\.\(read_gray\|u_read_sync\)' $(GRAY_SLOW_FACTS) > $(GRAY_BAD_DIR)/no_bus.jsonl
+	grep -v '"name": "g_lane\[2\]\.u_lane/u_fifo\.u_write_sync\.stage1\[3\]' $(GRAY_SLOW_FACTS) > $(GRAY_BAD_DIR)/no_bit.jsonl
+	sed '/gray_register.*u_write_sync\.stage1\[0\]/s/"d_late": [-0-9.e]*/"d_late": "nan"/' $(GRAY_SLOW_FACTS) > $(GRAY_BAD_DIR)/no_figure.jsonl
+	sed '5s/}$$//' $(GRAY_SLOW_FACTS) > $(GRAY_BAD_DIR)/unparsed.jsonl
+	grep -v '"kind": "end"' $(GRAY_SLOW_FACTS) > $(GRAY_BAD_DIR)/cut.jsonl
+	sed '0,/"unannotated": 0/s//"unannotated": 1/' $(GRAY_SLOW_FACTS) > $(GRAY_BAD_DIR)/bare.jsonl
+	@sh scripts/expect_failure.sh gray-bus-bad $(GRAY_BAD_DIR) \
+	  "python3 scripts/gray_bus.py $(GRAY_FACTS) --max-delay 0.1 --max-skew 0.001" \
+	  "python3 scripts/gray_bus.py $(GRAY_BAD_DIR)/no_bus.jsonl $(GRAY_DIR)/$(FAST_CORNER).jsonl" \
+	  "python3 scripts/gray_bus.py $(GRAY_BAD_DIR)/no_bit.jsonl $(GRAY_DIR)/$(FAST_CORNER).jsonl" \
+	  "python3 scripts/gray_bus.py $(GRAY_SLOW_FACTS)" \
+	  "python3 scripts/gray_bus.py $(GRAY_SLOW_FACTS) $(GRAY_SLOW_FACTS)" \
+	  "python3 scripts/gray_bus.py $(GRAY_BAD_DIR)/no_figure.jsonl $(GRAY_DIR)/$(FAST_CORNER).jsonl" \
+	  "python3 scripts/gray_bus.py $(GRAY_BAD_DIR)/unparsed.jsonl $(GRAY_DIR)/$(FAST_CORNER).jsonl" \
+	  "python3 scripts/gray_bus.py $(GRAY_BAD_DIR)/cut.jsonl $(GRAY_DIR)/$(FAST_CORNER).jsonl" \
+	  "python3 scripts/gray_bus.py $(GRAY_BAD_DIR)/bare.jsonl $(GRAY_DIR)/$(FAST_CORNER).jsonl"
 
 # cells and outline of each level's database, read afresh on every call since a run takes seconds
 # $(call level_probe,db)
@@ -180,7 +234,6 @@ BAD_DIR = $(LAYOUT_CHECK_DIR)/bad
 layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 	@rm -rf $(BAD_DIR); mkdir -p $(BAD_DIR)
 	head -n 1000 $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/cut.jsonl
-	grep -v '"kind": "gray_register".*write_gray\[2\]' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/no_bit.jsonl
 	grep -v '"kind": "boundary"' $(FLAT_DIR)/$(FAST_CORNER).jsonl > $(BAD_DIR)/no_boundary.jsonl
 	sed 's/"setup_wns": [-0-9.e]*/"setup_wns": "nan"/' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/unparsed.jsonl
 	sed 's/"unannotated_loaded": [0-9]*/"unannotated_loaded": 3/' $(FLAT_DIR)/$(FAST_CORNER).jsonl > $(BAD_DIR)/unannotated.jsonl
@@ -195,8 +248,6 @@ layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/unparsed.jsonl" \
 	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/unannotated.jsonl" \
 	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/unmatched.jsonl" \
-	  "python3 scripts/layout_checks.py gray-bus $(FLAT_FACTS) --max-delay 0.1 --max-skew 0.001" \
-	  "python3 scripts/layout_checks.py gray-bus $(BAD_DIR)/no_bit.jsonl" \
 	  "python3 scripts/layout_checks.py hold-buffers $(LEVEL_FACTS) --limit 0.0001" \
 	  "python3 scripts/layout_checks.py hold-buffers $(BAD_DIR)/no_cells.jsonl" \
 	  "python3 scripts/layout_checks.py utilization $(LEVEL_FACTS) --sizes build/meq_top/floorplan/sizes.json --limit 0.1" \
@@ -247,7 +298,7 @@ hidden-mcons-bad:
 # supply is then held to the level's share in a report of its own, which is written also when the run fails.
 IR_EDGE_DIR = build/ir_edge
 IR_EDGE_REPORT = $(IR_EDGE_DIR)/$(LEVEL).ir_drop.txt
-.PHONY: ir-edge-feed ir-edge-bad signoff signoff-all
+.PHONY: ir-edge-feed ir-edge-bad signoff signoff-level
 ir-edge-feed:
 	@test -f $(RESULTS)/6_final.def || { echo "FAIL ir-edge-feed: missing $(RESULTS)/6_final.def"; exit 1; }
 	@# the top counts each partition with the power of the partition's own full run, and with none without it
@@ -284,16 +335,22 @@ ir-edge-bad:
 # the full sign-off of one level (SIGNOFF_ARGS=--record renews runs/signoff.csv), then its edge-fed IR-drop
 # run; the partition goes first, since both the top's check of levels and its edge-fed run read the
 # partition's full run
-signoff:
+signoff-level:
 	@test $(LEVEL) != meq_top || test -f build/signoff/meq_stream/report.json \
-	  || { echo "FAIL signoff: the top needs the partition's full sign-off run, make signoff LEVEL=meq_stream"; exit 1; }
+	  || { echo "FAIL signoff: the top needs the partition's full sign-off run, make signoff-level LEVEL=meq_stream"; exit 1; }
 	timeout 14400 signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL)
 	$(MAKE) ir-edge-feed LEVEL=$(LEVEL)
 	$(MAKE) ir-edge-bad
 
-signoff-all:
-	$(MAKE) signoff LEVEL=meq_stream
-	$(MAKE) signoff LEVEL=meq_top
+# the release: every level built, both full sign-off runs in order, then the project's own checks of the
+# routed layouts
+OWN_CHECKS ?= layout-checks gray-bus-bad
+signoff:
+	$(MAKE) final-all
+	$(MAKE) signoff-level LEVEL=meq_stream
+	$(MAKE) signoff-level LEVEL=meq_top
+	$(MAKE) $(OWN_CHECKS)
+	@echo "signoff: both levels and the own checks ($(OWN_CHECKS)) done; verdicts in build/signoff/LEVEL/report.json"
 
 
 # a floorplan judged at global route: clock trees, Gray buses and timing on placement parasitics of the

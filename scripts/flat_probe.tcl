@@ -210,41 +210,5 @@ foreach partition $partitions {
   }
 }
 
-# gray pointer bits: the launch register and the first synchronizer stage, found by name
-set gray_pattern {(write|read)_gray\[\d+\]|u_(write|read)_sync\.stage1\[\d+\]}
-foreach inst [all_registers -cells] {
-  set name [get_full_name $inst]
-  if { ![regexp $gray_pattern $name] } {
-    continue
-  }
-  set clock_pin [register_clock_pin $inst]
-  set data_pin [pin_named $inst D]
-  set q_pin [pin_named $inst Q]
-  if { $clock_pin == "" || $data_pin == "" || $q_pin == "" } {
-    fact kind gray_register name $name complete 0
-    continue
-  }
-  fact kind gray_register name $name complete 1 clock [join [lmap c [get_property $clock_pin clocks] { get_name $c }] " "] \
-    clock_late [arrival $clock_pin max rise] clock_early [arrival $clock_pin min rise] \
-    d_late [arrival $data_pin max] d_early [arrival $data_pin min] \
-    q_late [arrival $q_pin max] q_early [arrival $q_pin min] \
-    d_net [get_full_name [get_nets -of_objects $data_pin]] q_net [get_full_name [get_nets -of_objects $q_pin]]
-}
-
-# the bound of each pointer crossing as the constraints set it
-foreach lane_clock [lmap clock [get_clocks rx_clk*] { get_name $clock }] {
-  foreach {from to} [list $lane_clock core_clk core_clk $lane_clock] {
-    foreach path [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
-                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      set end [get_full_name [get_property $path endpoint]]
-      if { [regexp {_sync\.stage1\[\d+\]} $end] } {
-        set points [get_property $path points]
-        fact kind gray_path from $from to $to \
-          start [get_full_name [get_property $path startpoint]] end $end slack [get_property $path slack] \
-          arrival [get_property [lindex $points end] arrival]
-      }
-    }
-  }
-}
 fact kind end
 close $out

@@ -10,8 +10,6 @@ import sys
 TREE_TARGETS = {"core_clk": (0.6, 4.5), "rx_clk0": (0.5, 3.5), "rx_clk1": (0.5, 3.5), "rx_clk2": (0.5, 3.5)}
 MEASURED_CLOCKS = ["core_clk", "ctl_clk", "rx_clk0", "rx_clk1", "rx_clk2"]
 SLOW_CORNER = "ss_100C_1v60"
-GRAY_DELAY = 5.0
-GRAY_SKEW = 1.0
 HOLD_SHARE = 0.02
 UTILIZATION_RULE = 0.55
 PARTITIONS = 4
@@ -215,65 +213,6 @@ def flat_timing(args):
     return check.finish("; ".join(summary) + f" ns, against {args.min_slack} ns")
 
 
-# gray pointer buses
-LAUNCH = re.compile(r"^(?P<bus>.*u_fifo)\.(?P<side>write|read)_gray\[(?P<bit>\d+)\]")
-CAPTURE = re.compile(r"^(?P<bus>.*u_fifo)\.u_(?P<side>write|read)_sync\.stage1\[(?P<bit>\d+)\]")
-
-
-def gray_bus(args):
-    check = Check("gray-bus")
-    summary = []
-    for corner, path, facts in flat_sets(args.facts):
-        registers = of_kind(facts, "gray_register", path)
-        paths = of_kind(facts, "gray_path", path)
-        buses = {}
-        for register in registers:
-            check.expect(register["complete"] == 1, f"{corner}: {register['name']} lacks a clock, D or Q pin")
-            for role, pattern in (("launch", LAUNCH), ("capture", CAPTURE)):
-                match = pattern.match(register["name"])
-                if match:
-                    key = (match["bus"], match["side"])
-                    buses.setdefault(key, {}).setdefault(int(match["bit"]), {})[role] = register
-        pairs = {(fact["start"].rsplit("/", 1)[0], fact["end"].rsplit("/", 1)[0]) for fact in paths if fact["end"].endswith("/D")}
-        check.expect(len(buses) == args.buses, f"{corner}: {len(buses)} pointer buses found, not {args.buses}")
-        worst_delay = 0.0
-        worst_skew = 0.0
-        for (bus, side), bits in sorted(buses.items()):
-            if not check.expect(sorted(bits) == list(range(args.bits)), f"{corner}: {bus} {side} pointer has bits {sorted(bits)}"):
-                continue
-            delays = []
-            windows = []
-            for bit, pair in sorted(bits.items()):
-                if not check.expect(set(pair) == {"launch", "capture"}, f"{corner}: {bus} {side} bit {bit} lacks a register"):
-                    continue
-                launch, capture = pair["launch"], pair["capture"]
-                check.expect((launch["name"], capture["name"]) in pairs,
-                             f"{corner}: no timed path from {launch['name']} to {capture['name']}")
-                check.expect(launch["clock"] != capture["clock"], f"{corner}: {launch['name']} and {capture['name']} share a clock")
-                late = number(launch["clock_late"], "launch clock arrival")
-                d_late = number(capture["d_late"], f"arrival at {capture['name']}/D")
-                d_early = number(capture["d_early"], f"early arrival at {capture['name']}/D")
-                capture_late = number(capture["clock_late"], "capture clock arrival")
-                capture_early = number(capture["clock_early"], "capture clock early arrival")
-                delay = d_late - late
-                delays.append(delay)
-                windows.append((d_late - capture_late, d_early - capture_early))
-                check.expect(delay <= args.max_delay, f"{corner}: {bus} {side} bit {bit} takes {delay:.3f} ns, over {args.max_delay} ns")
-            if len(windows) != args.bits:
-                continue
-            # arrival at each first stage against that stage's own clock, late and early apart
-            late_skew = max(window[0] for window in windows) - min(window[0] for window in windows)
-            early_skew = max(window[1] for window in windows) - min(window[1] for window in windows)
-            skew = max(late_skew, early_skew)
-            check.expect(skew <= args.max_skew, f"{corner}: {bus} {side} pointer skew {skew:.3f} ns, over {args.max_skew} ns")
-            worst_delay = max(worst_delay, max(delays))
-            worst_skew = max(worst_skew, skew)
-            print(f"  {corner}: {bus} {side} pointer ({launch['clock']} to {capture['clock']}): launch to first stage "
-                  f"{min(delays):.3f} to {max(delays):.3f} ns, bit-to-bit skew {late_skew:.3f} ns late, {early_skew:.3f} ns early")
-        summary.append(f"{corner} delay {worst_delay:.3f} ns, skew {worst_skew:.3f} ns")
-    return check.finish("; ".join(summary) + f" against {args.max_delay} and {args.max_skew} ns")
-
-
 # level databases
 def level_cells(path):
     facts = read_facts(path)
@@ -436,13 +375,6 @@ def main():
     timing.add_argument("--min-slack", type=float, default=0.0)
     timing.add_argument("--paths", type=int, default=3)
 
-    gray = commands.add_parser("gray-bus")
-    gray.add_argument("facts", nargs="+")
-    gray.add_argument("--max-delay", type=float, default=GRAY_DELAY)
-    gray.add_argument("--max-skew", type=float, default=GRAY_SKEW)
-    gray.add_argument("--buses", type=int, default=6)
-    gray.add_argument("--bits", type=int, default=4)
-
     hold = commands.add_parser("hold-buffers")
     hold.add_argument("level", nargs="+")
     hold.add_argument("--limit", type=float, default=HOLD_SHARE)
@@ -458,7 +390,7 @@ def main():
     wire.add_argument("facts")
 
     args = parser.parse_args()
-    run = {"clock-tree": clock_tree, "flat-timing": flat_timing, "gray-bus": gray_bus,
+    run = {"clock-tree": clock_tree, "flat-timing": flat_timing,
            "hold-buffers": hold_buffers, "utilization": utilization, "wires": wires}[args.command]
     try:
         sys.exit(run(args))
