@@ -140,3 +140,91 @@ handoff-check-bad:
 	  '$(call handoff_views,meq_stream,slow,$(HANDOFF_GOOD),$(HANDOFF_BAD)/no_pin.lef,/dev/stdout)' \
 	  '$(call handoff_timing,meq_stream,slow,$(HANDOFF_GOOD)/meq_stream.v,$(HANDOFF_GOOD)/meq_stream.func.sdc,$(HANDOFF_BAD)/cut.spef,/dev/stdout)' \
 	  '$(call handoff_timing,meq_stream,slow,$(HANDOFF_GOOD)/meq_stream.v,$(HANDOFF_BAD)/no_clock.sdc,$(HANDOFF_GOOD)/meq_stream_slow.spef,/dev/stdout)'
+
+# boundary paths of meq_top at ss and ff, timed flat on both levels' routed netlists and parasitics (those of
+# the flat timing check) and in a harness that holds meq_top as one cell of its timing view. The view cannot
+# hold the register that the port budgets count from, so the harness counts them from the clock edge at
+# its port plus that register's clock arrival in the flat design.
+COMPARE_DIR = build/handoff/compare
+COMPARE_LIB_slow = $(SLOW_LIB)
+COMPARE_LIB_fast = $(FAST_LIB)
+COMPARE_TOP_SPEF_slow = $(FLAT_TOP_SPEF_SLOW)
+COMPARE_TOP_SPEF_fast = $(FLAT_TOP_SPEF_FAST)
+COMPARE_PARTITION_SPEF_slow = $(FLAT_PARTITION_SPEF_SLOW)
+COMPARE_PARTITION_SPEF_fast = $(FLAT_PARTITION_SPEF_FAST)
+COMPARE_VIEWS = build/handoff/meq_top
+
+# 50 ps, the hold uncertainty, for slew and load interpolation in the view's tables and the ideal wires of
+# the harness; the resets' bound is the core_clk insertion target, which the view's arcs hide from
+# set_max_delay -ignore_clock_latency
+COMPARE_BOUND ?= 0.05
+COMPARE_RESET_BOUND ?= 4.5
+
+# $(call compare_flat,corner,report)
+define compare_flat
+COMPARE_MODE=flat COMPARE_CORNER=$(1) COMPARE_OUT=$(2) COMPARE_LIBS="$(COMPARE_LIB_$(1)) $(SRAM_LIBS)" \
+  COMPARE_TOP_NETLIST=$(FLAT_TOP_NETLIST) COMPARE_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+  COMPARE_TOP_SPEF=$(COMPARE_TOP_SPEF_$(1)) COMPARE_PARTITION_SPEF=$(COMPARE_PARTITION_SPEF_$(1)) \
+  COMPARE_SDC=constraints/meq_top.func.sdc \
+  timeout 900 $(STA_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_compare.tcl > $(2).log 2>&1 \
+  || { grep -v '^Warning' $(2).log | tail -5; false; }
+endef
+
+# the harness writes its constraints once as read, and is timed on them with the port delays shifted
+# $(call compare_harness,corner,view_lib,sdc,flat_report,report)
+define compare_harness
+{ COMPARE_MODE=harness-sdc COMPARE_CORNER=$(1) COMPARE_OUT=$(5).read.sdc COMPARE_LIBS="$(COMPARE_LIB_$(1)) $(SRAM_LIBS) $(2)" \
+  COMPARE_NETLIST=$(COMPARE_DIR)/harness.v COMPARE_SDC=$(3) \
+  timeout 300 $(STA_EXE) -no_init -no_splash -exit scripts/handoff_compare.tcl > $(5).read.log 2>&1 \
+  || { grep -v '^Warning' $(5).read.log | tail -5; false; }; } && \
+python3 scripts/handoff_compare.py shift $(5).read.sdc $(4) $(5).sdc && \
+{ COMPARE_MODE=harness COMPARE_CORNER=$(1) COMPARE_OUT=$(5) COMPARE_LIBS="$(COMPARE_LIB_$(1)) $(SRAM_LIBS) $(2)" \
+  COMPARE_NETLIST=$(COMPARE_DIR)/harness.v COMPARE_SDC=$(5).sdc \
+  timeout 300 $(STA_EXE) -no_init -no_splash -exit scripts/handoff_compare.tcl > $(5).log 2>&1 \
+  || { grep -v '^Warning' $(5).log | tail -5; false; }; }
+endef
+
+# $(call compare_reports,flat_slow,flat_fast,harness_slow,harness_fast)
+define compare_reports
+python3 scripts/handoff_compare.py compare --flat $(1) $(2) --harness $(3) $(4) --bound $(COMPARE_BOUND) --reset-bound $(COMPARE_RESET_BOUND)
+endef
+
+.PHONY: handoff-compare handoff-compare-bad
+handoff-compare: $(FLAT_FILES)
+	@for view in $(COMPARE_VIEWS)/meq_top.v $(COMPARE_VIEWS)/meq_top_slow.lib $(COMPARE_VIEWS)/meq_top_fast.lib; do \
+	  test -f $$view || { echo "FAIL handoff-compare: missing $$view, from make handoff"; exit 1; }; done
+	@rm -rf $(COMPARE_DIR); mkdir -p $(COMPARE_DIR)
+	python3 scripts/handoff_compare.py harness $(COMPARE_VIEWS)/meq_top.v $(COMPARE_DIR)/harness.v
+	$(call compare_flat,slow,$(COMPARE_DIR)/flat_slow.txt)
+	$(call compare_flat,fast,$(COMPARE_DIR)/flat_fast.txt)
+	$(call compare_harness,slow,$(COMPARE_VIEWS)/meq_top_slow.lib,constraints/meq_top.func.sdc,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_DIR)/harness_slow.txt)
+	$(call compare_harness,fast,$(COMPARE_VIEWS)/meq_top_fast.lib,constraints/meq_top.func.sdc,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_DIR)/harness_fast.txt)
+	@$(call compare_reports,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_DIR)/harness_slow.txt,$(COMPARE_DIR)/harness_fast.txt) \
+	  > $(COMPARE_DIR)/report.txt; status=$$?; cat $(COMPARE_DIR)/report.txt; exit $$status
+
+# the comparison is seen to fail on a timing view without the soft_valid pin, on a sample budget of 4.6
+# instead of 4.0 ns in the harness, and on damaged reports: a group missing, a slack unparsed, a report cut
+# short and the fast corner missing
+COMPARE_BAD = $(COMPARE_DIR)/bad
+COMPARE_GOOD = $(addprefix $(COMPARE_DIR)/,flat_slow.txt flat_fast.txt harness_slow.txt harness_fast.txt)
+handoff-compare-bad:
+	@for report in $(COMPARE_GOOD); do \
+	  test -f $$report || { echo "FAIL handoff-compare-bad: missing $$report, from make handoff-compare"; exit 1; }; done
+	@rm -rf $(COMPARE_BAD); mkdir -p $(COMPARE_BAD)
+	awk '/^    pin\("soft_valid"\) \{$$/ { skip = 1 } !skip { print } skip && /^    \}$$/ { skip = 0 }' \
+	  $(COMPARE_VIEWS)/meq_top_slow.lib > $(COMPARE_BAD)/no_pin.lib
+	@! grep -q 'pin("soft_valid")' $(COMPARE_BAD)/no_pin.lib || { echo "FAIL handoff-compare-bad: soft_valid still in the view"; exit 1; }
+	sed 's/-max 4\.0 \[get_ports samp_\*\]/-max 4.6 [get_ports samp_*]/' constraints/meq_top.func.sdc > $(COMPARE_BAD)/budget.sdc
+	@! cmp -s constraints/meq_top.func.sdc $(COMPARE_BAD)/budget.sdc || { echo "FAIL handoff-compare-bad: the sample budget was not changed"; exit 1; }
+	grep -v '^group axi ' $(COMPARE_DIR)/harness_fast.txt > $(COMPARE_BAD)/no_group.txt
+	sed '/^group soft /s/ setup [-0-9.]* / setup 2.3l9 /' $(COMPARE_DIR)/flat_slow.txt > $(COMPARE_BAD)/unparsed.txt
+	grep -v '^end$$' $(COMPARE_DIR)/flat_fast.txt > $(COMPARE_BAD)/cut.txt
+	@sh scripts/expect_failure.sh handoff-compare-bad $(COMPARE_BAD) \
+	  '$(call compare_harness,slow,$(COMPARE_BAD)/no_pin.lib,constraints/meq_top.func.sdc,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_BAD)/no_pin_slow.txt)' \
+	  '$(call compare_harness,slow,$(COMPARE_VIEWS)/meq_top_slow.lib,$(COMPARE_BAD)/budget.sdc,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_BAD)/budget_slow.txt) && \
+	    $(call compare_reports,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_BAD)/budget_slow.txt,$(COMPARE_DIR)/harness_fast.txt)' \
+	  '$(call compare_reports,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_DIR)/harness_slow.txt,$(COMPARE_BAD)/no_group.txt)' \
+	  '$(call compare_reports,$(COMPARE_BAD)/unparsed.txt,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_DIR)/harness_slow.txt,$(COMPARE_DIR)/harness_fast.txt)' \
+	  '$(call compare_reports,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_BAD)/cut.txt,$(COMPARE_DIR)/harness_slow.txt,$(COMPARE_DIR)/harness_fast.txt)' \
+	  'python3 scripts/handoff_compare.py compare --flat $(COMPARE_DIR)/flat_slow.txt --harness $(COMPARE_DIR)/harness_slow.txt \
+	    --bound $(COMPARE_BOUND) --reset-bound $(COMPARE_RESET_BOUND)'

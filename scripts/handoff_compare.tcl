@@ -1,0 +1,148 @@
+# boundary paths of meq_top at one corner, timed either flat on both levels' routed netlists and parasitics or
+# in a harness that holds meq_top as one cell of its timing view; one line per port group, for
+# scripts/handoff_compare.py
+set mode $::env(COMPARE_MODE)
+set corner $::env(COMPARE_CORNER)
+
+proc fail {reason} {
+  puts "FAIL handoff-compare $::mode $::corner: $reason"
+  exit 1
+}
+
+foreach lib $::env(COMPARE_LIBS) {
+  if { [catch { read_liberty $lib } error] } {
+    fail "$lib does not load: $error"
+  }
+}
+
+# netlists: the partition's module under each of its instances, or the harness around the timing view
+if { $mode == "flat" } {
+  if { [catch { read_verilog $::env(COMPARE_PARTITION_NETLIST); read_verilog $::env(COMPARE_TOP_NETLIST); link_design meq_top } error] } {
+    fail "the netlists do not link: $error"
+  }
+} else {
+  if { [catch { read_verilog $::env(COMPARE_NETLIST); link_design meq_top_harness } error] } {
+    fail "the harness does not link: $error"
+  }
+  set view [get_cells -quiet u_top]
+  if { $view == "" || [get_property $view ref_name] != "meq_top" } {
+    fail "the harness holds no meq_top"
+  }
+  # a pin of the harness that the view lacks stays unconnected, and its paths would be missing
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if { [get_pins -quiet u_top/$name] == "" } {
+      fail "the timing view has no pin $name"
+    }
+  }
+}
+
+# constraints with the built trees propagated; the harness reads the delays shifted to the mean clock arrival
+set ::clock_tree_built 1
+if { [catch { read_sdc $::env(COMPARE_SDC) } error] } {
+  fail "$::env(COMPARE_SDC) does not load: $error"
+}
+set_propagated_clock [all_clocks]
+
+# the harness's first session only writes its constraints as the timer holds them, so that the port
+# delays counted from the mean clock arrival can be found and shifted
+if { $mode == "harness-sdc" } {
+  write_sdc -no_timestamp $::env(COMPARE_OUT).part
+  file rename -force $::env(COMPARE_OUT).part $::env(COMPARE_OUT)
+  exit
+}
+set out [open $::env(COMPARE_OUT).part w]
+
+if { $mode == "flat" } {
+  if { [catch { read_spef $::env(COMPARE_TOP_SPEF) } error] } {
+    fail "$::env(COMPARE_TOP_SPEF) does not load: $error"
+  }
+  foreach inst [get_cells *] {
+    if { [get_property $inst ref_name] == "meq_stream" } {
+      if { [catch { read_spef -path [get_full_name $inst] $::env(COMPARE_PARTITION_SPEF) } error] } {
+        fail "$::env(COMPARE_PARTITION_SPEF) does not load under [get_full_name $inst]: $error"
+      }
+    }
+  }
+
+  # the register that each port budget counts from, and its clock arrival, which the harness adds to its
+  # delays
+  set written [file join [file dirname $::env(COMPARE_OUT)] flat_$corner.sdc]
+  write_sdc -no_timestamp $written
+  set handle [open $written]
+  set references {}
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {^set_(in|out)put_delay .*-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> direction clock pin] } {
+      dict lappend references $clock $pin
+    }
+  }
+  close $handle
+  if { [dict size $references] == 0 } {
+    fail "no port delay counts from a register in $written"
+  }
+  dict for {clock pins} $references {
+    set pins [lsort -unique $pins]
+    if { [llength $pins] != 1 } {
+      fail "$clock counts its port delays from [llength $pins] registers"
+    }
+    set pin [get_pins -quiet [lindex $pins 0]]
+    if { [llength $pin] != 1 || [get_full_name $pin] != [lindex $pins 0] } {
+      fail "[lindex $pins 0] names no single pin"
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if { ![string is double -strict $late] || ![string is double -strict $early] } {
+      fail "no clock arrival at [lindex $pins 0]"
+    }
+    puts $out [format "reference %s late %.4f early %.4f pin %s" $clock $late $early [lindex $pins 0]]
+  }
+}
+
+# port groups as the constraints set their budgets
+set groups [list \
+  rx0 [get_ports {rx_data0* rx_mark0 rx_skip0}] \
+  rx1 [get_ports {rx_data1* rx_mark1 rx_skip1}] \
+  rx2 [get_ports {rx_data2* rx_mark2 rx_skip2}] \
+  tx [get_ports {tx_data* tx_mark* tx_skip*}] \
+  samples [get_ports samp_*] \
+  soft [get_ports soft_*] \
+  axi [get_ports s_axi_*] \
+  resets [get_ports {core_rst_n ctl_rst_n rx_rst_n*}] \
+  test [get_ports {test_mode scan_en scan_in* scan_out*}]]
+
+# worst path into the registers from the group's inputs and out of the registers to its outputs; each
+# path is read before the next search, which frees the paths of the one before
+proc worst { ports side } {
+  set best ""
+  foreach direction {input output} option {-from -to} {
+    set ends [get_ports -quiet -filter "direction == $direction" $ports]
+    if { $ends == {} } {
+      continue
+    }
+    foreach path [find_timing_paths $option $ends -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+      set slack [get_property $path slack]
+      if { ![string is double -strict $slack] } {
+        fail "unparsed slack '$slack'"
+      }
+      if { $best == "" || $slack < [lindex $best 0] } {
+        set best [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  if { $best == "" } {
+    return "none - -"
+  }
+  lassign $best slack start end
+  return [format "%.4f %s %s" $slack $start $end]
+}
+
+foreach {name ports} $groups {
+  if { [llength $ports] == 0 } {
+    fail "group $name has no ports"
+  }
+  puts $out "group $name ports [llength $ports] setup [worst $ports max] hold [worst $ports min]"
+}
+puts $out "end"
+close $out
+file rename -force $::env(COMPARE_OUT).part $::env(COMPARE_OUT)
+puts "PASS handoff-compare $mode $corner"
