@@ -68,13 +68,24 @@ FLOORPLAN_HOOKS := $(addprefix flow/common/,macro_halo.tcl macro_place.tcl pdn_b
 FLOORPLAN_VIEWS_meq_top := $(wildcard build/meq_stream/abstract/meq_stream.lef build/meq_stream/abstract/meq_stream_*.lib)
 PLACE_HOOKS := $(addprefix flow/common/,scan_stitch.tcl tie_padding.tcl)
 
-# floorplan: sizes, pins and macro places come from the synthesized areas
-$(BUILD)/floorplan/inputs.sha: FORCE
-	@$(call stamp,$@,flow/floorplan.py flow/$(LEVEL)/config.mk flow/$(LEVEL)/pdn.tcl $(FLOORPLAN_HOOKS) build/meq_stream/synth/area.txt build/meq_top/synth/area.txt $(FLOORPLAN_VIEWS_$(LEVEL)))
+# floorplan: sizes, pins and macro places come from the synthesized areas and the top's pin order
+FLOORPLAN_PINS_meq_top := flow/meq_top/pin_order.cfg
+FLOORPLAN_LAYOUT_FILES := floorplan.mk pins.tcl macros.tcl
 
+$(BUILD)/floorplan/inputs.sha: FORCE
+	@$(call stamp,$@,flow/floorplan.py flow/$(LEVEL)/config.mk flow/$(LEVEL)/pdn.tcl $(FLOORPLAN_HOOKS) build/meq_stream/synth/area.txt build/meq_top/synth/area.txt $(FLOORPLAN_VIEWS_$(LEVEL)) $(FLOORPLAN_PINS_$(LEVEL)))
+
+# The flow's stages are cleared only when the outline, the pins or the macro places change. The flow
+# redoes a stage whose pin or macro script is newer than its result, so an unchanged file is not copied.
 $(BUILD)/floorplan/floorplan.mk: $(BUILD)/floorplan/inputs.sha build/meq_stream/synth/netlist.v build/meq_top/synth/netlist.v
-	python3 flow/floorplan.py $(LEVEL) --out $(BUILD)/floorplan
-	rm -f $(RESULTS)/2_*
+	rm -rf $(BUILD)/floorplan/new
+	python3 flow/floorplan.py $(LEVEL) --out $(BUILD)/floorplan/new
+	@changed=0; for file in $(FLOORPLAN_LAYOUT_FILES); do \
+	  if ! cmp -s $(BUILD)/floorplan/new/$$file $(BUILD)/floorplan/$$file; then cp $(BUILD)/floorplan/new/$$file $(BUILD)/floorplan/; changed=1; fi; \
+	  rm $(BUILD)/floorplan/new/$$file; done; \
+	cp $(BUILD)/floorplan/new/* $(BUILD)/floorplan/; rm -rf $(BUILD)/floorplan/new; touch $@; \
+	if [ $$changed -eq 1 ]; then echo "floorplan of $(LEVEL) changed: its layout stages are cleared"; rm -f $(RESULTS)/2_*; \
+	else echo "floorplan of $(LEVEL) unchanged: its layout stages are kept"; fi
 
 # the flow gets the netlist and SDC by content; make is told never to remake these two, so it would
 # keep the flow's database of an older netlist: a new one clears the flow's stages
@@ -241,3 +252,26 @@ check-floorplan-bad:
 	@sh scripts/expect_failure.sh check-floorplan-bad $(FLOORPLAN_BAD_DIR) \
 	  "PNR_EXE=$(PNR_EXE) python3 scripts/check_floorplan.py meq_top --db $(FLOORPLAN_BAD_DIR)/rotated.odb" \
 	  "PNR_EXE=$(PNR_EXE) python3 scripts/check_floorplan.py meq_top --db $(FLOORPLAN_BAD_DIR)/band.odb"
+
+# the floorplan reads the committed pin order, and is seen to stop on copies with a port missing, a port
+# listed twice, a bit that no port has, an edge that it does not place and the north groups out of order
+PIN_ORDER_BAD_DIR = build/checks/pin_order_bad
+PIN_ORDER_RUN = python3 flow/floorplan.py meq_top --out $(PIN_ORDER_BAD_DIR)/floorplan --pin-order
+.PHONY: pin-order-bad
+pin-order-bad:
+	@rm -rf $(PIN_ORDER_BAD_DIR); mkdir -p $(PIN_ORDER_BAD_DIR)
+	@$(PIN_ORDER_RUN) flow/meq_top/pin_order.cfg > $(PIN_ORDER_BAD_DIR)/good.txt 2>&1 \
+	  || { tail -3 $(PIN_ORDER_BAD_DIR)/good.txt; echo "FAIL pin-order-bad: the committed pin order does not place"; exit 1; }
+	@cmp -s $(PIN_ORDER_BAD_DIR)/floorplan/pins.tcl build/meq_top/floorplan/pins.tcl \
+	  || { echo "FAIL pin-order-bad: the committed pin order gives other pins than build/meq_top/floorplan/pins.tcl"; exit 1; }
+	sed 's/ rx_mark1 / /' flow/meq_top/pin_order.cfg > $(PIN_ORDER_BAD_DIR)/missing.cfg
+	sed 's/ tx_skip2$$/ tx_skip2 tx_skip0/' flow/meq_top/pin_order.cfg > $(PIN_ORDER_BAD_DIR)/twice.cfg
+	sed 's/samp_i\[0:9\]/samp_i[0:10]/' flow/meq_top/pin_order.cfg > $(PIN_ORDER_BAD_DIR)/unknown.cfg
+	sed 's/^south test/east test/' flow/meq_top/pin_order.cfg > $(PIN_ORDER_BAD_DIR)/edge.cfg
+	sed 's/^north lane0/north lane9/' flow/meq_top/pin_order.cfg > $(PIN_ORDER_BAD_DIR)/groups.cfg
+	@sh scripts/expect_failure.sh pin-order-bad $(PIN_ORDER_BAD_DIR) \
+	  "$(PIN_ORDER_RUN) $(PIN_ORDER_BAD_DIR)/missing.cfg" \
+	  "$(PIN_ORDER_RUN) $(PIN_ORDER_BAD_DIR)/twice.cfg" \
+	  "$(PIN_ORDER_RUN) $(PIN_ORDER_BAD_DIR)/unknown.cfg" \
+	  "$(PIN_ORDER_RUN) $(PIN_ORDER_BAD_DIR)/edge.cfg" \
+	  "$(PIN_ORDER_RUN) $(PIN_ORDER_BAD_DIR)/groups.cfg"

@@ -51,6 +51,6 @@ ci-checks:
 	$(MAKE) bench-bad
 	$(MAKE) scan-fourstate scan-fourstate-bad scan
 	$(MAKE) layout-checks layout-checks-bad
-	$(MAKE) check-floorplan-bad
+	$(MAKE) check-floorplan-bad pin-order-bad
 	$(MAKE) hidden-mcons-bad LEVEL=meq_stream
 	$(MAKE) hidden-mcons-bad LEVEL=meq_top

@@ -67,6 +67,12 @@ STREAM_MARGIN_Y = 13.6
 BANK_CHANNEL = 24.0
 
 
+# the top's pins by edge and group; the north groups stand over the SRAMs and logic that they feed
+PIN_ORDER = os.path.join(ROOT, "flow", "meq_top", "pin_order.cfg")
+PIN_EDGES = ("north", "west", "south")
+NORTH_GROUPS = ["lane0", "lane1", "local", "lane2"]
+
+
 def snap(value, grid):
     return round(round(value / grid) * grid, 3)
 
@@ -285,6 +291,72 @@ def group(ports, *patterns):
     return chosen
 
 
+def read_pin_order(path):
+    # [(edge, group, pins)] in the file's order, and the lines that could not be read
+    groups = []
+    problems = []
+    if not os.path.isfile(path):
+        sys.exit(f"FAIL pin order: no file {path}")
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0]
+            if not text.strip():
+                continue
+            words = text.split()
+            if text[0].isspace():
+                if not groups:
+                    problems.append(f"line {number} continues no group")
+                    continue
+                entries = words
+            else:
+                if len(words) < 2 or words[0] not in PIN_EDGES:
+                    problems.append(f"line {number} names no edge of {', '.join(PIN_EDGES)} and a group")
+                    continue
+                edge, name, entries = words[0], words[1], words[2:]
+                if any(group[1] == name for group in groups):
+                    problems.append(f"line {number}: group {name} twice")
+                groups.append((edge, name, []))
+            for entry in entries:
+                match = re.fullmatch(r"(\w+)(?:\[(\d+)(?::(\d+))?\])?", entry)
+                if not match:
+                    problems.append(f"line {number}: '{entry}' is no pin or bit range")
+                    continue
+                name, first, last = match.groups()
+                if first is None:
+                    groups[-1][2].append(name)
+                    continue
+                last = first if last is None else last
+                step = 1 if int(last) >= int(first) else -1
+                groups[-1][2].extend(f"{name}[{bit}]" for bit in range(int(first), int(last) + step, step))
+    return groups, problems
+
+
+def pin_order(path, ports):
+    # the pin order file against the level's ports: every port once, and nothing else
+    groups, problems = read_pin_order(path)
+    listed = [pin for _, _, pins in groups for pin in pins]
+    names = {name for name, _ in ports}
+    seen = set()
+    for pin in listed:
+        if pin in seen:
+            problems.append(f"{pin} is listed twice")
+        elif pin not in names:
+            problems.append(f"{pin} is not a port of meq_top")
+        seen.add(pin)
+    problems += [f"{name} is missing" for name, _ in ports if name not in seen]
+    north = [name for edge, name, _ in groups if edge == "north"]
+    if north != NORTH_GROUPS:
+        problems.append(f"the north groups are {' '.join(north)}, not {' '.join(NORTH_GROUPS)} from west to east")
+    if problems:
+        for problem in problems[:10]:
+            print(f"{path}: {problem}", file=sys.stderr)
+        if len(problems) > 10:
+            print(f"{path}: and {len(problems) - 10} more", file=sys.stderr)
+        more = f", and {len(problems) - 1} more" if len(problems) > 1 else ""
+        sys.exit(f"FAIL pin order: {path}: {problems[0]}{more}")
+    return groups
+
+
 def stream_files(size, out):
     core_w, core_h = stream_outline(size)
     die = (0.0, 0.0, snap(core_w + 2 * STREAM_MARGIN_X, SITE_W), snap(core_h + 2 * STREAM_MARGIN_Y, MFG))
@@ -334,7 +406,7 @@ def grid_top(limit):
     return round(top, 3)
 
 
-def top_files(size, out):
+def top_files(size, out, pin_order_path):
     # the partition as it was laid out
     with open(os.path.join(ROOT, "build", "meq_stream", "floorplan", "floorplan.json")) as handle:
         stream_die = json.load(handle)["die"]
@@ -349,17 +421,10 @@ def top_files(size, out):
     hist_w, hist_h = size["sram"][SRAM_512]
 
     # north edge: lane 0, lane 1, samples and soft output, core clock and reset, lane 2
-    lanes = [group(ports, f"rx_clk{n}", f"rx_rst_n{n}", f"rx_data{n}", f"rx_mark{n}", f"rx_skip{n}",
-                   f"tx_data{n}", f"tx_mark{n}", f"tx_skip{n}") for n in range(3)]
-    local = group(ports, "samp_valid", "samp_sync", "samp_i", "samp_q", "soft_valid", "soft_i", "soft_q",
-                  "core_clk", "core_rst_n")
-    north_groups = [lanes[0], lanes[1], local, lanes[2]]
-    west = group(ports, "ctl_clk", "ctl_rst_n", "s_axi_.*")
-    south = group(ports, "test_mode", "scan_en", "scan_in", "scan_out")
-    placed = sum(north_groups, []) + west + south
-    missing = {name for name, _ in ports} - set(placed)
-    if missing:
-        sys.exit(f"ports without a place: {sorted(missing)}")
+    order = pin_order(pin_order_path, ports)
+    north_groups = [pins for edge, _, pins in order if edge == "north"]
+    west = [pin for edge, _, pins in order if edge == "west" for pin in pins]
+    south = [pin for edge, _, pins in order if edge == "south" for pin in pins]
 
     # partitions at the core's south edge, their origin on the strap pitch, so that their met5
     # straps continue the top's
@@ -485,14 +550,6 @@ def top_files(size, out):
         "middle_band": round(row_bottom - band_top, 3), "stack_x": stack_x, "stack_y": stack_y,
         "stream_x": stream_x, "stream_order": stream_order, "stream_y": stream_y,
         "stream_die": [stream_die_w, stream_die_h], "orientations": orientations})
-
-    order = os.path.join(ROOT, "flow", "meq_top", "pin_order.cfg")
-    with open(order, "w") as handle:
-        handle.write("# generated by flow/floorplan.py from the synthesized port list\n")
-        handle.write("# edge, then pins in order (north and south west to east, west south to north)\n")
-        handle.write("#N\n" + "".join(f"{name}\n" for name in sum(north_groups, [])))
-        handle.write("#W\n" + "".join(f"{name}\n" for name in west))
-        handle.write("#S\n" + "".join(f"{name}\n" for name in south))
     return die, core
 
 
@@ -515,12 +572,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=["meq_stream", "meq_top"])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pin-order", default=PIN_ORDER)
     args = parser.parse_args()
     size = sizes()
     if args.level == "meq_stream":
         die, core = stream_files(size, args.out)
     else:
-        die, core = top_files(size, args.out)
+        die, core = top_files(size, args.out, args.pin_order)
     report = dict(size)
     report["stream_core"] = list(stream_outline(size))
     if args.level == "meq_top":

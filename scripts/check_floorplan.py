@@ -9,6 +9,8 @@ import sys
 import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "flow"))
+from floorplan import PIN_ORDER, read_pin_order
 PDK = os.environ.get("PDK_ROOT", "/opt/pdk")
 SLOW_LIB = f"{PDK}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
 MACRO_DIR = f"{ROOT}/build/macros"
@@ -174,14 +176,11 @@ def main():
     # pins: sides and layers
     sides = {}
     if args.level == "meq_top":
-        edge = None
-        with open(f"{ROOT}/flow/meq_top/pin_order.cfg") as handle:
-            for line in handle:
-                line = line.strip()
-                if line in ("#N", "#W", "#S", "#E"):
-                    edge = line[1]
-                elif line and not line.startswith("#"):
-                    sides[line] = edge
+        groups, problems = read_pin_order(PIN_ORDER)
+        check.expect(not problems, f"pin order not read: {problems[:3]}")
+        for edge, _, names in groups:
+            for name in names:
+                sides[name] = edge[0].upper()
     for pin in pins:
         if pin["sig"] in ("POWER", "GROUND"):
             layers = set(pin["layers"].split())
@@ -197,7 +196,7 @@ def main():
         north = [p for p in pins if sides.get(p["name"]) == "N"]
         order = [name for name, edge in sides.items() if edge == "N"]
         placed = [p["name"] for p in sorted(north, key=lambda p: p["x"])]
-        check.expect(placed == order, "north pins are not in the order of pin_order.cfg")
+        check.expect(placed == order, "north pins are not in the pin order")
 
     # routing layers and supplies
     check.expect(settings.get("MAX_ROUTING_LAYER") == "met4", "signals may route above met4")
