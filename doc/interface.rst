@@ -58,8 +58,8 @@ N is 0, 1 or 2. The receive lanes, transmit lanes, samples, soft output and
 core clock and reset are on the north edge, the control ports on the west edge
 and the test ports on the south edge. The north-edge order from west to east is
 lane 0 (rx then tx), lane 1, samples, soft output, ``core_clk`` and
-``core_rst_n``, then lane 2. The pin order file of the layout
-(flow/meq_top/pin_order.cfg) gives every pin.
+``core_rst_n``, then lane 2. The pin order file (flow/meq_top/pin_order.cfg),
+from which the floorplan places the pins, gives every pin.
 
 ``scan_in[3p+i]`` and ``scan_out[3p+i]`` are chain i of partition ``g_stream[p].u_stream``
 (p = 0 to 3, i = 0 to 2); chains 12 to 15 are the top's own. Scan chains are

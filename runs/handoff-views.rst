@@ -82,3 +82,107 @@ Not run
 layouts again, and its edge-fed run was made with ``make ir-edge-feed``
 alone. The hand-off GDS of the top was not read by DRC or LVS. It is the
 top's GDS with the top-level pin shapes also on their drawing layers.
+
+Timing view against the flat layout
+-----------------------------------
+
+``make handoff-compare`` (commit 8398279, 1 min 26 s) timed the boundary
+paths of ``meq_top`` at ss and ff on the layout of sign-off run 10, rebuilt at that commit. The flat
+timing check and ``make handoff-check`` read the figures of run 10 on it
+(flat ss setup 0.347 and hold 0.377 ns, ff setup 3.540 and hold 0.084 ns).
+Each port group of constraints/meq_top.func.sdc was timed flat, on both
+levels' netlists with the parasitics of the flat timing check, and in a
+harness that holds ``meq_top`` as one cell of its timing view. Slacks are in
+ns, and the difference is the view's slack less the flat one.
+
+======  ========================  ==========  ==========  ======  =========  =========  ======
+Corner  Group                     Setup flat  Setup view  Diff.   Hold flat  Hold view  Diff.
+======  ========================  ==========  ==========  ======  =========  =========  ======
+ss      lane 0 receive inputs     7.597       7.598       +0.000  1.427      1.427      -0.000
+ss      lane 1 receive inputs     6.641       6.644       +0.003  1.176      1.170      -0.006
+ss      lane 2 receive inputs     8.264       8.263       -0.001  1.175      1.181      +0.005
+ss      transmit outputs          2.035       2.018       -0.017  1.138      1.151      +0.013
+ss      samples                   2.910       2.923       +0.012  0.377      0.367      -0.011
+ss      soft output               2.372       2.354       -0.018  1.275      1.288      +0.013
+ss      AXI4-Lite                 5.755       5.748       -0.007  0.576      0.573      -0.002
+ss      resets                    1.304       4.278       +2.974  none       none
+ss      test pins                 2.113       2.119       +0.006  0.507      0.492      -0.015
+ff      lane 0 receive inputs     8.193       8.193       -0.000  1.707      1.706      -0.001
+ff      lane 1 receive inputs     7.853       7.853       +0.000  1.625      1.623      -0.001
+ff      lane 2 receive inputs     8.412       8.412       -0.000  1.620      1.620      +0.000
+ff      transmit outputs          3.794       3.789       -0.005  0.343      0.346      +0.003
+ff      samples                   4.413       4.416       +0.003  0.084      0.081      -0.003
+ff      soft output               3.820       3.815       -0.006  0.354      0.357      +0.004
+ff      AXI4-Lite                 8.496       8.495       -0.001  0.115      0.115      -0.000
+ff      resets                    3.716       4.771       +1.055  none       none
+ff      test pins                 6.234       6.239       +0.005  0.133      0.130      -0.003
+======  ========================  ==========  ==========  ======  =========  =========  ======
+
+Apart from the resets, the largest difference is -0.018 ns, in the setup of
+the soft output at ss (flat 2.372 ns from ``u_combiner/soft_q[6]`` to
+``soft_q[6]``, view 2.354 ns). The view's tables are interpolated in slew and
+load, and the harness has ideal wires from its ports to the view's pins. The
+bound of 0.05 ns, the hold uncertainty, covers those, and is 2.8 times the
+largest difference seen.
+
+The largest difference of all is +2.974 ns, in the resets' setup at ss. Each
+reset port is bounded at 5 ns with ``-ignore_clock_latency``. The flat timing
+leaves out the capture register's clock insertion (the worst path ends at
+``u_regs/u_bridge.u_core_clear.stage1``, whose clock arrives at 3.245 to
+3.587 ns), while the view's setup arc already contains it, so the harness
+reads the bound that much looser. The resets are therefore held only to lie
+between -0.05 ns and the core_clk insertion target of 4.5 ns. At ff the flat
+worst reset path ends at the test-mode input of a partition's reset bypass
+multiplexer (``_1016_/A1``), where the path stops because ``test_mode`` is
+held at 0, so that row does not measure a register.
+
+Neither the view nor its hand-off SDC can name the register that the budgets
+count from. The harness reads the constraints as they are, writes them back
+from the timer, and shifts each delay that counts from the view's own clock
+pin by the clock arrival of the flat design's reference register, the late
+one for max and the early one for min delays.
+
+========  ======  ==================================================  =============
+Clock     Corner  Reference register in the flat design               Early / late
+========  ======  ==================================================  =============
+core_clk  ss      ``g_stream[0].u_stream/u_filter/part_im[0][11]``    3.001 / 3.317
+core_clk  ff      ``g_stream[0].u_stream/u_update/ctx_hist[2][236]``  1.072 / 1.185
+ctl_clk   ss      ``u_regs/drop_clear_strobe[2]``                     3.249 / 3.591
+ctl_clk   ff      ``u_regs/req_addr[0]``                              1.154 / 1.275
+========  ======  ==================================================  =============
+
+The view's arcs carry no on-chip variation. The harness derates them by the
+constraints' 5% as it would any cell, and with that derate turned off on the
+view the outputs' differences grew to +0.22 to +0.35 ns.
+
+The top's own hand-off SDC counts core_clk budgets from
+``g_framer[0].u_framer/tx_data[11]``, because the top's mean leaves out the
+partitions' registers. That register's clock arrives at 3.229 / 3.569 ns at
+ss in the flat design, 0.23 to 0.25 ns after the flat reference.
+
+``make handoff-compare-bad`` failed on all six damaged inputs: a view without
+the ``soft_valid`` pin, a sample budget of 4.6 instead of 4.0 ns in the
+harness (samples' setup -0.588 ns apart), a harness report without the
+AXI4-Lite group, a slack that does not parse, a report without its last line
+and a comparison without the ff corner.
+
+Not checked: the annotation of the flat parasitics inside the comparison,
+which the flat timing check makes on the same files, and the typical view,
+which has no flat counterpart. The flat min-rule parasitics are extracted
+again on every run, which costs a few seconds.
+
+Pin order read from a committed file
+------------------------------------
+
+The top's pin order (flow/meq_top/pin_order.cfg) was an output of the
+floorplan, written from the synthesized port list. It is now committed and
+read by the floorplan, by edge and group, with bus ranges. The floorplan at
+commit 8398279 wrote a pins.tcl byte for byte equal to the one of commit
+c7a5b29, at both levels, and the same macros.tcl and floorplan.mk. A floorplan
+run whose outline, pins and macro places come out unchanged now keeps the
+flow's stages, so ``make final-all`` after the change ran no layout stage
+(only the flow's GDS merge, which runs on every call). ``make
+check-floorplan`` passed at both levels (4,655 and 4,131 checks), and ``make
+pin-order-bad`` failed all five damaged copies: a port missing, a port listed
+twice, a bit that no port has, an edge that the floorplan does not place and
+the north groups out of order.
