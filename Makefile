@@ -225,6 +225,7 @@ check-floorplan:
 include tools/checks.mk
 include tests/checks.mk
 include tests/taps.mk
+include tests/elastic.mk
 include scripts/checks.mk
 include handoff.mk
 include ci.mk

@@ -1,0 +1,499 @@
+#!/usr/bin/env python3
+"""Elastic-buffer and alignment-buffer occupancy of the top level at +-100 ppm with 200 symbols of skew.
+
+    python3 tests/elastic/run.py run --bench BIN --out DIR [--case ppm|skew]
+    python3 tests/elastic/run.py check RESULTS.jsonl
+    python3 tests/elastic/run.py bad --bench BIN --good RESULTS.jsonl --out DIR
+"""
+import argparse
+import concurrent.futures
+import csv
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+SETTINGS = {
+    "fast": (100.0, 100.0, 100.0),
+    "slow": (-100.0, -100.0, -100.0),
+    "mixed": (100.0, -100.0, 100.0),
+    "mirror": (-100.0, 100.0, -100.0),
+}
+FRAMES = 8000
+BASE_NS = 1000.0
+SKEW_SYMBOLS = 200.0
+SEED = 1
+SIM_SECONDS = 600
+
+FIFO_DEPTH = 8
+ALIGN_DEPTH = 256
+SYMBOL_CYCLES = 4.25
+LANE_WORD_CYCLES = 1.7
+MIN_CORRECTIONS = 5
+PPM_TOLERANCE = 1.0
+CORRECTION_TOLERANCE = 2
+SKEW_TOLERANCE = 1.0
+
+# bad inputs run through the simulator: the setting they change and the plusargs that change it
+CASES = {
+    "ppm": ("fast", {"ppm1": "1000"}),
+    "skew": ("slow", {"skew_symbols": "260"}),
+}
+
+SRAM_CHATTER = re.compile(r"^\s*\d+ (Reading|Writing) ")
+TOKEN = re.compile(r"^([a-z_]+)=(-?[0-9]+(?:\.[0-9]+)?|[a-z0-9]+)$")
+
+LINE_KEYS = {
+    "setting": {"name", "pattern", "read_delay", "frames", "core_period_ns", "skew_symbols"},
+    "peer": {"lane", "ppm_core", "ppm_nominal", "delay_ns"},
+    "lane": {"lane", "rx_edges", "rx_span_ps", "payload", "skips", "groups", "net", "inserted", "removed",
+             "irregular", "rx_min", "rx_max", "core_min", "core_max", "overflows", "underflows", "unlocked",
+             "lock_drops"},
+    "align": {"source", "reads", "min", "max", "misses"},
+    "skew": {"pairs", "min_cycles", "max_cycles"},
+    "core": {"edges", "span_ps"},
+    "stat": {"lane", "lock_loss", "fifo_high"},
+}
+
+RECORD_KEYS = {
+    "setting": {"setting", "commit", "ppm", "frames", "read_delay", "pattern", "seed", "window_us", "skew_set_symbols",
+                "skew_min_symbols", "skew_max_symbols", "bench", "bench_errors", "exit", "run_seconds"},
+    "lane": {"setting", "lane", "ppm_set", "ppm_measured", "delay_ns", "rx_min", "rx_max", "core_min",
+             "core_max", "fifo_high", "fifo_depth", "rx_words", "payload", "skips", "corrections",
+             "corrections_expected", "inserted", "removed", "irregular", "overflows", "underflows",
+             "unlocked_cycles", "lock_drops", "lock_loss", "align_min", "align_max", "align_depth",
+             "align_reads", "align_misses"},
+    "local": {"setting", "align_min", "align_max", "align_depth", "align_reads", "align_misses"},
+}
+
+
+def number(text):
+    return float(text) if "." in text else int(text)
+
+
+# simulation
+
+def plusargs(setting, extra):
+    values = {f"ppm{lane}": f"{value:g}" for lane, value in enumerate(SETTINGS[setting])}
+    values.update({"base_ns": f"{BASE_NS:g}", "skew_symbols": f"{SKEW_SYMBOLS:g}", "frames": str(FRAMES)})
+    values.update(extra)
+    return (["+test=elastic", f"+seed={SEED}", f"+setting={setting}"]
+            + [f"+{name}={value}" for name, value in values.items()]
+            + ["+verilator+quiet", "+period_ns=9.412"])
+
+
+def simulate(bench, setting, extra, folder):
+    log_path = os.path.join(folder, f"{setting}.log")
+    command = ["timeout", str(SIM_SECONDS), bench] + plusargs(setting, extra)
+    start = time.monotonic()
+    dropped = 0
+    with open(log_path, "w") as log:
+        log.write(" ".join(command) + "\n")
+        process = subprocess.Popen(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in process.stdout:
+            if SRAM_CHATTER.match(line):
+                dropped += 1
+            else:
+                log.write(line)
+        status = process.wait()
+        log.write(f"{dropped} lines of the SRAM models' read and write trace left out\n")
+    return log_path, status, time.monotonic() - start, status == 124
+
+
+def parse_log(path):
+    lines = {kind: [] for kind in LINE_KEYS}
+    problems = []
+    verdict = None
+    errors = 0
+    with open(path) as log:
+        for index, line in enumerate(log, 1):
+            line = line.rstrip("\n")
+            if line in ("BENCH PASS", "BENCH FAIL"):
+                verdict = line.split()[1].lower()
+                continue
+            match = re.match(r"^(\d+) errors$", line)
+            if match:
+                errors = int(match.group(1))
+                continue
+            if not line.startswith("ELASTIC"):
+                continue
+            words = line.split()
+            if len(words) < 2 or words[1] not in LINE_KEYS:
+                problems.append(f"unparsed line {index} of {path}: {line}")
+                continue
+            fields = {}
+            for word in words[2:]:
+                token = TOKEN.match(word)
+                if not token or token.group(1) in fields:
+                    fields = None
+                    break
+                value = token.group(2)
+                fields[token.group(1)] = number(value) if re.match(r"^-?[0-9]", value) else value
+            if fields is None or set(fields) != LINE_KEYS[words[1]]:
+                problems.append(f"unparsed line {index} of {path}: {line}")
+                continue
+            lines[words[1]].append(fields)
+    return lines, verdict, errors, problems
+
+
+def commit():
+    result = subprocess.run(["git", "-C", ROOT, "describe", "--always", "--dirty", "--abbrev=7"],
+                            capture_output=True, text=True)
+    return result.stdout.strip() if result.returncode == 0 else "unknown"
+
+
+def records_of(setting, lines, verdict, errors, status, seconds):
+    want = {"setting": 1, "peer": 3, "lane": 3, "align": 4, "skew": 1, "core": 1, "stat": 3}
+    for kind, count in want.items():
+        if len(lines[kind]) != count:
+            raise ValueError(f"{len(lines[kind])} ELASTIC {kind} lines, expected {count}")
+    head = lines["setting"][0]
+    core = lines["core"][0]
+    skew = lines["skew"][0]
+    peers = {entry["lane"]: entry for entry in lines["peer"]}
+    lanes = {entry["lane"]: entry for entry in lines["lane"]}
+    stats = {entry["lane"]: entry for entry in lines["stat"]}
+    aligns = {entry["source"]: entry for entry in lines["align"]}
+    if set(peers) != {0, 1, 2} or set(lanes) != {0, 1, 2} or set(stats) != {0, 1, 2}:
+        raise ValueError("lane lines do not cover lanes 0 to 2 once each")
+    if set(aligns) != {"lane0", "lane1", "lane2", "local"}:
+        raise ValueError("alignment lines do not cover the three lanes and the local sum once each")
+    if head["name"] != setting:
+        raise ValueError(f"the run reports setting {head['name']}")
+    if core["edges"] < 2 or skew["pairs"] < 1:
+        raise ValueError("the measurement window holds no core cycles or no symbol of lane 2")
+
+    core_period = core["span_ps"] / (core["edges"] - 1)
+    records = [{
+        "record": "setting", "setting": setting, "commit": commit(), "ppm": [peers[lane]["ppm_core"] for lane in range(3)],
+        "frames": head["frames"], "read_delay": head["read_delay"], "pattern": head["pattern"], "seed": SEED,
+        "window_us": round(core["span_ps"] / 1.0e6, 3), "skew_set_symbols": head["skew_symbols"],
+        "skew_min_symbols": round(skew["min_cycles"] / SYMBOL_CYCLES, 2),
+        "skew_max_symbols": round(skew["max_cycles"] / SYMBOL_CYCLES, 2),
+        "bench": verdict or "none", "bench_errors": errors, "exit": status, "run_seconds": round(seconds, 1),
+    }]
+    for lane in range(3):
+        probe = lanes[lane]
+        if probe["rx_edges"] < 2:
+            raise ValueError(f"lane {lane} saw no rx_clk edge in the window")
+        rx_period = probe["rx_span_ps"] / (probe["rx_edges"] - 1)
+        ratio = LANE_WORD_CYCLES * core_period / rx_period
+        ppm_set = peers[lane]["ppm_core"]
+        align = aligns[f"lane{lane}"]
+        records.append({
+            "record": "lane", "setting": setting, "lane": lane, "ppm_set": ppm_set,
+            "ppm_measured": round((ratio - 1.0) * 1.0e6, 3), "delay_ns": peers[lane]["delay_ns"],
+            "rx_min": probe["rx_min"], "rx_max": probe["rx_max"], "core_min": probe["core_min"],
+            "core_max": probe["core_max"], "fifo_high": stats[lane]["fifo_high"], "fifo_depth": FIFO_DEPTH,
+            "rx_words": probe["rx_edges"], "payload": probe["payload"], "skips": probe["skips"],
+            "corrections": probe["net"],
+            "corrections_expected": round(probe["groups"] * 10 * ppm_set * 1.0e-6 / (1.0 + ppm_set * 1.0e-6), 2),
+            "inserted": probe["inserted"], "removed": probe["removed"], "irregular": probe["irregular"],
+            "overflows": probe["overflows"], "underflows": probe["underflows"],
+            "unlocked_cycles": probe["unlocked"], "lock_drops": probe["lock_drops"],
+            "lock_loss": stats[lane]["lock_loss"], "align_min": align["min"], "align_max": align["max"],
+            "align_depth": ALIGN_DEPTH, "align_reads": align["reads"], "align_misses": align["misses"],
+        })
+    local = aligns["local"]
+    records.append({
+        "record": "local", "setting": setting, "align_min": local["min"], "align_max": local["max"],
+        "align_depth": ALIGN_DEPTH, "align_reads": local["reads"], "align_misses": local["misses"],
+    })
+    return records
+
+
+# check of a results file
+
+def check(path):
+    failures = []
+    records = []
+    try:
+        with open(path) as handle:
+            text = handle.read().splitlines()
+    except OSError as error:
+        return [f"no results file {path} ({error})"]
+    for index, line in enumerate(text, 1):
+        try:
+            record = json.loads(line)
+            kind = record["record"]
+            missing = RECORD_KEYS[kind] - set(record)
+        except (ValueError, KeyError, TypeError):
+            failures.append(f"unparsed line {index} of {path}")
+            continue
+        if missing:
+            failures.append(f"unparsed line {index} of {path} (no {', '.join(sorted(missing))})")
+            continue
+        records.append(record)
+
+    for setting, ppm in SETTINGS.items():
+        heads = [r for r in records if r["record"] == "setting" and r["setting"] == setting]
+        lanes = [r for r in records if r["record"] == "lane" and r["setting"] == setting]
+        locals_ = [r for r in records if r["record"] == "local" and r["setting"] == setting]
+        if not heads:
+            failures.append(f"missing setting {setting}")
+            continue
+        if len(heads) != 1 or len(locals_) != 1 or sorted(r["lane"] for r in lanes) != [0, 1, 2]:
+            failures.append(f"setting {setting}: expected one setting line, lanes 0 to 2 and the local sum once each")
+            continue
+        failures += check_setting(setting, ppm, heads[0], lanes, locals_[0])
+    for record in records:
+        if record["setting"] not in SETTINGS:
+            failures.append(f"unknown setting {record['setting']}")
+    return failures
+
+
+def check_setting(setting, ppm, head, lanes, local):
+    failures = []
+    where = f"setting {setting}"
+    if head["bench"] != "pass" or head["exit"] != 0 or head["bench_errors"] != 0:
+        failures.append(f"{where}: the testbench ended {head['bench']} with {head['bench_errors']} errors "
+                        f"and exit {head['exit']}")
+    if [float(value) for value in head["ppm"]] != list(ppm):
+        failures.append(f"{where}: lanes set to {head['ppm']} ppm, the setting is {list(ppm)}")
+    for name in ("skew_min_symbols", "skew_max_symbols"):
+        if abs(head[name] - SKEW_SYMBOLS) > SKEW_TOLERANCE:
+            failures.append(f"{where}: lane 2 trails lane 0 by {head[name]} symbols, expected {SKEW_SYMBOLS:g} "
+                            f"+-{SKEW_TOLERANCE:g}")
+
+    for lane in sorted(lanes, key=lambda r: r["lane"]):
+        at = f"{where}, lane {lane['lane']}"
+        target = ppm[lane["lane"]]
+        if abs(lane["ppm_measured"] - target) > PPM_TOLERANCE:
+            failures.append(f"{at}: rx_clk at {lane['ppm_measured']:+.3f} ppm against core_clk, the setting "
+                            f"asks {target:+g} ppm")
+        if lane["overflows"] != 0 or lane["rx_max"] > FIFO_DEPTH or lane["core_max"] > FIFO_DEPTH:
+            failures.append(f"{at}: elastic buffer overflow ({lane['overflows']} words lost, occupancy up to "
+                            f"{max(lane['rx_max'], lane['core_max'])} of {FIFO_DEPTH})")
+        if lane["underflows"] != 0 or lane["rx_min"] < 0 or lane["core_min"] < 0:
+            failures.append(f"{at}: elastic buffer underflow ({lane['underflows']} reads of unwritten entries)")
+        if lane["unlocked_cycles"] != 0 or lane["lock_drops"] != 0 or lane["lock_loss"] != 0:
+            failures.append(f"{at}: lock lost ({lane['lock_drops']} drops, {lane['unlocked_cycles']} cycles "
+                            f"unlocked, LOCK_LOSS {lane['lock_loss']})")
+        if lane["fifo_high"] != lane["core_max"]:
+            failures.append(f"{at}: FIFO_HIGH reads {lane['fifo_high']}, the core side reached {lane['core_max']}")
+        if abs(lane["corrections"]) < MIN_CORRECTIONS:
+            failures.append(f"{at}: too few corrections ({lane['corrections']}, at least {MIN_CORRECTIONS})")
+        if (abs(lane["corrections"] - lane["corrections_expected"]) > CORRECTION_TOLERANCE
+                or lane["irregular"] != 0):
+            failures.append(f"{at}: {lane['corrections']} corrections ({lane['irregular']} irregular frames) "
+                            f"where {lane['ppm_set']:+g} ppm gives {lane['corrections_expected']}")
+        failures += check_align(at, lane, head["frames"])
+    failures += check_align(f"{where}, local sum", local, head["frames"])
+    return failures
+
+
+def check_align(at, entry, frames):
+    failures = []
+    if entry["align_min"] < 1 or entry["align_misses"] != 0:
+        failures.append(f"{at}: alignment buffer underflow (down to {entry['align_min']} symbols, "
+                        f"{entry['align_misses']} reads not summed)")
+    if entry["align_max"] > ALIGN_DEPTH:
+        failures.append(f"{at}: alignment buffer overflow ({entry['align_max']} of {ALIGN_DEPTH} symbols)")
+    if entry["align_reads"] < 4 * frames - 8:
+        failures.append(f"{at}: {entry['align_reads']} alignment reads in {frames} frames")
+    return failures
+
+
+# reports
+
+COLUMNS = ["setting", "lane", "ppm_set", "ppm_measured", "delay_ns", "rx_min", "rx_max", "core_min", "core_max",
+           "fifo_high", "fifo_depth", "rx_words", "payload", "skips", "corrections", "corrections_expected",
+           "inserted", "removed", "overflows", "underflows", "lock_drops", "align_min", "align_max", "align_depth",
+           "align_misses"]
+
+
+def rows_of(records):
+    rows = []
+    for record in records:
+        if record["record"] == "lane":
+            rows.append({name: record[name] for name in COLUMNS})
+        elif record["record"] == "local":
+            row = {name: "" for name in COLUMNS}
+            row.update({name: record[name] for name in ("setting", "align_min", "align_max", "align_depth",
+                                                        "align_misses")})
+            row["lane"] = "local"
+            rows.append(row)
+    return rows
+
+
+def write_reports(records, folder):
+    with open(os.path.join(folder, "results.jsonl"), "w") as handle:
+        for record in records:
+            handle.write(json.dumps(record) + "\n")
+    rows = rows_of(records)
+    with open(os.path.join(folder, "results.csv"), "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=COLUMNS)
+        writer.writeheader()
+        writer.writerows(rows)
+
+    heads = {r["setting"]: r for r in records if r["record"] == "setting"}
+    lines = ["Elastic buffers in words (depth 8), alignment buffers in symbols (depth 256).",
+             "The margin is the alignment entries left at the empty end and at the full end.", "",
+             f"{'setting':8} {'lane':5} {'ppm':>5} {'measured':>9} {'delay us':>8} {'rx side':>7} {'core side':>9} "
+             f"{'FIFO_HIGH':>9} {'skips':>6} {'corrections':>11} {'alignment':>9} {'margin':>7}"]
+    for row in rows:
+        if row["lane"] == "local":
+            lines.append(f"{row['setting']:8} {'local':5} {'':>5} {'':>9} {'':>8} {'':>7} {'':>9} {'':>9} {'':>6} "
+                         f"{'':>11} {row['align_min']:>4}..{row['align_max']:<3} "
+                         f"{row['align_min']:>3}/{row['align_depth'] - row['align_max']:<3}")
+            continue
+        lines.append(f"{row['setting']:8} {row['lane']:<5} {row['ppm_set']:>+5.0f} {row['ppm_measured']:>+9.3f} "
+                     f"{row['delay_ns'] / 1000.0:>8.3f} {row['rx_min']:>4}..{row['rx_max']:<1} "
+                     f"{row['core_min']:>6}..{row['core_max']:<1} {row['fifo_high']:>9} {row['skips']:>6} "
+                     f"{row['corrections']:>+11} {row['align_min']:>4}..{row['align_max']:<3} "
+                     f"{row['align_min']:>3}/{row['align_depth'] - row['align_max']:<3}")
+    lines.append("")
+    for name, head in heads.items():
+        lines.append(f"{name}: {head['frames']} frames ({head['window_us']} us), read delay {head['read_delay']}, "
+                     f"lane 2 behind lane 0 by {head['skew_min_symbols']} to {head['skew_max_symbols']} symbols, "
+                     f"bench {head['bench']}, {head['run_seconds']} s, commit {head['commit']}")
+    with open(os.path.join(folder, "results.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return "\n".join(lines)
+
+
+# commands
+
+def run(bench, folder, case):
+    os.makedirs(folder, exist_ok=True)
+    if not os.access(bench, os.X_OK):
+        print(f"FAIL elastic: no testbench binary {bench}")
+        return 1
+    extra = {setting: {} for setting in SETTINGS}
+    if case:
+        setting, arguments = CASES[case]
+        extra[setting] = arguments
+    start = time.monotonic()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
+        jobs = {setting: pool.submit(simulate, bench, setting, extra[setting], folder) for setting in SETTINGS}
+        results = {setting: job.result() for setting, job in jobs.items()}
+
+    records = []
+    failures = []
+    for setting, (log_path, status, seconds, timed_out) in results.items():
+        if timed_out:
+            failures.append(f"setting {setting}: timed out after {SIM_SECONDS} s ({log_path})")
+            continue
+        lines, verdict, errors, problems = parse_log(log_path)
+        failures += problems
+        try:
+            records += records_of(setting, lines, verdict, errors, status, seconds)
+        except ValueError as error:
+            failures.append(f"setting {setting}: {error} ({log_path})")
+        if verdict != "pass":
+            with open(log_path) as log:
+                shown = [line.rstrip() for line in log if line.startswith("ERROR")][:5]
+            for line in shown:
+                print(f"  {setting}: {line}")
+    print(write_reports(records, folder))
+    print(f"total run time {time.monotonic() - start:.1f} s")
+    failures += check(os.path.join(folder, "results.jsonl"))
+    return verdict_of("elastic", failures)
+
+
+def verdict_of(name, failures):
+    for failure in failures:
+        print(f"FAIL {name}: {failure}")
+    if failures:
+        return 1
+    print(f"PASS {name}")
+    return 0
+
+
+def damage(good, folder):
+    with open(good) as handle:
+        records = [json.loads(line) for line in handle]
+
+    def lane(record, setting, number):
+        return record["record"] == "lane" and record["setting"] == setting and record["lane"] == number
+
+    damaged = {}
+    damaged["missing"] = ([r for r in records if r["setting"] != "mixed"], "missing setting mixed")
+    lines = [json.dumps(r) for r in records]
+    lines.insert(3, "fast lane 0 rx_min=1 rx_max=3")
+    damaged["unparsed"] = (lines, "unparsed line 4")
+    overflow = [dict(r) for r in records]
+    for record in overflow:
+        if lane(record, "slow", 2):
+            record["overflows"] = 1
+            record["rx_max"] = FIFO_DEPTH + 1
+    damaged["overflow"] = (overflow, "elastic buffer overflow")
+    few = [dict(r) for r in records]
+    for record in few:
+        if lane(record, "mirror", 0):
+            record["corrections"] = -3
+    damaged["corrections"] = (few, "too few corrections")
+    late = [dict(r) for r in records]
+    for record in late:
+        if lane(record, "mixed", 2):
+            record["align_min"] = 0
+    damaged["late"] = (late, "alignment buffer underflow")
+
+    paths = {}
+    for name, (content, message) in damaged.items():
+        path = os.path.join(folder, f"{name}.jsonl")
+        with open(path, "w") as handle:
+            for item in content:
+                handle.write((item if isinstance(item, str) else json.dumps(item)) + "\n")
+        paths[name] = (path, message)
+    return paths
+
+
+def bad(bench, good, folder):
+    os.makedirs(folder, exist_ok=True)
+    if not os.path.isfile(good):
+        return verdict_of("elastic-bad", [f"no results of the good run ({good})"])
+    script = os.path.abspath(__file__)
+    cases = []
+    for name, (setting, arguments) in CASES.items():
+        message = {"ppm": "the setting asks +100 ppm", "skew": "alignment buffer underflow"}[name]
+        command = [sys.executable, script, "run", "--bench", bench, "--out", os.path.join(folder, name),
+                   "--case", name]
+        changed = " ".join(f"+{key}={value}" for key, value in arguments.items())
+        cases.append((f"{setting} with {changed}", command, message))
+    for name, (path, message) in damage(good, folder).items():
+        cases.append((f"results file, {name}", [sys.executable, script, "check", path], message))
+
+    missed = []
+    for label, command, message in cases:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+        fails = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+        if result.returncode != 0 and any(message in line for line in fails):
+            print(f"failed as expected: {label}")
+            print("  " + next(line for line in fails if message in line))
+        else:
+            print(f"NOT FAILED as expected (exit {result.returncode}): {label}")
+            for line in fails[:3]:
+                print("  " + line)
+            missed.append(f"{label} did not fail with '{message}'")
+    return verdict_of("elastic-bad", missed)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("run")
+    command.add_argument("--bench", required=True)
+    command.add_argument("--out", required=True)
+    command.add_argument("--case", choices=sorted(CASES))
+    command = commands.add_parser("check")
+    command.add_argument("results")
+    command = commands.add_parser("bad")
+    command.add_argument("--bench", required=True)
+    command.add_argument("--good", required=True)
+    command.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    if arguments.command == "run":
+        return run(os.path.abspath(arguments.bench), os.path.abspath(arguments.out), arguments.case)
+    if arguments.command == "check":
+        return verdict_of("elastic", check(arguments.results))
+    return bad(os.path.abspath(arguments.bench), os.path.abspath(arguments.good), os.path.abspath(arguments.out))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
