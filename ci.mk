@@ -48,6 +48,7 @@ ci-fourstate:
 ci-checks:
 	$(MAKE) -j 3 taps-8 taps-16 taps-20
 	$(MAKE) latency latency-bad
+	$(MAKE) elastic elastic-bad
 	$(MAKE) bench-bad
 	$(MAKE) scan-fourstate scan-fourstate-bad scan
 	$(MAKE) layout-checks layout-checks-bad
