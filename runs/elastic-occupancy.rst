@@ -1,0 +1,207 @@
+Elastic-buffer and alignment-buffer occupancy at +-100 ppm
+==========================================================
+
+Each receive lane writes its non-skip words into an elastic buffer of 8
+entries on rx_clkN, and the core side takes every word as soon as the
+synchronized write pointer shows it. The deframed partial sums then wait in
+the lane's alignment buffer, one entry per symbol in 256, until the combiner
+reads all four buffers at the read delay. This run measured both buffers on
+the RTL of ``meq_top`` with every rx_clk at +100 or -100 ppm against
+core_clk and with lane 2 trailing lane 0 by 200 symbols.
+
+Run
+---
+
+``make elastic`` at commit c7aa114, from a clean checkout with an empty
+HOME, followed by ``make elastic-bad``. The pair took 3 min 26 s on four
+threads. Building the testbench in Verilator took about 3 min 12 s, and
+the four settings ran side by side in 2.4 to 2.5 s each. The results are
+in build/elastic/results.jsonl, results.csv and results.txt.
+
+The run is ``test=elastic`` of the top-level testbench, wrapped by a probe
+(tests/elastic/elastic_tb.sv) that reads the state of the rx FIFOs and the
+alignment buffer by hierarchical reference. The taps are loaded, adaptation
+is off, the read delay is 64 frames and every output check of the bench
+stays on. The peers use the front end's frame pattern (pattern 3, seed 1),
+so the lanes differ only by their delay.
+
+=========  ========  ========  ========
+Setting    rx_clk0   rx_clk1   rx_clk2
+=========  ========  ========  ========
+fast       +100 ppm  +100 ppm  +100 ppm
+slow       -100 ppm  -100 ppm  -100 ppm
+mixed      +100 ppm  -100 ppm  +100 ppm
+mirror     -100 ppm  +100 ppm  -100 ppm
+=========  ========  ========  ========
+
+The lane delays are 1.000, 5.000 and 9.000 us, which puts lane 1 100
+symbols and lane 2 200 symbols (850 core cycles) behind lane 0. The
+measured distance between lane 0's and lane 2's write of the same symbol is
+199.53 to 200.24 symbols, because words leave the peer on rx_clk edges. The
+window opens at frame 74, after every lane has locked and LANEn_STAT has
+been cleared, and lasts 8,000 frames (1,280.0 us, 64,000 payload words per
+lane).
+
+The offsets are set against the bench's core_clk. Its period of 9.412 ns is
+25 ppm slower than 106.25 MHz, so the peers' clocks run at +75.0 and -125.0
+ppm of 62.5 MHz. The probe measures each rx_clk period over the window
+against the core_clk period, and the run fails unless that is within 1 ppm
+of the setting.
+
+Measured quantities
+-------------------
+
+=======================  ===================================================
+Quantity                 Measured as
+=======================  ===================================================
+rx side occupancy        write pointer less the synchronized read pointer,
+                         at every rx_clk edge
+core side occupancy      synchronized write pointer less the read pointer,
+                         at every core_clk edge (the figure that
+                         ``LANEn_STAT.FIFO_HIGH`` keeps)
+skip words dropped       words with skip set in the rx side's pin register
+corrections              skip words beyond two in each group of eight
+                         payload words, summed over the window
+alignment occupancy      at each read of symbol n, the source's entries from
+                         n to its newest symbol written, counting a write in
+                         the read's own cycle, which is forwarded
+=======================  ===================================================
+
+At no offset a lane carries ten words per frame, eight of payload and two
+skip words, so one correction is one rx_clk cycle gained or lost, every
+10,000 words at 100 ppm. An alignment occupancy of 256 would mean that the
+read meets the last entry before it is overwritten, and 0 or less that the
+symbol has not been written yet.
+
+Results
+-------
+
+From ``make elastic`` at commit c7aa114. Elastic-buffer figures are in
+words (depth 8), alignment-buffer figures in symbols (depth 256).
+
+=======  =====  ========  =======  =========  =========  =====  ===========  ==========
+Setting  Lane   rx_clk    rx side  core side  FIFO_HIGH  Skips  Corrections  Alignment
+=======  =====  ========  =======  =========  =========  =====  ===========  ==========
+fast     0      +99.999   1 to 3   0 to 1     1          16008  +8           226 to 227
+fast     1      +100.000  1 to 3   0 to 1     1          16008  +8           126 to 127
+fast     2      +99.999   1 to 3   0 to 1     1          16008  +8           26 to 27
+fast     local                                                               255
+slow     0      -100.000  1 to 3   0 to 1     1          15992  -8           226 to 227
+slow     1      -100.000  1 to 3   0 to 1     1          15992  -8           126 to 127
+slow     2      -100.000  1 to 3   0 to 1     1          15992  -8           26 to 27
+slow     local                                                               255
+mixed    0      +99.999   1 to 3   0 to 1     1          16008  +8           226 to 227
+mixed    1      -100.000  1 to 3   0 to 1     1          15992  -8           126 to 127
+mixed    2      +99.999   1 to 3   0 to 1     1          16008  +8           26 to 27
+mixed    local                                                               255
+mirror   0      -100.000  1 to 3   0 to 1     1          15992  -8           226 to 227
+mirror   1      +100.000  1 to 3   0 to 1     1          16008  +8           126 to 127
+mirror   2      -100.000  1 to 3   0 to 1     1          15992  -8           26 to 27
+mirror   local                                                               255
+=======  =====  ========  =======  =========  =========  =====  ===========  ==========
+
+The rx_clk column is the measured offset in ppm against core_clk. In every
+setting no word was lost to a full buffer, no read found an empty entry, no
+lane lost lock (``LANEn_STAT.LOCK_LOSS`` 0), every one of the 32,000 reads a
+setting took all four entries, and the bench's checks of the soft output
+and the transmit lanes passed. ``FIFO_HIGH`` equals the core side's largest
+occupancy in every lane. Each lane made 8 corrections, which is what 100
+ppm gives over 80,000 words.
+
+The offset changes only the number of skip words (16,008 against 15,992),
+never the occupancy, because the core side reads faster than any lane can
+write. The rx side sees up to two more words than the core side, the words
+still on their way through the pointer synchronizers.
+
+Margins
+-------
+
+The margin at the empty end is the smallest occupancy, and at the full end
+the depth less the largest occupancy.
+
+===================================  ==========  =========
+Buffer                               Empty end   Full end
+===================================  ==========  =========
+elastic buffer, rx side              1 word      5 words
+elastic buffer, core side            0 words     7 words
+alignment, lane at 1 us (lane 0)     226         29
+alignment, lane at 5 us (lane 1)     126         129
+alignment, lane at 9 us (lane 2)     26          229
+alignment, local sum                 255         1
+===================================  ==========  =========
+
+The latest lane could arrive 26 symbols (1.04 us) later before a read finds
+its entry missing, so a read delay of 64 absorbs a lane delay of up to
+about 10.0 us. The local buffer holds 255 entries at every read, one short
+of being overwritten, as the specification's order of read and write at
+delay 64 provides. A peer computes its partial sum of a symbol in the same
+frame as the block computes its own and then frames and sends it, so a
+lane's buffer never holds more entries than the local one.
+
+Bad inputs
+----------
+
+``make elastic-bad`` passed: each bad input failed with its own line.
+
+=========================================  ===================================================
+Bad input                                  Failing line
+=========================================  ===================================================
+fast, lane 1 at +1,000 ppm                 setting fast, lane 1: rx_clk at +1000.000 ppm against
+                                           core_clk, the setting asks +100 ppm
+slow, 260 symbols of skew                  setting slow, lane 2: alignment buffer underflow
+                                           (down to -34 symbols, 32000 reads not summed)
+results without the mixed setting          missing setting mixed
+results with a line of free text           unparsed line 4
+results with a word lost (slow, lane 2)    elastic buffer overflow (1 words lost, occupancy up
+                                           to 9 of 8)
+results with 3 corrections (mirror, 0)     too few corrections (-3, at least 5)
+results with an empty alignment entry      alignment buffer underflow (down to 0 symbols, 0
+(mixed, lane 2)                            reads not summed)
+=========================================  ===================================================
+
+The +1,000 ppm lane does not disturb the design: the core side still drains
+its buffer and the corrections rise to 80. Only the check of the setting's
+offset fails, so that input shows that an offset outside +-100 ppm is not
+reported as one inside. The skew of 260 symbols also fails the bench's own
+check of ``soft_valid``.
+
+Failures on the way
+-------------------
+
+The first run measured every rx_clk at 16.000 ns whatever its setting, and
+2 corrections in each lane (the 25 ppm of the bench's core_clk). A peer's
+clock takes its period from ``ppm`` only when it starts, and the bench sets
+the offsets after the clocks have started, a weakness that the record of
+the first runs of the top-level testbench already lists. The peer now has ``set_ppm``, which retimes its clock
+from the next edge, and ``test=elastic`` uses it. The other runs still set
+``ppm`` directly, so their stimulus is unchanged. All 12 runs of
+tests/run_bench.sh and the 8 broken expectations of ``make bench-bad`` pass,
+and the sign-off command's bench check passed 19 of 19 items on the changed
+testbench. With a copy of the testbench in which every peer takes its
+offset at once, all 12 runs also passed. That copy was not committed.
+
+The first ``make elastic-bad`` passed both simulated bad inputs. The
+changed value was appended after the setting's own plusarg, and the
+simulator takes the first one. The runner now replaces the value.
+
+Lane 1 at -100 ppm shows 8 groups with three skip words and 16 with one,
+where the other lanes show only 8 with one. Its group boundary falls on a
+word that, in some rx_clk phases, waits one edge behind the word before it,
+so as the phase drifts that word leaves one edge later and later returns,
+and each such pair cancels. The check counts the net corrections.
+
+Not checked
+-----------
+
+* RTL only, in two-state zero-delay simulation: not the synthesized or
+  routed netlist, and no metastability in the synchronizers.
+* Each rx_clk holds a constant frequency, with no jitter or wander, and the
+  lane delays do not change during the window.
+* One frame pattern and seed, the read delay of 64 only, and lane 0 always
+  the earliest lane.
+* No lane or core reset and no lock loss inside the window.
+* The Gray-bus skew of the same report is measured by the layout checks,
+  not by this run.
+
+runs/runs.csv has no row for this run, because its columns are those of
+the layout runs.
