@@ -53,5 +53,6 @@ ci-checks:
 	$(MAKE) scan-fourstate scan-fourstate-bad scan
 	$(MAKE) layout-checks layout-checks-bad gray-bus-bad
 	$(MAKE) check-floorplan-bad pin-order-bad
+	$(MAKE) handoff handoff-check handoff-compare handoff-compare-bad
 	$(MAKE) hidden-mcons-bad LEVEL=meq_stream
 	$(MAKE) hidden-mcons-bad LEVEL=meq_top

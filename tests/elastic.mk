@@ -26,3 +26,11 @@ elastic: $(ELASTIC_BENCH)
 # a lane at +1,000 ppm, a skew of 260 symbols and damaged copies of the results must each fail
 elastic-bad: elastic
 	python3 tests/elastic/run.py bad --bench $(ELASTIC_BENCH) --good $(ELASTIC_DIR)/results.jsonl --out $(ELASTIC_DIR)/bad
+
+# the one-page report of both crossings, from the Gray-bus check of the routed top and this run
+CROSSING_RUN ?= the build in build/
+.PHONY: crossing-report
+crossing-report: gray-bus elastic
+	python3 scripts/crossing_report.py --gray build/checks/gray/final/table.jsonl --gray-report build/checks/gray_bus_final.txt \
+	  --elastic $(ELASTIC_DIR)/results.jsonl --elastic-report $(ELASTIC_DIR)/results.txt --run "$(CROSSING_RUN)" \
+	  --out doc/crossing_report.rst
