@@ -5,6 +5,12 @@ PNR_EXE   := $(shell command -v laypnr)
 
 export OPENROAD_EXE := $(PNR_EXE)
 
+# the own timing checks run in the router's timer, which takes OpenSTA's commands
+TIMER_RUN = $(PNR_EXE) -exit -no_init
+
+# a testbench in the simulator, plusargs to follow: $(call sim_run,top,file_list,cache_folder)
+sim_run = poppy sim -f $(2) --timescale 1ns/1ps --top $(1) --seed 1 --threads 1 --cache $(3)
+
 # the repair on routed parasitics after detailed routing, sourced by flow/common/post_drt.tcl
 export ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
 
