@@ -100,7 +100,7 @@ endef
 # $(call handoff_timing,level,corner,netlist,sdc,spef,log)
 define handoff_timing
 TIMING_LEVEL=$(1) TIMING_CORNER=$(2) TIMING_LIBS="$(HANDOFF_CHECK_LIBS)" TIMING_NETLIST=$(3) TIMING_SDC=$(4) TIMING_SPEF=$(5) \
-  timeout 900 $(STA_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_timing.tcl > $(6) 2>&1
+  timeout 900 $(TIMER_RUN) -threads $(CHECK_THREADS) scripts/handoff_timing.tcl > $(6) 2>&1
 endef
 
 # a probe passes only on exit 0 with its PASS line
@@ -160,13 +160,17 @@ COMPARE_VIEWS = build/handoff/meq_top
 COMPARE_BOUND ?= 0.05
 COMPARE_RESET_BOUND ?= 4.5
 
+# The comparison runs in OpenSTA: in the router's timer the harness's port delays lost their reference
+# pin, so that no budget could be shifted.
+COMPARE_TIMER ?= sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
 # $(call compare_flat,corner,report)
 define compare_flat
 COMPARE_MODE=flat COMPARE_CORNER=$(1) COMPARE_OUT=$(2) COMPARE_LIBS="$(COMPARE_LIB_$(1)) $(SRAM_LIBS)" \
   COMPARE_TOP_NETLIST=$(FLAT_TOP_NETLIST) COMPARE_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
   COMPARE_TOP_SPEF=$(COMPARE_TOP_SPEF_$(1)) COMPARE_PARTITION_SPEF=$(COMPARE_PARTITION_SPEF_$(1)) \
   COMPARE_SDC=constraints/meq_top.func.sdc \
-  timeout 900 $(STA_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/handoff_compare.tcl > $(2).log 2>&1 \
+  timeout 900 $(COMPARE_TIMER) scripts/handoff_compare.tcl > $(2).log 2>&1 \
   || { grep -v '^Warning' $(2).log | tail -5; false; }
 endef
 
@@ -175,12 +179,12 @@ endef
 define compare_harness
 { COMPARE_MODE=harness-sdc COMPARE_CORNER=$(1) COMPARE_OUT=$(5).read.sdc COMPARE_LIBS="$(COMPARE_LIB_$(1)) $(SRAM_LIBS) $(2)" \
   COMPARE_NETLIST=$(COMPARE_DIR)/harness.v COMPARE_SDC=$(3) \
-  timeout 300 $(STA_EXE) -no_init -no_splash -exit scripts/handoff_compare.tcl > $(5).read.log 2>&1 \
+  timeout 300 $(COMPARE_TIMER) scripts/handoff_compare.tcl > $(5).read.log 2>&1 \
   || { grep -v '^Warning' $(5).read.log | tail -5; false; }; } && \
 python3 scripts/handoff_compare.py shift $(5).read.sdc $(4) $(5).sdc && \
 { COMPARE_MODE=harness COMPARE_CORNER=$(1) COMPARE_OUT=$(5) COMPARE_LIBS="$(COMPARE_LIB_$(1)) $(SRAM_LIBS) $(2)" \
   COMPARE_NETLIST=$(COMPARE_DIR)/harness.v COMPARE_SDC=$(5).sdc \
-  timeout 300 $(STA_EXE) -no_init -no_splash -exit scripts/handoff_compare.tcl > $(5).log 2>&1 \
+  timeout 300 $(COMPARE_TIMER) scripts/handoff_compare.tcl > $(5).log 2>&1 \
   || { grep -v '^Warning' $(5).log | tail -5; false; }; }
 endef
 

@@ -1,7 +1,6 @@
 # layout and timing checks of both levels
 
 LAYOUT_CHECK_DIR ?= build/checks
-STA_EXE ?= sta
 CHECK_THREADS ?= 4
 STREAM_RESULTS := build/meq_stream/results/sky130hd/meq_stream/base
 TOP_RESULTS    := build/meq_top/results/sky130hd/meq_top/base
@@ -114,7 +113,7 @@ $(FLAT_DIR)/spef/%.sha: FORCE
 FLAT_FILES = $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(sort $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) \
   $(FLAT_PARTITION_SPEF_SLOW) $(FLAT_PARTITION_SPEF_FAST))
 FLAT_SPEFS = $(sort $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) $(FLAT_PARTITION_SPEF_SLOW) $(FLAT_PARTITION_SPEF_FAST))
-FLAT_INPUTS = $(FLAT_FILES) constraints/meq_top.func.sdc scripts/flat_probe.tcl $(SRAM_LIBS)
+FLAT_INPUTS = $(FLAT_FILES) constraints/meq_top.func.sdc scripts/flat_probe.tcl tools/tools.mk $(SRAM_LIBS)
 
 # $(call flat_probe,corner,std_lib,top_spef,partition_spef)
 define flat_probe
@@ -124,7 +123,7 @@ mkdir -p $(FLAT_DIR)
 FLAT_OUT=$(FLAT_DIR)/$(1).jsonl.part FLAT_CORNER=$(1) FLAT_LIBS="$(2) $(SRAM_LIBS)" \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
   FLAT_TOP_SPEF=$(3) FLAT_PARTITION_SPEF=$(4) FLAT_SDC=constraints/meq_top.func.sdc FLAT_PATHS=$(FLAT_PATHS) \
-  timeout 1800 $(STA_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_probe.tcl > $(FLAT_DIR)/$(1).log 2>&1 \
+  timeout 1800 $(TIMER_RUN) -threads $(CHECK_THREADS) scripts/flat_probe.tcl > $(FLAT_DIR)/$(1).log 2>&1 \
   || (tail -20 $(FLAT_DIR)/$(1).log; false)
 mv $(FLAT_DIR)/$(1).jsonl.part $(FLAT_DIR)/$(1).jsonl
 endef
@@ -161,14 +160,14 @@ define gray_probe
 mkdir -p $(GRAY_DIR)
 GRAY_OUT=$@.part GRAY_CORNER=$(1) GRAY_LIBS="$(2) $(SRAM_LIBS) $(GRAY_PARTITION_LIB_$(1))" GRAY_NETLIST=$(FLAT_TOP_NETLIST) \
   GRAY_SPEF=$(3) GRAY_SDC=constraints/meq_top.func.sdc \
-  timeout 900 $(STA_EXE) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/gray_bus.tcl > $(GRAY_DIR)/$(1).log 2>&1 \
+  timeout 900 $(TIMER_RUN) -threads $(CHECK_THREADS) scripts/gray_bus.tcl > $(GRAY_DIR)/$(1).log 2>&1 \
   || (tail -20 $(GRAY_DIR)/$(1).log; false)
 mv $@.part $@
 endef
 
 $(GRAY_DIR)/inputs.sha: $(if $(filter estimated,$(FLAT_SOURCE)),,$(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) $(FLAT_TOP_NETLIST)) FORCE
 	@mkdir -p $(GRAY_DIR); $(call stamp,$@,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) \
-	  $(GRAY_PARTITION_LIB_$(SLOW_CORNER)) $(GRAY_PARTITION_LIB_$(FAST_CORNER)) constraints/meq_top.func.sdc scripts/gray_bus.tcl $(SRAM_LIBS))
+	  $(GRAY_PARTITION_LIB_$(SLOW_CORNER)) $(GRAY_PARTITION_LIB_$(FAST_CORNER)) constraints/meq_top.func.sdc scripts/gray_bus.tcl tools/tools.mk $(SRAM_LIBS))
 
 $(GRAY_DIR)/$(SLOW_CORNER).jsonl: $(GRAY_DIR)/inputs.sha
 	$(call gray_probe,$(SLOW_CORNER),$(SLOW_LIB),$(FLAT_TOP_SPEF_SLOW))

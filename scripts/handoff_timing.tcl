@@ -50,7 +50,9 @@ if { $loaded > 0 } {
   fail "$loaded loaded nets without parasitics"
 }
 
-with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
+# the timer's numbered warnings among the report's lines are left out
+with_output_to_variable report { check_setup -unconstrained_endpoints }
+set unconstrained [join [lsearch -all -inline -not -regexp [split $report "\n"] {^\[WARNING }] "\n"]
 if { [string trim $unconstrained] == "" } {
   set endpoints 0
 } elseif { ![regexp {(\d+) unconstrained endpoints?} $unconstrained -> endpoints] } {

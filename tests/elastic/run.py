@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Elastic-buffer and alignment-buffer occupancy of the top level at +-100 ppm with 200 symbols of skew.
 
-    python3 tests/elastic/run.py run --bench BIN --out DIR [--case ppm|skew]
+    python3 tests/elastic/run.py run --simulator COMMAND --out DIR [--case ppm|skew]
     python3 tests/elastic/run.py check RESULTS.jsonl
-    python3 tests/elastic/run.py bad --bench BIN --good RESULTS.jsonl --out DIR
+    python3 tests/elastic/run.py bad --simulator COMMAND --good RESULTS.jsonl --out DIR
+
+COMMAND runs the testbench with the plusargs appended; {cache} in it stands for a folder of each run's own.
 """
 import argparse
 import concurrent.futures
@@ -11,6 +13,8 @@ import csv
 import json
 import os
 import re
+import shlex
+import shutil
 import subprocess
 import sys
 import time
@@ -86,9 +90,11 @@ def plusargs(setting, extra):
             + ["+verilator+quiet", "+period_ns=9.412"])
 
 
-def simulate(bench, setting, extra, folder):
+def simulate(simulator, setting, extra, folder):
     log_path = os.path.join(folder, f"{setting}.log")
-    command = ["timeout", str(SIM_SECONDS), bench] + plusargs(setting, extra)
+    cache = os.path.join(folder, "cache", setting)
+    command = ["timeout", str(SIM_SECONDS)] + [word.replace("{cache}", cache) for word in shlex.split(simulator)]
+    command += plusargs(setting, extra)
     start = time.monotonic()
     dropped = 0
     with open(log_path, "w") as log:
@@ -358,10 +364,11 @@ def write_reports(records, folder):
 
 # commands
 
-def run(bench, folder, case):
+def run(simulator, folder, case):
     os.makedirs(folder, exist_ok=True)
-    if not os.access(bench, os.X_OK):
-        print(f"FAIL elastic: no testbench binary {bench}")
+    program = shutil.which(shlex.split(simulator)[0]) if simulator.strip() else None
+    if program is None:
+        print(f"FAIL elastic: no simulator in '{simulator}'")
         return 1
     extra = {setting: {} for setting in SETTINGS}
     if case:
@@ -369,7 +376,7 @@ def run(bench, folder, case):
         extra[setting] = arguments
     start = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
-        jobs = {setting: pool.submit(simulate, bench, setting, extra[setting], folder) for setting in SETTINGS}
+        jobs = {setting: pool.submit(simulate, simulator, setting, extra[setting], folder) for setting in SETTINGS}
         results = {setting: job.result() for setting, job in jobs.items()}
 
     records = []
@@ -443,7 +450,7 @@ def damage(good, folder):
     return paths
 
 
-def bad(bench, good, folder):
+def bad(simulator, good, folder):
     os.makedirs(folder, exist_ok=True)
     if not os.path.isfile(good):
         return verdict_of("elastic-bad", [f"no results of the good run ({good})"])
@@ -451,7 +458,7 @@ def bad(bench, good, folder):
     cases = []
     for name, (setting, arguments) in CASES.items():
         message = {"ppm": "the setting asks +100 ppm", "skew": "alignment buffer underflow"}[name]
-        command = [sys.executable, script, "run", "--bench", bench, "--out", os.path.join(folder, name),
+        command = [sys.executable, script, "run", "--simulator", simulator, "--out", os.path.join(folder, name),
                    "--case", name]
         changed = " ".join(f"+{key}={value}" for key, value in arguments.items())
         cases.append((f"{setting} with {changed}", command, message))
@@ -477,22 +484,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("run")
-    command.add_argument("--bench", required=True)
+    command.add_argument("--simulator", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--case", choices=sorted(CASES))
     command = commands.add_parser("check")
     command.add_argument("results")
     command = commands.add_parser("bad")
-    command.add_argument("--bench", required=True)
+    command.add_argument("--simulator", required=True)
     command.add_argument("--good", required=True)
     command.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     if arguments.command == "run":
-        return run(os.path.abspath(arguments.bench), os.path.abspath(arguments.out), arguments.case)
+        return run(arguments.simulator, os.path.abspath(arguments.out), arguments.case)
     if arguments.command == "check":
         return verdict_of("elastic", check(arguments.results))
-    return bad(os.path.abspath(arguments.bench), os.path.abspath(arguments.good), os.path.abspath(arguments.out))
+    return bad(arguments.simulator, os.path.abspath(arguments.good), os.path.abspath(arguments.out))
 
 
 if __name__ == "__main__":
