@@ -180,7 +180,8 @@ gray-bus: $(GRAY_FACTS)
 	  status=$$?; cat $(LAYOUT_CHECK_DIR)/gray_bus_$(FLAT_SOURCE).txt; exit $$status
 
 # the Gray-bus check is seen to fail on tightened limits, a missing bus, a missing bit, a missing corner,
-# an unparsed line, a probe that ended early and a path without parasitics
+# an unparsed line, a probe that ended early, a path without parasitics and a netlist that lacks names of
+# the parasitics
 GRAY_BAD_DIR = $(LAYOUT_CHECK_DIR)/gray_bad
 GRAY_SLOW_FACTS = $(GRAY_DIR)/$(SLOW_CORNER).jsonl
 .PHONY: gray-bus-bad
@@ -192,6 +193,12 @@ gray-bus-bad: $(GRAY_FACTS)
 	sed '5s/}$$//' $(GRAY_SLOW_FACTS) > $(GRAY_BAD_DIR)/unparsed.jsonl
 	grep -v '"kind": "end"' $(GRAY_SLOW_FACTS) > $(GRAY_BAD_DIR)/cut.jsonl
 	sed '0,/"unannotated": 0/s//"unannotated": 1/' $(GRAY_SLOW_FACTS) > $(GRAY_BAD_DIR)/bare.jsonl
+	@# the probe itself on the flow's own netlist, which lacks the antenna diodes that the parasitics name
+	GRAY_OUT=$(GRAY_BAD_DIR)/flow_netlist.jsonl GRAY_CORNER=$(SLOW_CORNER) \
+	  GRAY_LIBS="$(SLOW_LIB) $(SRAM_LIBS) $(GRAY_PARTITION_LIB_$(SLOW_CORNER))" GRAY_NETLIST=$(TOP_RESULTS)/6_final.v \
+	  GRAY_SPEF=$(FLAT_TOP_SPEF_SLOW) GRAY_SDC=constraints/meq_top.func.sdc \
+	  timeout 900 $(TIMER_RUN) -threads $(CHECK_THREADS) scripts/gray_bus.tcl > $(GRAY_BAD_DIR)/flow_netlist.log 2>&1 \
+	  || (tail -20 $(GRAY_BAD_DIR)/flow_netlist.log; false)
 	@sh scripts/expect_failure.sh gray-bus-bad $(GRAY_BAD_DIR) \
 	  "python3 scripts/gray_bus.py $(GRAY_FACTS) --max-delay 0.1 --max-skew 0.001" \
 	  "python3 scripts/gray_bus.py $(GRAY_BAD_DIR)/no_bus.jsonl $(GRAY_DIR)/$(FAST_CORNER).jsonl" \
@@ -201,7 +208,8 @@ gray-bus-bad: $(GRAY_FACTS)
 	  "python3 scripts/gray_bus.py $(GRAY_BAD_DIR)/no_figure.jsonl $(GRAY_DIR)/$(FAST_CORNER).jsonl" \
 	  "python3 scripts/gray_bus.py $(GRAY_BAD_DIR)/unparsed.jsonl $(GRAY_DIR)/$(FAST_CORNER).jsonl" \
 	  "python3 scripts/gray_bus.py $(GRAY_BAD_DIR)/cut.jsonl $(GRAY_DIR)/$(FAST_CORNER).jsonl" \
-	  "python3 scripts/gray_bus.py $(GRAY_BAD_DIR)/bare.jsonl $(GRAY_DIR)/$(FAST_CORNER).jsonl"
+	  "python3 scripts/gray_bus.py $(GRAY_BAD_DIR)/bare.jsonl $(GRAY_DIR)/$(FAST_CORNER).jsonl" \
+	  "python3 scripts/gray_bus.py $(GRAY_BAD_DIR)/flow_netlist.jsonl $(GRAY_DIR)/$(FAST_CORNER).jsonl"
 
 # cells and outline of each level's database, read afresh on every call since a run takes seconds
 # $(call level_probe,db)

@@ -87,7 +87,7 @@ foreach partition $partitions {
 }
 set unmatched 0
 foreach line [split $spef_messages "\n"] {
-  if { [string match "*not found*" $line] } {
+  if { [regexp {not found|has no (pin|node)} $line] } {
     incr unmatched
     if { $unmatched <= 10 } {
       fact kind spef_unmatched message [string trim $line]

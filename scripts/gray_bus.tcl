@@ -70,7 +70,7 @@ if { $failed } {
 }
 set unmatched 0
 foreach line [split $messages "\n"] {
-  if { [string match "*not found*" $line] } {
+  if { [regexp {not found|has no (pin|node)} $line] } {
     incr unmatched
   }
 }
