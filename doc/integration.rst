@@ -10,9 +10,12 @@ registers are those of the interface specification (Moundridge-EQ interface,
 Top-level ports), and the functions of the clocks, resets and modes those of
 the specification (Moundridge-EQ specification, Clocks, Resets and Modes).
 
-The block is not signed off. Sign-off run 10 (commit e9dcb57) gives SIGNOFF
-PASS for ``meq_stream`` and SIGNOFF OPEN for ``meq_top``, whose only open item
-is the die-area goal (see Known limits and open items).
+This is release 1.0 (commit 565ca6f). The block is not signed off: release
+run 1.0 gives SIGNOFF PASS for ``meq_stream`` and SIGNOFF OPEN for
+``meq_top``, whose only open item is the die-area goal (see Known limits and
+open items). Its layouts are those of sign-off run 10 (commit e9dcb57), built
+again from the same scripts with byte-identical results, so the figures below
+that name run 10 hold for the release.
 
 Clocks
 ------
@@ -37,20 +40,20 @@ and the paths between the two domains are timed. The rx clocks are needed only
 for their own lanes and elastic buffers, whose crossings to core_clk are
 bounded at 5 ns.
 
-The trees inside the block were measured on the flat routed layout of sign-off
-run 10 at ss (``make layout-checks``).
+The trees inside the block were measured on the flat routed layout of release
+run 1.0 at ss (``make layout-checks``).
 
 =============  ================  ==============  ====================
 Clock          Insertion         Skew            Limit (skew / ins.)
 =============  ================  ==============  ====================
-``core_clk``   3.713 ns          0.572 ns        0.6 / 4.5 ns
+``core_clk``   3.714 ns          0.567 ns        0.6 / 4.5 ns
 ``rx_clk0``    1.168 ns          0.061 ns        0.5 / 3.5 ns
-``rx_clk1``    1.321 ns          0.073 ns        0.5 / 3.5 ns
+``rx_clk1``    1.322 ns          0.072 ns        0.5 / 3.5 ns
 ``rx_clk2``    1.444 ns          0.080 ns        0.5 / 3.5 ns
 =============  ================  ==============  ====================
 
 At the registers that cross between ctl_clk and core_clk the two trees differ
-by at most 0.116 ns at ss and 0.053 ns at ff, against 0.3 ns.
+by at most 0.117 ns at ss and 0.053 ns at ff, against 0.3 ns.
 
 Resets
 ------
@@ -249,8 +252,8 @@ that run straps out to the core's west and east edges, and the partitions'
 supply pins.
 
 The specification's 3% static IR drop is shared between the levels, 1.5% for
-each, with 4 mW for each SRAM. Fed at the edges, sign-off run 10 (commit
-e9dcb57, ``make signoff``) measured 0.104% in ``meq_stream`` and 0.351% in
+each, with 4 mW for each SRAM. Fed at the edges, release run 1.0 (commit
+565ca6f, ``make signoff``) measured 0.104% in ``meq_stream`` and 0.351% in
 ``meq_top``.
 
 The abstract of ``meq_top`` obstructs met5 over its whole outline, because
@@ -394,7 +397,7 @@ Known limits and open items
   open in signoff/pending, and the block is SIGNOFF OPEN at ``meq_top``.
 - The SRAMs have typical views only, derated by 10% at the slow and fast
   corners, so every path through an SRAM is an estimate.
-- The core_clk skew over all sinks is 0.572 ns against 0.6 ns (run 10), so
+- The core_clk skew over all sinks is 0.567 ns against 0.6 ns (release run 1.0), so
   little margin is left for any change to the top's tree.
 - The timing view cannot hold the register that the port budgets count from.
   The modem top adds the reference arrivals above, which hold only for this

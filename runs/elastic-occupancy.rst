@@ -18,6 +18,11 @@ threads. Building the testbench in Verilator took about 3 min 12 s, and
 the four settings ran side by side in 2.4 to 2.5 s each. The results are
 in build/elastic/results.jsonl, results.csv and results.txt.
 
+From commit cc3875c the run goes through the project's simulator (see
+tools/README.rst) instead of a Verilator build. It compiles and runs each
+setting in about 1.2 s, so the pair takes about 5 s, and every figure of the
+table below came out the same. The release run repeated it (runs/release-1.0.rst).
+
 The run is ``test=elastic`` of the top-level testbench, wrapped by a probe
 (tests/elastic/elastic_tb.sv) that reads the state of the rx FIFOs and the
 alignment buffer by hierarchical reference. The taps are loaded, adaptation

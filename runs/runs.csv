@@ -36,3 +36,5 @@ signoff-9,2026-12-23,46d7683,meq_stream,sign-off,18,19204,+0.486,0.00,0.135,417,
 signoff-9,2026-12-23,46d7683,meq_top,sign-off,18,10568,+1.327,0.00,0.107,15321,0,188260,outline-closure.rst
 signoff-10,2026-12-23,e9dcb57,meq_stream,sign-off,18,19204,+0.486,0.00,0.135,417,0,234570,outline-closure.rst
 signoff-10,2026-12-23,e9dcb57,meq_top,sign-off,18,10568,+1.327,0.00,0.107,15321,0,188260,outline-closure.rst
+release-1.0,2026-12-23,565ca6f,meq_stream,sign-off,18,19204,+0.486,0.00,0.135,417,0,234570,release-1.0.rst
+release-1.0,2026-12-23,565ca6f,meq_top,sign-off,18,10568,+1.327,0.00,0.107,15321,0,188260,release-1.0.rst
