@@ -1,4 +1,4 @@
-# equivalence of the netlists with the RTL, and the four-state run of the top
+# equivalence of the netlists with the RTL, the four-state run of the top, and router messages that a check reads
 
 CHECK_DIR = build/checks
 
@@ -35,3 +35,8 @@ fourstate:
 
 fourstate-bad:
 	@sh tools/fourstate/run.sh bad $(CHECK_DIR)/fourstate/bad $(RTL_FILES)
+
+# the router's line for a net whose non-default rule its global route dropped, the net's name in group 1,
+# and one such line for the clock-rule check's bad input
+ROUTER_DROPPED_RULE := \[WARNING GRT-0273\] Disabled NDR \(to reduce congestion\) for net: (\S+)
+ROUTER_DROPPED_RULE_LINE := [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_core_clk
