@@ -51,7 +51,7 @@ ci-checks:
 	$(MAKE) elastic elastic-bad
 	$(MAKE) bench-bad
 	$(MAKE) scan-fourstate scan-fourstate-bad scan
-	$(MAKE) layout-checks layout-checks-bad flat-timing-bad gray-bus-bad
+	$(MAKE) layout-checks layout-checks-bad flat-timing-bad gray-bus-bad clock-rules-bad
 	$(MAKE) check-floorplan-bad pin-order-bad
 	$(MAKE) handoff handoff-check handoff-compare handoff-compare-bad
 	$(MAKE) hidden-mcons-bad LEVEL=meq_stream

@@ -52,9 +52,10 @@ define layout_check
   status=$$?; cat $(LAYOUT_CHECK_DIR)/$(2).txt; exit $$status
 endef
 
-.PHONY: layout-checks clock-tree flat-timing gray-bus gray-bus-bad hold-buffers utilization layout-checks-bad
+.PHONY: layout-checks clock-tree flat-timing gray-bus gray-bus-bad hold-buffers utilization layout-checks-bad \
+  clock-rules clock-rules-bad
 
-layout-checks: clock-tree flat-timing gray-bus hold-buffers utilization
+layout-checks: clock-tree flat-timing gray-bus hold-buffers utilization clock-rules
 
 # netlists and estimated parasitics of the latest databases
 $(LAYOUT_CHECK_DIR)/flat/estimated/meq_stream.v $(LAYOUT_CHECK_DIR)/flat/estimated/meq_stream_estimated.spef: $(ESTIMATE_STREAM_DB) scripts/export_level.tcl
@@ -235,6 +236,57 @@ hold-buffers: $(LEVEL_FACTS)
 
 utilization: $(LEVEL_FACTS)
 	$(call layout_check,utilization $(LEVEL_FACTS) --sizes build/meq_top/floorplan/sizes.json $(UTILIZATION_ARGS),utilization_$(LEVEL_STAGE))
+
+# clock nets that keep the clock tree's non-default rule through global and detailed routing, judged on the
+# final DEF and the log of every stage that routes globally
+STREAM_LOGS := build/meq_stream/logs/sky130hd/meq_stream/base
+TOP_LOGS    := build/meq_top/logs/sky130hd/meq_top/base
+CLOCK_RULE_LOGS = 5_1_grt.log 5_2_route.log 5_4_eco.log
+CLOCK_RULE = python3 scripts/clock_rule.py --dropped '$(ROUTER_DROPPED_RULE)'
+
+clock-rules:
+	@mkdir -p $(LAYOUT_CHECK_DIR); $(CLOCK_RULE) \
+	  --level meq_stream $(STREAM_RESULTS)/6_final.def $(addprefix $(STREAM_LOGS)/,$(CLOCK_RULE_LOGS)) \
+	  --level meq_top $(TOP_RESULTS)/6_final.def $(addprefix $(TOP_LOGS)/,$(CLOCK_RULE_LOGS)) \
+	  > $(LAYOUT_CHECK_DIR)/clock_rules.txt 2>&1; status=$$?; cat $(LAYOUT_CHECK_DIR)/clock_rules.txt; exit $$status
+
+# the clock-rule check passes on the partition's own files and fails on copies with one change each: a
+# dropped-rule line added to a log, a 20 um taper added to a rule net, no NONDEFAULTRULES section, no rule
+# net, a NETS section cut short, an unparsed routing line, an empty or missing DEF, a log cut before its
+# stage ended, a missing log and an empty pattern
+CLOCK_BAD_DIR = $(LAYOUT_CHECK_DIR)/clock_rules_bad
+STREAM_DEF = $(STREAM_RESULTS)/6_final.def
+STREAM_GRT_LOG = $(STREAM_LOGS)/5_1_grt.log
+# $(call clock_rule_stream,def,first_log)
+clock_rule_stream = $(CLOCK_RULE) --level meq_stream $(1) $(2) $(STREAM_LOGS)/5_2_route.log $(STREAM_LOGS)/5_4_eco.log
+
+clock-rules-bad:
+	@rm -rf $(CLOCK_BAD_DIR); mkdir -p $(CLOCK_BAD_DIR)
+	@$(call clock_rule_stream,$(STREAM_DEF),$(STREAM_GRT_LOG)) > $(CLOCK_BAD_DIR)/clean.txt 2>&1 \
+	  && tail -n 1 $(CLOCK_BAD_DIR)/clean.txt \
+	  || { cat $(CLOCK_BAD_DIR)/clean.txt; echo "FAIL clock-rules-bad: the partition's own files do not pass"; exit 1; }
+	{ cat $(STREAM_GRT_LOG); echo '$(ROUTER_DROPPED_RULE_LINE)'; } > $(CLOCK_BAD_DIR)/dropped.log
+	awk '/^    - clknet_0_core_clk /{net=1} net && /^      \+ ROUTED /{for (i = 1; i < NF; i++) if ($$i == "(") break; print; \
+	  printf "      NEW met2 TAPER ( %s %s ) ( * %d )\n", $$(i+1), $$(i+2), $$(i+2) + 20000; net=0; next} {print}' \
+	  $(STREAM_DEF) > $(CLOCK_BAD_DIR)/taper.def
+	sed '/^NONDEFAULTRULES/,/^END NONDEFAULTRULES/d' $(STREAM_DEF) > $(CLOCK_BAD_DIR)/no_rules.def
+	sed 's/ + NONDEFAULTRULE [^ ]*//' $(STREAM_DEF) > $(CLOCK_BAD_DIR)/no_rule_nets.def
+	awk '/^NETS /{nets=NR} nets && NR > nets + 100000 {exit} {print}' $(STREAM_DEF) > $(CLOCK_BAD_DIR)/cut.def
+	sed '/^    - clknet_0_core_clk /,/;$$/s/^      NEW met4 ( /      NEW met4 [ /' $(STREAM_DEF) > $(CLOCK_BAD_DIR)/unparsed.def
+	: > $(CLOCK_BAD_DIR)/empty.def
+	head -n 40 $(STREAM_GRT_LOG) > $(CLOCK_BAD_DIR)/cut.log
+	@sh scripts/expect_failure.sh clock-rules-bad $(CLOCK_BAD_DIR) \
+	  "$(call clock_rule_stream,$(STREAM_DEF),$(CLOCK_BAD_DIR)/dropped.log)" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/taper.def,$(STREAM_GRT_LOG))" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/no_rules.def,$(STREAM_GRT_LOG))" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/no_rule_nets.def,$(STREAM_GRT_LOG))" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/cut.def,$(STREAM_GRT_LOG))" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/unparsed.def,$(STREAM_GRT_LOG))" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/empty.def,$(STREAM_GRT_LOG))" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/missing.def,$(STREAM_GRT_LOG))" \
+	  "$(call clock_rule_stream,$(STREAM_DEF),$(CLOCK_BAD_DIR)/cut.log)" \
+	  "$(call clock_rule_stream,$(STREAM_DEF),$(CLOCK_BAD_DIR)/missing.log)" \
+	  "python3 scripts/clock_rule.py --dropped '' --level meq_stream $(STREAM_DEF) $(STREAM_GRT_LOG)"
 
 # every check is seen to fail on a tightened limit and on a damaged copy of its facts
 BAD_DIR = $(LAYOUT_CHECK_DIR)/bad
