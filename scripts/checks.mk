@@ -238,11 +238,18 @@ utilization: $(LEVEL_FACTS)
 	$(call layout_check,utilization $(LEVEL_FACTS) --sizes build/meq_top/floorplan/sizes.json $(UTILIZATION_ARGS),utilization_$(LEVEL_STAGE))
 
 # clock nets that keep the clock tree's non-default rule through global and detailed routing, judged on the
-# final DEF and the log of every stage that routes globally
+# final DEF and the log of every stage that routes globally. A taper run counts as pin access only near a pin
+# of its own net, so the check reads the cells', SRAMs' and partition's LEFs and the flow's macro halo. The
+# SRAMs are read as the flow read them, from its own copies, or from the kit before those are made.
 STREAM_LOGS := build/meq_stream/logs/sky130hd/meq_stream/base
 TOP_LOGS    := build/meq_top/logs/sky130hd/meq_top/base
 CLOCK_RULE_LOGS = 5_1_grt.log 5_2_route.log 5_4_eco.log
-CLOCK_RULE = python3 scripts/clock_rule.py --dropped '$(ROUTER_DROPPED_RULE)'
+CLOCK_RULE_LEFS = $(STD_LEF) $(foreach m,$(SRAMS),$(firstword $(wildcard $(MACRO_DIR)/$(m).lef) $(SRAM_DIR)/lef/$(m).lef)) \
+  build/meq_stream/abstract/meq_stream.lef
+MACRO_HALO := $(shell sed -n 's/^export MACRO_PLACE_HALO *= *//p' flow/common/config.mk)
+# $(call clock_rule,lefs)
+clock_rule = python3 scripts/clock_rule.py --dropped '$(ROUTER_DROPPED_RULE)' --lef $(1) --halo $(MACRO_HALO)
+CLOCK_RULE = $(call clock_rule,$(CLOCK_RULE_LEFS))
 
 clock-rules:
 	@mkdir -p $(LAYOUT_CHECK_DIR); $(CLOCK_RULE) \
@@ -251,9 +258,10 @@ clock-rules:
 	  > $(LAYOUT_CHECK_DIR)/clock_rules.txt 2>&1; status=$$?; cat $(LAYOUT_CHECK_DIR)/clock_rules.txt; exit $$status
 
 # the clock-rule check passes on the partition's own files and fails on copies with one change each: a
-# dropped-rule line added to a log, a 20 um taper added to a rule net, no NONDEFAULTRULES section, no rule
-# net, a NETS section cut short, an unparsed routing line, an empty or missing DEF, a log cut before its
-# stage ended, a missing log and an empty pattern
+# dropped-rule line added to a log, a 50 um taper added to a rule net, a 50 um taper segment moved to the die's
+# corner, far from the pins of its net, a rule net's cell taken out of the COMPONENTS section, no
+# NONDEFAULTRULES section, no rule net, a NETS section cut short, an unparsed routing line, an empty or
+# missing DEF, a log cut before its stage ended, a missing log, a missing cell LEF and an empty pattern
 CLOCK_BAD_DIR = $(LAYOUT_CHECK_DIR)/clock_rules_bad
 STREAM_DEF = $(STREAM_RESULTS)/6_final.def
 STREAM_GRT_LOG = $(STREAM_LOGS)/5_1_grt.log
@@ -267,8 +275,12 @@ clock-rules-bad:
 	  || { cat $(CLOCK_BAD_DIR)/clean.txt; echo "FAIL clock-rules-bad: the partition's own files do not pass"; exit 1; }
 	{ cat $(STREAM_GRT_LOG); echo '$(ROUTER_DROPPED_RULE_LINE)'; } > $(CLOCK_BAD_DIR)/dropped.log
 	awk '/^    - clknet_0_core_clk /{net=1} net && /^      \+ ROUTED /{for (i = 1; i < NF; i++) if ($$i == "(") break; print; \
-	  printf "      NEW met2 TAPER ( %s %s ) ( * %d )\n", $$(i+1), $$(i+2), $$(i+2) + 20000; net=0; next} {print}' \
+	  printf "      NEW met2 TAPER ( %s %s ) ( * %d )\n", $$(i+1), $$(i+2), $$(i+2) + 50000; net=0; next} {print}' \
 	  $(STREAM_DEF) > $(CLOCK_BAD_DIR)/taper.def
+	awk '/^    - clknet_0_core_clk /{net=1} net && !moved && $$1 == "NEW" && $$3 == "TAPER" && $$4 == "(" && $$8 == "(" && NF == 11 \
+	  {printf "      NEW %s TAPER ( 10000 10000 ) ( * 60000 )\n", $$2; moved=1; next} \
+	  /;$$/{net=0} {print}' $(STREAM_DEF) > $(CLOCK_BAD_DIR)/moved.def
+	sed 's/^    - clkbuf_0_core_clk sky130_/    - clkbuf_0_core_clk_renamed sky130_/' $(STREAM_DEF) > $(CLOCK_BAD_DIR)/no_cell.def
 	sed '/^NONDEFAULTRULES/,/^END NONDEFAULTRULES/d' $(STREAM_DEF) > $(CLOCK_BAD_DIR)/no_rules.def
 	sed 's/ + NONDEFAULTRULE [^ ]*//' $(STREAM_DEF) > $(CLOCK_BAD_DIR)/no_rule_nets.def
 	awk '/^NETS /{nets=NR} nets && NR > nets + 100000 {exit} {print}' $(STREAM_DEF) > $(CLOCK_BAD_DIR)/cut.def
@@ -278,6 +290,8 @@ clock-rules-bad:
 	@sh scripts/expect_failure.sh clock-rules-bad $(CLOCK_BAD_DIR) \
 	  "$(call clock_rule_stream,$(STREAM_DEF),$(CLOCK_BAD_DIR)/dropped.log)" \
 	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/taper.def,$(STREAM_GRT_LOG))" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/moved.def,$(STREAM_GRT_LOG))" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/no_cell.def,$(STREAM_GRT_LOG))" \
 	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/no_rules.def,$(STREAM_GRT_LOG))" \
 	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/no_rule_nets.def,$(STREAM_GRT_LOG))" \
 	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/cut.def,$(STREAM_GRT_LOG))" \
@@ -286,7 +300,8 @@ clock-rules-bad:
 	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/missing.def,$(STREAM_GRT_LOG))" \
 	  "$(call clock_rule_stream,$(STREAM_DEF),$(CLOCK_BAD_DIR)/cut.log)" \
 	  "$(call clock_rule_stream,$(STREAM_DEF),$(CLOCK_BAD_DIR)/missing.log)" \
-	  "python3 scripts/clock_rule.py --dropped '' --level meq_stream $(STREAM_DEF) $(STREAM_GRT_LOG)"
+	  "$(call clock_rule,$(CLOCK_BAD_DIR)/missing.lef $(filter-out $(STD_LEF),$(CLOCK_RULE_LEFS))) --level meq_stream $(STREAM_DEF) $(STREAM_GRT_LOG)" \
+	  "python3 scripts/clock_rule.py --dropped '' --lef $(CLOCK_RULE_LEFS) --halo $(MACRO_HALO) --level meq_stream $(STREAM_DEF) $(STREAM_GRT_LOG)"
 
 # every check is seen to fail on a tightened limit and on a damaged copy of its facts
 BAD_DIR = $(LAYOUT_CHECK_DIR)/bad
@@ -413,7 +428,8 @@ signoff:
 
 
 # a floorplan judged at global route: clock trees, Gray buses and timing on placement parasitics of the
-# routed-globally databases, hold buffers, the lengths of the Gray and SRAM nets, and a congestion map
+# routed-globally databases, hold buffers, the lengths of the Gray and SRAM nets, the nets that pass the stack
+# beside its upper SRAM, and a congestion map
 GRT_JUDGE_DIR = build/checks_grt
 GRT_JUDGE = FLAT_SOURCE=estimated LAYOUT_CHECK_DIR=$(GRT_JUDGE_DIR) LEVEL_STAGE=5_1_grt \
   ESTIMATE_STREAM_DB=$(STREAM_RESULTS)/5_1_grt.odb ESTIMATE_TOP_DB=$(TOP_RESULTS)/5_1_grt.odb
@@ -425,6 +441,10 @@ grt-judge:
 	  timeout 900 $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/wire_probe.tcl > $(GRT_JUDGE_DIR)/wires.log 2>&1 \
 	  || (tail -20 $(GRT_JUDGE_DIR)/wires.log; false)
 	python3 scripts/layout_checks.py wires $(GRT_JUDGE_DIR)/wires.jsonl | tee $(GRT_JUDGE_DIR)/wires.txt
+	PASS_DB=$(TOP_RESULTS)/5_1_grt.odb PASS_UPPER=u_align/u_align1.u_macro PASS_LOWER=u_align/u_align_local.u_macro \
+	  PASS_OUT=$(GRT_JUDGE_DIR)/pass_nets.txt timeout 900 $(PNR_EXE) -exit -no_init scripts/pass_nets.tcl \
+	  > $(GRT_JUDGE_DIR)/pass_nets.log 2>&1 || (tail -20 $(GRT_JUDGE_DIR)/pass_nets.log; false)
+	grep '^pass nets:' $(GRT_JUDGE_DIR)/pass_nets.log
 	python3 scripts/congestion_map.py build/meq_top/reports/sky130hd/meq_top/base/congestion.rpt \
 	  $(GRT_JUDGE_DIR)/level/5_1_grt/meq_top.jsonl $(GRT_JUDGE_DIR)/meq_top_congestion.png
 	grep -A10 'Final congestion report' build/meq_top/logs/sky130hd/meq_top/base/5_1_grt.log | tail -n 8

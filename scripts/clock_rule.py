@@ -4,8 +4,14 @@ import os
 import re
 import sys
 
-# a pin-access taper stays within its cell's row (2.72 um); the clean partition's longest run is 1.71 um
-TAPER_RUN_LIMIT = 2.72
+# a taper run is pin access only inside a window round a pin of its own net: a standard cell's outline
+# grown by one cell row, or a macro pin's or port's shape grown by the macro halo (--halo)
+CELL_ROW = 2.72
+
+# A net keeps its rule while no more than this share of its wire lies away from its pins at single spacing.
+# The router writes short stretches so where it changes layer or lands a via beside another net's wire; they
+# are listed, and a net routed at single spacing over a longer stretch fails.
+AWAY_SHARE = 0.02
 
 # a stage's log is whole once the flow's closing time line or the ECO's summary is written
 STAGE_END = re.compile(r"^(Elapsed time: |router violations )")
@@ -17,6 +23,13 @@ USE = re.compile(r"\+ USE\s+(\S+)")
 PORT = re.compile(r"\(\s*PIN\s+\S+\s*\)")
 VIA_NAME = re.compile(r"^[A-Za-z_][\w$.\[\]/\\-]*$")
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+# orientations that keep a master's width and height, the only ones handled
+UPRIGHT = {"N", "S", "FN", "FS"}
+PLACEMENT = {"PLACED", "FIXED", "COVER"}
+KINDS = ("cell pin", "macro pin", "port")
+
+# LEF lines that open or close a block and carry no ';'
+LEF_BLOCKS = {"MACRO", "PIN", "PORT", "OBS", "END", "UNITS", "PROPERTYDEFINITIONS"}
 
 
 class Failed(Exception):
@@ -30,11 +43,64 @@ class Net:
         self.rule = None
         self.use = None
         self.port = False
+        self.pins = []
         self.paths = []
+        self.patches = []
         self.routed = False
         self.length = 0
         self.taper = 0
         self.runs = []
+
+
+class Run:
+    def __init__(self):
+        self.length = 0
+        self.box = None
+        self.elements = set()
+
+    def what(self):
+        if "wire" in self.elements:
+            return "taper run"
+        return "taper via alone"
+
+    def add(self, x, y):
+        if self.box is None:
+            self.box = (x, y, x, y)
+        else:
+            x1, y1, x2, y2 = self.box
+            self.box = (min(x1, x), min(y1, y), max(x2, x), max(y2, y))
+
+
+class Window:
+    def __init__(self, kind, label, box):
+        self.kind = kind
+        self.label = label
+        self.box = box
+        self.span = box[2] - box[0] + box[3] - box[1]
+
+    def holds(self, box):
+        return (self.box[0] <= box[0] and self.box[1] <= box[1]
+                and box[2] <= self.box[2] and box[3] <= self.box[3])
+
+    def beyond(self, box):
+        return max(self.box[0] - box[0], self.box[1] - box[1], box[2] - self.box[2], box[3] - self.box[3], 0)
+
+
+class Master:
+    def __init__(self, name, path):
+        self.name = name
+        self.path = path
+        self.kind = None
+        self.size = None
+        self.origin = (0.0, 0.0)
+        self.pins = {}
+
+
+class Port:
+    def __init__(self, name):
+        self.name = name
+        self.net = None
+        self.parts = [{"shapes": [], "location": None, "orientation": None}]
 
 
 def count(number, noun):
@@ -45,6 +111,19 @@ def integer(word, where):
     if re.fullmatch(r"-?\d+", word):
         return int(word)
     raise Failed(f"{where}: {word!r} is not a coordinate")
+
+
+def decimal(word, where):
+    if re.fullmatch(r"-?(\d+\.?\d*|\.\d+)", word):
+        return float(word)
+    raise Failed(f"{where}: {word!r} is not a number")
+
+
+def place(box, units):
+    x1, y1, x2, y2 = (f"{value / units:.3f}" for value in box)
+    if box[:2] == box[2:]:
+        return f"({x1}, {y1}) um"
+    return f"({x1}, {y1}) to ({x2}, {y2}) um"
 
 
 def read_path(words, where):
@@ -66,6 +145,7 @@ def read_path(words, where):
     length = 0
     previous = None
     virtual = False
+    elements = set()
     while index < len(words):
         word = words[index]
         if word == "(":
@@ -83,6 +163,7 @@ def read_path(words, where):
                 if x != previous[0] and y != previous[1]:
                     raise Failed(f"{where}: a diagonal segment")
                 length += abs(x - previous[0]) + abs(y - previous[1])
+                elements.add("wire")
             previous = (x, y)
             points.append(previous)
             virtual = False
@@ -92,6 +173,7 @@ def read_path(words, where):
                 raise Failed(f"{where}: a patch is not 'RECT ( dx1 dy1 dx2 dy2 )'")
             for value in words[index + 2:index + 6]:
                 integer(value, where)
+            elements.add("patch")
             index += 7
         elif word == "MASK":
             integer(words[index + 1] if index + 1 < len(words) else "", where)
@@ -100,6 +182,7 @@ def read_path(words, where):
             virtual = True
             index += 1
         elif previous is not None and VIA_NAME.match(word):
+            elements.add("via")
             index += 1
             if index < len(words) and words[index] in ORIENTATIONS:
                 index += 1
@@ -107,7 +190,7 @@ def read_path(words, where):
             raise Failed(f"{where}: {word!r} is not parsed")
     if not points:
         raise Failed(f"{where}: no point")
-    return layer, taper, points, length
+    return layer, taper, points, length, elements
 
 
 def measure(net):
@@ -122,18 +205,37 @@ def measure(net):
 
     net.routed = bool(net.paths)
     tapers = []
-    for _, taper, points, length in net.paths:
+    for _, taper, points, length, elements in net.paths:
         net.length += length
-        if taper:
+        # the DEF marks every patch of a rule net TAPER, near a pin or not, so a patch alone is counted apart
+        if taper and elements == {"patch"}:
+            net.patches.append(points[0])
+        elif taper:
             net.taper += length
-            tapers.append((points, length))
+            tapers.append((points, length, elements))
             for point in points[1:]:
                 parent[root(point)] = root(points[0])
     runs = {}
-    for points, length in tapers:
-        key = root(points[0])
-        runs[key] = runs.get(key, 0) + length
-    net.runs = sorted(runs.values(), reverse=True)
+    for points, length, elements in tapers:
+        run = runs.setdefault(root(points[0]), Run())
+        run.length += length
+        run.elements |= elements
+        for x, y in points:
+            run.add(x, y)
+    net.runs = sorted(runs.values(), key=lambda run: -run.length)
+
+
+def connections(net, header, where):
+    words = header.split(" + ")[0].split()[2:]
+    pins = []
+    for index in range(0, len(words), 4):
+        group = words[index:index + 4]
+        if len(group) != 4 or group[0] != "(" or group[3] != ")" or "*" in group[1:3]:
+            raise Failed(f"{where}: the pins of net {net.name} are not parsed: {' '.join(group)!r}")
+        pins.append((group[1], group[2]))
+    if not pins:
+        raise Failed(f"{where}: net {net.name} has no pin")
+    return pins
 
 
 def read_rules(path, lines, declared):
@@ -201,11 +303,98 @@ def read_nets(path, lines, declared, rules):
                 raise Failed(f"{where}: net {net.name} names the rule {net.rule}, which the DEF does not define")
             if net.rule is not None:
                 measure(net)
+                net.pins = connections(net, header, where)
             net.header = []
             net.paths = []
             nets.append(net)
             net = None
     raise Failed(f"{path}: the NETS section is cut short (no END NETS)")
+
+
+def statements(path, lines, section):
+    words = []
+    start = None
+    for number, line in lines:
+        text = line.split()
+        if not text:
+            continue
+        if text[:2] == ["END", section]:
+            if words:
+                raise Failed(f"{path} line {start}: the {section} section ends inside a statement")
+            return
+        if start is None:
+            start = number
+        words.extend(text)
+        if words[-1] == ";":
+            if words[0] != "-" or len(words) < 3:
+                raise Failed(f"{path} line {start}: not the start of an entry of the {section} section")
+            yield f"{path} line {start}", words[:-1]
+            words = []
+            start = None
+    raise Failed(f"{path}: the {section} section has no end")
+
+
+def read_components(path, lines, declared):
+    components = {}
+    for where, words in statements(path, lines, "COMPONENTS"):
+        location = None
+        orientation = None
+        for index, word in enumerate(words):
+            if word in PLACEMENT and words[index - 1] == "+":
+                if words[index + 1:index + 2] != ["("] or words[index + 4:index + 5] != [")"]:
+                    raise Failed(f"{where}: the placement of {words[1]} is not parsed")
+                location = (integer(words[index + 2], where), integer(words[index + 3], where))
+                orientation = words[index + 5] if index + 5 < len(words) else None
+                if orientation not in ORIENTATIONS:
+                    raise Failed(f"{where}: {words[1]} has no orientation")
+        components[words[1]] = (words[2], location, orientation)
+    if len(components) != declared:
+        raise Failed(f"{path}: {len(components)} components read, {declared} declared")
+    return components
+
+
+def box_of(words, where):
+    if len(words) != 8 or words[0::4] != ["(", "("] or words[3::4] != [")", ")"]:
+        raise Failed(f"{where}: a shape is not '( x1 y1 ) ( x2 y2 )'")
+    x1, y1, x2, y2 = (integer(word, where) for word in (words[1], words[2], words[5], words[6]))
+    return (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+
+
+def read_ports(path, lines, declared):
+    ports = {}
+    for where, words in statements(path, lines, "PINS"):
+        port = Port(words[1])
+        index = 2
+        while index < len(words):
+            if words[index] != "+" or index + 1 >= len(words):
+                raise Failed(f"{where}: {words[index]!r} in pin {port.name} is not parsed")
+            keyword = words[index + 1]
+            index += 2
+            end = index
+            while end < len(words) and words[end] != "+":
+                end += 1
+            values = words[index:end]
+            part = port.parts[-1]
+            if keyword == "NET" and values:
+                port.net = values[0]
+            elif keyword == "PORT":
+                if part["shapes"] or part["location"]:
+                    port.parts.append({"shapes": [], "location": None, "orientation": None})
+            elif keyword == "LAYER" and values:
+                first = values.index("(") if "(" in values else len(values)
+                part["shapes"].append((values[0], box_of(values[first:], where)))
+            elif keyword in PLACEMENT:
+                if len(values) != 5 or values[0] != "(" or values[3] != ")" or values[4] not in ORIENTATIONS:
+                    raise Failed(f"{where}: the placement of pin {port.name} is not parsed")
+                part["location"] = (integer(values[1], where), integer(values[2], where))
+                part["orientation"] = values[4]
+            elif keyword in ("POLYGON", "VIA"):
+                raise Failed(f"{where}: pin {port.name} has a {keyword} shape, which the check does not handle")
+            index = end
+        ports[port.name] = port
+    if len(ports) != declared:
+        raise Failed(f"{path}: {len(ports)} pins read, {declared} declared")
+    return ports
 
 
 def read_def(path):
@@ -216,6 +405,8 @@ def read_def(path):
     design = None
     units = None
     rules = None
+    components = None
+    ports = None
     with open(path) as handle:
         lines = enumerate(handle, 1)
         for number, line in lines:
@@ -228,14 +419,197 @@ def read_def(path):
                 units = int(words[3])
             elif words[0] == "NONDEFAULTRULES":
                 rules = read_rules(path, lines, integer(words[1], f"{path} line {number}"))
+            elif words[0] == "COMPONENTS":
+                components = read_components(path, lines, integer(words[1], f"{path} line {number}"))
+            elif words[0] == "PINS":
+                ports = read_ports(path, lines, integer(words[1], f"{path} line {number}"))
             elif words[0] == "NETS":
                 if design is None or units is None:
                     raise Failed(f"{path}: no DESIGN or UNITS ahead of the NETS section")
                 if rules is None:
                     raise Failed(f"{path} has no NONDEFAULTRULES section")
+                if components is None or ports is None:
+                    raise Failed(f"{path}: no COMPONENTS or PINS section ahead of the NETS section")
                 nets = read_nets(path, lines, integer(words[1], f"{path} line {number}"), rules)
-                return design, units, rules, nets
+                return design, units, rules, nets, components, ports
     raise Failed(f"{path} has no NETS section")
+
+
+def lef_statements(path):
+    words = []
+    start = None
+    with open(path, errors="replace") as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0].split()
+            if not text:
+                continue
+            if not words and text[0] in LEF_BLOCKS and text[-1] != ";" and not text[-1].endswith(";"):
+                yield number, text
+                continue
+            if start is None:
+                start = number
+            for word in text:
+                if word.endswith(";"):
+                    if word != ";":
+                        words.append(word[:-1])
+                    yield start, words
+                    words = []
+                    start = None
+                else:
+                    words.append(word)
+    if words:
+        raise Failed(f"{path} line {start}: a statement has no closing ';'")
+
+
+def read_lef(path, masters):
+    if not os.path.isfile(path):
+        raise Failed(f"missing LEF {path}")
+    if os.path.getsize(path) == 0:
+        raise Failed(f"LEF {path} is empty")
+    master = None
+    pin = None
+    layer = None
+    block = None
+    read = 0
+    for number, words in lef_statements(path):
+        where = f"{path} line {number}"
+        keyword = words[0]
+        if master is None:
+            # a property definition also begins with MACRO, but ends in ';'
+            if keyword == "MACRO" and len(words) == 2:
+                master = Master(words[1], path)
+            continue
+        if block == "OBS":
+            if keyword == "END":
+                block = None
+        elif block == "PORT":
+            if keyword == "END":
+                block = "PIN"
+            elif keyword == "LAYER":
+                layer = words[1]
+            elif keyword in ("RECT", "POLYGON"):
+                values = words[3:] if words[1:2] == ["MASK"] else words[1:]
+                if (keyword == "RECT" and len(values) != 4) or len(values) < 4 or len(values) % 2:
+                    raise Failed(f"{where}: a {keyword} of pin {pin} of {master.name} is not parsed")
+                values = [decimal(value, where) for value in values]
+                xs = values[0::2]
+                ys = values[1::2]
+                master.pins[pin].append((layer, (min(xs), min(ys), max(xs), max(ys))))
+            elif keyword != "CLASS":
+                raise Failed(f"{where}: pin {pin} of {master.name} has a {keyword} shape, "
+                             f"which the check does not handle")
+        elif block == "PIN":
+            if keyword == "PORT":
+                block = "PORT"
+                layer = None
+            elif keyword == "END":
+                if words[1:] != [pin]:
+                    raise Failed(f"{where}: pin {pin} of {master.name} ends as {' '.join(words)!r}")
+                block = None
+        elif keyword == "PIN":
+            pin = words[1]
+            master.pins.setdefault(pin, [])
+            block = "PIN"
+        elif keyword == "OBS":
+            block = "OBS"
+        elif keyword == "CLASS":
+            master.kind = words[1]
+        elif keyword == "SIZE":
+            if len(words) != 4 or words[2] != "BY":
+                raise Failed(f"{where}: the SIZE of {master.name} is not 'SIZE width BY height'")
+            master.size = (decimal(words[1], where), decimal(words[3], where))
+        elif keyword == "ORIGIN":
+            master.origin = (decimal(words[1], where), decimal(words[2], where))
+        elif keyword == "END":
+            if words[1:] != [master.name]:
+                raise Failed(f"{where}: MACRO {master.name} ends as {' '.join(words)!r}")
+            if master.size is None or master.kind is None:
+                raise Failed(f"{where}: MACRO {master.name} has no SIZE or CLASS")
+            if master.name in masters:
+                raise Failed(f"{path} defines {master.name} again, after {masters[master.name].path}")
+            masters[master.name] = master
+            master = None
+            read += 1
+    if master is not None:
+        raise Failed(f"{path}: MACRO {master.name} has no END")
+    if not read:
+        raise Failed(f"{path} defines no MACRO")
+
+
+def pin_windows(net, units, components, ports, masters, halo):
+    row = round(CELL_ROW * units)
+    grow_x, grow_y = (round(value * units) for value in halo)
+    windows = []
+    for instance, pin in net.pins:
+        if instance == "PIN":
+            port = ports.get(pin)
+            if port is None:
+                raise Failed(f"net {net.name}: port {pin} is not in the PINS section")
+            if port.net != net.name:
+                raise Failed(f"net {net.name}: port {pin} names the net {port.net}")
+            for part in port.parts:
+                if not part["shapes"] or part["location"] is None:
+                    raise Failed(f"net {net.name}: port {pin} has a part without a shape or a placement")
+                if part["orientation"] not in UPRIGHT:
+                    raise Failed(f"net {net.name}: port {pin} stands in orientation {part['orientation']}, "
+                                 f"which the check does not handle")
+                x, y = part["location"]
+                for _, (x1, y1, x2, y2) in part["shapes"]:
+                    if part["orientation"] in ("S", "FN"):
+                        x1, x2 = -x2, -x1
+                    if part["orientation"] in ("S", "FS"):
+                        y1, y2 = -y2, -y1
+                    box = (x + x1 - grow_x, y + y1 - grow_y, x + x2 + grow_x, y + y2 + grow_y)
+                    windows.append(Window("port", pin, box))
+            continue
+
+        component = components.get(instance)
+        if component is None:
+            raise Failed(f"net {net.name}: instance {instance} is not in the COMPONENTS section")
+        name, location, orientation = component
+        master = masters.get(name)
+        if master is None:
+            raise Failed(f"net {net.name}: {instance} is a {name}, which no LEF given defines")
+        if pin not in master.pins:
+            raise Failed(f"net {net.name}: {name} has no pin {pin} ({instance}, {master.path})")
+        if location is None:
+            raise Failed(f"net {net.name}: {instance} is not placed")
+        if orientation not in UPRIGHT:
+            raise Failed(f"net {net.name}: {instance} stands in orientation {orientation}, "
+                         f"which the check does not handle")
+        if master.origin != (0.0, 0.0):
+            raise Failed(f"{master.path}: {name} has an ORIGIN other than 0 0, which the check does not handle")
+        width, height = (round(value * units) for value in master.size)
+        x, y = location
+        label = f"{instance}/{pin} ({name})"
+        if master.kind == "CORE":
+            windows.append(Window("cell pin", label, (x - row, y - row, x + width + row, y + height + row)))
+        elif master.kind == "BLOCK":
+            if not master.pins[pin]:
+                raise Failed(f"{master.path}: pin {pin} of {name} has no shape")
+            for _, shape in master.pins[pin]:
+                x1, y1, x2, y2 = (round(value * units) for value in shape)
+                if orientation in ("S", "FN"):
+                    x1, x2 = width - x2, width - x1
+                if orientation in ("S", "FS"):
+                    y1, y2 = height - y2, height - y1
+                box = (x + x1 - grow_x, y + y1 - grow_y, x + x2 + grow_x, y + y2 + grow_y)
+                windows.append(Window("macro pin", label, box))
+        else:
+            raise Failed(f"{master.path}: {name} is of CLASS {master.kind}, neither a standard cell (CORE) "
+                         f"nor a macro (BLOCK)")
+    return windows
+
+
+def judge_run(run, windows):
+    holding = [window for window in windows if window.holds(run.box)]
+    # a run longer than its window's width and height together turns back on itself, which a pin access does not
+    allowing = [window for window in holding if run.length <= window.span]
+    if allowing:
+        return min(allowing, key=lambda window: window.span), None
+    if holding:
+        return max(holding, key=lambda window: window.span), "long"
+    return min(windows, key=lambda window: window.beyond(run.box)), "outside"
 
 
 def dropped_nets(paths, pattern):
@@ -263,11 +637,10 @@ def dropped_nets(paths, pattern):
     return dropped, counts
 
 
-def judge_level(name, def_path, log_paths, pattern, failures):
-    design, units, rules, nets = read_def(def_path)
+def judge_level(name, def_path, log_paths, pattern, masters, halo, failures):
+    design, units, rules, nets, components, io_pins = read_def(def_path)
     if design != name:
         raise Failed(f"{def_path} holds {design}, not {name}")
-    limit = round(TAPER_RUN_LIMIT * units)
     for rule, layers in sorted(rules.items()):
         spacing = ", ".join(f"{layer} {width}/{space}" for layer, (width, space) in layers.items())
         print(f"  {name}: rule {rule}, width/spacing in DEF units: {spacing}")
@@ -281,19 +654,64 @@ def judge_level(name, def_path, log_paths, pattern, failures):
     total = sum(net.length for net in ruled) / units
     taper = sum(net.taper for net in ruled) / units
     tapered = [net for net in ruled if net.taper > 0]
-    longest = max(ruled, key=lambda net: net.runs[0] if net.runs else 0)
-    longest_run = longest.runs[0] / units if longest.runs else 0.0
+    runs = sum(len(net.runs) for net in ruled)
     print(f"  {name}: {len(ruled)} nets with a rule, {total:.1f} um routed, {taper:.1f} um of it as taper on "
-          f"{len(tapered)} nets, longest taper run {longest_run:.2f} um ({longest.name}); a run over "
-          f"{TAPER_RUN_LIMIT} um is a rule lost in detailed routing")
+          f"{len(tapered)} nets in {count(runs, 'run')}; a run is pin access only within {CELL_ROW} um of a cell, "
+          f"or {halo[0]:g} by {halo[1]:g} um of a macro pin or port, of its own net")
 
-    lost = sorted((net for net in ruled if net.runs and net.runs[0] > limit), key=lambda net: -net.runs[0])
-    for net in lost:
-        print(f"  {name}: {net.name} lost its rule in detailed routing: taper run {net.runs[0] / units:.2f} um, "
-              f"taper {net.taper / units:.1f} of {net.length / units:.1f} um")
-    if lost:
-        failures.append(f"{name}: {count(len(lost), 'net')} lost the rule in detailed routing "
-                        f"({sum(net.taper for net in lost) / units:.1f} um of taper)")
+    access = {kind: [] for kind in KINDS}
+    lost = []
+    patches = []
+    for net in ruled:
+        windows = pin_windows(net, units, components, io_pins, masters, halo)
+        for x, y in sorted(set(net.patches)):
+            if not any(window.holds((x, y, x, y)) for window in windows):
+                patches.append((net.name, (x, y, x, y)))
+        for run in net.runs:
+            window, reason = judge_run(run, windows)
+            if reason is None:
+                access[window.kind].append((run.length, net.name, window.label))
+            else:
+                lost.append((net, run, window, reason))
+    for kind in KINDS:
+        if access[kind]:
+            length, net_name, label = max(access[kind])
+            print(f"  {name}: pin-access taper runs at {kind}s: {len(access[kind])}, longest {length / units:.2f} um "
+                  f"({net_name} at {label})")
+        else:
+            print(f"  {name}: pin-access taper runs at {kind}s: 0")
+    print(f"  {name}: taper patches, not judged: {sum(len(net.patches) for net in ruled)}, at "
+          f"{count(len(patches), 'place')} outside every pin window")
+    for net_name, box in patches:
+        print(f"  {name}: {net_name} has a taper patch outside every pin window at {place(box, units)}")
+    for net, run, window, reason in sorted(lost, key=lambda item: (item[0].name, -item[1].length)):
+        if reason == "long":
+            detail = (f"within the window of {window.kind} {window.label}, but longer than its width and height "
+                      f"together ({window.span / units:.2f} um)")
+        else:
+            detail = (f"outside every pin window of its net (nearest {window.kind} {window.label}, "
+                      f"{window.beyond(run.box) / units:.2f} um beyond its window)")
+        print(f"  {name}: {net.name} has a taper away from its pins: {run.what()} {run.length / units:.2f} um at "
+              f"{place(run.box, units)}, {detail}")
+    away = {}
+    for net, run, _, _ in lost:
+        away[net.name] = away.get(net.name, 0) + run.length
+    routed = {net.name: net.length for net in ruled}
+    lost_nets = set()
+    for net_name, length in sorted(away.items(), key=lambda item: -item[1] / routed[item[0]]):
+        share = length / routed[net_name]
+        if share > AWAY_SHARE:
+            lost_nets.add(net_name)
+            print(f"  {name}: {net_name} lost its rule in detailed routing: {length / units:.2f} of "
+                  f"{routed[net_name] / units:.1f} um ({100 * share:.2f}%) away from its pins at single spacing, "
+                  f"over {100 * AWAY_SHARE:g}%")
+    worst = max((length / routed[net_name] for net_name, length in away.items()), default=0.0)
+    print(f"  {name}: tapers away from pins: {count(len(lost), 'run')} on {count(len(away), 'net')}, "
+          f"{sum(away.values()) / units:.2f} um, at most {100 * worst:.2f}% of a net's wire "
+          f"(a net loses its rule over {100 * AWAY_SHARE:g}%)")
+    if lost_nets:
+        failures.append(f"{name}: {count(len(lost_nets), 'net')} lost the rule in detailed routing, over "
+                        f"{100 * AWAY_SHARE:g}% of its wire away from its pins at single spacing")
 
     dropped, counts = dropped_nets(log_paths, pattern)
     known = {net.name: net for net in nets}
@@ -315,10 +733,11 @@ def judge_level(name, def_path, log_paths, pattern, failures):
     if branches:
         print(f"  {name}: tree nets above the leaves without a rule: {', '.join(net.name for net in branches)}")
 
-    either = set(dropped) | {net.name for net in lost}
-    return (f"{name} {len(ruled)} rule nets, {len(dropped)} dropped in global routing, {len(lost)} lost in detailed "
-            f"routing ({len(either)} in all), taper {taper:.1f} um, longest run {longest_run:.2f} um, "
-            f"{len(leaves)} leaf nets without a rule")
+    either = set(dropped) | lost_nets
+    pin_access = sum(len(runs) for runs in access.values())
+    return (f"{name} {len(ruled)} rule nets, {len(dropped)} dropped in global routing, {pin_access} pin-access "
+            f"taper runs, {len(lost)} taper runs away from pins, {count(len(lost_nets), 'net')} lost in detailed routing "
+            f"({count(len(either), 'net')} lost in all), taper {taper:.1f} um, {len(leaves)} leaf nets without a rule")
 
 
 def main():
@@ -327,6 +746,10 @@ def main():
                         help="regular expression of the router's line for a net whose rule it dropped, name in group 1")
     parser.add_argument("--level", nargs="+", action="append", required=True, metavar="NAME DEF LOG",
                         help="level name, its final DEF and its global-route logs")
+    parser.add_argument("--lef", nargs="+", action="extend", required=True,
+                        help="LEF files of the standard cells, the SRAMs and the partition")
+    parser.add_argument("--halo", nargs=2, type=float, required=True, metavar=("X", "Y"),
+                        help="the flow's macro halo in um, which bounds the window round a macro pin or port")
     args = parser.parse_args()
     failures = []
     summary = []
@@ -337,10 +760,13 @@ def main():
             raise Failed(f"the dropped-rule pattern is not a regular expression: {error}")
         if not args.dropped.strip() or pattern.groups != 1:
             raise Failed(f"the dropped-rule pattern must hold one group, the net's name: {args.dropped!r}")
+        masters = {}
+        for path in args.lef:
+            read_lef(path, masters)
         for level in args.level:
             if len(level) < 3:
                 raise Failed(f"--level {' '.join(level)}: a name, a DEF and at least one log are needed")
-            summary.append(judge_level(level[0], level[1], level[2:], pattern, failures))
+            summary.append(judge_level(level[0], level[1], level[2:], pattern, masters, args.halo, failures))
     except (Failed, ValueError, IndexError) as error:
         kind = "input" if isinstance(error, Failed) else type(error).__name__
         print(f"FAIL clock-rules: {kind}: {error}")
