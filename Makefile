@@ -75,8 +75,10 @@ FLOORPLAN_LAYOUT_FILES := floorplan.mk pins.tcl macros.tcl
 $(BUILD)/floorplan/inputs.sha: FORCE
 	@$(call stamp,$@,flow/floorplan.py flow/$(LEVEL)/config.mk flow/$(LEVEL)/pdn.tcl $(FLOORPLAN_HOOKS) build/meq_stream/synth/area.txt build/meq_top/synth/area.txt $(FLOORPLAN_VIEWS_$(LEVEL)) $(FLOORPLAN_PINS_$(LEVEL)))
 
-# The flow's stages are cleared only when the outline, the pins or the macro places change. The flow
-# redoes a stage whose pin or macro script is newer than its result, so an unchanged file is not copied.
+# The flow's stages are cleared only when the outline, the pins, the macro places, the level's settings,
+# its grid, a floorplan hook or the partition's views change. The flow redoes a stage whose pin or macro
+# script is newer than its result, so an unchanged file is not copied.
+FLOORPLAN_STAGE_INPUTS = flow/$(LEVEL)/config.mk flow/$(LEVEL)/pdn.tcl $(FLOORPLAN_HOOKS) $(FLOORPLAN_VIEWS_$(LEVEL))
 $(BUILD)/floorplan/floorplan.mk: $(BUILD)/floorplan/inputs.sha build/meq_stream/synth/netlist.v build/meq_top/synth/netlist.v
 	rm -rf $(BUILD)/floorplan/new
 	python3 flow/floorplan.py $(LEVEL) --out $(BUILD)/floorplan/new
@@ -84,6 +86,9 @@ $(BUILD)/floorplan/floorplan.mk: $(BUILD)/floorplan/inputs.sha build/meq_stream/
 	  if ! cmp -s $(BUILD)/floorplan/new/$$file $(BUILD)/floorplan/$$file; then cp $(BUILD)/floorplan/new/$$file $(BUILD)/floorplan/; changed=1; fi; \
 	  rm $(BUILD)/floorplan/new/$$file; done; \
 	cp $(BUILD)/floorplan/new/* $(BUILD)/floorplan/; rm -rf $(BUILD)/floorplan/new; touch $@; \
+	cat $(FLOORPLAN_STAGE_INPUTS) | sha256sum > $(BUILD)/floorplan/stage.sha.new; \
+	if ! cmp -s $(BUILD)/floorplan/stage.sha.new $(BUILD)/floorplan/stage.sha; then changed=1; fi; \
+	mv $(BUILD)/floorplan/stage.sha.new $(BUILD)/floorplan/stage.sha; \
 	if [ $$changed -eq 1 ]; then echo "floorplan of $(LEVEL) changed: its layout stages are cleared"; rm -f $(RESULTS)/2_*; \
 	else echo "floorplan of $(LEVEL) unchanged: its layout stages are kept"; fi
 

@@ -26,10 +26,10 @@ ASPECT = 1.6
 ASPECT_RANGE = (1.585, 1.615)
 PLACED_AREA_UM2 = 4.3e6
 
-# the partition's routed cells at 65% of its core beside the tap bank, its channel and its column;
+# the partition's routed cells at STREAM_UTIL of its core beside the tap bank, its channel and its column;
 # routing adds taps, tree and repair cells to the scan netlist's area (234,638 over 219,971 um2 in the
 # first full pass)
-STREAM_UTIL = 0.65
+STREAM_UTIL = 0.81
 STREAM_GROWTH = 1.067
 
 # arrangement of meq_top: "stacked" keeps the four alignment SRAMs in the north row and the history
@@ -37,8 +37,8 @@ STREAM_GROWTH = 1.067
 # row and stacks the other two alignment SRAMs between the partitions
 ARRANGEMENT = "split"
 
-# bands of meq_top, north to south
-NORTH_BAND = 100.0
+# bands of meq_top, north to south; the die's height beyond the bands' least goes to the middle band
+NORTH_BAND = 60.0
 MIDDLE_BAND = 130.0
 SRAM_GAP = 60.0
 SRAM_GRID = 6.9
@@ -57,11 +57,12 @@ MET5_OFFSET = 13.6
 # and its met5 straps line up with those of the partitions, which continue them
 TOP_MARGIN = 8 * ROW_H
 EAST_COLUMN = 40.0
-LEAST_CHANNEL = 20.0
-# the grid reaches the outer partitions only through their inner channel, and pdngen left 20 um empty
-OUTER_CHANNEL = 30.0
-# the channels beside the stack between the partitions carry its SRAMs' pins north to the middle band
-INNER_CHANNEL = 40.0
+# The nets of the stack's lower SRAM and the upper SRAM's read port (152, from scripts/pass_nets.tcl) pass
+# the upper SRAM in the two gaps beside it, on met2 and met4 at the global router's adjusted capacity
+# (pre_grt.tcl) less the met4 straps.
+PASS_NETS = 152
+PASS_TRACKS_PER_UM = 0.65 / 0.46 + 0.90 / 0.92 * (1 - 2 * 1.6 / 27.14)
+PASS_GAP = round(PASS_NETS / 2 / PASS_TRACKS_PER_UM, 1)
 STREAM_MARGIN_X = 13.8
 STREAM_MARGIN_Y = 13.6
 BANK_CHANNEL = 24.0
@@ -69,7 +70,7 @@ BANK_CHANNEL = 24.0
 
 # the top's pins by edge and group; the north groups stand over the SRAMs and logic that they feed
 PIN_ORDER = os.path.join(ROOT, "flow", "meq_top", "pin_order.cfg")
-PIN_EDGES = ("north", "west", "south")
+PIN_EDGES = ("north", "west", "east")
 NORTH_GROUPS = ["lane0", "lane1", "local", "lane2"]
 
 
@@ -211,34 +212,33 @@ def stream_density(size, core_width, core_height):
 
 
 def top_outline(size, stream_die):
-    # the least core that the arrangement's rows and bands need, then widened or heightened to 1.6:1
+    # the least core that the arrangement's rows and bands need, then heightened to the aspect limit
     stream_w, stream_h = stream_die
     align_w, align_h = size["sram"][SRAM_256]
     hist_w, hist_h = size["sram"][SRAM_512]
     # the partitions stand STREAM_MARGIN_Y below the core edge, so their straps continue the top's
     south_h = stream_h - STREAM_MARGIN_Y
     if ARRANGEMENT == "stacked":
-        need_w = 4 * stream_w + hist_w + 2 * OUTER_CHANNEL + 2 * INNER_CHANNEL
+        _, _, south_w = south_slots(TOP_MARGIN, stream_w, hist_w)
+        need_w = south_w
         need_h = south_h + MIDDLE_BAND + align_h + NORTH_BAND + SRAM_GRID
     elif ARRANGEMENT == "split":
-        south_w = 4 * stream_w + align_w + 2 * OUTER_CHANNEL + 2 * INNER_CHANNEL
+        _, _, south_w = south_slots(TOP_MARGIN, stream_w, align_w)
         north_w = 2 * align_w + 2 * hist_w + 5 * ROW_GAP
         need_w = max(south_w, north_w)
         need_h = south_h + MIDDLE_BAND + hist_h + NORTH_BAND + SRAM_GRID
     else:
         sys.exit(f"unknown arrangement {ARRANGEMENT}")
-    die_h = need_h + 2 * TOP_MARGIN
-    die_w = max(need_w + 2 * TOP_MARGIN, ASPECT_RANGE[0] * die_h)
-    if die_w / die_h > ASPECT_RANGE[1]:
-        die_h = die_w / ASPECT_RANGE[1]
-    width = math.ceil((die_w - 2 * TOP_MARGIN) / SITE_W) * SITE_W
-    height = math.ceil((die_h - 2 * TOP_MARGIN) / ROW_H) * ROW_H
+    die_w = max(need_w + 2 * TOP_MARGIN, ASPECT_RANGE[0] * (need_h + 2 * TOP_MARGIN))
+    die_h = max(need_h + 2 * TOP_MARGIN, die_w / ASPECT_RANGE[1])
+    width = math.ceil((die_w - 2 * TOP_MARGIN) / SITE_W - 1e-9) * SITE_W
+    height = math.ceil((die_h - 2 * TOP_MARGIN) / ROW_H - 1e-9) * ROW_H
     return round(width, 3), round(height, 3), round(need_w, 1), round(need_h, 1)
 
 
 def clear_of_straps(x, width, core_x):
     # A partition edge within 1.5 um of a met4 strap's centre left the strap's end too close to the
-    # partition's met4 obstruction (a spacing fault at the top). The edge is moved by whole sites until
+    # partition's met4 obstruction (a spacing fault at the top). The edge is moved east by whole sites until
     # both edges keep 3 um from the centres, which come every half pitch, VDD and VSS in turn.
     half_pitch = MET4_PITCH / 2
 
@@ -249,11 +249,32 @@ def clear_of_straps(x, width, core_x):
             gaps.append(min(phase, half_pitch - phase))
         return min(gaps)
 
+    start = math.ceil(round(x / SITE_W, 6)) * SITE_W
     for step in range(40):
-        for candidate in (x + step * SITE_W, x - step * SITE_W):
-            if clearance(candidate) >= 3.0:
-                return snap(candidate, SITE_W)
-    sys.exit(f"no place near {x} keeps a partition clear of the met4 straps")
+        candidate = start + step * SITE_W
+        if clearance(candidate) >= 3.0:
+            return snap(candidate, SITE_W)
+    sys.exit(f"no place east of {x} keeps a partition clear of the met4 straps")
+
+
+def south_slots(core_x, stream_w, stack_w):
+    # the narrowest band over the first partition's places within one strap pitch
+    slots = [south_slots_from(core_x + step * SITE_W, core_x, stream_w, stack_w) for step in range(60)]
+    return min(slots, key=lambda slot: slot[2])
+
+
+def south_slots_from(start, core_x, stream_w, stack_w):
+    # west to east: u_stream0, u_stream1, the stack, u_stream3, u_stream2. Each pair of partitions is
+    # as close as the straps allow, and the stack keeps PASS_GAP or more on each side.
+    first = clear_of_straps(start, stream_w, core_x)
+    second = clear_of_straps(first + stream_w, stream_w, core_x)
+    stack_west = second + stream_w + PASS_GAP
+    third = clear_of_straps(stack_west + stack_w + PASS_GAP, stream_w, core_x)
+    # the stack takes the middle of what the strap clearance added to its gaps
+    spare = third - (stack_west + stack_w + PASS_GAP)
+    stack_x = snap(stack_west + spare / 2, SITE_W)
+    fourth = clear_of_straps(third + stream_w, stream_w, core_x)
+    return [first, second, third, fourth], stack_x, round(fourth + stream_w - core_x, 3)
 
 
 def pin_tcl(pins, layer, edge, die, positions, pin_width, pin_depth):
@@ -424,7 +445,7 @@ def top_files(size, out, pin_order_path):
     order = pin_order(pin_order_path, ports)
     north_groups = [pins for edge, _, pins in order if edge == "north"]
     west = [pin for edge, _, pins in order if edge == "west" for pin in pins]
-    south = [pin for edge, _, pins in order if edge == "south" for pin in pins]
+    east = [pin for edge, _, pins in order if edge == "east" for pin in pins]
 
     # partitions at the core's south edge, their origin on the strap pitch, so that their met5
     # straps continue the top's
@@ -480,23 +501,13 @@ def top_files(size, out, pin_order_path):
         if first[1] > second[0]:
             sys.exit("north pin groups overlap")
     pins += pin_tcl(west, "met3", "W", die, spread(len(west), band_top, core[3] - NORTH_BAND, 4 * MET3_TRACKS[1], MET3_TRACKS), 0.3, 1.0)
+    # east pins face the middle band, which carries their nets to the partitions' north edges
+    pins += pin_tcl(east, "met3", "E", die, spread(len(east), band_top, row_bottom, 4 * MET3_TRACKS[1], MET3_TRACKS), 0.3, 1.0)
 
-    # south band: u_stream0, u_stream1, the stack, u_stream3, u_stream2
-    free = core_w - 4 * stream_die_w - stack_w
-    if free < 2 * OUTER_CHANNEL + 2 * LEAST_CHANNEL:
-        sys.exit(f"south band is {2 * OUTER_CHANNEL + 2 * LEAST_CHANNEL - free:.0f} um short of its channels")
-    inner_channel = (free - 2 * OUTER_CHANNEL) / 2 - 1.0
-    channels = [OUTER_CHANNEL, inner_channel, inner_channel, OUTER_CHANNEL]
-    x = core[0]
-    stream_x = []
-    for index in range(5):
-        if index == 2:
-            stack_x = snap(x, SITE_W)
-            x = stack_x + stack_w + channels[index]
-            continue
-        stream_x.append(snap(x, SITE_W))
-        x = stream_x[-1] + stream_die_w + channels[min(index, 3)]
-    stream_x = [clear_of_straps(x, stream_die_w, core[0]) for x in stream_x]
+    # south band: the partitions at their slots, west to east u_stream0, u_stream1, u_stream3, u_stream2
+    stream_x, stack_x, south_w = south_slots(core[0], stream_die_w, stack_w)
+    if south_w > core_w + 1e-6:
+        sys.exit(f"south band is {south_w - core_w:.1f} um wider than the core")
     stream_order = [0, 1, 3, 2]
 
     if ARRANGEMENT == "stacked":
@@ -513,14 +524,6 @@ def top_files(size, out, pin_order_path):
     stack_y = [round(upper_top - stack_h, 3), round(lower_top - stack_h, 3)]
     if stack_y[1] < core[1] or upper_top > band_top + 1e-6:
         sys.exit("the stack does not fit beside the partitions")
-
-    # test pins in the four channels of the south edge
-    ends = [stream_x[0] + stream_die_w, stream_x[1] + stream_die_w, stack_x + stack_w, stream_x[2] + stream_die_w]
-    starts = [stream_x[1], stack_x, stream_x[2], stream_x[3]]
-    share = math.ceil(len(south) / 4)
-    for index in range(4):
-        names = south[index * share:(index + 1) * share]
-        pins += pin_tcl(names, "met2", "S", die, spread(len(names), ends[index], starts[index], 2 * MET2_TRACKS[1], MET2_TRACKS), 0.28, 1.0)
 
     macros.append("# north row, in pin order")
     for master, pattern, x, height, orient in north:
@@ -543,7 +546,8 @@ def top_files(size, out, pin_order_path):
     edges = [stream_x[0], stream_x[0] + stream_die_w, stream_x[1], stream_x[1] + stream_die_w, stack_x, stack_x + stack_w,
              stream_x[2], stream_x[2] + stream_die_w, stream_x[3], stream_x[3] + stream_die_w]
     for index in range(1, len(edges) - 1, 2):
-        macros.append(f"soft_blockage {edges[index] + 5.0:.3f} {core[1]:.3f} {edges[index + 1] - 5.0:.3f} {band_top:.3f}")
+        if edges[index + 1] - edges[index] > 10.0:
+            macros.append(f"soft_blockage {edges[index] + 5.0:.3f} {core[1]:.3f} {edges[index + 1] - 5.0:.3f} {band_top:.3f}")
 
     write_common(out, die, core, pins, macros, extra={
         "arrangement": ARRANGEMENT, "north_x": north_x, "row_top": row_top, "row_bottom": row_bottom,

@@ -27,7 +27,7 @@ LEAST_CLEAR_BAND = 120.0
 # placed utilization before the clock tree: at the partition, its standard cells over its core beside
 # the tap bank, the bank's channel and its column; at the top, the standard cells of all levels over
 # the top's core less every SRAM
-UTILIZATION = {"meq_stream": (0.45, 0.66), "meq_top": (0.30, 0.60)}
+UTILIZATION = {"meq_stream": (0.45, 0.82), "meq_top": (0.30, 0.60)}
 PARTITIONS = 4
 # placed timing at the slow corner is within 5% of the period
 CORE_PERIOD = 9.412

@@ -64,12 +64,10 @@ foreach net_name {VDD VSS} {
       if { $ry1 != $ly1 || $ry2 != $ly2 || $rx1 <= $lx2 || $rx1 - $lx2 > $reach } {
         continue
       }
-      if { $left_wire == "pin" && $right_wire == "pin" } {
-        continue
-      }
       set x1 [expr {$left_wire == "pin" ? $lx2 - $overlap : $lx2}]
       set x2 [expr {$right_wire == "pin" ? $rx1 + $overlap : $rx1}]
-      set swire [expr {$left_wire == "pin" ? $right_wire : $left_wire}]
+      # two partitions side by side, too close for a strap between them, are joined directly
+      set swire [expr {$left_wire == "pin" ? ($right_wire == "pin" ? $any_wire : $right_wire) : $left_wire}]
       odb::dbSBox_create $swire $met5 $x1 $ly1 $x2 $ly2 STRIPE
       incr bridges
     }

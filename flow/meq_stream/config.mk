@@ -9,4 +9,4 @@ include $(LEVEL_DIR)/../common/config.mk
 
 # three chains, all on core_clk
 export SCAN_CHAINS = 3
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.84

@@ -25,3 +25,9 @@ export CLOCK_BALANCE_TCL = $(LEVEL_DIR)/clock_balance.tcl
 # repair keeps margins on slew and load: antenna diodes added after repair pushed long nets over the limits
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
+
+# The middle band's cells crowd the clock trees' double-spaced wires, and where they meet, the router tapered
+# those wires to single spacing over up to 25 um. A pad of two sites beside each cell in global placement,
+# one in detailed placement, spreads them over the band, which has room for it.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
