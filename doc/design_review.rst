@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time later on the same basis. Each
 finding below gives the failing case, its severity, the fix that the design
 carries or the reason for none, and the test or run that covers it. Findings
-R1 to R6 come from the first review, S1 to S5 from the second, and O1 to O4
-from the review of the corrected outline rule.
+R1 to R6 come from the first review, S1 to S5 from the second, O1 to O4
+from the review of the corrected outline rule, and A1 to A4 from the review
+of the area recovery after release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +199,49 @@ from the review of the corrected outline rule.
      - Global-route overflow and congestion maps of attempts 1 and 3, with
        the band study of attempt 3; ``make check-floorplan-bad`` (a band
        narrowed to 97 um fails it).
+   * - A1
+     - Once the south band is narrow, only the two gaps beside the stacked
+       alignment SRAMs cross it on met1 to met4, and two 20 um gaps hold
+       about 90 tracks at the global router's adjusted capacity against
+       about 112 nets that must pass the upper SRAM.
+     - high
+     - The nets were counted on the placed top (``scripts/pass_nets.tcl``):
+       152 pass the upper SRAM, all 111 signal nets of the lower one and the
+       41 of the upper one's read port. At 2.28 tracks per um of met2 and
+       met4 at the adjusted capacity less the met4 straps, each gap needs
+       33.4 um, and the strap clearance of the partitions' edges makes both
+       35.9 um.
+     - ``make grt-judge`` on the released layout: global-route overflow over
+       the real and adjusted tracks, congestion map, pass-net count
+       (runs/area-recovery.rst); detailed routing ends with no violation.
+   * - A2
+     - The 34 test nets enter on the south edge, whose channels the narrow
+       south band removes.
+     - medium
+     - The test ports face the middle band: those of partitions 0 and 1 and
+       top chains 0 and 1 on the west edge, the others on the east edge. The
+       pin order, its table in the integration notes and the floorplan
+       check's pin sides follow.
+     - Floorplan check of pin sides (``make check-floorplan``,
+       ``pin-order-bad`` in CI); scan shift through all 16 chains on the
+       routed netlists (``make scan``, ``scan-fourstate``); shift-mode
+       timing in both full sign-off runs.
+   * - A3
+     - At 120 um the middle band cannot keep the double spacing on every
+       clock net; at 130 um release 1.0 lost it on 80.
+     - medium
+     - The band is 219 um, since the height left by the aspect limit goes to
+       it. The global router keeps the rule on every clock net, and padding
+       round the trees' cells and the top's cells keeps the detailed
+       router's single-spaced wire under 2% of each net's wire away from its
+       pins (at most 1.1%).
+     - ``make clock-rules`` in the layout checks and CI, with
+       ``clock-rules-bad`` on fourteen bad inputs.
+   * - A4
+     - The review's section named the rules it keeps by finding numbers that
+       the plan's floorplan list does not carry.
+     - low
+     - The specification's Floorplan section names the rules it keeps (SRAMs
+       in R0 or MX, the clear middle band of at least 120 um) and replaces
+       the 65% rule with the measured partition limit.
+     - None needed.

@@ -386,7 +386,7 @@ of 1.58 to 1.62. The outline rule puts the standard cells of all levels after
 scan insertion at 55% of the top's core less its ten SRAMs. The floorplan
 generator (flow/floorplan.py) derives every size below from the synthesized
 areas, so the figures follow TAPS; those given are for TAPS 18 and the frozen
-RTL.
+RTL, as laid out in release 1.1.
 
 =========================================  =====================================
 Quantity                                   Value at TAPS 18
@@ -397,47 +397,65 @@ SRAMs                                      2,094,777 um2 (8 x 190,713 +
 core by the rule                           1,029,308 / 0.55 + 2,094,777 =
                                            3,966,246 um2, 2,519 x 1,575 um
 die by the rule (22 um margins)            about 2,563 x 1,618 um, 4.15 mm2
-partition core (die)                       519.8 x 1,115.2 um (547.4 x 1,142.4 um)
-top core (die)                             2,850.6 x 1,784.3 um
-                                           (2,894.3 x 1,827.8 um, 5.29 mm2)
+partition core (die)                       519.8 x 979.2 um (547.4 x 1,006.4 um)
+top core (die)                             2,762.8 x 1,694.6 um
+                                           (2,806.5 x 1,738.1 um, 4.88 mm2)
 =========================================  =====================================
 
 The rule's outline cannot hold the design. The partition's width is fixed by
 its tap bank, the column east of it and its margins (479.78 + 40 + 2 x 13.8 =
-547.4 um), and its height by holding its routed cells to about 65% of the core
-beside the bank, which gives 41 met5 pitches of core. Four partitions side by
-side with the narrowest SRAM stack between them need 2,709 um of core width
-against the rule's 2,519 um. Of three arrangements (runs/floorplan-attempts.rst)
-the split one below is the smallest that routes. Its height is the sum of the
-partition (1,129 um inside the core), the middle band (130 um), the history
-SRAMs (416.54 um) and the north band (100 um), and its width follows from the
-aspect. The die of 5,290,354 um2 misses the goal of 4,150,000 um2 by 27.5%,
-and the goal stays open. Measured on the routed levels, the cells fill 34.4%
-of the core less SRAMs from the scan netlists and 37.7% as placed.
+547.4 um). Four partitions side by side with the SRAM stack between them and
+the gaps that its nets need come to 2,762.8 um of core width against the
+rule's 2,519 um, and the height then follows from the aspect limit. The die
+of 4,877,852 um2 misses the goal of 4,150,000 um2 by 17.5%, and the goal
+stays open. Measured on the routed levels, the cells fill 39.8% of the core
+less SRAMs from the scan netlists and 43.4% as placed.
+
+The partition's core height is the least whole number of met5 pitches that
+keeps its routed cells, taken as 1.067 times the scan netlist's area, within
+81% of the core beside its bank: 36 pitches, placed at 78.2%. The partition
+alone routed without a router violation and without overflow over the real
+tracks from 38 pitches (71.0%) down to 33 (90.7%), and its global route
+failed at 32 (96.4%). Since the top's height is set by its aspect limit,
+every partition from 33 to 38 pitches gives the same die. The 36 pitches keep
+the partition some 12 points under its limit and give the rest of the height
+to the middle band (runs/area-recovery.rst).
 
 The data flow runs from the north edge southward in three bands. The north
-band (100 um) holds the lanes' elastic buffers and synchronizers under their
-pins, the deframers, framers and the sample and soft-output registers. Below
-it, the north row holds lane 0's alignment SRAM, the two history SRAMs under
-the sample pins and lane 2's alignment SRAM, 105 um apart, all mirrored so
-that port 0 faces the north band, with each top edge 0.8 um above a multiple
-of 6.9 um. The middle band (138 um) runs the full width between the north row
-and the partitions, clear of macros, and holds the combiner, the regressor's
-arbiter and the partition-port registers. The south band holds, from west to
-east, partitions 0 and 1, a stack of two alignment SRAMs, partitions 3 and 2.
-The stack (lane 1's above the local one) stands 44 um above the core edge, so
-that the 225 um above it joins the middle band. The upper SRAM is mirrored,
-and both read ports face the 60 um gap between the two. The channels beside
-the stack (61 and 63 um) carry its pins north, and the two outer channels (25
-um) carry test pins and the supply straps that reach the outer partitions.
-Each partition's edges keep 3 um from the centres of the top's met4 straps.
+band (66 um) holds the lanes' elastic buffers and synchronizers under their
+pins, the deframers, framers and the sample and soft-output registers. It is
+sized for the wires of the lane pins and of the north row's port-0 pins to
+the spaces between the SRAMs, about 84 nets at the edge of one SRAM, since
+its own cells need under 5 um of it. Below it, the north row holds lane 0's
+alignment SRAM, the two history SRAMs under the sample pins and lane 2's
+alignment SRAM, 87 um apart, all mirrored so that port 0 faces the north
+band, with each top edge 0.8 um above a multiple of 6.9 um. The middle band
+(219 um) runs the full width between the north row and the partitions, clear
+of macros, and holds the combiner, the regressor's arbiter and the
+partition-port registers. The south band holds, from west to east,
+partitions 0 and 1, a stack of two alignment SRAMs, partitions 3 and 2. The
+stack (lane 1's above the local one) stands 44 um above the core edge, so
+that the 89 um above it joins the middle band. The upper SRAM is mirrored, and
+both read ports face the 60 um gap between the two.
+
+Only the gaps beside the stack and the die margins cross the south band,
+since the partitions and the SRAMs block met1 to met4. The 152 nets of the
+lower SRAM and of the upper SRAM's read port pass the upper SRAM in those two
+gaps on met2 and met4, which give 2.28 tracks per um at the global router's
+adjusted capacity less the met4 straps, so each gap needs 33.4 um. Each
+partition's edges keep 3 um from the centres of the top's met4 straps, which
+makes the gaps 35.9 um and puts the two partitions of each pair 9.2 um apart,
+where their met5 straps are joined directly.
 
 The north pins are grouped in pin order: lane 0 over its alignment SRAM, lane
 1 over the space between that SRAM and the history pair, the sample, soft
 output and core clock pins over the space between the two history SRAMs, and
 lane 2 over its alignment SRAM. The AXI4-Lite pins are on the west edge between
-the partitions' tops and the north band, and the test pins on the south edge
-in the four channels.
+the partitions' tops and the north band. The test pins face the middle band,
+which carries their nets to the partitions' north edges: those of
+partitions 0 and 1 and of top chains 0 and 1 on the west edge below the
+AXI4-Lite pins, those of partitions 2 and 3 and of top chains 2 and 3 on the
+east edge.
 
 Each partition has all its signal pins on its north edge. Its tap bank sits
 flush with its west edge, 24 um above the core edge, with a 40 um column east
@@ -451,6 +469,14 @@ macro are dropped, because they would get no tap. The floorplan check
 (scripts/check_floorplan.py) holds every SRAM to R0 or MX, as the floorplan
 gives it, and wants a band of at least 120 um clear of macros across the top.
 
+The clock trees' upper nets carry a double-spacing rule. The cells on those
+nets get two free sites beside them once the trees are built, and the top's
+cells are padded by two sites in global placement and one in detailed
+placement, so that the router keeps the rule where the middle band's logic
+crowds the trees. The global router keeps the rule on every net, and the
+detailed router writes at most 1.1% of any net's wire away from its pins at
+single spacing, at layer changes and via landings.
+
 Power
 -----
 
@@ -460,9 +486,10 @@ The SRAMs' supply rings are reachable only from met5, so every SRAM gets met5
 straps across its ring. The partition carries met1 rails, met4 straps and
 met5 straps at the top's pitch and offset, run out to its west and east
 edges. Its supply pins are its met5 straps, and the top joins each of its own
-straps to the partition's pin on the same track; where a partition lies
-within 12 um of the core's west or east edge, its straps are run out to that
-edge. The modem top feeds the met5 straps at the core's west and east edges,
+straps to the partition's pin on the same track, and joins the straps of two
+partitions that stand within 12 um of each other directly; where a partition
+lies within 12 um of the core's west or east edge, its straps are run out to
+that edge. The modem top feeds the met5 straps at the core's west and east edges,
 and in the partitions' rows the current passes along the partitions' own
 straps. The static IR-drop limit of 3% is shared, 1.5% inside the partition
 and 1.5% at the top, with 4 mW for each SRAM. The full sign-off run feeds
