@@ -273,7 +273,7 @@ pin-order-bad:
 	sed 's/ rx_mark1 / /' flow/meq_top/pin_order.cfg > $(PIN_ORDER_BAD_DIR)/missing.cfg
 	sed 's/ tx_skip2$$/ tx_skip2 tx_skip0/' flow/meq_top/pin_order.cfg > $(PIN_ORDER_BAD_DIR)/twice.cfg
 	sed 's/samp_i\[0:9\]/samp_i[0:10]/' flow/meq_top/pin_order.cfg > $(PIN_ORDER_BAD_DIR)/unknown.cfg
-	sed 's/^south test/east test/' flow/meq_top/pin_order.cfg > $(PIN_ORDER_BAD_DIR)/edge.cfg
+	sed 's/^east scan_east/south scan_east/' flow/meq_top/pin_order.cfg > $(PIN_ORDER_BAD_DIR)/edge.cfg
 	sed 's/^north lane0/north lane9/' flow/meq_top/pin_order.cfg > $(PIN_ORDER_BAD_DIR)/groups.cfg
 	@sh scripts/expect_failure.sh pin-order-bad $(PIN_ORDER_BAD_DIR) \
 	  "$(PIN_ORDER_RUN) $(PIN_ORDER_BAD_DIR)/missing.cfg" \
