@@ -422,15 +422,16 @@ the partition some 12 points under its limit and give the rest of the height
 to the middle band (runs/area-recovery.rst).
 
 The data flow runs from the north edge southward in three bands. The north
-band (66 um) holds the lanes' elastic buffers and synchronizers under their
+band (80 um) holds the lanes' elastic buffers and synchronizers under their
 pins, the deframers, framers and the sample and soft-output registers. It is
 sized for the wires of the lane pins and of the north row's port-0 pins to
 the spaces between the SRAMs, about 84 nets at the edge of one SRAM, since
-its own cells need under 5 um of it. Below it, the north row holds lane 0's
+its own cells need under 5 um of it. At 60 um one SRAM input's wire ran out
+over the die margin, and its met4 broke the antenna rule at the SRAM's pin. Below it, the north row holds lane 0's
 alignment SRAM, the two history SRAMs under the sample pins and lane 2's
 alignment SRAM, 87 um apart, all mirrored so that port 0 faces the north
 band, with each top edge 0.8 um above a multiple of 6.9 um. The middle band
-(219 um) runs the full width between the north row and the partitions, clear
+(205 um) runs the full width between the north row and the partitions, clear
 of macros, and holds the combiner, the regressor's arbiter and the
 partition-port registers. The south band holds, from west to east,
 partitions 0 and 1, a stack of two alignment SRAMs, partitions 3 and 2. The

@@ -38,7 +38,7 @@ STREAM_GROWTH = 1.067
 ARRANGEMENT = "split"
 
 # bands of meq_top, north to south; the die's height beyond the bands' least goes to the middle band
-NORTH_BAND = 60.0
+NORTH_BAND = 80.0
 MIDDLE_BAND = 130.0
 SRAM_GAP = 60.0
 SRAM_GRID = 6.9
