@@ -230,11 +230,11 @@ of the area recovery after release 1.0.
      - At 120 um the middle band cannot keep the double spacing on every
        clock net; at 130 um release 1.0 lost it on 80.
      - medium
-     - The band is 219 um, since the height left by the aspect limit goes to
+     - The band is 205 um, since the height left by the aspect limit goes to
        it. The global router keeps the rule on every clock net, and padding
        round the trees' cells and the top's cells keeps the detailed
        router's single-spaced wire under 2% of each net's wire away from its
-       pins (at most 1.1%).
+       pins (at most 0.89%).
      - ``make clock-rules`` in the layout checks and CI, with
        ``clock-rules-bad`` on fourteen bad inputs.
    * - A4

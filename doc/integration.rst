@@ -1,8 +1,8 @@
 Moundridge-EQ integration notes
 ===============================
 
-The modem top integrates ``meq_top`` as one hard block of 2,894.32 by
-1,827.84 um. Inside it, ``meq_stream`` is placed four times
+The modem top integrates ``meq_top`` as one hard block of 2,806.46 by
+1,738.08 um. Inside it, ``meq_stream`` is placed four times
 (``g_stream[0..3].u_stream``) beside the ten SRAMs. Both levels are handed
 over as views of their routed layouts, which ``make handoff`` writes into
 build/handoff/LEVEL/ without running any layout stage again. The ports and
@@ -10,12 +10,12 @@ registers are those of the interface specification (Moundridge-EQ interface,
 Top-level ports), and the functions of the clocks, resets and modes those of
 the specification (Moundridge-EQ specification, Clocks, Resets and Modes).
 
-This is release 1.0 (commit 565ca6f). The block is not signed off: release
-run 1.0 gives SIGNOFF PASS for ``meq_stream`` and SIGNOFF OPEN for
-``meq_top``, whose only open item is the die-area goal (see Known limits and
-open items). Its layouts are those of sign-off run 10 (commit e9dcb57), built
-again from the same scripts with byte-identical results, so the figures below
-that name run 10 hold for the release.
+This is release 1.1 (commit 83dc54b, runs/release-1.1.rst). The block is not
+signed off: release run 1.1 gives SIGNOFF PASS for ``meq_stream`` and SIGNOFF
+OPEN for ``meq_top``, whose only open item is the die-area goal (see Known
+limits and open items). Release 1.0 (commit 565ca6f) had the same ports and
+pin groups on a die of 2,894.32 by 1,827.84 um with the test pins on the
+south edge.
 
 Clocks
 ------
@@ -41,19 +41,19 @@ for their own lanes and elastic buffers, whose crossings to core_clk are
 bounded at 5 ns.
 
 The trees inside the block were measured on the flat routed layout of release
-run 1.0 at ss (``make layout-checks``).
+1.1 at ss (``make layout-checks``).
 
 =============  ================  ==============  ====================
 Clock          Insertion         Skew            Limit (skew / ins.)
 =============  ================  ==============  ====================
-``core_clk``   3.714 ns          0.567 ns        0.6 / 4.5 ns
-``rx_clk0``    1.168 ns          0.061 ns        0.5 / 3.5 ns
-``rx_clk1``    1.322 ns          0.072 ns        0.5 / 3.5 ns
-``rx_clk2``    1.444 ns          0.080 ns        0.5 / 3.5 ns
+``core_clk``   3.480 ns          0.285 ns        0.6 / 4.5 ns
+``rx_clk0``    1.250 ns          0.082 ns        0.5 / 3.5 ns
+``rx_clk1``    1.183 ns          0.035 ns        0.5 / 3.5 ns
+``rx_clk2``    1.021 ns          0.058 ns        0.5 / 3.5 ns
 =============  ================  ==============  ====================
 
 At the registers that cross between ctl_clk and core_clk the two trees differ
-by at most 0.117 ns at ss and 0.053 ns at ff, against 0.3 ns.
+by at most 0.105 ns at ss and 0.053 ns at ff, against 0.3 ns.
 
 Resets
 ------
@@ -145,16 +145,16 @@ times ``meq_top`` on its timing view must count these budgets from the clock
 edge at the block's clock pin plus the arrival of the reference register.
 That is, it adds the arrival to each input delay and subtracts it from each
 output delay, the late arrival for setup and the early one for hold. The
-arrivals below were read by ``make handoff-compare`` at commit 8398279 on the
-flat routed layout of sign-off run 10, rebuilt at that commit.
+arrivals below were read by ``make handoff-compare`` in release run 1.1
+(commit 83dc54b) on the flat routed layout.
 
 ========  ======  ============================================================  ================
 Clock     Corner  Reference register                                            Early / late
 ========  ======  ============================================================  ================
-core_clk  ss      ``g_stream[0].u_stream/u_filter/part_im[0][11]$_DFF_P_``      3.001 / 3.317 ns
-core_clk  ff      ``g_stream[0].u_stream/u_update/ctx_hist[2][236]$_DFFE_PP_``  1.072 / 1.185 ns
-ctl_clk   ss      ``u_regs/drop_clear_strobe[2]$_SDFF_PP0_``                    3.249 / 3.591 ns
-ctl_clk   ff      ``u_regs/req_addr[0]$_DFFE_PP_``                              1.154 / 1.275 ns
+core_clk  ss      ``g_stream[0].u_stream/u_update/ctx_hist[0][194]$_DFFE_PP_``  3.020 / 3.338 ns
+core_clk  ff      ``g_stream[3].u_stream/u_filter/prod_ii[0][13]$_DFF_P_``      1.089 / 1.203 ns
+ctl_clk   ss      ``scan_lockup_12_1`` (lockup latch, GATE_N)                   2.988 / 3.303 ns
+ctl_clk   ff      ``scan_lockup_12_1`` (lockup latch, GATE_N)                   1.084 / 1.198 ns
 ========  ======  ============================================================  ================
 
 Pin order
@@ -162,81 +162,88 @@ Pin order
 
 flow/meq_top/pin_order.cfg holds the pin order of the PHY and the front end,
 as the project writes it. Each line names an edge, a group and its pins, west
-to east on the north and south edges and south to north on the west edge, and
+to east on the north edge and south to north on the west and east edges, and
 ``name[a:b]`` stands for the bits a to b in that order. The floorplan places
 the pins from this file alone and stops when a port is missing, listed twice
 or unknown, or when the north groups are not lane0, lane1, local and lane2
 from west to east, because each north group stands over the SRAMs and logic
-that it feeds. The east edge holds no pins.
+that it feeds. The test pins face the middle band, which carries their nets
+to the partitions' north edges: those of partitions 0 and 1 and of top chains
+0 and 1 on the west edge below the AXI4-Lite pins, the rest on the east edge.
 
 The coordinates below are the pin centres in the hand-off abstract
-(build/handoff/meq_top/meq_top.lef) of the layout of sign-off run 10, rebuilt
-and written at commit 8398279. The origin is the block's lower left corner. North pins lie
-at y 1,827.34 um on met2, 0.28 um wide, 2.76 um apart within a group. West
-pins lie at x 0.5 um on met3, 0.3 um wide, 2.72 um apart. South pins lie at y
-0.5 um on met2, 0.92 um apart, split over the four channels between the
-partitions.
+(build/handoff/meq_top/meq_top.lef) of release run 1.1, written by
+scripts/pin_table.py from that abstract and the pin order. The origin is the
+block's lower left corner. North pins lie at y 1,737.58 um on met2, 0.28 um
+wide, 2.76 um apart within a group. West and east pins lie 0.5 um inside
+their edge on met3, 0.3 um wide, 2.72 um apart.
 
-=====  =======  ========  ======================  ======================
-Edge   Group    Position  Pin or bus              Centre (um)
-=====  =======  ========  ======================  ======================
-north  lane0    1         ``rx_clk0``             x 315.79
-north  lane0    2         ``rx_rst_n0``           x 318.55
-north  lane0    3-18      ``rx_data0[0:15]``      x 321.31 to 362.71
-north  lane0    19        ``rx_mark0``            x 365.47
-north  lane0    20        ``rx_skip0``            x 368.23
-north  lane0    21-36     ``tx_data0[0:15]``      x 370.99 to 412.39
-north  lane0    37        ``tx_mark0``            x 415.15
-north  lane0    38        ``tx_skip0``            x 417.91
-north  lane1    39        ``rx_clk1``             x 608.35
-north  lane1    40        ``rx_rst_n1``           x 611.11
-north  lane1    41-56     ``rx_data1[0:15]``      x 613.87 to 655.27
-north  lane1    57        ``rx_mark1``            x 658.03
-north  lane1    58        ``rx_skip1``            x 660.79
-north  lane1    59-74     ``tx_data1[0:15]``      x 663.55 to 704.95
-north  lane1    75        ``tx_mark1``            x 707.71
-north  lane1    76        ``tx_skip1``            x 710.47
-north  local    77        ``samp_valid``          x 1,375.17
-north  local    78        ``samp_sync``           x 1,377.93
-north  local    79-88     ``samp_i[0:9]``         x 1,380.69 to 1,405.53
-north  local    89-98     ``samp_q[0:9]``         x 1,408.29 to 1,433.13
-north  local    99        ``soft_valid``          x 1,435.89
-north  local    100-113   ``soft_i[0:13]``        x 1,438.65 to 1,474.53
-north  local    114-127   ``soft_q[0:13]``        x 1,477.29 to 1,513.17
-north  local    128       ``core_clk``            x 1,515.93
-north  local    129       ``core_rst_n``          x 1,518.69
-north  lane2    130       ``rx_clk2``             x 2,476.41
-north  lane2    131       ``rx_rst_n2``           x 2,479.17
-north  lane2    132-147   ``rx_data2[0:15]``      x 2,481.93 to 2,523.33
-north  lane2    148       ``rx_mark2``            x 2,526.09
-north  lane2    149       ``rx_skip2``            x 2,528.85
-north  lane2    150-165   ``tx_data2[0:15]``      x 2,531.61 to 2,573.01
-north  lane2    166       ``tx_mark2``            x 2,575.77
-north  lane2    167       ``tx_skip2``            x 2,578.53
-west   control  1         ``ctl_clk``             y 1,271.94
-west   control  2         ``ctl_rst_n``           y 1,274.66
-west   control  3-18      ``s_axi_awaddr[0:15]``  y 1,277.38 to 1,318.18
-west   control  19        ``s_axi_awvalid``       y 1,320.90
-west   control  20        ``s_axi_awready``       y 1,323.62
-west   control  21-52     ``s_axi_wdata[0:31]``   y 1,326.34 to 1,410.66
-west   control  53-56     ``s_axi_wstrb[0:3]``    y 1,413.38 to 1,421.54
-west   control  57        ``s_axi_wvalid``        y 1,424.26
-west   control  58        ``s_axi_wready``        y 1,426.98
-west   control  59-60     ``s_axi_bresp[0:1]``    y 1,429.70 to 1,432.42
-west   control  61        ``s_axi_bvalid``        y 1,435.14
-west   control  62        ``s_axi_bready``        y 1,437.86
-west   control  63-78     ``s_axi_araddr[0:15]``  y 1,440.58 to 1,481.38
-west   control  79        ``s_axi_arvalid``       y 1,484.10
-west   control  80        ``s_axi_arready``       y 1,486.82
-west   control  81-112    ``s_axi_rdata[0:31]``   y 1,489.54 to 1,573.86
-west   control  113-114   ``s_axi_rresp[0:1]``    y 1,576.58 to 1,579.30
-west   control  115       ``s_axi_rvalid``        y 1,582.02
-west   control  116       ``s_axi_rready``        y 1,584.74
-south  test     1         ``test_mode``           x 581.21
-south  test     2         ``scan_en``             x 582.13
-south  test     3-18      ``scan_in[0:15]``       x 583.05 to 1,179.21
-south  test     19-34     ``scan_out[0:15]``      x 1,713.27 to 2,310.81
-=====  =======  ========  ======================  ======================
+=====  =========  ========  ======================  ======================
+Edge   Group      Position  Pin or bus              Centre (um)
+=====  =========  ========  ======================  ======================
+north  lane0      1         ``rx_clk0``             x 297.85
+north  lane0      2         ``rx_rst_n0``           x 300.61
+north  lane0      3-18      ``rx_data0[0:15]``      x 303.37 to 344.77
+north  lane0      19        ``rx_mark0``            x 347.53
+north  lane0      20        ``rx_skip0``            x 350.29
+north  lane0      21-36     ``tx_data0[0:15]``      x 353.05 to 394.45
+north  lane0      37        ``tx_mark0``            x 397.21
+north  lane0      38        ``tx_skip0``            x 399.97
+north  lane1      1         ``rx_clk1``             x 581.67
+north  lane1      2         ``rx_rst_n1``           x 584.43
+north  lane1      3-18      ``rx_data1[0:15]``      x 587.19 to 628.59
+north  lane1      19        ``rx_mark1``            x 631.35
+north  lane1      20        ``rx_skip1``            x 634.11
+north  lane1      21-36     ``tx_data1[0:15]``      x 636.87 to 678.27
+north  lane1      37        ``tx_mark1``            x 681.03
+north  lane1      38        ``tx_skip1``            x 683.79
+north  local      1         ``samp_valid``          x 1,331.47
+north  local      2         ``samp_sync``           x 1,334.23
+north  local      3-12      ``samp_i[0:9]``         x 1,336.99 to 1,361.83
+north  local      13-22     ``samp_q[0:9]``         x 1,364.59 to 1,389.43
+north  local      23        ``soft_valid``          x 1,392.19
+north  local      24-37     ``soft_i[0:13]``        x 1,394.95 to 1,430.83
+north  local      38-51     ``soft_q[0:13]``        x 1,433.59 to 1,469.47
+north  local      52        ``core_clk``            x 1,472.23
+north  local      53        ``core_rst_n``          x 1,474.99
+north  lane2      1         ``rx_clk2``             x 2,406.03
+north  lane2      2         ``rx_rst_n2``           x 2,408.79
+north  lane2      3-18      ``rx_data2[0:15]``      x 2,411.55 to 2,452.95
+north  lane2      19        ``rx_mark2``            x 2,455.71
+north  lane2      20        ``rx_skip2``            x 2,458.47
+north  lane2      21-36     ``tx_data2[0:15]``      x 2,461.23 to 2,502.63
+north  lane2      37        ``tx_mark2``            x 2,505.39
+north  lane2      38        ``tx_skip2``            x 2,508.15
+west   scan_west  1         ``test_mode``           y 1,144.78
+west   scan_west  2         ``scan_en``             y 1,147.50
+west   scan_west  3-8       ``scan_in[0:5]``        y 1,150.22 to 1,163.82
+west   scan_west  9-14      ``scan_out[0:5]``       y 1,166.54 to 1,180.14
+west   scan_west  15-16     ``scan_in[12:13]``      y 1,182.86 to 1,185.58
+west   scan_west  17-18     ``scan_out[12:13]``     y 1,188.30 to 1,191.02
+west   control    1         ``ctl_clk``             y 1,193.74
+west   control    2         ``ctl_rst_n``           y 1,196.46
+west   control    3-18      ``s_axi_awaddr[0:15]``  y 1,199.18 to 1,239.98
+west   control    19        ``s_axi_awvalid``       y 1,242.70
+west   control    20        ``s_axi_awready``       y 1,245.42
+west   control    21-52     ``s_axi_wdata[0:31]``   y 1,248.14 to 1,332.46
+west   control    53-56     ``s_axi_wstrb[0:3]``    y 1,335.18 to 1,343.34
+west   control    57        ``s_axi_wvalid``        y 1,346.06
+west   control    58        ``s_axi_wready``        y 1,348.78
+west   control    59-60     ``s_axi_bresp[0:1]``    y 1,351.50 to 1,354.22
+west   control    61        ``s_axi_bvalid``        y 1,356.94
+west   control    62        ``s_axi_bready``        y 1,359.66
+west   control    63-78     ``s_axi_araddr[0:15]``  y 1,362.38 to 1,403.18
+west   control    79        ``s_axi_arvalid``       y 1,405.90
+west   control    80        ``s_axi_arready``       y 1,408.62
+west   control    81-112    ``s_axi_rdata[0:31]``   y 1,411.34 to 1,495.66
+west   control    113-114   ``s_axi_rresp[0:1]``    y 1,498.38 to 1,501.10
+west   control    115       ``s_axi_rvalid``        y 1,503.82
+west   control    116       ``s_axi_rready``        y 1,506.54
+east   scan_east  1-6       ``scan_in[6:11]``       y 1,096.50 to 1,110.10
+east   scan_east  7-12      ``scan_out[6:11]``      y 1,112.82 to 1,126.42
+east   scan_east  13-14     ``scan_in[14:15]``      y 1,129.14 to 1,131.86
+east   scan_east  15-16     ``scan_out[14:15]``     y 1,134.58 to 1,137.30
+=====  =========  ========  ======================  ======================
 
 Power
 -----
@@ -252,8 +259,8 @@ that run straps out to the core's west and east edges, and the partitions'
 supply pins.
 
 The specification's 3% static IR drop is shared between the levels, 1.5% for
-each, with 4 mW for each SRAM. Fed at the edges, release run 1.0 (commit
-565ca6f, ``make signoff``) measured 0.104% in ``meq_stream`` and 0.351% in
+each, with 4 mW for each SRAM. Fed at the edges, release run 1.1 (commit
+83dc54b, ``make signoff``) measured 0.104% in ``meq_stream`` and 0.731% in
 ``meq_top``.
 
 The abstract of ``meq_top`` obstructs met5 over its whole outline, because
@@ -352,13 +359,12 @@ twice. Once flat, on both levels' routed netlists with their extracted
 parasitics, the partition's under each of its four instances, and once in a
 harness that holds ``meq_top`` as one cell of its timing view, with the
 budgets counted from the reference arrivals above. On the layout of sign-off
-run 10, rebuilt at commit 8398279, every port group but the resets agrees
-within 0.018 ns in setup and hold at both corners, against a bound of
-0.05 ns. The resets' 5 ns bound leaves out the clock insertion, which the
-view's arcs contain, so the view reads their setup slack up to 2.974 ns (ss)
-and 1.055 ns (ff) more optimistic than the layout. The figures are in the run
-record Hand-off views and the edge-fed IR drop in the sign-off target, section
-Timing view against the flat layout.
+1.1, every port group but the resets agrees within 0.020 ns in setup and
+hold at both corners, against a bound of 0.05 ns. The resets' 5 ns bound
+leaves out the clock insertion, which the view's arcs contain, so the view
+reads their setup slack up to 3.051 ns (ss) and 1.146 ns (ff) more
+optimistic than the layout. The table of every port group is in the record
+of release run 1.1.
 
 Rebuilding the views
 --------------------
@@ -391,28 +397,28 @@ its date, so ``make handoff`` then writes the views of both levels again.
 Known limits and open items
 ---------------------------
 
-- The die is 2,894.3 by 1,827.8 um (5,290,354 um2) against the goal of at
+- The die is 2,806.5 by 1,738.1 um (4,877,852 um2) against the goal of at
   most 4,150,000 um2. Four partitions beside the stack of two alignment
-  SRAMs need more core width than the outline rule gives. The item stays
+  SRAMs and the gaps that its nets need take more core width than the
+  outline rule gives, and the aspect limit then sets the height. The item stays
   open in signoff/pending, and the block is SIGNOFF OPEN at ``meq_top``.
 - The SRAMs have typical views only, derated by 10% at the slow and fast
   corners, so every path through an SRAM is an estimate.
-- The core_clk skew over all sinks is 0.567 ns against 0.6 ns (release run 1.0), so
-  little margin is left for any change to the top's tree.
 - The timing view cannot hold the register that the port budgets count from.
   The modem top adds the reference arrivals above, which hold only for this
   layout.
 - The view reads the reset ports' setup slack too optimistic by the clock
-  insertion, up to 2.974 ns at ss. The reset bound must be checked on the
-  netlists and parasitics, where flat timing reads 1.304 ns at ss.
+  insertion, up to 3.051 ns at ss. The reset bound must be checked on the
+  netlists and parasitics, where flat timing reads 1.145 ns at ss.
 - The register that the budgets count from depends on what the timer sees.
   In the flat design it is a partition register, while the top's hand-off
   SDC (``meq_top.func.sdc``), whose mean leaves out the partitions' registers,
-  names ``g_framer[0].u_framer/tx_data[11]``, which arrives 0.228 ns (early)
-  and 0.252 ns (late) later at ss in the flat design. Timed with the top's
-  own views, the inputs' setup and the outputs' hold are therefore about
-  0.25 ns tighter, and the outputs' setup and the inputs' hold as much
-  looser, than in the flat timing.
+  names a register of the top (``u_combiner/pair_low_q[3]`` in release
+  1.1). In release 1.0 its register arrived about 0.25 ns later at ss than
+  the flat reference, so that the inputs' setup and the outputs' hold were
+  about 0.25 ns tighter, and the outputs' setup and the inputs' hold as much
+  looser, timed with the top's own views than flat. That difference was not
+  measured again for release 1.1.
 - Not checked here are the GDS against the abstract (the sign-off's DRC and
   LVS read the level's own GDS, not the written copy), the written SDC
   against the project's constraints beyond the timing figures, and the views

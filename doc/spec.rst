@@ -475,7 +475,7 @@ nets get two free sites beside them once the trees are built, and the top's
 cells are padded by two sites in global placement and one in detailed
 placement, so that the router keeps the rule where the middle band's logic
 crowds the trees. The global router keeps the rule on every net, and the
-detailed router writes at most 1.1% of any net's wire away from its pins at
+detailed router writes at most 0.89% of any net's wire away from its pins at
 single spacing, at layer changes and via landings.
 
 Power

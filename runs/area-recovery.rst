@@ -79,10 +79,10 @@ entry delay (see Clock balance below).
 The top
 -------
 
-The floorplan (flow/floorplan.py, commit 38ac667) places the partitions and
+The floorplan (flow/floorplan.py, commit 83dc54b) places the partitions and
 the stack from the west edge, as close as the strap clearance allows, and
 then raises the height to the aspect limit. All figures below are of that
-layout, built from an empty build folder.
+layout, whose final DEFs a build from an empty folder repeats byte for byte.
 
 The gaps beside the stack carry every net that must pass its upper SRAM:
 ``scripts/pass_nets.tcl`` counts 152 on the placed top (all 111 signal nets
@@ -109,8 +109,17 @@ band at the top's placement density. Its height is set by the wires that run
 along it to the spaces between the north row's SRAMs: the 37 pins of a lane
 group, which stand 2.76 um apart over an SRAM, and the 47 port-0 nets of that
 SRAM, about 84 nets at its edge, which need 29 um at the adjusted capacity of
-met1 and met3. The band was set to 60 um (66 um after the SRAMs' grid), and
-the middle band takes the rest of the height, 219 um against 130 um in 1.0.
+met1 and met3. The band was first set to 60 um (66 um after the SRAMs'
+grid). On that layout the sign-off's antenna check failed one net: an input
+of the odd history SRAM (``din0[18]``) was routed from its driver west of the
+SRAM up over the die margin and back, and its 102 um of met4 reached a side
+ratio of 2,812 at the SRAM pin against 400. The router's own check passed it
+(662.9 against 2,956.4), since it credits the driver's diffusion, which the
+sign-off's check does not. At 80 um (80.2 um after the grid) the sign-off's
+antenna check passes, and so it does at 100 um, but there the middle band
+came to 184 um and one clock net had 3.6% of its wire at single spacing. The
+band is 80 um, and the middle band takes the rest of the height, 205 um
+against 130 um in 1.0.
 
 ==================================  =====================  =====================
 Figure                              Release 1.0            Release 1.1
@@ -119,25 +128,27 @@ die (um)                            2,894.3 x 1,827.8      2,806.5 x 1,738.1
 die area (um2), width over height   5,290,354, 1.584       4,877,852, 1.615
 gaps beside the stack (um)          61 and 63              35.9 and 35.9
 channels between paired partitions  25 um                  9.2 um
-north band / middle band (um)       100 / 138              66 / 219
-global-route overflow, adjusted     15,321                 749
+north band / middle band (um)       100 / 138              80 / 205
+global-route overflow, adjusted     15,321                 2,272
 overflow over the real tracks       2                      0
 clock nets whose rule the global    97                     0
 router dropped
-core_clk skew / insertion, ss       0.567 / 3.714 ns       0.289 / 3.593 ns
+core_clk skew / insertion, ss       0.567 / 3.714 ns       0.285 / 3.480 ns
 ==================================  =====================  =====================
 
 ``make grt-judge`` on the same layout at global route: the congestion map
 shows the adjusted overflow west of centre in the middle band, under the
-history SRAM that the regressor's arbiter reads, and a few gcells along the
-west gap; nothing overflows the real tracks. The judge's flat timing on
-placement parasitics found 150 drivers without parasitics in its estimated
-export and fails for that reason, so its slack (+0.459 ns setup at ss,
-+0.113 ns hold at ff) is indicative only; the flat timing on extracted
-parasitics of the routed levels passes (below). Its other figures: Gray
-buses at most 0.912 ns from launch to the first stage with 0.093 ns of skew,
-rx_clk insertion 1.33, 1.17 and 0.99 ns, hold buffers 1.321% and 0.376%, the
-longest alignment-SRAM net 1,058 um and the longest Gray net 80 um.
+history SRAM that the regressor's arbiter reads, and a few gcells along both
+gaps and beside the history SRAMs; nothing overflows the real tracks. The
+judge's flat timing on placement parasitics found 153 drivers without
+parasitics in its estimated export and fails for that reason, so its slack
+(+0.459 ns setup at ss, +0.132 ns hold at ff) is indicative only; the flat
+timing on extracted parasitics of the routed levels passes (below). Its other
+figures: core_clk skew 0.442 ns on estimates, Gray buses at most 0.915 ns
+from launch to the first stage with 0.047 ns of skew, rx_clk insertion 1.26,
+1.17 and 1.00 ns, hold buffers 1.052% and 0.376%, the longest
+alignment-SRAM net 1,049 um and the longest Gray net 86 um, and 154 nets past
+the stack's upper SRAM.
 
 .. image:: area-recovery/top-congestion.png
 
@@ -146,7 +157,7 @@ Clock spacing rule
 
 The clock trees' upper nets carry the tree builder's double-spacing rule. In
 release 1.0 the global router dropped it on 97 nets to fit the 130 um middle
-band. On the new layout the 219 um band leaves the global router room, and
+band. On the new layout the 205 um band leaves the global router room, and
 it drops none. The detailed router still wrote long stretches of single
 spacing where the middle band's logic crowded the trees: in the first
 complete runs of the new outline 3 to 11 nets had stretches of single spacing
@@ -168,20 +179,20 @@ away from its pins at single spacing, and lists every such stretch. On the
 released layouts no net is dropped and none loses its rule. The short
 tapers that the router leaves at layer changes and via landings are listed:
 at the partition 5 runs on core_clk (8.71 um, 0.89% of its wire), at the top
-19 runs on 12 nets (9.68 um, at most 1.09% of a net's wire).
+6 runs on 4 nets (0.56 um, at most 0.05% of a net's wire).
 
 Clock balance
 -------------
 
 The core_clk skew over every sink of both levels at ss, on parasitics
-extracted with the kit's maximum rules, is 0.289 ns against 0.6 ns (0.567 ns
-in release 1.0). The latest sink is a register of the top's regressor in the
-middle band (``u_regressor/check_q[12]``, 3.593 ns); the earliest is the tap
-bank's read clock in partition 3 (3.305 ns), the partition's earliest sink
+extracted with the kit's maximum rules, is 0.285 ns against 0.6 ns (0.567 ns
+in release 1.0). The latest sink is a register of the top's combiner in the
+middle band (``u_combiner/soft_i[11]``, 3.480 ns); the earliest is the tap
+bank's read clock in partition 3 (3.195 ns), the partition's earliest sink
 by its own view. The partitions' deeper trees bring their sinks 0.23 ns later,
 and the lower die shortens the top's branches to the north band, whose
 lane-1 deframer set the latest arrival in release 1.0. At ff the skew is
-0.095 ns. ctl_clk against core_clk at the crossings is 0.134 ns at ss, under
+0.088 ns. ctl_clk against core_clk at the crossings is 0.105 ns at ss, under
 the ECO stage's 0.15 ns aim, so the stage resized nothing.
 
 Antennas
@@ -192,6 +203,13 @@ finds no violation at either level (``antenna violations 0 before, 0 after``
 in both ECO reports). The net of release 1.0, ``part_tap_wdata[62]``, ran its
 met2 in the 25 um channel between partitions 1 and 0 with no row near for a
 diode; that channel is gone.
+
+The sign-off's antenna check passes both levels of the released layout. The
+two checks judge differently, as the north band's first layout showed: the
+router credits the driver's diffusion and the gates of every load on the net,
+while the sign-off's check takes each gate alone and credits no diffusion,
+so the router's repair cannot see a net that only the sign-off fails. No own
+check closes that gap; the sign-off's antenna check is the one that decides.
 
 Violations by class
 -------------------
@@ -210,10 +228,12 @@ gaps beside the stack       30 um, adjusted overflow     35.9 um, a few gcells a
                             along both gaps              the west gap                 nets at the adjusted capacity
 clock rule, global route    0 nets dropped               0 nets dropped               the taller middle band
 clock rule, detailed route  7 nets with tapers up to     0 nets over 2%, at most      padding of the trees' cells
-                            12 um away from pins         1.09% of a net's wire        and of the top's cells
+                            12 um away from pins         0.89% of a net's wire        and of the top's cells
+antennas, sign-off check    1 net at the north band of   0                            north band 80 um
+                            60 um (side ratio 2,812)
 router violations           0                            0                            none needed
 antennas, router's check    0                            0                            none needed
-setup / hold at ss, flow    +1.49 / +0.142 ns (top)      +1.37 / +0.145 ns (top)      none needed
+setup / hold at ss, flow    +1.49 / +0.142 ns (top)      +1.19 / +0.147 ns (top)      none needed
 ==========================  ===========================  ===========================  ==============================
 
 The ECO stage ran on both routed levels and found nothing to repair: no

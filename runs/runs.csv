@@ -38,3 +38,13 @@ signoff-10,2026-12-23,e9dcb57,meq_stream,sign-off,18,19204,+0.486,0.00,0.135,417
 signoff-10,2026-12-23,e9dcb57,meq_top,sign-off,18,10568,+1.327,0.00,0.107,15321,0,188260,outline-closure.rst
 release-1.0,2026-12-23,565ca6f,meq_stream,sign-off,18,19204,+0.486,0.00,0.135,417,0,234570,release-1.0.rst
 release-1.0,2026-12-23,565ca6f,meq_top,sign-off,18,10568,+1.327,0.00,0.107,15321,0,188260,release-1.0.rst
+density-41,2026-12-23,fa9faca,meq_stream,route,18,,+0.404,0.00,,417,0,,area-recovery.rst
+density-38,2026-12-23,fa9faca,meq_stream,route,18,,+0.184,0.00,,510,0,,area-recovery.rst
+density-37,2026-12-23,fa9faca,meq_stream,route,18,,+0.396,0.00,,646,0,,area-recovery.rst
+density-36,2026-12-23,fa9faca,meq_stream,route,18,,+0.258,0.00,,205,0,,area-recovery.rst
+density-35,2026-12-23,fa9faca,meq_stream,route,18,,+0.220,0.00,,126,0,,area-recovery.rst
+density-34,2026-12-23,fa9faca,meq_stream,route,18,,+0.120,0.00,,459,0,,area-recovery.rst
+density-33,2026-12-23,fa9faca,meq_stream,route,18,,+0.072,0.00,,666,0,,area-recovery.rst
+density-32,2026-12-23,fa9faca,meq_stream,global route,18,,,,,5586,,,area-recovery.rst
+release-1.1,2026-12-23,83dc54b,meq_stream,sign-off,18,19199,+0.404,0.00,0.137,163,0,234795,release-1.1.rst
+release-1.1,2026-12-23,83dc54b,meq_top,sign-off,18,10300,+1.123,0.00,0.130,2272,0,184015,release-1.1.rst
