@@ -27,10 +27,12 @@ Verdicts
 Level          ``make signoff`` (full sign-off)           ``signoff run --release``
 =============  =========================================  =========================================
 meq_stream     SIGNOFF PASS, 28 checks passed             SIGNOFF PASS, 29 checks passed
-meq_top        SIGNOFF OPEN, 29 passed, open: goals       @@TOP@@
+meq_top        SIGNOFF OPEN, 29 passed, open: goals       SIGNOFF FAIL, 30 passed, failed: goals
 =============  =========================================  =========================================
 
-The one item that is not closed is the top's die-area goal:
+The full runs count one check fewer, since with ``--record`` the record check
+writes runs/signoff.csv instead of comparing with it. The one item that is
+not closed is the top's die-area goal:
 
 ::
 
