@@ -60,16 +60,30 @@ module meq_filter
       busy <= {busy[5:1], start};
 
   // sample window, newest first
+  // the window's own clock gate is its only load enable. it is open while the reset is asserted, so that
+  // a reset that is low from power-up still reaches the window at a clock edge.
   logic [TAPS-1:0][SAMPLE_PAIR_W-1:0] window;
+  logic [TAPS-1:0][SAMPLE_PAIR_W-1:0] window_shift;
   logic [TAPS-1:0][SAMPLE_PAIR_W-1:0] window_next;
+  logic                               window_gate_enable;
+  logic                               window_gclk;
 
-  assign window_next = samp_valid ? {window[TAPS-2:0], samp_i, samp_q} : window;
+  assign window_shift = {window[TAPS-2:0], samp_i, samp_q};
+  assign window_next = samp_valid ? window_shift : window;
+  assign window_gate_enable = !rst_n | samp_valid;
 
-  always_ff @(posedge gclk or negedge rst_n)
+  meq_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_gate_enable),
+    .test_enable (test_mode),
+    .gclk        (window_gclk)
+  );
+
+  always_ff @(posedge window_gclk or negedge rst_n)
     if (!rst_n)
       window <= '0;
     else
-      window <= window_next;
+      window <= window_shift;
 
   // operand slots
   // slots 0 to N-1 follow the window between symbols and so serve taps 1 to N in the start cycle.

@@ -155,9 +155,28 @@ module meq_update
   assign receive = active & hist_rvalid & (outstanding != 2'd0);
   assign receive_last = receive & (ctx_count[receive_ptr] == COUNT_W'(BURST - 1));
 
-  always_ff @(posedge gclk)
-    if (receive)
-      ctx_hist[receive_ptr][ctx_count[receive_ptr][ENTRY_W-1:0]] <= hist_rdata;
+  // one clock gate per history entry, its only load enable
+  // every new gate is open while the reset is asserted, so that a reset that is low from power-up
+  // still reaches its flops at a clock edge
+  for (genvar n = 0; n < CONTEXTS * BURST; n++) begin : g_ctx_hist
+    logic        gate_enable;
+    logic        entry_gclk;
+    logic [31:0] word;
+
+    assign gate_enable = !rst_n | (receive & (receive_ptr == 2'(n / BURST)) & (ctx_count[n / BURST] == COUNT_W'(n % BURST)));
+
+    meq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (test_mode),
+      .gclk        (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk)
+      word <= hist_rdata;
+
+    assign ctx_hist[n / BURST][n % BURST] = word;
+  end
 
   always_ff @(posedge gclk or negedge rst_n)
     if (!rst_n)
@@ -369,20 +388,41 @@ module meq_update
   assign bank_en1 = (active & stage_valid[2]) | tap_read_start;
   assign bank_addr1 = {3'b000, stage_valid[2] ? s2_tap : tap_addr};
 
-  // tap registers, loaded with the bank
-  always_ff @(posedge gclk or negedge rst_n)
-    if (!rst_n) begin
-      tap_i <= '0;
-      tap_q <= '0;
-    end else
-      for (int k = 0; k < TAPS; k++)
-        if (write_back && s4_tap == TAP_ADDR_W'(k)) begin
-          tap_i[k] <= new_i[ACC_W-1:ACC_W-TAP_W];
-          tap_q[k] <= new_q[ACC_W-1:ACC_W-TAP_W];
-        end else if (tap_write_start && tap_addr == TAP_ADDR_W'(k)) begin
-          tap_i[k] <= tap_wdata[31:32-TAP_W];
-          tap_q[k] <= tap_wdata[15:16-TAP_W];
-        end
+  // tap registers, loaded with the bank, one clock gate per tap
+  // a write-back and a tap write never meet, since a tap access starts only with the pipeline empty
+  logic [TAP_W-1:0] tap_load_i;
+  logic [TAP_W-1:0] tap_load_q;
+
+  assign tap_load_i = write_back ? new_i[ACC_W-1:ACC_W-TAP_W] : tap_wdata[31:32-TAP_W];
+  assign tap_load_q = write_back ? new_q[ACC_W-1:ACC_W-TAP_W] : tap_wdata[15:16-TAP_W];
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_tap
+    logic             gate_enable;
+    logic             tap_gclk;
+    logic [TAP_W-1:0] value_i;
+    logic [TAP_W-1:0] value_q;
+
+    assign gate_enable = !rst_n | (write_back & (s4_tap == TAP_ADDR_W'(k))) | (tap_write_start & (tap_addr == TAP_ADDR_W'(k)));
+
+    meq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (test_mode),
+      .gclk        (tap_gclk)
+    );
+
+    always_ff @(posedge tap_gclk or negedge rst_n)
+      if (!rst_n) begin
+        value_i <= '0;
+        value_q <= '0;
+      end else begin
+        value_i <= tap_load_i;
+        value_q <= tap_load_q;
+      end
+
+    assign tap_i[k] = value_i;
+    assign tap_q[k] = value_q;
+  end
 
   // tap access
   always_ff @(posedge gclk or negedge rst_n)
