@@ -3,6 +3,7 @@ module meq_align
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
 
   input  logic [2:0]                 lane_lock,
   input  logic [2:0]                 lane_wr_en,
@@ -164,13 +165,27 @@ module meq_align
 
   // forwarding
   // the macro leaves a read undefined when port 0 writes the same address in
-  // that cycle, so the written entry is kept and replaces the read data
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (fwd_now[p]) begin
-        fwd_data[p] <= {wr_data[p][31:30], wr_data[p][25:0]};
-      end
+  // that cycle, so the written entry is kept and replaces the read data.
+  // each source's entry has its own clock gate as its only load enable, open in reset.
+  for (genvar p = 0; p < 4; p++) begin : g_fwd
+    logic        gate_enable;
+    logic        fwd_gclk;
+    logic [27:0] word;
+
+    assign gate_enable = !rst_n | fwd_now[p];
+
+    meq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (test_mode),
+      .gclk        (fwd_gclk)
+    );
+
+    always_ff @(posedge fwd_gclk) begin
+      word <= {wr_data[p][31:30], wr_data[p][25:0]};
     end
+
+    assign fwd_data[p] = word;
   end
 
   // read data registers

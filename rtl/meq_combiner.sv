@@ -3,6 +3,7 @@ module meq_combiner
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
 
   input  logic                   read_en,
   input  logic [9:0]             read_sym,
@@ -93,10 +94,21 @@ module meq_combiner
   end
 
   // the error belongs to the first read of a frame, symbol 4 x tag
-  always_ff @(posedge clk) begin
-    if (rd_en && rd_sym[1:0] == 2'd0) begin
-      err_tag <= rd_sym[9:2];
-    end
+  // the tag's clock gate is its only load enable, open in reset
+  logic tag_gate_enable;
+  logic tag_gclk;
+
+  assign tag_gate_enable = !rst_n | (rd_en & (rd_sym[1:0] == 2'd0));
+
+  meq_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_gate_enable),
+    .test_enable (test_mode),
+    .gclk        (tag_gclk)
+  );
+
+  always_ff @(posedge tag_gclk) begin
+    err_tag <= rd_sym[9:2];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -3,6 +3,7 @@ module meq_deframer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
 
   input  logic        word_valid,
@@ -107,47 +108,82 @@ module meq_deframer
     end
   end
 
-  // partial sums and error
-  always_ff @(posedge clk or negedge rst_n) begin
+  // tag, partial sums and error, each with a clock gate as its only load enable, open in reset
+  logic tag_gate_enable;
+  logic tag_gclk;
+  logic psum_gate_enable;
+  logic psum_gclk;
+  logic err_gate_enable;
+  logic err_gclk;
+
+  assign tag_gate_enable = !rst_n | (accept & (word_index == 3'd0));
+  assign psum_gate_enable = !rst_n | write;
+  assign err_gate_enable = !rst_n | (accept & (word_index == 3'd7));
+
+  meq_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_gate_enable),
+    .test_enable (test_mode),
+    .gclk        (tag_gclk)
+  );
+
+  meq_clock_gate u_psum_gate (
+    .clk         (clk),
+    .enable      (psum_gate_enable),
+    .test_enable (test_mode),
+    .gclk        (psum_gclk)
+  );
+
+  meq_clock_gate u_err_gate (
+    .clk         (clk),
+    .enable      (err_gate_enable),
+    .test_enable (test_mode),
+    .gclk        (err_gclk)
+  );
+
+  always_ff @(posedge tag_gclk or negedge rst_n) begin
     if (!rst_n) begin
       tag <= 8'd0;
+    end else begin
+      tag <= word_data[7:0];
+    end
+  end
+
+  always_ff @(posedge psum_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       wr_addr <= 8'd0;
       wr_sym_high <= 2'd0;
       wr_psum <= 26'd0;
-      err_i <= 8'd0;
-      err_q <= 8'd0;
-    end else if (accept) begin
+    end else begin
+      wr_sym_high <= frame_index[7:6];
       case (word_index)
-        3'd0: begin
-          tag <= word_data[7:0];
-        end
         3'd2: begin
           wr_addr <= {frame_index[5:0], 2'd0};
-          wr_sym_high <= frame_index[7:6];
           wr_psum <= {word_data[1:0], pending[23:0]};
         end
         3'd3: begin
           wr_addr <= {frame_index[5:0], 2'd1};
-          wr_sym_high <= frame_index[7:6];
           wr_psum <= {word_data[11:0], pending[13:0]};
         end
         3'd5: begin
           wr_addr <= {frame_index[5:0], 2'd2};
-          wr_sym_high <= frame_index[7:6];
           wr_psum <= {word_data[5:0], pending[19:0]};
         end
-        3'd6: begin
+        default: begin
           wr_addr <= {frame_index[5:0], 2'd3};
-          wr_sym_high <= frame_index[7:6];
           wr_psum <= {word_data, pending[9:0]};
         end
-        3'd7: begin
-          err_i <= word_data[15:8];
-          err_q <= word_data[7:0];
-        end
-        default: begin
-        end
       endcase
+    end
+  end
+
+  always_ff @(posedge err_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      err_i <= 8'd0;
+      err_q <= 8'd0;
+    end else begin
+      err_i <= word_data[15:8];
+      err_q <= word_data[7:0];
     end
   end
 

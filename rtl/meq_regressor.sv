@@ -3,6 +3,7 @@ module meq_regressor
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_mode,
 
   input  logic                        samp_take,
   input  logic                        samp_odd,
@@ -55,15 +56,37 @@ module meq_regressor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (samp_take && !samp_odd) begin
-      even_i <= round_sample(samp_i[SAMPLE_W-1:1]);
-      even_q <= round_sample(samp_q[SAMPLE_W-1:1]);
-    end
-    if (samp_take && samp_odd) begin
-      write_sym <= samp_sym;
-      write_data <= {round_sample(samp_i[SAMPLE_W-1:1]), round_sample(samp_q[SAMPLE_W-1:1]), even_i, even_q};
-    end
+  // the even sample and the write word each have a clock gate as their only load enable, open in reset
+  logic even_gate_enable;
+  logic even_gclk;
+  logic write_gate_enable;
+  logic write_gclk;
+
+  assign even_gate_enable = !rst_n | (samp_take & !samp_odd);
+  assign write_gate_enable = !rst_n | (samp_take & samp_odd);
+
+  meq_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (even_gate_enable),
+    .test_enable (test_mode),
+    .gclk        (even_gclk)
+  );
+
+  meq_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_gate_enable),
+    .test_enable (test_mode),
+    .gclk        (write_gclk)
+  );
+
+  always_ff @(posedge even_gclk) begin
+    even_i <= round_sample(samp_i[SAMPLE_W-1:1]);
+    even_q <= round_sample(samp_q[SAMPLE_W-1:1]);
+  end
+
+  always_ff @(posedge write_gclk) begin
+    write_sym <= samp_sym;
+    write_data <= {round_sample(samp_i[SAMPLE_W-1:1]), round_sample(samp_q[SAMPLE_W-1:1]), even_i, even_q};
   end
 
   // newest symbol and room for bursts
@@ -180,20 +203,38 @@ module meq_regressor
           count[u] <= count[u] + 1'b1;
           last[u] <= count[u] == COUNT_W'(HIST_BURST - 2);
         end
-        if (hist_req[u]) begin
-          waiting_sym[u] <= hist_sym[u];
-        end
       end else if (waiting[u]) begin
         current[u] <= waiting_sym[u];
         count[u] <= '0;
         last[u] <= 1'b0;
-        waiting_sym[u] <= hist_sym[u];
       end else begin
         current[u] <= hist_sym[u];
         count[u] <= '0;
         last[u] <= 1'b0;
       end
     end
+  end
+
+  // the waiting burst of each engine, loaded through its own clock gate, open in reset
+  for (genvar u = 0; u < 4; u++) begin : g_waiting
+    logic       gate_enable;
+    logic       waiting_gclk;
+    logic [9:0] symbol;
+
+    assign gate_enable = !rst_n | ((active[u] & !done[u]) ? hist_req[u] : waiting[u]);
+
+    meq_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (test_mode),
+      .gclk        (waiting_gclk)
+    );
+
+    always_ff @(posedge waiting_gclk) begin
+      symbol <= hist_sym[u];
+    end
+
+    assign waiting_sym[u] = symbol;
   end
 
   // requests as the engines will stand after the grants of the last cycle

@@ -83,6 +83,7 @@ module meq_rx_lane (
   meq_deframer u_deframer (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .clear      (core_clear),
     .word_valid (word_valid),
     .word_mark  (word_mark),

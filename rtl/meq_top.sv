@@ -389,6 +389,7 @@ module meq_top
   meq_align u_align (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_mode     (test_mode),
     .lane_lock     (lane_lock),
     .lane_wr_en    (lane_wr_en),
     .lane_wr_addr  (lane_wr_addr),
@@ -411,6 +412,7 @@ module meq_top
   meq_combiner u_combiner (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .test_mode  (test_mode),
     .read_en    (read_en),
     .read_sym   (read_sym),
     .rd_en      (align_rd_en),
@@ -441,6 +443,7 @@ module meq_top
     meq_tx_framer u_framer (
       .clk        (core_clk),
       .rst_n      (core_rst_sync_n),
+      .test_mode  (test_mode),
       .synced     (synced),
       .resync     (resync),
       .psum_valid (psum_valid_r[n]),
@@ -466,6 +469,7 @@ module meq_top
   meq_regressor u_regressor (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .test_mode    (test_mode),
     .samp_take    (samp_take),
     .samp_odd     (samp_odd),
     .samp_sym     (samp_sym),

@@ -3,6 +3,7 @@ module meq_tx_framer
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   input  logic              synced,
   input  logic              resync,
@@ -82,21 +83,39 @@ module meq_tx_framer
     if (send_first) begin
       case (slot)
         2'd0: begin
-          second_word <= {psum_i[10:0], psum_q[12:8]};
           carry[1:0] <= psum_i[12:11];
         end
         2'd1: begin
           carry[11:0] <= psum_i[12:1];
         end
         2'd2: begin
-          second_word <= {psum_i[6:0], psum_q[12:4]};
           carry[5:0] <= psum_i[12:7];
         end
         default: begin
-          second_word <= {psum_i, psum_q[12:10]};
         end
       endcase
     end
+  end
+
+  // the second word's clock gate is its only load enable, open in reset
+  logic second_gate_enable;
+  logic second_gclk;
+
+  assign second_gate_enable = !rst_n | (send_first & (slot != 2'd1));
+
+  meq_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_gate_enable),
+    .test_enable (test_mode),
+    .gclk        (second_gclk)
+  );
+
+  always_ff @(posedge second_gclk) begin
+    case (slot)
+      2'd0: second_word <= {psum_i[10:0], psum_q[12:8]};
+      2'd2: second_word <= {psum_i[6:0], psum_q[12:4]};
+      default: second_word <= {psum_i, psum_q[12:10]};
+    endcase
   end
 
   // output flops

@@ -15,6 +15,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps \
   "$root/rtl/meq_pkg.sv" "$root/rtl/meq_sram_256x32.sv" "$sram" \
   "$root/rtl/meq_frame_timer.sv" "$root/rtl/meq_align.sv" \
   "$root/rtl/meq_combiner.sv" "$root/rtl/meq_tx_framer.sv" \
+  "$root/rtl/meq_clock_gate.sv" "$root/tb/models/sky130_fd_sc_hd__sdlclkp_4.v" \
   "$root/tests/unit/core/tb_core.sv" > "$build/build.log" 2>&1 || {
   tail -20 "$build/build.log"
   echo "FAIL: build"
@@ -85,6 +86,9 @@ run mutant_gate fail +gap=5 +delay=8 +cycles=8000 +lat0=127 +lat1=128 +lat2=109 
 run mutant_index fail +gap=5 +delay=8 +cycles=8000 +lat0=127 +lat1=128 +lat2=139 +mutation=index
 run mutant_written fail +gap=3 +delay=1 +cycles=6500 +lat0=1 +lat1=8 +lat2=4 +drop0=800 +relock0=1000 +step_lane=0 +step_start=4700 +step_period=40 +step_max=12 +mutation=written
 run mutant_live fail +gap=5 +delay=8 +cycles=8000 +lat0=127 +lat1=128 +lat2=109 +lock1=3000 +mutation=live
+
+run mutant_forward_open fail +gap=5 +delay=8 +cycles=8000 +lat0=127 +lat1=128 +lat2=109 +mutation=forward_open
+run mutant_forward_closed fail +gap=5 +delay=8 +cycles=8000 +lat0=127 +lat1=128 +lat2=109 +mutation=forward_closed
 
 echo "$count runs, $failed failed"
 [ "$failed" -eq 0 ]

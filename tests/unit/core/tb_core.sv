@@ -25,6 +25,7 @@ module tb_core;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   always #5 clk = ~clk;
 
@@ -101,6 +102,7 @@ module tb_core;
   meq_align u_align (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .lane_lock     (lane_lock),
     .lane_wr_en    (lane_wr_en),
     .lane_wr_addr  (lane_wr_addr),
@@ -123,6 +125,7 @@ module tb_core;
   meq_combiner u_combiner (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .read_en    (read_en),
     .read_sym   (read_sym),
     .rd_en      (rd_en),
@@ -143,6 +146,7 @@ module tb_core;
     meq_tx_framer u_framer (
       .clk        (clk),
       .rst_n      (rst_n),
+      .test_mode  (test_mode),
       .synced     (synced),
       .resync     (resync),
       .psum_valid (psum_valid[p]),
@@ -810,11 +814,23 @@ module tb_core;
     if (mutation == "live") begin
       force u_align.live_now = u_align.locked;
     end
+    if (mutation == "forward_open") begin
+      force u_align.g_fwd[0].gate_enable = 1'b1;
+      force u_align.g_fwd[1].gate_enable = 1'b1;
+      force u_align.g_fwd[2].gate_enable = 1'b1;
+      force u_align.g_fwd[3].gate_enable = 1'b1;
+    end
 
     for (int cycle = 0; cycle < run_cycles; cycle++) begin
       @(posedge clk);
       #1;
       rst_n = (cycle >= 3);
+      if (mutation == "forward_closed" && cycle == 3) begin
+        force u_align.g_fwd[0].gate_enable = 1'b0;
+        force u_align.g_fwd[1].gate_enable = 1'b0;
+        force u_align.g_fwd[2].gate_enable = 1'b0;
+        force u_align.g_fwd[3].gate_enable = 1'b0;
+      end
       model_cycle(cycle);
       @(negedge clk);
       check_cycle(cycle);

@@ -22,6 +22,7 @@ run_mutant() {
   if ! verilator --binary --timing --timescale 1ns/10fs -j 4 -Wno-fatal \
       --top-module lane_tb --Mdir "$dir/obj" -o lane_tb \
       "$dir/meq_pkg.sv" "$dir/meq_sync.sv" "$dir/meq_reset_sync.sv" "$dir/meq_rx_fifo.sv" \
+      "$root/rtl/meq_clock_gate.sv" "$root/tb/models/sky130_fd_sc_hd__sdlclkp_4.v" \
       "$dir/meq_deframer.sv" "$dir/meq_rx_lane.sv" "$root/tests/unit/lane/lane_tb.sv" > "$dir/build.log" 2>&1; then
     echo "$name: BUILD FAILED"
     return

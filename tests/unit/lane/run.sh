@@ -9,6 +9,7 @@ mkdir -p "$out"
 verilator --binary --timing --timescale 1ns/10fs -j 4 -Wno-fatal \
   --top-module lane_tb --Mdir "$out/obj" -o lane_tb \
   "$root/rtl/meq_pkg.sv" "$root/rtl/meq_sync.sv" "$root/rtl/meq_reset_sync.sv" \
+  "$root/rtl/meq_clock_gate.sv" "$root/tb/models/sky130_fd_sc_hd__sdlclkp_4.v" \
   "$root/rtl/meq_rx_fifo.sv" "$root/rtl/meq_deframer.sv" "$root/rtl/meq_rx_lane.sv" \
   "$root/tests/unit/lane/lane_tb.sv" > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 

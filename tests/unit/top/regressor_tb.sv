@@ -7,6 +7,7 @@ module regressor_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   always #5 clk = ~clk;
 
@@ -153,8 +154,14 @@ module regressor_tb;
     checked_errors = 0;
     dropped = 0;
     for (int u = 0; u < 4; u++) burst_count[u] = 0;
+    if ($test$plusargs("waiting_open")) begin
+      force dut.g_waiting[0].gate_enable = 1'b1;
+    end
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
+    if ($test$plusargs("waiting_closed")) begin
+      force dut.g_waiting[0].gate_enable = 1'b0;
+    end
 
     for (frame = 0; frame < FRAMES_RUN; frame++) begin
       for (phase = 0; phase < FRAME_CYCLES; phase++) begin

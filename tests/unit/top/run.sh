@@ -18,13 +18,13 @@ status=0
 build() {
   top=$1
   shift
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --top-module "$top" \
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-MULTIDRIVEN --top-module "$top" \
     --Mdir "$out/$top" -o "$top" "$@" > "$out/$top.build.log" 2>&1 \
     || { cat "$out/$top.build.log"; exit 1; }
 }
 
 build regressor_tb rtl/meq_pkg.sv rtl/meq_sram_512x32.sv $bench/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-  rtl/meq_regressor.sv $bench/regressor_tb.sv
+  rtl/meq_clock_gate.sv tb/models/sky130_fd_sc_hd__sdlclkp_4.v rtl/meq_regressor.sv $bench/regressor_tb.sv
 build top_tb -f rtl/files.f $models $bench/top_tb.sv
 
 for top in regressor_tb top_tb; do
@@ -38,4 +38,12 @@ for top in regressor_tb top_tb; do
     fi
   done
 done
+# a waiting-burst gate held closed must be caught
+if "$out/regressor_tb/regressor_tb" +verilator+seed+1 +waiting_closed > "$out/regressor_tb.waiting_closed.log" 2>&1 \
+    && grep -q '^PASS' "$out/regressor_tb.waiting_closed.log"; then
+  echo "regressor_tb waiting gate closed: PASS, the bench missed it"
+  status=1
+else
+  echo "regressor_tb waiting gate closed: fails as expected"
+fi
 exit $status
