@@ -298,3 +298,18 @@ module meq_fourstate_tb;
   end
 
 endmodule
+
+// a register behind a clock gate whose enable is unknown still loads known data in simulation, so an
+// unknown enable would hide unknown control state; every gate's enable is checked at its clock's edges
+module meq_fourstate_gate_check (
+  input logic clk,
+  input logic enable
+);
+
+  always @(posedge clk)
+    if (!meq_fourstate_tb.done && meq_fourstate_tb.core_applied >= 0.0 && $isunknown(enable))
+      meq_fourstate_tb.report($sformatf("clock gate enable unknown in %m"));
+
+endmodule
+
+bind meq_clock_gate meq_fourstate_gate_check u_fourstate_check (.clk(clk), .enable(enable));
