@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: ci ci-model ci-units ci-bench ci-layout ci-equivalence ci-fourstate ci-checks
 
-ci: ci-model ci-bench ci-layout ci-equivalence ci-fourstate ci-checks
+ci: ci-model ci-units ci-bench ci-layout ci-equivalence ci-fourstate ci-checks
 	@echo "ci: all checks passed"
 
 # reference model and the cases it writes

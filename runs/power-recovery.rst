@@ -66,17 +66,19 @@ total                         3,683    17.729     7.394    12.517    8.108    45
 ============================  =====  ========  ========  ========  =======  ========
 
 The three groups of the specification hold 1,924 of the 3,683 flops and take
-9.639 mW of each partition (7.143 mW in their registers and 2.496 mW in their
-clock leaves), 38.6 mW over the four. The context history and the taps toggle
-0.005 and 0.003 times a cycle, the window 0.206 times.
+9.822 mW of each partition (7.143 mW in their registers and 2.679 mW in their
+clock), 39.3 mW over the four. A named group's clock is its share of the
+leaves and the branch cells that clock it alone (at release 1.1 a branch of
+the update unit's tree served only the context history). The context history
+and the taps toggle 0.005 and 0.003 times a cycle, the window 0.206 times.
 
-======================  =====  ========  =========  =============  ========
-Register group          Flops  Flops mW  Leaves mW  Toggles/cycle  Total mW
-======================  =====  ========  =========  =============  ========
-u_update/ctx_hist       1,152     3.662      1.301          0.005     4.963
-u_update/tap_i + tap_q    432     1.621      0.614          0.003     2.235
-u_filter/window           340     1.860      0.581          0.206     2.441
-======================  =====  ========  =========  =============  ========
+======================  =====  ========  ========  =============  ========
+Register group          Flops  Flops mW  Clock mW  Toggles/cycle  Total mW
+======================  =====  ========  ========  =============  ========
+u_update/ctx_hist       1,152     3.662     1.484          0.005     5.146
+u_update/tap_i + tap_q    432     1.621     0.614          0.003     2.235
+u_filter/window           340     1.860     0.581          0.206     2.441
+======================  =====  ========  ========  =============  ========
 
 The top ten by power:
 

@@ -438,11 +438,11 @@ def main():
 
     groups = result["groups"]
     ranked = sorted(groups.items(), key=lambda item: -item[1]["total_mw"])[:arguments.groups]
-    headers = ["Register group", "Flops", "Flops mW", "Leaves mW", "Toggles/cycle", "Total mW"]
-    for heading, listed in (("Register groups named in the specification", result["named"]),
-                            (f"Register groups, the top {len(ranked)} by power", ranked)):
+    for heading, listed, clock in (("Register groups named in the specification", result["named"], "Clock mW"),
+                                   (f"Register groups, the top {len(ranked)} by power", ranked, "Leaves mW")):
         if not listed:
             continue
+        headers = ["Register group", "Flops", "Flops mW", clock, "Toggles/cycle", "Total mW"]
         lines = [[name, f"{group['flops']:,}", milliwatts(group["flop_mw"]), milliwatts(group["leaf_mw"]),
                   f"{group['toggles'] / group['flops']:.3f}", milliwatts(group["total_mw"])]
                  for name, group in listed]
@@ -453,6 +453,8 @@ def main():
     whole = result["whole"]
     print(f"clock leaves: {result['leaves']} cells, {result['leaf_mw']:.3f} mW; {whole[0]} of them "
           f"({whole[1]:.3f} mW) drive one group alone, the rest are shared by flop count")
+    if result["named"]:
+        print("clock mW of a named group: its leaves, and the gates and branch cells that clock it alone")
     print("toggles/cycle: mean Q toggles of a group's flops per core_clk cycle")
     count, negative, total = result["diodes"]
     print(f"cells without hierarchy placed by their loads: {result['by_loads']:.3f} mW")
