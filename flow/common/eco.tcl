@@ -141,6 +141,51 @@ proc eco::net_pins { block } {
   return $pins
 }
 
+# Antennas as the sign-off counts them: OpenROAD's checker on a DEF of the database. The router's own
+# check credits a driver's diffusion where that checker does not, so it can pass a long wire into a
+# macro pin that the sign-off fails. Returns the failing pins as {net instance pin}.
+proc eco::strict_antennas { tag } {
+  set dir $::env(RESULTS_DIR)/5_4_eco_antennas_$tag
+  file delete -force $dir
+  file mkdir $dir
+  write_def $dir/layout.def
+  set script [open $dir/check.tcl w]
+  foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
+    puts $script "read_lef $lef"
+  }
+  puts $script "read_def $dir/layout.def"
+  puts $script "check_antennas -report_file $dir/antenna.rpt"
+  close $script
+  if { [catch { exec openroad -no_splash -no_init -threads 1 -exit $dir/check.tcl > $dir/check.log 2>@1 } message] } {
+    error "the antenna check of the $tag layout did not run: $message (see $dir/check.log)"
+  }
+  if { ![file exists $dir/antenna.rpt] } {
+    error "the antenna check of the $tag layout wrote no report (see $dir/check.log)"
+  }
+  set failing {}
+  set net ""
+  set pin ""
+  set report [open $dir/antenna.rpt]
+  while { [gets $report line] >= 0 } {
+    if { [regexp {^Net: (\S+)} $line -> net] } {
+      set pin ""
+    } elseif { [regexp {^\s+Pin:\s+(\S+)} $line -> pin] } {
+    } elseif { [string match "*(VIOLATED)*" $line] } {
+      if { $net == "" || $pin == "" } {
+        error "an antenna violation in $dir/antenna.rpt names no net or pin: $line"
+      }
+      set item [list $net [string range $pin 0 [expr {[string last / $pin] - 1}]] \
+                  [string range $pin [expr {[string last / $pin] + 1}] end]]
+      if { [lsearch -exact $failing $item] < 0 } {
+        lappend failing $item
+      }
+    }
+  }
+  close $report
+  puts "eco: antennas by the sign-off's rules, $tag: [llength $failing] failing pins"
+  return $failing
+}
+
 # routed database, with the constraints read again behind the built trees
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set input $::env(RESULTS_DIR)/5_3_fillcell.odb
@@ -161,6 +206,7 @@ foreach scene $eco::scenes {
 eco::extract_corners before
 set figures_before [eco::figures]
 set antennas_before [check_antennas]
+set strict_before [eco::strict_antennas before]
 set changes {}
 
 # the balanced clocks at their crossings
@@ -268,6 +314,22 @@ if { $balance && $worst > $::env(ECO_BALANCE_AIM) } {
   puts "eco: trunk of [llength $trunk] resizable cells, planned [eco::crossing_spread $pairs $moved $reference]"
 } elseif { $balance } {
   puts "eco: $moved is within [format %.3f $::env(ECO_BALANCE_AIM)] ns of $reference, its trunk stays"
+}
+
+# A pin that fails the sign-off's antenna rule gets a buffer of its own beside it, so that the long wire
+# ends on the buffer's larger input and the pin's new net is short. The repairs below then see it.
+set dbu [$block getDbUnitsPerMicron]
+foreach item $strict_before {
+  lassign $item net_name inst_name pin_name
+  set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set pin [get_pins "[string map {/ \\/} $inst_name]/$pin_name"]
+  if { [llength $pin] != 1 } {
+    error "antenna repair: pin $inst_name/$pin_name not found in the timer"
+  }
+  set inserted [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pin -location $location \
+                  -buffer_name eco_antenna -net_name eco_antenna]
+  lappend changes "inserted [get_name $inserted] before $inst_name/$pin_name on $net_name, whose wire failed the sign-off's antenna rule"
 }
 
 # the last repairs, where a limit or a slack on the extracted parasitics is missed
@@ -389,6 +451,7 @@ if { [dict size $changed] == 0 && $removed == 0 } {
   write_db $result
   write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 }
+set strict_after [expr {[dict size $changed] == 0 && $removed == 0 ? $strict_before : [eco::strict_antennas after]}]
 
 # report
 set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
@@ -415,6 +478,7 @@ foreach change $changes {
 }
 puts $report "cells new or resized [dict size $changed], removed $removed; nets routed again $rerouted"
 puts $report "router violations $router_violations; antenna violations $antennas_before before, $antennas_after after"
+puts $report "pins failing the sign-off's antenna rule [llength $strict_before] before, [llength $strict_after] after"
 close $report
 puts [exec cat $::env(REPORTS_DIR)/5_4_eco.rpt]
 
@@ -422,6 +486,9 @@ puts [exec cat $::env(REPORTS_DIR)/5_4_eco.rpt]
 # input already had are reported and left to the sign-off's antenna check, which fails on them.
 if { $router_violations > 0 || $antennas_after > $antennas_before } {
   error "the ECO leaves $router_violations router violations and $antennas_after antenna violations ($antennas_before before)"
+}
+if { [llength $strict_after] > 0 } {
+  error "the ECO leaves [llength $strict_after] pins that fail the sign-off's antenna rule: $strict_after"
 }
 if { $antennas_after > 0 } {
   utl::warn FLW 1 "$antennas_after antenna violations of the routed input are left"
