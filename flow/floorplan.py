@@ -32,6 +32,10 @@ PLACED_AREA_UM2 = 4.3e6
 STREAM_UTIL = 0.81
 STREAM_GROWTH = 1.067
 
+# the partition's core height in met5 pitches, chosen by the density study of release 1.1; the clock
+# gates of release 1.2 took the hold muxes out, and its cells alone would size it a pitch lower
+STREAM_PITCHES = 36
+
 # arrangement of meq_top: "stacked" keeps the four alignment SRAMs in the north row and the history
 # stack between the partitions; "split" puts both history SRAMs and two alignment SRAMs in the north
 # row and stacks the other two alignment SRAMs between the partitions
@@ -200,11 +204,9 @@ def stream_outline(size):
     core_width = round(math.ceil((size["sram"][SRAM_256][0] + EAST_COLUMN) / SITE_W) * SITE_W, 3)
     # the core height is a whole number of met5 pitches, so the straps end alike at both edges
     routed = size["stream_cells_after_scan"] * STREAM_GROWTH
-    beside = routed / STREAM_UTIL
-    pitches = round((bank_band(size) + beside / core_width) / MET5_PITCH)
-    while routed / (core_width * (pitches * MET5_PITCH - bank_band(size))) > STREAM_UTIL + 0.005:
-        pitches += 1
-    return core_width, round(pitches * MET5_PITCH, 3)
+    if routed / (core_width * (STREAM_PITCHES * MET5_PITCH - bank_band(size))) > STREAM_UTIL + 0.005:
+        sys.exit(f"the partition's cells need more than {STREAM_PITCHES} met5 pitches at {STREAM_UTIL} beside the bank")
+    return core_width, round(STREAM_PITCHES * MET5_PITCH, 3)
 
 
 def stream_density(size, core_width, core_height):
