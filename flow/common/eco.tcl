@@ -145,7 +145,7 @@ proc eco::net_pins { block } {
 # check credits a driver's diffusion where that checker does not, so it can pass a long wire into a
 # macro pin that the sign-off fails. Returns the failing pins as {net instance pin}.
 proc eco::strict_antennas { tag } {
-  set dir $::env(RESULTS_DIR)/5_4_eco_antennas_$tag
+  set dir $::env(OBJECTS_DIR)/eco_antennas_$tag
   file delete -force $dir
   file mkdir $dir
   write_def $dir/layout.def
@@ -154,25 +154,27 @@ proc eco::strict_antennas { tag } {
     puts $script "read_lef $lef"
   }
   puts $script "read_def $dir/layout.def"
-  puts $script "check_antennas -report_file $dir/antenna.rpt"
+  set report_file $::env(REPORTS_DIR)/5_4_eco_antennas_$tag.rpt
+  file delete $report_file
+  puts $script "check_antennas -report_file $report_file"
   close $script
   if { [catch { exec openroad -no_splash -no_init -threads 1 -exit $dir/check.tcl > $dir/check.log 2>@1 } message] } {
     error "the antenna check of the $tag layout did not run: $message (see $dir/check.log)"
   }
-  if { ![file exists $dir/antenna.rpt] } {
+  if { ![file exists $report_file] } {
     error "the antenna check of the $tag layout wrote no report (see $dir/check.log)"
   }
   set failing {}
   set net ""
   set pin ""
-  set report [open $dir/antenna.rpt]
+  set report [open $report_file]
   while { [gets $report line] >= 0 } {
     if { [regexp {^Net: (\S+)} $line -> net] } {
       set pin ""
     } elseif { [regexp {^\s+Pin:\s+(\S+)} $line -> pin] } {
     } elseif { [string match "*(VIOLATED)*" $line] } {
       if { $net == "" || $pin == "" } {
-        error "an antenna violation in $dir/antenna.rpt names no net or pin: $line"
+        error "an antenna violation in $report_file names no net or pin: $line"
       }
       set item [list $net [string range $pin 0 [expr {[string last / $pin] - 1}]] \
                   [string range $pin [expr {[string last / $pin] + 1}] end]]
