@@ -143,6 +143,27 @@ foreach clock [all_clocks] {
   }
 }
 
+# clock gates: the worst setup and hold slack at their enable pins, which the gating checks time
+set gate_pins {}
+foreach inst [get_cells -hierarchical -filter "is_clock_gate == true" *] {
+  set enable [pin_named $inst GATE]
+  if { $enable == "" } {
+    error "clock gate [get_full_name $inst] has no GATE pin"
+  }
+  lappend gate_pins $enable
+}
+set gating [list kind gating gates [llength $gate_pins]]
+if { [llength $gate_pins] } {
+  foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $side -to $gate_pins -group_path_count 1 -sort_by_slack]
+    if { [llength $paths] } {
+      set path [lindex $paths 0]
+      lappend gating ${check}_slack [get_property $path slack] ${check}_pin [get_full_name [get_property $path endpoint]]
+    }
+  }
+}
+fact {*}$gating
+
 # clock sinks: register, latch and SRAM clock pins; a clock gate's own pin is left out and its registers kept
 foreach pin [all_registers -clock_pins] {
   set inst [get_cells -of_objects $pin]

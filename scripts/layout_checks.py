@@ -199,6 +199,13 @@ def flat_timing(args):
             for fact in paths[:args.paths]:
                 slack = number(fact["slack"], f"{corner} worst slack")
                 print(f"  {corner}: worst {kind} {slack:.3f} ns {fact['start']} ({fact['start_clock']}) -> {fact['end']} ({fact['end_clock']})")
+        gating = of_kind(facts, "gating", path)[0]
+        gates = number(gating.get("gates", "missing"), f"{corner} clock gates")
+        if check.expect(gates > 0, f"{corner}: no clock gate was found"):
+            for kind in ("setup", "hold"):
+                slack = number(gating.get(f"{kind}_slack", "missing"), f"{corner} gating {kind} slack")
+                print(f"  {corner}: {gates:.0f} clock gates, worst gating {kind} {slack:.3f} ns at {gating.get(f'{kind}_pin')}")
+                check.expect(slack >= args.min_slack, f"{corner}: gating {kind} slack {slack:.3f} ns below {args.min_slack} ns")
         boundary = of_kind(facts, "boundary", path)
         for kind in ("setup", "hold"):
             paths = sorted((fact for fact in boundary if fact["check"] == kind), key=lambda fact: fact["slack"])
