@@ -28,4 +28,31 @@ for taps in ${*:-16}; do
     fi
   done
 done
+# random start: the window must take its reset, so a copy of the filter without it must fail
+work=$build/window_reset
+mkdir -p "$work"
+sed -e '/always_ff @(posedge window_gclk or negedge rst_n)/,/window <= window_shift;/c\
+  always_ff @(posedge window_gclk)\
+    window <= window_shift;' "$root/rtl/meq_filter.sv" > "$work/meq_filter.sv"
+if cmp -s "$work/meq_filter.sv" "$root/rtl/meq_filter.sv"; then
+  echo "window reset: FAIL, the copy without the reset is unchanged"
+  exit 1
+fi
+for variant in design copy; do
+  filter=$root/rtl/meq_filter.sv
+  [ $variant = copy ] && filter=$work/meq_filter.sv
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+    --top-module tb_stream -Mdir "$work/$variant" -o tb_stream \
+    "$root/rtl/meq_pkg.sv" "$root/rtl/meq_clock_gate.sv" "$root/rtl/meq_sram_256x32.sv" \
+    "$filter" "$root/rtl/meq_update.sv" "$root/rtl/meq_stream.sv" \
+    "$root/tb/models/sky130_fd_sc_hd__sdlclkp_4.v" "$sram" \
+    "$root/tests/unit/stream/tb_stream.sv" > "$work/$variant.build.log" 2>&1 || { cat "$work/$variant.build.log"; exit 1; }
+  "$work/$variant/tb_stream" +verilator+seed+1 +verilator+rand+reset+2 +gap=3 > "$work/$variant.log" 2>&1 || true
+  result=$(grep -E "^(PASS|FAIL)" "$work/$variant.log" | head -1)
+  echo "window reset, random start, $variant: $result"
+  case "$variant:$result" in
+    design:PASS*|copy:FAIL*) ;;
+    *) status=1 ;;
+  esac
+done
 exit $status
