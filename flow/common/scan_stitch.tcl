@@ -1,6 +1,6 @@
 # scan chains stitched by location, after a first global placement: SCE to scan_en, each flop's SCD
-# from the flop before it, a lockup latch where the clock domain changes, and no chain ending on a
-# synchronizer's first stage. The chains of each clock domain run in a serpentine over the core.
+# from the flop before it, a lockup latch where the clock domain changes, and no chain or domain run
+# ending on a synchronizer's first stage. The chains of each clock domain run in a serpentine over the core.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -99,6 +99,21 @@ dict for {clock insts} $domains {
   puts "scan: [llength $insts] flops on $clock"
 }
 
+# A synchronizer's first stage may feed only its second stage, so it never ends a chain or a clock
+# domain's run within one, where the next element is a port or a lockup latch: the nearest flop that is
+# not one goes last.
+proc end_on_no_first_stage { flops what } {
+  for { set index [expr {[llength $flops] - 1}] } { $index >= 0 } { incr index -1 } {
+    if { ![string match *stage1* [[lindex $flops $index] getName]] } {
+      break
+    }
+  }
+  if { $index < 0 } {
+    error "$what holds only synchronizer first stages"
+  }
+  return [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+}
+
 # chains: the partition's flops are all on core_clk; at the top each chain takes one other domain
 # between two halves of its core_clk flops
 set chain_count $::env(SCAN_CHAINS)
@@ -129,7 +144,13 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set core_part [lrange $core_flops $taken [expr {$taken + $core_count - 1}]]
   incr taken $core_count
   set half [expr {[llength $core_part] / 2}]
-  lappend chains [concat [lrange $core_part 0 [expr {$half - 1}]] $other [lrange $core_part $half end]]
+  set first [lrange $core_part 0 [expr {$half - 1}]]
+  set last [lrange $core_part $half end]
+  if { $other != {} } {
+    set first [end_on_no_first_stage $first "the first core_clk run of chain $chain"]
+    set other [end_on_no_first_stage $other "the [lindex $others $chain] run of chain $chain"]
+  }
+  lappend chains [concat $first $other $last]
 }
 
 # stitch
@@ -145,16 +166,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set flops [lindex $chains $chain]
   set port_index [expr {$chain_first + $chain}]
 
-  # a synchronizer's first stage never ends a chain: the nearest flop that is not one goes last
-  for { set index [expr {[llength $flops] - 1}] } { $index >= 0 } { incr index -1 } {
-    if { ![string match *stage1* [[lindex $flops $index] getName]] } {
-      break
-    }
-  }
-  if { $index < 0 } {
-    error "chain $port_index holds only synchronizer first stages"
-  }
-  set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+  set flops [end_on_no_first_stage $flops "chain $port_index"]
 
   set previous_net [port_net $block "scan_in\[$port_index\]"]
   set previous_clock ""
