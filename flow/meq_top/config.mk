@@ -11,6 +11,7 @@ include $(LEVEL_DIR)/../common/config.mk
 
 # the partition's timing view of each corner
 export SLOW_LIB_FILES += $(PARTITION)/meq_stream_slow.lib
+export PARTITION_SLOW_LIB = $(PARTITION)/meq_stream_slow.lib
 export FAST_LIB_FILES += $(PARTITION)/meq_stream_fast.lib
 
 # four chains with a lockup latch at each change of clock domain
