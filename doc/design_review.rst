@@ -6,8 +6,9 @@ requirements and the plan, and a second time later on the same basis. Each
 finding below gives the failing case, its severity, the fix that the design
 carries or the reason for none, and the test or run that covers it. Findings
 R1 to R6 come from the first review, S1 to S5 from the second, O1 to O4
-from the review of the corrected outline rule, and A1 to A4 from the review
-of the area recovery after release 1.0.
+from the review of the corrected outline rule, A1 to A4 from the review
+of the area recovery after release 1.0, and P1 to P4 from the review of the
+power recovery after release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +246,50 @@ of the area recovery after release 1.0.
        in R0 or MX, the clear middle band of at least 120 um) and replaces
        the 65% rule with the measured partition limit.
      - None needed.
+   * - P1
+     - A gate that stays open changes no output while its registers keep
+       their hold muxes, so the locked testbench cannot catch such a mutant.
+       Each partition gains about 55 gates, and release 1.1 sat one mutant
+       over the top's bar with survivors of this kind.
+     - high
+     - Every new gate is its group's only load enable and its registers have
+       no hold mux, so a gate that stays open reloads data. Gate enables
+       feed no functional logic. The mutant draw ran at both levels on the
+       changed RTL before any layout and passed. Survivors that touch a new
+       gate are listed in the power-recovery record with their reasons; the
+       forwarding gates held open or closed and a waiting-burst gate held
+       closed are caught by the unit benches, and a waiting-burst gate held
+       open reloads a symbol that has not changed since its last load.
+     - The sign-off's mutant check at both levels; ``mutant_forward_open``,
+       ``mutant_forward_closed`` and the waiting-gate case of the unit
+       benches (``make ci-units``).
+   * - P2
+     - A gate enabled only by its group's load condition is closed in reset.
+       In gate-level runs from random starts a reset that starts low never
+       falls, so the tap and window flops would keep random values while
+       the model takes the taps as zero.
+     - medium
+     - Every new gate's enable is its load condition or-ed with the asserted
+       reset of its domain, so the gated flops see clock edges in reset.
+     - The sign-off's gate-level runs at both levels and the four-state
+       reset run (``make fourstate``).
+   * - P3
+     - Every SRAM port is already enabled only when used, and the SRAMs'
+       views charge every edge whatever the select does. The plan's split
+       of the partition's power did not add up to its figure.
+     - medium
+     - The SRAMs are left alone. The split comes from the sign-off's own
+       power run at tt, by unit and register group, with flops, clock cells,
+       other cells and SRAMs apart.
+     - ``scripts/power_breakdown.py``, which fails unless its rows add up to
+       the sign-off's figures; its tables for release 1.1 and 1.2 in the
+       power-recovery record.
+   * - P4
+     - One gate per tap pass saves little, since a pass writes back in about
+       half the cycles and the update unit's gate is open in about three
+       quarters of them.
+     - low
+     - One gate per tap, from the decode that the write-back and the tap
+       write already have. The taps and their clock fell from 2.235 to
+       0.263 mW a partition.
+     - Per-group power before and after in the power-recovery record.

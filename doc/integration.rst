@@ -10,12 +10,14 @@ registers are those of the interface specification (Moundridge-EQ interface,
 Top-level ports), and the functions of the clocks, resets and modes those of
 the specification (Moundridge-EQ specification, Clocks, Resets and Modes).
 
-This is release 1.1 (commit 83dc54b, runs/release-1.1.rst). The block is not
-signed off: release run 1.1 gives SIGNOFF PASS for ``meq_stream`` and SIGNOFF
+This is release 1.2 (commit dc167ab, runs/release-1.2.rst). The block is not
+signed off: release run 1.2 gives SIGNOFF PASS for ``meq_stream`` and SIGNOFF
 OPEN for ``meq_top``, whose only open item is the die-area goal (see Known
-limits and open items). Release 1.0 (commit 565ca6f) had the same ports and
-pin groups on a die of 2,894.32 by 1,827.84 um with the test pins on the
-south edge.
+limits and open items). Release 1.2 has the ports, pins and outline of
+release 1.1 (commit 83dc54b) and adds clock gates that take the block's power
+at tt on the sign-off's workload from 271.6 to 235.7 mW. Release 1.0 (commit
+565ca6f) had the same ports and pin groups on a die of 2,894.32 by 1,827.84 um
+with the test pins on the south edge.
 
 Clocks
 ------
@@ -41,19 +43,23 @@ for their own lanes and elastic buffers, whose crossings to core_clk are
 bounded at 5 ns.
 
 The trees inside the block were measured on the flat routed layout of release
-1.1 at ss (``make layout-checks``).
+1.2 at ss (``make layout-checks``). Every register group that loads far less
+often than every cycle is clocked through its own clock gate (specification,
+Clock gating), and the tree builder balances the gated branches against the
+rest of each tree. At the top, one clock buffer before each partition's clock
+pin brings the partitions' registers to the top's own mean arrival.
 
 =============  ================  ==============  ====================
 Clock          Insertion         Skew            Limit (skew / ins.)
 =============  ================  ==============  ====================
-``core_clk``   3.480 ns          0.285 ns        0.6 / 4.5 ns
-``rx_clk0``    1.250 ns          0.082 ns        0.5 / 3.5 ns
-``rx_clk1``    1.183 ns          0.035 ns        0.5 / 3.5 ns
-``rx_clk2``    1.021 ns          0.058 ns        0.5 / 3.5 ns
+``core_clk``   3.702 ns          0.509 ns        0.6 / 4.5 ns
+``rx_clk0``    1.137 ns          0.035 ns        0.5 / 3.5 ns
+``rx_clk1``    1.175 ns          0.035 ns        0.5 / 3.5 ns
+``rx_clk2``    1.010 ns          0.080 ns        0.5 / 3.5 ns
 =============  ================  ==============  ====================
 
 At the registers that cross between ctl_clk and core_clk the two trees differ
-by at most 0.105 ns at ss and 0.053 ns at ff, against 0.3 ns.
+by at most 0.140 ns at ss and 0.097 ns at ff, against 0.3 ns.
 
 Resets
 ------
@@ -145,17 +151,17 @@ times ``meq_top`` on its timing view must count these budgets from the clock
 edge at the block's clock pin plus the arrival of the reference register.
 That is, it adds the arrival to each input delay and subtracts it from each
 output delay, the late arrival for setup and the early one for hold. The
-arrivals below were read by ``make handoff-compare`` in release run 1.1
-(commit 83dc54b) on the flat routed layout.
+arrivals below were read by ``make handoff-compare`` in release run 1.2
+(commit dc167ab) on the flat routed layout.
 
-========  ======  ============================================================  ================
-Clock     Corner  Reference register                                            Early / late
-========  ======  ============================================================  ================
-core_clk  ss      ``g_stream[0].u_stream/u_update/ctx_hist[0][194]$_DFFE_PP_``  3.020 / 3.338 ns
-core_clk  ff      ``g_stream[3].u_stream/u_filter/prod_ii[0][13]$_DFF_P_``      1.089 / 1.203 ns
-ctl_clk   ss      ``scan_lockup_12_1`` (lockup latch, GATE_N)                   2.988 / 3.303 ns
-ctl_clk   ff      ``scan_lockup_12_1`` (lockup latch, GATE_N)                   1.084 / 1.198 ns
-========  ======  ============================================================  ================
+========  ======  ================================================================  ================
+Clock     Corner  Reference register                                                Early / late
+========  ======  ================================================================  ================
+core_clk  ss      ``g_stream[3].u_stream/u_update/g_tap[13].value_i[0]$_DFF_PN0_``  3.025 / 3.344 ns
+core_clk  ff      ``g_stream[1].u_stream/u_update/g_ctx_hist[27].word[0]$_DFF_P_``  1.127 / 1.246 ns
+ctl_clk   ss      ``u_regs/ar_addr[12]$_DFFE_PP_``                                  3.167 / 3.500 ns
+ctl_clk   ff      ``u_regs/ar_addr[12]$_DFFE_PP_``                                  1.123 / 1.241 ns
+========  ======  ================================================================  ================
 
 Pin order
 ---------
@@ -172,7 +178,7 @@ to the partitions' north edges: those of partitions 0 and 1 and of top chains
 0 and 1 on the west edge below the AXI4-Lite pins, the rest on the east edge.
 
 The coordinates below are the pin centres in the hand-off abstract
-(build/handoff/meq_top/meq_top.lef) of release run 1.1, written by
+(build/handoff/meq_top/meq_top.lef) of release run 1.2, written by
 scripts/pin_table.py from that abstract and the pin order. The origin is the
 block's lower left corner. North pins lie at y 1,737.58 um on met2, 0.28 um
 wide, 2.76 um apart within a group. West and east pins lie 0.5 um inside
@@ -259,9 +265,9 @@ that run straps out to the core's west and east edges, and the partitions'
 supply pins.
 
 The specification's 3% static IR drop is shared between the levels, 1.5% for
-each, with 4 mW for each SRAM. Fed at the edges, release run 1.1 (commit
-83dc54b, ``make signoff``) measured 0.104% in ``meq_stream`` and 0.731% in
-``meq_top``.
+each, with 4 mW for each SRAM. Fed at the edges, release run 1.2 (commit
+dc167ab, ``make signoff``) measured 0.103% in ``meq_stream`` and 0.614% in
+``meq_top``, at 37.2 mW a partition and 235.7 mW for the block.
 
 The abstract of ``meq_top`` obstructs met5 over its whole outline, because
 the partitions' straps over their tap banks are not among its pins. The
@@ -358,13 +364,13 @@ Accuracy of the timing view
 twice. Once flat, on both levels' routed netlists with their extracted
 parasitics, the partition's under each of its four instances, and once in a
 harness that holds ``meq_top`` as one cell of its timing view, with the
-budgets counted from the reference arrivals above. On the layout of sign-off
-1.1, every port group but the resets agrees within 0.020 ns in setup and
+budgets counted from the reference arrivals above. On the layout of release
+1.2, every port group but the resets agrees within 0.016 ns in setup and
 hold at both corners, against a bound of 0.05 ns. The resets' 5 ns bound
 leaves out the clock insertion, which the view's arcs contain, so the view
-reads their setup slack up to 3.051 ns (ss) and 1.146 ns (ff) more
+reads their setup slack up to 3.088 ns (ss) and 1.142 ns (ff) more
 optimistic than the layout. The table of every port group is in the record
-of release run 1.1.
+of release run 1.2.
 
 Rebuilding the views
 --------------------
@@ -408,17 +414,17 @@ Known limits and open items
   The modem top adds the reference arrivals above, which hold only for this
   layout.
 - The view reads the reset ports' setup slack too optimistic by the clock
-  insertion, up to 3.051 ns at ss. The reset bound must be checked on the
-  netlists and parasitics, where flat timing reads 1.145 ns at ss.
+  insertion, up to 3.088 ns at ss. The reset bound must be checked on the
+  netlists and parasitics, where flat timing reads 1.521 ns at ss.
 - The register that the budgets count from depends on what the timer sees.
   In the flat design it is a partition register, while the top's hand-off
   SDC (``meq_top.func.sdc``), whose mean leaves out the partitions' registers,
-  names a register of the top (``u_combiner/pair_low_q[3]`` in release
-  1.1). In release 1.0 its register arrived about 0.25 ns later at ss than
+  names a register of the top (``u_regressor/err_tag[10]`` in release
+  1.2). In release 1.0 its register arrived about 0.25 ns later at ss than
   the flat reference, so that the inputs' setup and the outputs' hold were
   about 0.25 ns tighter, and the outputs' setup and the inputs' hold as much
   looser, timed with the top's own views than flat. That difference was not
-  measured again for release 1.1.
+  measured again for releases 1.1 and 1.2.
 - Not checked here are the GDS against the abstract (the sign-off's DRC and
   LVS read the level's own GDS, not the written copy), the written SDC
   against the project's constraints beyond the timing figures, and the views

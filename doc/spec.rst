@@ -408,12 +408,14 @@ its tap bank, the column east of it and its margins (479.78 + 40 + 2 x 13.8 =
 the gaps that its nets need come to 2,762.8 um of core width against the
 rule's 2,519 um, and the height then follows from the aspect limit. The die
 of 4,877,852 um2 misses the goal of 4,150,000 um2 by 17.5%, and the goal
-stays open. Measured on the routed levels, the cells fill 39.8% of the core
-less SRAMs from the scan netlists and 43.4% as placed.
+stays open. Measured on the routed levels of release 1.2, the cells fill 37.4%
+of the core less SRAMs from the scan netlists and 40.9% as placed.
 
-The partition's core height is the least whole number of met5 pitches that
-keeps its routed cells, taken as 1.067 times the scan netlist's area, within
-81% of the core beside its bank: 36 pitches, placed at 78.2%. The partition
+The partition's core height is 36 met5 pitches, the least whole number that
+kept release 1.1's routed cells, taken as 1.067 times the scan netlist's area,
+within 81% of the core beside its bank (placed at 78.2%). The clock gates of
+release 1.2 took out the hold muxes, so the same outline is now placed at
+72.8%, and the floorplan keeps it rather than shrinking it. The partition
 alone routed without a router violation and without overflow over the real
 tracks from 38 pitches (71.0%) down to 33 (90.7%), and its global route
 failed at 32 (96.4%). Since the top's height is set by its aspect limit,
@@ -503,7 +505,8 @@ Clock trees
 -----------
 
 Each clock gets its own tree, built after placement with its skew bounded at
-0.3 ns at the top. The partition's tree is built inside the partition, and its
+0.3 ns at the top. The branches behind the clock gates are balanced against
+the rest of each tree as it is built. The partition's tree is built inside the partition, and its
 insertion enters the partition's timing views, so the top's tree drives each
 partition's clock pin that much earlier than its own registers. ctl_clk's
 registers exchange data with core_clk's, and the two clocks are timed
@@ -526,6 +529,52 @@ Skew and insertion count over all sinks of a clock across both levels, at
 the slow corner, on parasitics extracted with the kit's maximum rules (its
 minimum rules at the fast corner). At every register pair that crosses between ctl_clk and
 core_clk, the two clock arrivals differ by at most 0.3 ns at either corner.
+
+Clock gating
+------------
+
+Every clock gate is an ``sdlclkp`` cell behind ``meq_clock_gate``, whose
+test enable is ``test_mode``. The filter and the update unit each have a unit
+gate, whose enable register is set in reset and otherwise follows the unit's
+pending work and the partition's input pins. Register groups that load far
+less often than every cycle have a gate of their own, at the granularity of
+their load decode. Such a gate is the group's only load enable, so its
+registers have no hold mux and a gate that stays open reloads data that the
+outputs show. Its enable is the group's load condition, or-ed with the
+asserted reset of its domain, so that a reset which is low from power-up still
+reaches the gated flops at a clock edge. The enable is decoded from registers
+in at most a few gates and feeds no functional logic, and every group gate
+takes the level's ungated clock, since each load condition already implies
+the unit gate's enable.
+
+=====================================  =====  =====  ======================================
+Register group                         Gates  Flops  Enable, besides the reset
+=====================================  =====  =====  ======================================
+``u_update`` context history, per      36     1,152  a history word arrives for that
+context and entry (``g_ctx_hist``)                   context and entry
+``u_update`` taps, per tap             18     432    write-back or tap write of that tap
+(``g_tap``)
+``u_filter`` window                    1      340    a sample enters the window
+``u_align`` forwarded entry, per       4      112    a write to the address being read
+source (``g_fwd``)
+``u_regressor`` even sample and        2      58     an even or an odd sample is taken
+write word
+``u_regressor`` waiting burst, per     4      40     the engine queues a burst
+engine (``g_waiting``)
+deframer tag, partial sum and error,   3      60     word 0, words 2, 3, 5 and 6, word 7
+per lane                                             of a frame is accepted
+framer second word, per lane           1      16     the first word of a slot that has a
+                                                     second word is sent
+``u_combiner`` error tag               1      8      the first read of a frame
+=====================================  =====  =====  ======================================
+
+The first three rows are in each partition (55 gates), the rest at the top (23
+gates, the deframer and framer rows counted once for each of the three lanes).
+The block must draw at most 244 mW at tt on the sign-off's workload, 10% under
+release 1.1's 271.6 mW. The flops of a group whose load decode gives each flop
+a different slice of the word (the deframer's pending bits and the framer's
+carry bits) keep their hold muxes, and registers that load every cycle are not
+gated.
 
 Margins
 -------
