@@ -48,3 +48,5 @@ density-33,2026-12-23,fa9faca,meq_stream,route,18,,+0.072,0.00,,666,0,,area-reco
 density-32,2026-12-23,fa9faca,meq_stream,global route,18,,,,,5586,,,area-recovery.rst
 release-1.1,2026-12-23,83dc54b,meq_stream,sign-off,18,19199,+0.404,0.00,0.137,163,0,234795,release-1.1.rst
 release-1.1,2026-12-23,83dc54b,meq_top,sign-off,18,10300,+1.123,0.00,0.130,2272,0,184015,release-1.1.rst
+release-1.2,2026-12-24,dc167ab,meq_stream,sign-off,18,16868,+0.499,0.00,0.146,461,0,219653,release-1.2.rst
+release-1.2,2026-12-24,dc167ab,meq_top,sign-off,18,9977,+1.498,0.00,0.110,2139,0,179368,release-1.2.rst
