@@ -63,8 +63,9 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports samp_*]
 set_output_delay {*}$core_outside -max 4.7 [get_ports soft_*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports soft_*]
 
-# core_clk: scan ports, which carry no functional data and are used in shift only. They sit on the south
-# edge and reach the partitions' chains at their north edges, 1.2 mm away, so their budget here is 1 ns.
+# core_clk: scan ports, which carry no functional data and are used in shift only. They sit on the west
+# and east edges in the middle band, about 1 mm of wire from the furthest chain inputs on the partitions'
+# north edges, and scan_en fans out to all four partitions over up to 2.7 mm, so their budget here is 1 ns.
 set_input_delay {*}$core_outside -max 1.0 [get_ports {scan_in* scan_en}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$core_outside -max 1.0 [get_ports scan_out*]

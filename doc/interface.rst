@@ -56,7 +56,9 @@ Port                   Dir   Width  Clock      Function
 
 N is 0, 1 or 2. The receive lanes, transmit lanes, samples, soft output and
 core clock and reset are on the north edge, the control ports on the west edge
-and the test ports on the south edge. The north-edge order from west to east is
+and the test ports on the west and east edges in the middle band
+(``test_mode``, ``scan_en`` and chains 0 to 5, 12 and 13 on the west, chains 6
+to 11, 14 and 15 on the east). The north-edge order from west to east is
 lane 0 (rx then tx), lane 1, samples, soft output, ``core_clk`` and
 ``core_rst_n``, then lane 2. The pin order file (flow/meq_top/pin_order.cfg),
 from which the floorplan places the pins, gives every pin.

@@ -293,10 +293,13 @@ On the first 36-pitch layout the partitions' gated groups spread from 2.918
 to 3.182 ns and the rest from 2.93 to 3.10 ns, while the top's own registers
 lay between 3.09 and 3.44 ns. After the new scan order the top's registers
 lay between 3.43 and 3.65 ns against partitions from 3.12 ns, and the skew
-was 0.619 ns, over the 0.6 ns limit. The tree builder appears to end each
-partition view's longest clock tree path at the top's registers, so the
+was 0.619 ns, over the 0.6 ns limit. The arrivals fit a tree that ends each
+partition view's longest clock tree path at the top's registers, so that the
 partition's registers, which lie between its shortest and longest path, come
-early. The clock balance after the top's tree now puts one clock buffer
+early. This cause is inferred from the arrivals alone. The tree builder takes
+the sinks' insertion delays into its balance, but neither its documentation
+nor its report (latency range, skew and wire over all 3,188 core_clk sinks)
+says which of a timing view's two clock tree paths it balances to. The clock balance after the top's tree now puts one clock buffer
 before each partition's clock pin, sized among clkbuf_2 to clkbuf_16 so that
 the middle of the view's paths (1.770 and 2.032 ns at ss) meets the top's own
 registers' mean arrival on placement estimates, and keeps it only where that

@@ -18,7 +18,7 @@ add_pdn_connect -grid {core} -layers {met4 met5}
 set core_lly [expr {[[[ord::get_db_block] getCoreArea] yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 macro_straps sky130_sram_* $core_lly 1
 
-# partitions: their supply pins are met5 straps on this grid's pitch and offset; the top's straps are
-# meant to continue them, but the partition's abstract blocks met5 over its whole area, so no strap is
-# drawn over it yet and its supply pins are joined only where the core straps meet its edge, or where
-# it lies within reach of the core's west or east edge (flow/common/pdn_bridge.tcl)
+# partitions: the core straps stop at each partition's halo, and the partition carries its own met5
+# straps, on this grid's pitch and offset, as its supply pins. The post-grid hook (flow/common/pdn_bridge.tcl)
+# continues each one with a met5 bridge across the gap to the core strap in line with it, to the strap of
+# the partition beside it, or to the core's west or east edge where the modem top feeds the grid
