@@ -8,8 +8,10 @@ SLOW_CORNER := ss_100C_1v60
 FAST_CORNER := ff_n40C_1v95
 
 # flat inputs: the final netlists and extracted parasitics, or with FLAT_SOURCE=estimated the netlists of the
-# latest database of each level with parasitics estimated from its placement
+# latest database of each level with parasitics estimated from its placement (FLAT_ESTIMATE=global_routing:
+# from its global routes)
 FLAT_SOURCE ?= final
+FLAT_ESTIMATE ?= placement
 FLAT_DIR = $(LAYOUT_CHECK_DIR)/flat/$(FLAT_SOURCE)
 ifeq ($(FLAT_SOURCE),estimated)
 ESTIMATE_STREAM_DB ?= $(lastword $(wildcard $(addprefix $(STREAM_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
@@ -70,7 +72,7 @@ define export_level
 mkdir -p $(LAYOUT_CHECK_DIR)/flat/estimated
 EXPORT_TECH_LEF=$(TECH_LEF) EXPORT_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" EXPORT_DB=$(1) \
   EXPORT_NETLIST=$(LAYOUT_CHECK_DIR)/flat/estimated/$(2).v EXPORT_SPEF=$(LAYOUT_CHECK_DIR)/flat/estimated/$(2)_estimated.spef \
-  EXPORT_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+  EXPORT_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl EXPORT_ESTIMATE=$(FLAT_ESTIMATE) \
   timeout 900 $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/export_level.tcl > $(LAYOUT_CHECK_DIR)/flat/estimated/$(2).log 2>&1 \
   || (tail -20 $(LAYOUT_CHECK_DIR)/flat/estimated/$(2).log; false)
 endef
@@ -431,16 +433,22 @@ signoff:
 	@echo "signoff: both levels and the own checks ($(OWN_CHECKS)) done; verdicts in build/signoff/LEVEL/report.json"
 
 
-# a floorplan judged at global route: clock trees, Gray buses and timing on placement parasitics of the
-# routed-globally databases, hold buffers, the lengths of the Gray and SRAM nets, the nets that pass the stack
-# beside its upper SRAM, and a congestion map
+# a floorplan judged at global route: clock trees, Gray buses and hold buffers on parasitics estimated from
+# the placement, flat timing on parasitics estimated from the global routes, the lengths of the Gray and SRAM
+# nets, the nets that pass the stack beside its upper SRAM, and a congestion map; each check fails the judge.
+# The flat timing takes the global-route estimate because the placement estimate leaves the tie cells' nets
+# without parasitics, which the flat check fails; the clock checks keep the placement estimate, which has
+# been their basis in every floorplan record so far.
 GRT_JUDGE_DIR = build/checks_grt
 GRT_JUDGE = FLAT_SOURCE=estimated LAYOUT_CHECK_DIR=$(GRT_JUDGE_DIR) LEVEL_STAGE=5_1_grt \
   ESTIMATE_STREAM_DB=$(STREAM_RESULTS)/5_1_grt.odb ESTIMATE_TOP_DB=$(TOP_RESULTS)/5_1_grt.odb
+GRT_JUDGE_ROUTES = $(GRT_JUDGE) LAYOUT_CHECK_DIR=$(GRT_JUDGE_DIR)/routes FLAT_ESTIMATE=global_routing
 .PHONY: grt-judge
 grt-judge:
 	$(MAKE) $(GRT_JUDGE) $(GRT_JUDGE_DIR)/flat/estimated/meq_stream.v $(GRT_JUDGE_DIR)/flat/estimated/meq_top.v
-	-$(MAKE) -k $(GRT_JUDGE) clock-tree gray-bus flat-timing hold-buffers
+	$(MAKE) $(GRT_JUDGE_ROUTES) $(GRT_JUDGE_DIR)/routes/flat/estimated/meq_stream.v $(GRT_JUDGE_DIR)/routes/flat/estimated/meq_top.v
+	status=0; $(MAKE) -k $(GRT_JUDGE) clock-tree gray-bus hold-buffers || status=1; \
+	  $(MAKE) $(GRT_JUDGE_ROUTES) flat-timing || status=1; exit $$status
 	WIRE_DB=$(TOP_RESULTS)/5_1_grt.odb WIRE_OUT=$(GRT_JUDGE_DIR)/wires.jsonl \
 	  timeout 900 $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/wire_probe.tcl > $(GRT_JUDGE_DIR)/wires.log 2>&1 \
 	  || (tail -20 $(GRT_JUDGE_DIR)/wires.log; false)

@@ -1,5 +1,5 @@
 # netlist of a level's database for the flat checks and the routed equivalence check, and with EXPORT_SPEF
-# its parasitics estimated from the placement
+# its estimated parasitics
 read_lef $::env(EXPORT_TECH_LEF)
 foreach lib $::env(EXPORT_LIBS) {
   read_liberty $lib
@@ -37,8 +37,14 @@ foreach name [lsort $removed] {
 puts "antenna cells: $antenna"
 write_verilog -remove_cells $removed $::env(EXPORT_NETLIST)
 
-# wire estimates from the placement, with the platform's layer values
+# wire estimates with the platform's layer values, from the placement or, with EXPORT_ESTIMATE=global_routing,
+# from the global routes
 if { [info exists ::env(EXPORT_SPEF)] && $::env(EXPORT_SPEF) != "" } {
   source $::env(EXPORT_RC)
-  estimate_parasitics -placement -spef_file $::env(EXPORT_SPEF)
+  set estimate placement
+  if { [info exists ::env(EXPORT_ESTIMATE)] && $::env(EXPORT_ESTIMATE) != "" } {
+    set estimate $::env(EXPORT_ESTIMATE)
+  }
+  estimate_parasitics -$estimate -spef_file $::env(EXPORT_SPEF)
+  puts "parasitics estimated from: $estimate"
 }

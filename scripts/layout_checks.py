@@ -79,7 +79,7 @@ def session_line(facts, path):
     session = of_kind(facts, "session", path)[0]
     spefs = [session["top_spef"], session["partition_spef"]]
     estimated = any("estimated" in os.path.basename(spef) for spef in spefs)
-    source = "ESTIMATED parasitics from placement, not extracted" if estimated else "extracted parasitics"
+    source = "ESTIMATED parasitics, not extracted" if estimated else "extracted parasitics"
     print(f"  {session['corner']}: top {session['top_netlist']} with {session['partitions']} partitions of "
           f"{session['partition_netlist']}; {source} ({', '.join(spefs)})")
     return session
