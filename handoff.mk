@@ -56,11 +56,17 @@ $(HANDOFF)/$(LEVEL)_%.spef: $(HANDOFF)/inputs.sha
 	  || (tail -20 $@.log; false)
 	mv $@.part $@
 
+# the top's reset pins, which its timing views and functional SDC note as timed against no clock outside
+HANDOFF_RESET_PORTS_meq_top = core_rst_n ctl_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2
+HANDOFF_RESET_PORTS = $(HANDOFF_RESET_PORTS_$(LEVEL))
+HANDOFF_NOTES = $(if $(HANDOFF_RESET_PORTS),scripts/handoff_notes.py)
+
 # timing view of each corner, in a session of its own; the slow one also writes the abstract, with every
 # met5 shape of the supplies in their pins
 $(HANDOFF)/$(LEVEL)_%.lib: export ABSTRACT_SUPPLY_PINS = all
-$(HANDOFF)/$(LEVEL)_%.lib: $(HANDOFF)/$(LEVEL)_%.spef $(HANDOFF)/inputs.sha $(call HANDOFF_PARTITION_LIB,%)
+$(HANDOFF)/$(LEVEL)_%.lib: $(HANDOFF)/$(LEVEL)_%.spef $(HANDOFF)/inputs.sha $(call HANDOFF_PARTITION_LIB,%) $(HANDOFF_NOTES)
 	$(call abstract_run,$*,$(HANDOFF_LIB_$*),$(HANDOFF_DB),$(HANDOFF),$<,constraints/$(LEVEL).func.sdc,$(HANDOFF_MACRO_LIBS_$(LEVEL)) $(call HANDOFF_PARTITION_LIB,$*))
+	$(if $(HANDOFF_NOTES),python3 $(HANDOFF_NOTES) lib $@ $(HANDOFF_RESET_PORTS) || { rm -f $@; false; })
 
 $(HANDOFF)/$(LEVEL).lef: $(HANDOFF)/$(LEVEL)_slow.lib
 	python3 flow/common/macro_views.py $(HANDOFF_LEF_VIEW_$(LEVEL)) $(HANDOFF)/$(LEVEL)_bloated.lef $@
@@ -75,11 +81,12 @@ $(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL).pg.v &: $(HANDOFF)/inputs.sha
 
 # constraints of each mode as the timer reads them on the routed layout at the slow corner, so that
 # port budgets name the register clock pin that stands at the mean clock arrival
-$(HANDOFF)/$(LEVEL).%.sdc: $(HANDOFF)/$(LEVEL)_slow.spef $(HANDOFF)/inputs.sha $(call HANDOFF_PARTITION_LIB,slow)
+$(HANDOFF)/$(LEVEL).%.sdc: $(HANDOFF)/$(LEVEL)_slow.spef $(HANDOFF)/inputs.sha $(call HANDOFF_PARTITION_LIB,slow) $(HANDOFF_NOTES)
 	env -u FLOW_SCAN_FREE SDC_DB=$(HANDOFF_DB) SDC_LIBS="$(SLOW_LIB) $(HANDOFF_MACRO_LIBS_$(LEVEL)) $(call HANDOFF_PARTITION_LIB,slow)" \
 	  SDC_SPEF=$< SDC_IN=constraints/$(LEVEL).$*.sdc SDC_OUT=$@.part \
 	  timeout 600 $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/common/write_sdc.tcl > $@.log 2>&1 \
 	  || (tail -20 $@.log; false)
+	$(if $(and $(HANDOFF_NOTES),$(filter func,$*)),python3 $(HANDOFF_NOTES) sdc $@.part $(HANDOFF_RESET_PORTS))
 	mv $@.part $@
 
 # the views as an integrator reads them, one level and corner per session: the router reads the abstract
@@ -155,21 +162,23 @@ COMPARE_PARTITION_SPEF_fast = $(FLAT_PARTITION_SPEF_FAST)
 COMPARE_VIEWS = build/handoff/meq_top
 
 # 50 ps, the hold uncertainty, for slew and load interpolation in the view's tables and the ideal wires of
-# the harness; the resets' bound is the core_clk insertion target, which the view's arcs hide from
-# set_max_delay -ignore_clock_latency
+# the harness. The reset rows are timed and printed but not compared, because a timing view counts each
+# reset pin from the clock pin with each register's insertion inside its arcs, while the flat top bounds
+# the pin from the pin without insertion, so the two cannot agree.
 COMPARE_BOUND ?= 0.05
-COMPARE_RESET_BOUND ?= 4.5
 
 # The comparison runs in OpenSTA: in the router's timer the harness's port delays lost their reference
 # pin, so that no budget could be shifted.
 COMPARE_TIMER ?= sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
-# $(call compare_flat,corner,report)
+# the flat session also reads the clock arrival at the register that the top's hand-off SDC counts its
+# budgets from, which is measured against the flat reference and not bounded
+# $(call compare_flat,corner,report,handoff_sdc)
 define compare_flat
 COMPARE_MODE=flat COMPARE_CORNER=$(1) COMPARE_OUT=$(2) COMPARE_LIBS="$(COMPARE_LIB_$(1)) $(SRAM_LIBS)" \
   COMPARE_TOP_NETLIST=$(FLAT_TOP_NETLIST) COMPARE_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
   COMPARE_TOP_SPEF=$(COMPARE_TOP_SPEF_$(1)) COMPARE_PARTITION_SPEF=$(COMPARE_PARTITION_SPEF_$(1)) \
-  COMPARE_SDC=constraints/meq_top.func.sdc \
+  COMPARE_SDC=constraints/meq_top.func.sdc COMPARE_HANDOFF_SDC=$(3) \
   timeout 900 $(COMPARE_TIMER) scripts/handoff_compare.tcl > $(2).log 2>&1 \
   || { grep -v '^Warning' $(2).log | tail -5; false; }
 endef
@@ -190,25 +199,26 @@ endef
 
 # $(call compare_reports,flat_slow,flat_fast,harness_slow,harness_fast)
 define compare_reports
-python3 scripts/handoff_compare.py compare --flat $(1) $(2) --harness $(3) $(4) --bound $(COMPARE_BOUND) --reset-bound $(COMPARE_RESET_BOUND)
+python3 scripts/handoff_compare.py compare --flat $(1) $(2) --harness $(3) $(4) --bound $(COMPARE_BOUND)
 endef
 
 .PHONY: handoff-compare handoff-compare-bad
 handoff-compare: $(FLAT_FILES)
-	@for view in $(COMPARE_VIEWS)/meq_top.v $(COMPARE_VIEWS)/meq_top_slow.lib $(COMPARE_VIEWS)/meq_top_fast.lib; do \
+	@for view in $(COMPARE_VIEWS)/meq_top.v $(COMPARE_VIEWS)/meq_top_slow.lib $(COMPARE_VIEWS)/meq_top_fast.lib $(COMPARE_VIEWS)/meq_top.func.sdc; do \
 	  test -f $$view || { echo "FAIL handoff-compare: missing $$view, from make handoff"; exit 1; }; done
 	@rm -rf $(COMPARE_DIR); mkdir -p $(COMPARE_DIR)
 	python3 scripts/handoff_compare.py harness $(COMPARE_VIEWS)/meq_top.v $(COMPARE_DIR)/harness.v
-	$(call compare_flat,slow,$(COMPARE_DIR)/flat_slow.txt)
-	$(call compare_flat,fast,$(COMPARE_DIR)/flat_fast.txt)
+	$(call compare_flat,slow,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_VIEWS)/meq_top.func.sdc)
+	$(call compare_flat,fast,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_VIEWS)/meq_top.func.sdc)
 	$(call compare_harness,slow,$(COMPARE_VIEWS)/meq_top_slow.lib,constraints/meq_top.func.sdc,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_DIR)/harness_slow.txt)
 	$(call compare_harness,fast,$(COMPARE_VIEWS)/meq_top_fast.lib,constraints/meq_top.func.sdc,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_DIR)/harness_fast.txt)
 	@$(call compare_reports,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_DIR)/harness_slow.txt,$(COMPARE_DIR)/harness_fast.txt) \
 	  > $(COMPARE_DIR)/report.txt; status=$$?; cat $(COMPARE_DIR)/report.txt; exit $$status
 
 # the comparison is seen to fail on a timing view without the soft_valid pin, on a sample budget of 4.6
-# instead of 4.0 ns in the harness, and on damaged reports: a group missing, a slack unparsed, a report cut
-# short and the fast corner missing
+# instead of 4.0 ns in the harness, on a hand-off SDC whose core_clk budgets count from a register that the
+# flat design lacks, and on damaged reports: a group missing, a slack unparsed, a report cut short, the
+# fast corner missing and the hand-off reference's arrival missing
 COMPARE_BAD = $(COMPARE_DIR)/bad
 COMPARE_GOOD = $(addprefix $(COMPARE_DIR)/,flat_slow.txt flat_fast.txt harness_slow.txt harness_fast.txt)
 handoff-compare-bad:
@@ -220,15 +230,22 @@ handoff-compare-bad:
 	@! grep -q 'pin("soft_valid")' $(COMPARE_BAD)/no_pin.lib || { echo "FAIL handoff-compare-bad: soft_valid still in the view"; exit 1; }
 	sed 's/-max 4\.0 \[get_ports samp_\*\]/-max 4.6 [get_ports samp_*]/' constraints/meq_top.func.sdc > $(COMPARE_BAD)/budget.sdc
 	@! cmp -s constraints/meq_top.func.sdc $(COMPARE_BAD)/budget.sdc || { echo "FAIL handoff-compare-bad: the sample budget was not changed"; exit 1; }
+	sed -E 's/(-clock \[get_clocks \{core_clk\}\].*-reference_pin \[get_pins \{)[^}]*/\1u_missing\/CLK/' \
+	  $(COMPARE_VIEWS)/meq_top.func.sdc > $(COMPARE_BAD)/no_reference.sdc
+	@grep -q 'u_missing/CLK' $(COMPARE_BAD)/no_reference.sdc || { echo "FAIL handoff-compare-bad: the hand-off reference was not changed"; exit 1; }
 	grep -v '^group axi ' $(COMPARE_DIR)/harness_fast.txt > $(COMPARE_BAD)/no_group.txt
 	sed '/^group soft /s/ setup [-0-9.]* / setup 2.3l9 /' $(COMPARE_DIR)/flat_slow.txt > $(COMPARE_BAD)/unparsed.txt
 	grep -v '^end$$' $(COMPARE_DIR)/flat_fast.txt > $(COMPARE_BAD)/cut.txt
+	grep -v '^handoff-reference core_clk ' $(COMPARE_DIR)/flat_slow.txt > $(COMPARE_BAD)/no_arrival.txt
+	@! cmp -s $(COMPARE_DIR)/flat_slow.txt $(COMPARE_BAD)/no_arrival.txt || { echo "FAIL handoff-compare-bad: no hand-off reference line left out"; exit 1; }
 	@sh scripts/expect_failure.sh handoff-compare-bad $(COMPARE_BAD) \
 	  '$(call compare_harness,slow,$(COMPARE_BAD)/no_pin.lib,constraints/meq_top.func.sdc,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_BAD)/no_pin_slow.txt)' \
 	  '$(call compare_harness,slow,$(COMPARE_VIEWS)/meq_top_slow.lib,$(COMPARE_BAD)/budget.sdc,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_BAD)/budget_slow.txt) && \
 	    $(call compare_reports,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_BAD)/budget_slow.txt,$(COMPARE_DIR)/harness_fast.txt)' \
+	  '$(call compare_flat,slow,$(COMPARE_BAD)/no_reference_slow.txt,$(COMPARE_BAD)/no_reference.sdc)' \
 	  '$(call compare_reports,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_DIR)/harness_slow.txt,$(COMPARE_BAD)/no_group.txt)' \
 	  '$(call compare_reports,$(COMPARE_BAD)/unparsed.txt,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_DIR)/harness_slow.txt,$(COMPARE_DIR)/harness_fast.txt)' \
 	  '$(call compare_reports,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_BAD)/cut.txt,$(COMPARE_DIR)/harness_slow.txt,$(COMPARE_DIR)/harness_fast.txt)' \
 	  'python3 scripts/handoff_compare.py compare --flat $(COMPARE_DIR)/flat_slow.txt --harness $(COMPARE_DIR)/harness_slow.txt \
-	    --bound $(COMPARE_BOUND) --reset-bound $(COMPARE_RESET_BOUND)'
+	    --bound $(COMPARE_BOUND)' \
+	  '$(call compare_reports,$(COMPARE_BAD)/no_arrival.txt,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_DIR)/harness_slow.txt,$(COMPARE_DIR)/harness_fast.txt)'

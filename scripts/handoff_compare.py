@@ -4,6 +4,7 @@ import re
 import sys
 
 GROUPS = ["rx0", "rx1", "rx2", "tx", "samples", "soft", "axi", "resets", "test"]
+COMPARED = [name for name in GROUPS if name != "resets"]
 CORNERS = ["slow", "fast"]
 LABELS = {
     "rx0": "lane 0 receive inputs", "rx1": "lane 1 receive inputs", "rx2": "lane 2 receive inputs",
@@ -40,6 +41,7 @@ def harness(netlist, out):
 
 def read_report(path):
     references = {}
+    handoff = {}
     groups = {}
     ended = False
     with open(path) as handle:
@@ -47,10 +49,15 @@ def read_report(path):
             line = line.strip()
             if not line:
                 continue
-            match = re.fullmatch(r"reference (\w+) late (-?[\d.]+) early (-?[\d.]+) pin (\S+)", line)
+            match = re.fullmatch(r"reference (\w+) late (-?[\d.]+) early (-?[\d.]+) mean (-?[\d.]+) pin (\S+)", line)
             if match:
                 references[match.group(1)] = {"max": float(match.group(2)), "min": float(match.group(3)),
-                                              "pin": match.group(4)}
+                                              "mean": float(match.group(4)), "pin": match.group(5)}
+                continue
+            match = re.fullmatch(r"handoff-reference (\w+) late (-?[\d.]+) early (-?[\d.]+) pin (\S+)", line)
+            if match:
+                handoff[match.group(1)] = {"max": float(match.group(2)), "min": float(match.group(3)),
+                                           "pin": match.group(4)}
                 continue
             match = re.fullmatch(r"group (\w+) ports (\d+) setup (\S+) (\S+) (\S+) hold (\S+) (\S+) (\S+)", line)
             if match:
@@ -73,13 +80,13 @@ def read_report(path):
             fail(f"{path}: unparsed line '{line}'")
     if not ended:
         fail(f"{path}: cut short, no end line")
-    return references, groups
+    return references, handoff, groups
 
 
 def shift(written, flat_report, out):
     # the harness's port delays that count from the view's own clock pin are counted from the clock edge
     # at the port instead, plus the arrival at the register that the flat design counts them from
-    references, _ = read_report(flat_report)
+    references, _, _ = read_report(flat_report)
     pattern = re.compile(r"^(set_(input|output)_delay) (-?[\d.]+) -clock \[get_clocks \{(\w+)\}\] (.*?)"
                          r"-reference_pin \[get_pins \{u_top/(\w+)\}\] (.*)$")
     shifted = 0
@@ -112,11 +119,12 @@ def shift(written, flat_report, out):
 def compare(args):
     rows = []
     worst = None
-    reset_worst = None
     failures = []
+    offsets = []
+    resets = []
     for corner, flat_path, harness_path in zip(CORNERS, args.flat, args.harness):
-        references, flat = read_report(flat_path)
-        _, model = read_report(harness_path)
+        references, handoff, flat = read_report(flat_path)
+        _, _, model = read_report(harness_path)
         for name in GROUPS:
             for result, where in ((flat, "flat"), (model, "harness")):
                 if name not in result:
@@ -125,6 +133,9 @@ def compare(args):
                 continue
             if flat[name]["ports"] != model[name]["ports"]:
                 failures.append(f"{corner}: group {name} has {flat[name]['ports']} ports flat and {model[name]['ports']} in the harness")
+            if name not in COMPARED:
+                resets.append((corner, flat[name]["setup"], model[name]["setup"]))
+                continue
             row = [corner, name]
             for check in ("setup", "hold"):
                 both = (flat[name][check], model[name][check])
@@ -137,23 +148,28 @@ def compare(args):
                     continue
                 difference = both[1][0] - both[0][0]
                 row += [f"{both[0][0]:.3f}", f"{both[1][0]:.3f}", f"{difference:+.3f}"]
-                # the view holds the reset bound only with the clock insertion inside its arcs, so it may be
-                # optimistic there by up to that insertion, but never more pessimistic than the other groups
-                high = args.reset_bound if name == "resets" else args.bound
-                if not -args.bound <= difference <= high:
+                if abs(difference) > args.bound:
                     failures.append(f"{corner}: {check} of group {name} differs by {difference:+.3f} ns, "
-                                    f"outside -{args.bound} to +{high} ns")
-                if name == "resets":
-                    if reset_worst is None or difference > reset_worst[0]:
-                        reset_worst = (difference, corner)
-                elif worst is None or abs(difference) > abs(worst[0]):
+                                    f"outside {args.bound} ns")
+                if worst is None or abs(difference) > abs(worst[0]):
                     worst = (difference, corner, name, check, both)
             rows.append(row)
         for extra in sorted(set(flat) | set(model)):
             if extra not in GROUPS:
                 failures.append(f"{corner}: unknown group {extra}")
+        # the mean is taken midway between each register's early and late arrival
         for clock, reference in sorted(references.items()):
-            print(f"{corner}: {clock} budgets count from {reference['pin']}, clock arrival {reference['min']:.3f} / {reference['max']:.3f} ns (early / late)")
+            middle = (reference["min"] + reference["max"]) / 2 - reference["mean"]
+            print(f"{corner}: {clock} budgets count from {reference['pin']}, clock arrival {reference['min']:.3f} / "
+                  f"{reference['max']:.3f} ns (early / late), {middle:+.3f} ns from the mean arrival of {reference['mean']:.3f} ns")
+            if clock not in handoff:
+                failures.append(f"{corner}: no arrival of the hand-off SDC's {clock} reference")
+                continue
+            other = handoff[clock]
+            offsets.append((corner, clock, other["pin"], other["min"] - reference["min"], other["max"] - reference["max"],
+                            (other["min"] + other["max"]) / 2 - reference["mean"]))
+        for clock in sorted(set(handoff) - set(references)):
+            failures.append(f"{corner}: the hand-off SDC counts {clock} from a register, the flat constraints do not")
     for corner in CORNERS[len(args.flat):]:
         failures.append(f"corner {corner} missing")
 
@@ -164,17 +180,28 @@ def compare(args):
                         for index, (cell, width) in enumerate(zip(row, widths))))
     if worst:
         difference, corner, name, check, both = worst
-        print(f"largest difference outside the resets: {difference:+.3f} ns, {check} of {LABELS[name]} at {corner} "
+        print(f"largest difference: {difference:+.3f} ns, {check} of {LABELS[name]} at {corner} "
               f"(flat {both[0][0]:.3f} ns {both[0][1]} -> {both[0][2]}; view {both[1][0]:.3f} ns {both[1][1]} -> {both[1][2]})")
-    if reset_worst:
-        print(f"resets: the view is optimistic by up to {reset_worst[0]:+.3f} ns ({reset_worst[1]}), the clock insertion "
-              f"that its arcs hold against set_max_delay -ignore_clock_latency")
+
+    print("resets not compared: a timing view counts each reset pin from the clock pin with each register's "
+          "insertion inside its arcs, while the flat top bounds the pin at 5 ns from the pin without insertion, "
+          "so the two cannot agree. The modem top times no reset pin against a clock, and the block's own "
+          "sign-off closes the 5 ns bound.")
+    for corner, flat_setup, view_setup in resets:
+        figures = [f"{where} {value[0]:.3f} ns" if value else f"{where} none" for where, value in
+                   (("flat", flat_setup), ("view", view_setup))]
+        print(f"  {corner}: reset setup slack, not compared: {', '.join(figures)}")
+
+    # measured, not bounded, since the offsets hold only for this layout
+    for corner, clock, pin, early, late, middle in offsets:
+        print(f"{corner}: the hand-off SDC counts {clock} from {pin}, {early:+.3f} / {late:+.3f} ns (early / late) "
+              f"from the flat reference register and {middle:+.3f} ns from the mean arrival")
     for failure in failures:
         print(f"  failed: {failure}")
     if failures or worst is None:
         fail(f"{len(failures)} of the comparisons failed")
-    print(f"PASS handoff-compare: {len(GROUPS)} groups at {len(CORNERS)} corners within {args.bound} ns "
-          f"(resets within {args.reset_bound} ns)")
+    print(f"PASS handoff-compare: {len(COMPARED)} groups at {len(CORNERS)} corners within {args.bound} ns, "
+          f"resets not compared")
 
 
 def main():
@@ -191,7 +218,6 @@ def main():
     command.add_argument("--flat", nargs="+", required=True)
     command.add_argument("--harness", nargs="+", required=True)
     command.add_argument("--bound", type=float, required=True)
-    command.add_argument("--reset-bound", type=float, required=True)
     args = parser.parse_args()
     if args.command == "harness":
         harness(args.netlist, args.out)

@@ -15,10 +15,58 @@ foreach lib $::env(COMPARE_LIBS) {
   }
 }
 
+# {clock {pins}} of the port delays in an SDC that count from a register's clock pin
+proc reference_pins { path } {
+  if { [catch { open $path } handle] } {
+    fail "$path does not open: $handle"
+  }
+  set references {}
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {^set_(in|out)put_delay .*-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> direction clock pin] } {
+      dict lappend references $clock $pin
+    }
+  }
+  close $handle
+  if { [dict size $references] == 0 } {
+    fail "no port delay counts from a register in $path"
+  }
+  dict for {clock pins} $references {
+    set pins [lsort -unique $pins]
+    if { [llength $pins] != 1 } {
+      fail "$clock counts its port delays from [llength $pins] registers in $path"
+    }
+    dict set references $clock [lindex $pins 0]
+  }
+  return $references
+}
+
+# the pin's late and early rising clock arrival
+proc arrival { name } {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 || [get_full_name $pin] != $name } {
+    fail "$name names no single pin"
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if { ![string is double -strict $late] || ![string is double -strict $early] } {
+    fail "no clock arrival at $name"
+  }
+  return [format "late %.4f early %.4f" $late $early]
+}
+
 # netlists: the partition's module under each of its instances, or the harness around the timing view
 if { $mode == "flat" } {
   if { [catch { read_verilog $::env(COMPARE_PARTITION_NETLIST); read_verilog $::env(COMPARE_TOP_NETLIST); link_design meq_top } error] } {
     fail "the netlists do not link: $error"
+  }
+
+  # the top's hand-off SDC counts its budgets from a register of the top alone, whose arrival in the flat
+  # design is read beside the flat reference
+  set handoff_references [reference_pins $::env(COMPARE_HANDOFF_SDC)]
+  dict for {clock pin} $handoff_references {
+    if { [llength [get_pins -quiet $pin]] != 1 } {
+      fail "$pin of $::env(COMPARE_HANDOFF_SDC) names no single pin of the flat design"
+    }
   }
 } else {
   if { [catch { read_verilog $::env(COMPARE_NETLIST); link_design meq_top_harness } error] } {
@@ -37,7 +85,10 @@ if { $mode == "flat" } {
   }
 }
 
-# constraints with the built trees propagated; the harness reads the delays shifted to the mean clock arrival
+# constraints with the built trees propagated; the harness reads the delays shifted to the mean clock arrival.
+# The flat session reads them before the parasitics, as the flat timing check does, so its reference is the
+# register nearest the mean arrival without wire delays, and the report gives how far it lies from the mean
+# with them.
 set ::clock_tree_built 1
 if { [catch { read_sdc $::env(COMPARE_SDC) } error] } {
   fail "$::env(COMPARE_SDC) does not load: $error"
@@ -66,35 +117,21 @@ if { $mode == "flat" } {
   }
 
   # the register that each port budget counts from, and its clock arrival, which the harness adds to its
-  # delays
+  # delays, with the mean arrival that it stands nearest
   set written [file join [file dirname $::env(COMPARE_OUT)] flat_$corner.sdc]
   write_sdc -no_timestamp $written
-  set handle [open $written]
-  set references {}
-  while { [gets $handle line] >= 0 } {
-    if { [regexp {^set_(in|out)put_delay .*-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> direction clock pin] } {
-      dict lappend references $clock $pin
+  set references [reference_pins $written]
+  dict for {clock pin} $references {
+    if { [catch { mean_clock_arrival $clock } mean] || ![string is double -strict $mean] } {
+      fail "no mean clock arrival of $clock: $mean"
     }
+    puts $out [format "reference %s %s mean %.4f pin %s" $clock [arrival $pin] $mean $pin]
   }
-  close $handle
-  if { [dict size $references] == 0 } {
-    fail "no port delay counts from a register in $written"
+  if { [lsort [dict keys $references]] != [lsort [dict keys $handoff_references]] } {
+    fail "the flat constraints count from registers of [dict keys $references], the hand-off SDC of [dict keys $handoff_references]"
   }
-  dict for {clock pins} $references {
-    set pins [lsort -unique $pins]
-    if { [llength $pins] != 1 } {
-      fail "$clock counts its port delays from [llength $pins] registers"
-    }
-    set pin [get_pins -quiet [lindex $pins 0]]
-    if { [llength $pin] != 1 || [get_full_name $pin] != [lindex $pins 0] } {
-      fail "[lindex $pins 0] names no single pin"
-    }
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if { ![string is double -strict $late] || ![string is double -strict $early] } {
-      fail "no clock arrival at [lindex $pins 0]"
-    }
-    puts $out [format "reference %s late %.4f early %.4f pin %s" $clock $late $early [lindex $pins 0]]
+  dict for {clock pin} $handoff_references {
+    puts $out [format "handoff-reference %s %s pin %s" $clock [arrival $pin] $pin]
   }
 }
 
