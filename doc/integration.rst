@@ -83,9 +83,19 @@ Reset           Domain      After release
                             unlocked until its next superframe mark
 ==============  ==========  ======================================================
 
-Each reset pin is timed from the pin to every register that it reaches
-within 5 ns, without the clock insertion and with no hold check, since nothing
-outside times it against a clock.
+The modem top times no reset pin against a clock. Inside the block each pin
+is bounded at 5.0 ns from the pin to every register that it reaches, without
+clock insertion and with no hold check, as the specification bounds its
+crossings (Moundridge-EQ specification, Margins). The block's own sign-off
+closes that bound, and it needs nothing from the modem top.
+
+The timing views of ``meq_top`` still carry a setup arc from each reset pin
+to core_clk, and from ``ctl_rst_n`` also to ctl_clk. The timer derives these
+arcs from the 5 ns bound, but they count from the clock pin with the clock
+insertion inside them, so they do not hold the bound. The modem top therefore
+leaves the reset pins unchecked, for example with ``set_false_path -from`` on
+the five reset ports. A note stands beside each reset pin in the timing views
+and beside the bound in ``meq_top.func.sdc``.
 
 Modes and test pins
 -------------------
@@ -151,8 +161,8 @@ times ``meq_top`` on its timing view must count these budgets from the clock
 edge at the block's clock pin plus the arrival of the reference register.
 That is, it adds the arrival to each input delay and subtracts it from each
 output delay, the late arrival for setup and the early one for hold. The
-arrivals below were read by ``make handoff-compare`` in release run 1.2
-(commit dc167ab) on the flat routed layout.
+arrivals below were read by ``make handoff-compare`` on the flat routed layout
+of release run 1.2 (commit dc167ab).
 
 ========  ======  ================================================================  ================
 Clock     Corner  Reference register                                                Early / late
@@ -162,6 +172,40 @@ core_clk  ff      ``g_stream[1].u_stream/u_update/g_ctx_hist[27].word[0]$_DFF_P_
 ctl_clk   ss      ``u_regs/ar_addr[12]$_DFFE_PP_``                                  3.167 / 3.500 ns
 ctl_clk   ff      ``u_regs/ar_addr[12]$_DFFE_PP_``                                  1.123 / 1.241 ns
 ========  ======  ================================================================  ================
+
+The flat timing chooses its reference register when it reads the
+constraints, before the parasitics, so the register is the one nearest the
+mean arrival without wire delays. With the parasitics, the core_clk
+register's arrival at ss, taken midway between early and late, lies 0.095 ns
+before the mean of 3.279 ns, and the other three lie within 0.006 ns of their
+means.
+
+The hand-off SDC (``meq_top.func.sdc``) is written on the top's own layout,
+where the partitions are cells of their timing views, so its mean leaves out
+the partitions' registers. It counts the core_clk budgets from
+``u_regressor/err_tag[10]$_DFF_P_`` and the ctl_clk budgets from
+``u_regs/s_axi_rdata[23]$_DFFE_PN0P_``. The offsets below are the clock
+arrival at those registers in the flat design less that at the flat reference
+register (early and late) and less the flat mean arrival. They were measured
+by ``make handoff-compare`` on the same layout.
+
+========  ======  ==========================================  ===================  =========
+Clock     Corner  Hand-off SDC reference register             From flat reference  From mean
+                                                              (early / late)
+========  ======  ==========================================  ===================  =========
+core_clk  ss      ``u_regressor/err_tag[10]$_DFF_P_``         +0.103 / +0.114 ns   +0.014 ns
+core_clk  ff      ``u_regressor/err_tag[10]$_DFF_P_``         +0.016 / +0.018 ns   +0.011 ns
+ctl_clk   ss      ``u_regs/s_axi_rdata[23]$_DFFE_PN0P_``      +0.004 / +0.004 ns   0.000 ns
+ctl_clk   ff      ``u_regs/s_axi_rdata[23]$_DFFE_PN0P_``      -0.004 / -0.004 ns   -0.006 ns
+========  ======  ==========================================  ===================  =========
+
+Where the offset is positive, the hand-off SDC's register arrives later, so
+the inputs' setup and the outputs' hold are tighter by that much timed on the
+hand-off SDC than timed flat, and the outputs' setup and the inputs' hold
+looser. The offset is a measurement with no bound and holds for this layout
+only. The run fails only where it cannot be read: a clock that counts from a
+register in one SDC and not in the other, a register that the flat design
+lacks, or a report without the arrival.
 
 Pin order
 ---------
@@ -321,7 +365,8 @@ Both SDC files are written by the timer from the project's constraints
 (constraints/LEVEL.MODE.sdc) on the routed layout at the slow corner, so
 they need none of the project's scripts. The reason for each timing
 exception stands beside it in the project's constraints, not in the written
-files. The shift mode is timed on the netlist with ``LEVEL.shift.sdc``.
+files, apart from the note on the reset pins in ``meq_top.func.sdc``. The
+shift mode is timed on the netlist with ``LEVEL.shift.sdc``.
 
 Corners
 -------
@@ -364,13 +409,17 @@ Accuracy of the timing view
 twice. Once flat, on both levels' routed netlists with their extracted
 parasitics, the partition's under each of its four instances, and once in a
 harness that holds ``meq_top`` as one cell of its timing view, with the
-budgets counted from the reference arrivals above. On the layout of release
-1.2, every port group but the resets agrees within 0.016 ns in setup and
-hold at both corners, against a bound of 0.05 ns. The resets' 5 ns bound
-leaves out the clock insertion, which the view's arcs contain, so the view
-reads their setup slack up to 3.088 ns (ss) and 1.142 ns (ff) more
-optimistic than the layout. The table of every port group is in the record
-of release run 1.2.
+budgets counted from the reference arrivals above. Every port group but the
+resets is held to 0.05 ns in setup and hold at both corners, and on the
+layout of release 1.2 each agrees within 0.016 ns.
+
+The resets are timed but not compared. A timing view counts each reset pin
+from the clock pin with each register's insertion inside its arcs, while the
+flat top bounds the pin from the pin without insertion, so the two cannot
+agree. The run says so in its report and gives the reset setup slacks beside
+it, 1.521 ns flat and 4.609 ns on the view at ss, 3.762 and 4.904 ns at ff.
+The table of every port group is in the run record on the hand-off views
+(section Resets out of the comparison, and the hand-off reference offset).
 
 Rebuilding the views
 --------------------
@@ -388,9 +437,11 @@ Command                            Result
                                    timer, and each level timed on them
 ``make handoff-check-bad``         the same probes on damaged views, which must fail
 ``make handoff-compare``           the boundary paths of ``meq_top`` timed flat and
-                                   on its timing view at ss and ff
+                                   on its timing view at ss and ff, and the offset
+                                   of the hand-off SDC's reference registers
 ``make handoff-compare-bad``       the comparison on a view without a pin, a changed
-                                   budget and damaged reports, which must fail
+                                   budget, a hand-off SDC whose reference register
+                                   is missing and damaged reports, which must fail
 ``make pin-order-bad``             the floorplan on damaged copies of the pin order,
                                    which must stop
 =================================  ==================================================
@@ -413,18 +464,16 @@ Known limits and open items
 - The timing view cannot hold the register that the port budgets count from.
   The modem top adds the reference arrivals above, which hold only for this
   layout.
-- The view reads the reset ports' setup slack too optimistic by the clock
-  insertion, up to 3.088 ns at ss. The reset bound must be checked on the
-  netlists and parasitics, where flat timing reads 1.521 ns at ss.
+- The timing views' setup arcs on the reset pins do not hold the 5 ns
+  bound, so the modem top checks no reset pin against a clock (see Resets).
+  The bound is closed inside the block, where flat timing reads 1.521 ns of
+  slack at ss.
 - The register that the budgets count from depends on what the timer sees.
-  In the flat design it is a partition register, while the top's hand-off
-  SDC (``meq_top.func.sdc``), whose mean leaves out the partitions' registers,
-  names a register of the top (``u_regressor/err_tag[10]`` in release
-  1.2). In release 1.0 its register arrived about 0.25 ns later at ss than
-  the flat reference, so that the inputs' setup and the outputs' hold were
-  about 0.25 ns tighter, and the outputs' setup and the inputs' hold as much
-  looser, timed with the top's own views than flat. That difference was not
-  measured again for releases 1.1 and 1.2.
+  In the flat design it is a partition register, chosen before the
+  parasitics are read, while the top's hand-off SDC names a register of the
+  top. At ss the hand-off SDC's core_clk register arrives 0.103 / 0.114 ns
+  (early / late) after the flat reference register and 0.014 ns after the
+  flat mean (see Port budgets).
 - Not checked here are the GDS against the abstract (the sign-off's DRC and
   LVS read the level's own GDS, not the written copy), the written SDC
   against the project's constraints beyond the timing figures, and the views

@@ -186,3 +186,100 @@ check-floorplan`` passed at both levels (4,655 and 4,131 checks), and ``make
 pin-order-bad`` failed all five damaged copies: a port missing, a port listed
 twice, a bit that no port has, an edge that the floorplan does not place and
 the north groups out of order.
+
+Resets out of the comparison, and the hand-off reference offset
+---------------------------------------------------------------
+
+The comparison held the reset rows to an allowance of 4.5 ns, the core_clk
+insertion target, instead of 0.05 ns. A timing view counts each reset pin
+from the clock pin with each register's insertion inside its arcs, while the
+flat top bounds the pin at 5 ns from the pin without insertion, so no bound on
+their difference measures the view. The reset rows have left the comparison,
+and the allowance and its option are gone. Every other group is held to
+0.05 ns at ss and ff as before. The resets are still timed, and the report
+says that they were not compared and why, with their slacks:
+
+.. code-block:: text
+
+   resets not compared: a timing view counts each reset pin from the clock pin with each register's insertion inside its arcs, while the flat top bounds the pin at 5 ns from the pin without insertion, so the two cannot agree. The modem top times no reset pin against a clock, and the block's own sign-off closes the 5 ns bound.
+     slow: reset setup slack, not compared: flat 1.521 ns, view 4.609 ns
+     fast: reset setup slack, not compared: flat 3.762 ns, view 4.904 ns
+   PASS handoff-compare: 8 groups at 2 corners within 0.05 ns, resets not compared
+
+The top's three timing views now carry a note beside each reset pin, and its
+functional SDC one beside the reset bound, that the modem top times no reset
+pin against a clock and that the block's own sign-off closes the 5 ns bound.
+scripts/handoff_notes.py writes them after the timer and fails where a reset
+pin or the bound is not found exactly once. Apart from the notes, the
+rewritten views of the top (timing views, abstract and both SDC files) are
+those of release run 1.2 line for line.
+
+``make handoff handoff-check handoff-compare handoff-compare-bad`` ran on the
+layout of release run 1.2 (commit dc167ab, DEF sha256 603b72b4 for the
+partition and 66edf991 for the top) in 1 min 58 s at three threads, and again
+in 1 min 57 s with no view to write. The views were read back and timed at
+every corner (top setup 1.520 ns and hold 0.378 ns at ss), and the comparison
+passed. The table gives the largest difference of each group and corner, setup
+or hold, in ns, before the change (commit cabed57) and after it.
+
+======================  =========  ============  =========  ============
+Group                   ss before  ss after      ff before  ff after
+======================  =========  ============  =========  ============
+lane 0 receive inputs   +0.006     +0.006        +0.002     +0.002
+lane 1 receive inputs   -0.004     -0.004        -0.001     -0.001
+lane 2 receive inputs   +0.002     +0.002        +0.000     +0.000
+transmit outputs        -0.007     -0.007        +0.001     +0.001
+samples                 -0.016     -0.016        +0.001     +0.001
+soft output             -0.004     -0.004        -0.002     -0.002
+AXI4-Lite               -0.003     -0.003        -0.001     -0.001
+resets                  +3.088     not compared  +1.142     not compared
+test pins               -0.007     -0.007        +0.004     +0.004
+======================  =========  ============  =========  ============
+
+The flat session now also reads the clock arrival, in the flat design, at the
+register that the top's hand-off SDC counts its budgets from, and the report
+gives its offset from the flat reference register and from the flat mean
+arrival. The hand-off SDC is written on the top's own layout with the
+partitions as cells of their views, so its mean leaves out the partitions'
+registers. The offset is measured and not bounded.
+
+========  ======  ======================================  ===================  =========
+Clock     Corner  Hand-off SDC register                   From flat reference  From mean
+                                                          (early / late, ns)   (ns)
+========  ======  ======================================  ===================  =========
+core_clk  ss      ``u_regressor/err_tag[10]$_DFF_P_``     +0.103 / +0.114      +0.014
+core_clk  ff      ``u_regressor/err_tag[10]$_DFF_P_``     +0.016 / +0.018      +0.011
+ctl_clk   ss      ``u_regs/s_axi_rdata[23]$_DFFE_PN0P_``  +0.004 / +0.004      0.000
+ctl_clk   ff      ``u_regs/s_axi_rdata[23]$_DFFE_PN0P_``  -0.004 / -0.004      -0.006
+========  ======  ======================================  ===================  =========
+
+The two columns differ at ss because the flat reference register is not at
+the mean there. The flat timing check and the comparison's flat session both
+read the constraints before the parasitics, so the register chosen is the one
+nearest the mean without wire delays. A probe that read the constraints in the
+same way and then the parasitics found a mean of 2.062 ns before the
+parasitics and 3.279 ns after, with the chosen register
+(``g_stream[3].u_stream/u_update/g_tap[13].value_i[0]``) at 3.184 ns midway
+between its early and late arrival, 0.095 ns early. The register nearest the
+mean with the parasitics would be
+``g_stream[2].u_stream/u_filter/operand[211]`` (3.279 ns). The other three
+references lie within 0.006 ns of their means. The comparison is not affected,
+since the harness adds the arrival of the same register that the flat session
+counts from, but the flat port budgets of core_clk at ss count from about
+0.1 ns before the mean arrival. The order of reading is unchanged, and the
+weakness is listed in the integration notes. In release 1.0 the top's
+hand-off register arrived about 0.25 ns after the flat reference at ss.
+
+``make handoff-compare-bad`` failed on all eight bad inputs. The two new ones
+are a hand-off SDC whose core_clk budgets count from ``u_missing/CLK``
+(``FAIL handoff-compare flat slow: u_missing/CLK of
+build/handoff/compare/bad/no_reference.sdc names no single pin of the flat
+design``) and a flat report without the arrival of the hand-off register (no
+arrival of the hand-off SDC's core_clk reference). No bad input had relied on
+the reset allowance. The one that leaves out the fast corner now runs without
+the option.
+
+Not checked: the notes are comments that no tool reads, and no modem top was
+timed with the reset pins' arcs set false. The offset was read only in the
+flat design, not in the top's own timing on the partitions' views, where the
+hand-off SDC chose its register.
