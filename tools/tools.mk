@@ -11,6 +11,10 @@ TIMER_RUN = $(PNR_EXE) -exit -no_init
 # a testbench in the simulator, plusargs to follow: $(call sim_run,top,file_list,cache_folder)
 sim_run = poppy sim -f $(2) --timescale 1ns/1ps --top $(1) --seed 1 --threads 1 --cache $(3)
 
+# the same for a routed netlist: the kit's cell models reduced to their function, with no delays
+sim_netlist_run = poppy sim -f $(2) -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps --top $(1) --seed 1 \
+  --threads 1 --build-threads 1 --cache $(3)
+
 # the repair on routed parasitics after detailed routing, sourced by flow/common/post_drt.tcl
 export ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
 
