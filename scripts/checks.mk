@@ -421,8 +421,10 @@ signoff-level:
 	$(MAKE) ir-edge-bad
 
 # the release: every level built, both full sign-off runs in order, then the project's own checks of the
-# routed layouts and of the elastic buffers, the hand-off views and the report of both crossings
-OWN_CHECKS ?= layout-checks gray-bus-bad elastic handoff handoff-check handoff-compare crossing-report
+# routed layouts and of the elastic buffers on the RTL and the routed netlists, the hand-off views and the
+# report of both crossings
+OWN_CHECKS ?= layout-checks gray-bus-bad elastic elastic-netlist elastic-netlist-bad handoff handoff-check \
+  handoff-compare crossing-report
 signoff:
 	$(MAKE) final-all
 	$(MAKE) signoff-level LEVEL=meq_stream

@@ -28,6 +28,29 @@ elastic: $(ELASTIC_FILES)
 elastic-bad: elastic
 	python3 tests/elastic/run.py bad --simulator "$(ELASTIC_SIM)" --good $(ELASTIC_DIR)/results.jsonl --out $(ELASTIC_DIR)/bad
 
+# the same run on the routed netlists that make final-all leaves, the partition's as module meq_stream, judged
+# by the bench's verdict and the lanes' status registers; the probe's names are not in the netlists
+ELASTIC_NETLIST_DIR ?= $(ELASTIC_DIR)/netlist
+ELASTIC_TOP_NETLIST ?= build/meq_top/results/sky130hd/meq_top/base/6_final.v
+ELASTIC_STREAM_NETLIST ?= build/meq_stream/results/sky130hd/meq_stream/base/6_final.v
+ELASTIC_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+ELASTIC_NETLIST_ARGS = --top $(ELASTIC_TOP_NETLIST) --partition $(ELASTIC_STREAM_NETLIST) \
+  --library rtl/meq_pkg.sv $(ELASTIC_CELLS)/primitives.v $(ELASTIC_CELLS)/sky130_fd_sc_hd.v \
+    $(ELASTIC_SRAM)/sky130_sram_1kbyte_1rw1r_32x256_8.v $(ELASTIC_SRAM)/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+  --bench tb/meq_tb_pkg.sv tb/meq_tb_peer.sv tb/meq_tb_axi.sv tb/meq_tb.sv
+ELASTIC_NETLIST_SIM = $(call sim_netlist_run,meq_tb,{files},{cache})
+
+.PHONY: elastic-netlist elastic-netlist-bad
+
+elastic-netlist:
+	python3 tests/elastic/run.py netlist --simulator "$(ELASTIC_NETLIST_SIM)" $(ELASTIC_NETLIST_ARGS) --out $(ELASTIC_NETLIST_DIR)
+
+# copies of the top with a status register's flop tied high, a missing partition netlist and damaged copies
+# of the results must each fail
+elastic-netlist-bad: elastic-netlist
+	python3 tests/elastic/run.py netlist-bad --simulator "$(ELASTIC_NETLIST_SIM)" $(ELASTIC_NETLIST_ARGS) \
+	  --good $(ELASTIC_NETLIST_DIR)/results.jsonl --out $(ELASTIC_NETLIST_DIR)/bad
+
 # the one-page report of both crossings, from the Gray-bus check of the routed top and this run
 CROSSING_RUN ?= the build in build/
 .PHONY: crossing-report
