@@ -195,11 +195,143 @@ word that, in some rx_clk phases, waits one edge behind the word before it,
 so as the phase drifts that word leaves one edge later and later returns,
 and each such pair cancels. The check counts the net corrections.
 
+Routed netlists
+---------------
+
+``make elastic-netlist`` runs the same four settings on the routed netlists
+that ``make final-all`` leaves, the top's final netlist with the partition's
+final netlist as module ``meq_stream``, the kit's cell models and the kit's
+SRAM models. The probe is left out, because synthesis flattens or removes
+the names that it binds (the FIFO pointers, ``full``, ``available`` and the
+alignment buffer's ports). The run is the top-level testbench alone with
+``test=elastic``, so the window, the offsets, the 200 symbols of skew and
+the 8,000 frames are those of the RTL run. No setting was shortened.
+
+Each setting is judged on what the bench itself prints.
+
+=========================  ==================================================
+Item                       Passes when
+=========================  ==================================================
+bench verdict              BENCH PASS with no error count, no ERROR line
+                           (the bench's own checks and any ``$error``) and
+                           exit 0, within 600 s
+setting                    the run names its setting and 8,000 frames, and
+                           the three lanes run at the setting's offsets
+``LANEn_STAT.FIFO_HIGH``   1 to 7 words in every lane, below the depth of 8
+``LANEn_STAT.LOCK_LOSS``   0 in every lane
+=========================  ==================================================
+
+The bench clears LANEn_STAT two frames before the window opens and reads it
+8 cycles after the window closes. A missing netlist, status line or setting,
+an unparsed line and a status field read as unknown each fail the run. The
+occupancy figures, the margins and the corrections stay those of the RTL run
+above.
+
+The cells run with no delay (``UNIT_DELAY`` empty, specify blocks off) in
+four states, and every register and SRAM starts at X. The run therefore
+checks the function of the routed gates and their way out of reset from an
+unknown state, through the lanes, the alignment buffers, the partitions and
+the register port, and the status registers as the bench reads them. It
+does not check the occupancy figures, metastability in the pointer
+synchronizers, jitter or wander of the lane clocks, or any timing of the
+routed paths and clock trees. With no delays every bit of a pointer crosses
+in the same step, as on the RTL. The flow's final netlist also leaves out
+the fill, tap, decap and antenna cells, which carry no function.
+
+Results
+~~~~~~~
+
+From ``make elastic-netlist elastic-netlist-bad`` at commit a94460d on the
+routed netlists of release 1.2 (layouts of commit dc167ab, SHA-256
+beginning 62205d807c24 for the top and b55c48edfc0e for the partition),
+with an empty build cache. The results are in
+build/elastic/netlist/results.jsonl and results.txt.
+
+=======  ================  ================  =====  ========
+Setting  FIFO_HIGH         LOCK_LOSS         Bench  Run time
+         (lanes 0, 1, 2)   (lanes 0, 1, 2)
+=======  ================  ================  =====  ========
+fast     1, 1, 1           0, 0, 0           pass   17.0 s
+slow     1, 1, 1           0, 0, 0           pass   20.7 s
+mixed    1, 1, 1           0, 0, 0           pass   18.4 s
+mirror   1, 1, 1           0, 0, 0           pass   16.4 s
+=======  ================  ================  =====  ========
+
+Each setting made 226,164 output checks with 32,054 soft symbols valid, the
+same counts as ``make elastic`` on the RTL at the same commit, and
+``FIFO_HIGH`` is the RTL run's figure in every lane. ::
+
+  fast: 8000 frames, bench pass, 0 errors, exit 0, 17.0 s, commit a94460d
+  mixed: 8000 frames, bench pass, 0 errors, exit 0, 18.4 s, commit a94460d
+  total run time 37.5 s
+  PASS elastic-netlist
+
+Two settings run side by side, and only one at a time builds, which takes
+two to three threads for about 5 s. Sampled every 0.1 s, with the
+runner's own threads that read the simulator's output counted in, the
+running threads were at most 3 in 486 of 534 samples, 4 in 41 and 5 or 6
+in 7. The pair of targets took 1 min 14.5 s with 2 min 36.6 s of user
+time (2.1 cores on average).
+
+Bad inputs
+~~~~~~~~~~
+
+``make elastic-netlist-bad`` passed in 37 s after the good run, and each
+bad input failed with its own line. The three damaged copies of the top tie
+one flop's D pin high and run one setting each.
+
+=========================================  ===================================================
+Bad input                                  Failing line
+=========================================  ===================================================
+mixed, lane 1's ``fifo_high[3]`` flop      setting mixed, lane 1: FIFO high mark reaches the
+tied high                                  FIFO depth (8, depth 8 words)
+slow, lane 2's ``lock_loss`` bit 0 flop    setting slow, lane 2: lane 2 lost lock 1 times in
+tied high                                  the run
+fast, lane 0's buffer entry 3, bit 5,      setting fast: the testbench ended fail with 3979
+tied high                                  errors, 16 ERROR lines and exit 0
+no partition netlist                       missing routed netlist .../absent/6_final.v (make
+                                           final-all builds it)
+results with FIFO_HIGH 8 (mixed, lane 1)   FIFO high mark reaches the FIFO depth
+results with LOCK_LOSS 1 (fast, lane 2)    lane 2 lost lock 1 times in the run
+results with FIFO_HIGH unknown (slow, 0)   LANE0_STAT.FIFO_HIGH read as x
+results with the bench failed (mirror)     the testbench ended fail with 3 errors
+results of 100 frames (fast)               100 frames in the window, the RTL run takes 8000
+results without the mirror setting         missing setting mirror
+results with a line of free text           unparsed line 3
+=========================================  ===================================================
+
+In both status cases the bench's own check failed as well
+(``LANE1_STAT.FIFO_HIGH is 8`` and ``LANE2_STAT.LOCK_LOSS is 1, expected
+0``), with no other error, and the runner's own reading of the status lines
+names the lane and the register.
+
+With the damaged buffer entry the status registers read as in the good run
+(``FIFO_HIGH`` 1, ``LOCK_LOSS`` 0), and only the bench's output checks
+caught it, starting with soft symbol 1 at -3932 against -3996.
+
+Both targets together take about 1.3 min, so CI runs them after ``make
+final-all`` beside the RTL run (``ci-checks``), which brings CI from about
+37 to about 38.3 of its 45 minutes. ``make signoff`` runs them among its own
+checks.
+
+Weaknesses
+~~~~~~~~~~
+
+* ``FIFO_HIGH`` is 1 in every lane, far below the bound of 7, so the status
+  check catches only a gross fault such as a stuck bit or a stalled read
+  side. A read side slowed by a few words would pass it, and only the RTL
+  run measures the margin.
+* A fault in the data path passes the status check, as the damaged entry
+  shows, and is caught only by the bench's output checks.
+* The runner trusts the values that the bench prints after its register
+  reads and does not read the registers itself.
+
 Not checked
 -----------
 
-* RTL only, in two-state zero-delay simulation: not the synthesized or
-  routed netlist, and no metastability in the synchronizers.
+* Occupancy on the RTL only, in zero-delay simulation. The routed netlists
+  run the same settings without the probe, as the section above describes,
+  and neither run has metastability in the synchronizers.
 * Each rx_clk holds a constant frequency, with no jitter or wander, and the
   lane delays do not change during the window.
 * One frame pattern and seed, the read delay of 64 only, and lane 0 always
