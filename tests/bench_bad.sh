@@ -34,9 +34,11 @@ sweep +test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23|release|mar
 sweep +test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23|bins|phase bins against core_clk and rx_clk2 covered
 sweep +test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23|bins|core reset release sweep
 sweep +test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23|relock|which must not be summed
+resets +test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+11|offset|ppm from its offset of
+resets +test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+11|short|too short to judge
 "
 
-rm -f "$work"/overlap.*.log "$work"/sweep.*.log
+rm -f "$work"/overlap.*.log "$work"/sweep.*.log "$work"/resets.*.log
 passed=0
 failed=0
 echo "$cases" | {
