@@ -36,9 +36,10 @@ sweep +test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23|bins|core r
 sweep +test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23|relock|which must not be summed
 resets +test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+11|offset|ppm from its offset of
 resets +test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+11|short|too short to judge
+late +test=late +seed=5|unmade|made no late correction within
 "
 
-rm -f "$work"/overlap.*.log "$work"/sweep.*.log "$work"/resets.*.log
+rm -f "$work"/overlap.*.log "$work"/sweep.*.log "$work"/resets.*.log "$work"/late.*.log
 passed=0
 failed=0
 echo "$cases" | {
