@@ -165,11 +165,14 @@ workload run caught it at release 1.2. Mutant 30 inverts bit 0 of the q-by-q
 product of the second error slot in stream 0's update unit, so only a pass
 that applies two queued errors can show it, and at the workload's step shift
 of 8 a gradient that is one off changes a tap's step in about one case in
-256. The release workload met such a pass by chance. With the lanes at their
-real rates the errors of lane 0 reach the update unit at other times, so other
-errors pair. That is inferred from the mutant's place and the run's settings,
-and which passes paired in either run was not traced. The other top survivors
-are 13, 23, 24 and 96, as at release 1.2.
+256. Run again with that mutant, the release bench's workload failed on 7 of
+stream 0's 18 taps (tap 0 reads ff4cfbc3, expected ff4dfbc3), and this
+bench's workload passes with all 54 adapted taps equal to the reference.
+Which errors pair depends on when lane 0's errors reach the update unit, and
+that moved with the lanes' real rates, the corrections and the word times now
+kept to the picosecond. That cause is inferred, since which passes paired in
+either run was not traced. The other top survivors are 13, 23, 24 and 96, as
+at release 1.2.
 
 Not checked
 -----------
