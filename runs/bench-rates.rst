@@ -66,8 +66,9 @@ design.
 Runs
 ----
 
-Commit 5a65c95, ``tests/run_bench.sh``: the build took about 4 minutes and
-the twelve runs passed in 10.6 s together (12.4 s with the release bench).
+Commit 9335899, ``tests/run_bench.sh``, with the forwarded-entry case merged
+in (see below): the build took about 4 minutes and the twelve runs passed in
+10.2 s together (12.4 s with the release bench).
 Offsets are in ppm, with the offset after a change in mid-run second. The
 corrections are given by the core cycle of the late and the early one on
 lanes 0, 1 and 2, or by the frame counted from the last synchronization.
@@ -75,30 +76,31 @@ lanes 0, 1 and 2, or by the frame counted from the last synchronization.
 ===============  ======  ======  ======  =========  =========  =====  ================================================
 Run              Lane 0  Lane 1  Lane 2  Stretches  Worst dev  Time   Corrections, late / early (core cycle)
 ===============  ======  ======  ======  =========  =========  =====  ================================================
-regs             0       0       0       3          0.0023     0.4 s  none, since the lanes carry no payload
+regs             0       0       0       3          0.0023     0.3 s  none, since the lanes carry no payload
 traffic, seed 1  +42     -55     -74     3          0.0030     0.7 s  lock 1630/1654, 1528/1518, 1527/1553
 traffic, seed 8  +71     +92     +13     3          0.0029     0.7 s  lock 1473/1496, 1883/1873, 1665/1688
-delays           -100    +60     -30     3          0.0031     0.7 s  lock at frames 1 and 2, then each of the three
-                                                                      read delay changes on every lane at frames
-                                                                      200 to 202, 296 to 298 and 396 to 398
+delays           -100    +100    -30     3          0.0014     1.1 s  lock at frames 1 and 2, then each of the five
+                                                                      read delay changes on every lane (to 2 at
+                                                                      frame 5, to 1 after the forwarding sweep at
+                                                                      frame 1026, then to 17, 63 and 64)
 workload         +40     -60     +100    3          0.0011     0.6 s  lock 1514/1538 (lane 0 on the mark), 1477/1467,
                                                                       1471/1495
-lanes            +100,   -100    +100    4          0.0010     0.7 s  lock at frames 2 to 54, clock restart
+lanes            +100,   -100    +100    4          0.0010     0.6 s  lock at frames 2 to 54, clock restart
                  -100                                                 6648/6651, peer's read delay change 8315/8334,
                                                                       relock 10164/10187, 10607/10595, 11013/11038
 late             +100    -100    0       3          0.0019     0.6 s  lock at frames 1 and 2, relock of lane 2
                                                                       14471/14492 (on the mark)
-fresh            +100    -100    -50     3          0.0032     0.7 s  lock at frames 0 to 2, lane 0 reset 3140/3162
+fresh            +100    -100    -50     3          0.0032     0.6 s  lock at frames 0 to 2, lane 0 reset 3140/3162
                                                                       and relock 5772/5797, lane 2 reset 7492/7514
                                                                       and relock 10124/10153
-ages             0       0       0       3          0.0027     0.7 s  lock at frames 1 and 2
+ages             0       0       0       3          0.0027     0.6 s  lock at frames 1 and 2
 resets           +70,    -100,   +100,   6          0.0077     1.1 s  lock and three core resets (three pairs each
                  -40     +100    -100                                 at frames 1 to 5), lane resets 5841/5860,
                                                                       7321/7337 and 8851/8875, relock at frames
                                                                       513 to 517
-sweep            -100    +100    +59     3          0.0003     1.8 s  31 locks (bring-up and 30 core resets), 42
+sweep            -100    +100    +59     3          0.0003     1.7 s  31 locks (bring-up and 30 core resets), 42
                                                                       lane resets and 3 relocks, 276 in all
-overlap          +50     +19     +33     3          0.0016     1.6 s  lock at frames 1 and 2
+overlap          +50     +19     +33     3          0.0014     1.5 s  lock at frames 1 and 2
 ===============  ======  ======  ======  =========  =========  =====  ================================================
 
 The worst deviation of a run is the largest distance
@@ -106,7 +108,7 @@ in ppm of any stretch from its offset. Over all runs it is 0.0077 ppm (the
 resets run, lane 1 at +100 ppm after the change), and every stretch was
 resolved to 0.0050 to 0.0330 ppm. The traffic, sweep and overlap runs draw
 their offsets from the run's seed. The workload run still prints
-``FIGURE cycles_per_symbol 4.2500``. All 404 corrections that the runs placed
+``FIGURE cycles_per_symbol 4.2500``. All 416 corrections that the runs placed
 were made.
 
 The elastic-buffer run (``make elastic``, four settings of 8,000 frames) passed
@@ -115,11 +117,53 @@ and ``make elastic-bad`` passed. Its corrections fall at the lock, before its
 measurement window opens at frame 74, so its occupancy and correction counts
 are those of the release.
 
+Merge with the forwarded-entry case
+-----------------------------------
+
+The delays run had gained a sweep for lane 1's forwarded alignment entries
+on another branch, described in the record of the testbench cases for the
+mutant survivors. It stopped lane 1's clock and restarted it at eight phases
+against core_clk by setting the peer's stop flag directly, which the rate
+check does not see as a restart, and it changed the read delay to two frames
+right after the lock. Merged, the run failed twice::
+
+    ERROR at 13416.806 ns (cycle 1425): bench sequencing: lane 0 late correction near the read delay change to 2 placed while the one near the lock on the first mark is due
+    rate: lane 1 from 53.449 to 106866.180 ns, 6667 edges, -1442.380 ppm against 1.7 core_clk periods of 9.4120 ns, offset +60.000 ppm, deviation -1502.3805 ppm, resolution 0.0187 ppm
+
+Routing the restarts through the rate check would not have been enough,
+since each phase lasted about 21 frames (3.4 us), which resolves a stretch
+only to about 0.6 ppm. The sweep now reaches the phases without stopping the
+clock. A frame holds exactly ten lane words at no offset, so lane 1's phase
+against the frame and core_clk moves only by its offset, one whole word in
+1e6 / (10 x offset) frames. Lane 1 runs at +100 ppm (it was +60), and the
+sweep steps its delay from 96 to 168 ns, two frames a step, for 1,020 frames,
+in which the phase slips by a whole word. Every phase is passed at 0.32 ns
+intervals, where the restarts gave eight. The clock never stops, so lane 1 is
+measured over one stretch of 270 us like the other lanes, and the
+resolution rule is unchanged. A lane offset under 50 ppm fails the run,
+since the sweep would not cover a whole word. The read delay changes wait
+until the corrections already placed have been made, and each change places
+its own pair on every lane. The rest of the run keeps its place in the
+superframe, four superframes later, and its watchdog is eight superframes
+instead of four.
+
+The lane delay steps of the sweep get no corrections. They are not among the
+events above, and a correction in the sweep would move the very write whose
+timing it sets. The run now takes 1.1 s instead of 0.7 s.
+
+The overlap run also gained a case for mutant 30 of the top, eight queued
+errors of stream 0 at step shift 2. Its steps are tracked exactly and it
+places no correction, since the read delay does not change (only the step
+shift is written).
+
 Bad inputs
 ----------
 
 ``tests/bench_bad.sh`` ran eleven wrong expectations, each of which ended in
-BENCH FAIL with its check's message (11 passed, 0 failed). The three new ones:
+BENCH FAIL with its check's message (11 passed, 0 failed, again on commit
+67b708d with the merged bench). The overlap run's new tap check for stream 0
+has no wrong expectation of its own here, and the mutant copy is the input
+on which it was seen to fail. The three new ones:
 
 =========  ==========================================================  =================================================================
 Break      Wrong expectation                                           Failing line
@@ -172,7 +216,9 @@ Which errors pair depends on when lane 0's errors reach the update unit, and
 that moved with the lanes' real rates, the corrections and the word times now
 kept to the picosecond. That cause is inferred, since which passes paired in
 either run was not traced. The other top survivors are 13, 23, 24 and 96, as
-at release 1.2.
+at release 1.2. These scores are those of the rate bench before the merge.
+The merged bench has a case for mutant 30 in the overlap run, and the
+sign-off items were not run on it.
 
 Not checked
 -----------
@@ -186,8 +232,10 @@ Not checked
 * The peers' clocks have no jitter or wander, and a stretch's rate is
   constant by construction, so the rate check confirms the stimulus, not the
   design.
-* Mutant 30 of the top has no case that reaches it on purpose. A pass of
-  stream 0 that applies two errors at a small step shift, whose taps the
-  bench tracks, would.
+* The overlap run's eight queued errors are judged by the taps at the end, which
+  are the same whichever errors pair. That a two-error pass happened was
+  shown only by the mutant copy failing, not by the bench itself.
 * The elastic-buffer run on the routed netlists (``make elastic-netlist``) and
   the sign-off's gate-level bench runs were not repeated with this bench.
+* With the merged bench, ``make elastic``, ``make elastic-bad`` and the
+  sign-off's lock, design, bench, coverage and mutant items were not run.

@@ -27,33 +27,75 @@ fall on consecutive core_clk edges. The existing ``late`` run forwards on
 lane 1 twelve times, but never with such a write after it.
 
 The ``delays`` run now holds the case, ``lane_forward_sweep``. It sets the
-read delay to two frames, puts lanes 0 and 2 at 30 ns, and restarts lane 1's
-recovered clock at eight phases against core_clk, 2 ns apart. At each phase
-lane 1's delay steps from 96 to 168 ns in 8 ns steps, two frames each, across
-the read of the frame's third symbol. The sweep takes frames 6 to 173, and
-the run then returns to its read delay of one frame and goes on as before.
-The bench's soft-output check judges every valid symbol against the
-reference, so a forwarded entry that holds the next symbol's partial sum
-fails the run. Lane 1's clock thus runs in eight stretches of about 21
-frames, each from a restart. With the other lanes in time at two frames, the
-run's valid soft symbols rose from 1,244 to 1,802.
+read delay to two frames and puts lanes 0 and 2 at 30 ns, and lane 1's delay
+steps from 96 to 168 ns in 8 ns steps, two frames each, across the read of
+the frame's third symbol. A frame holds exactly ten lane words at no offset,
+so lane 1's phase against core_clk moves only by its offset. At +100 ppm it
+slips by a whole word in 1,000 frames, and the sweep lasts 1,020 frames
+(frames 6 to 1026), which passes every phase at intervals of 0.32 ns, one
+delay sweep each. The run then returns to its read delay of one frame and
+goes on as before, four superframes later. The bench's soft-output check
+judges every valid symbol against the reference, so a forwarded entry that
+holds the next symbol's partial sum fails the run.
+
+The sweep first reached the phases by restarting lane 1's clock at eight
+phases 2 ns apart. Merged with the bench that measures each lane's rate, that
+left stretches of about 21 frames, too short to judge to 0.1 ppm, so the
+restarts were replaced by the offset's own slip, as the record of the
+testbench at the lanes' real rates describes.
 
 A read delay of one frame cannot forward. There the lane's third symbol
 reached the buffer about 11 cycles after its read with the lane at 70 ns, so
 no lane delay puts a lane's entry in time, and two frames is the least read
 delay at which forwarding happens.
 
-A probe outside the repository (a copy of the bench with hierarchical
-references into ``u_align``) counted, in the ``delays`` run on the real RTL,
-81 forwards on lane 1, and 9 of them, at two of the eight phases, followed by
-a lane-1 write in the next cycle. A copy of the RTL in the build folder with lane 1's gate enable tied
-high fails the run with 9 errors, the first of them::
+With the eight restarts, a probe outside the repository (a copy of the bench
+with hierarchical references into ``u_align``) had counted 81 forwards on
+lane 1 in the ``delays`` run, 9 of them followed by a lane-1 write in the next
+cycle. The probe was not run again on the slipping sweep. A copy of the RTL
+in the build folder with lane 1's gate enable tied high fails the run with
+the slipping sweep, with 38 errors, the first of them::
 
-    ERROR at 25210.042 ns (cycle 2678): soft symbol 286 is (695, -989), expected (-1647, -1827)
-    9 errors
-    BENCH FAIL
+    ERROR at 76091.314 ns (cycle 8084): soft symbol 1558 is (-1484, -1429), expected (-1738, -3087)
 
 The same bench passes on the real RTL.
+
+Two queued errors in one pass (top, mutant 30)
+----------------------------------------------
+
+Mutant 30 inverts bit 0 of the q-by-q product of the second error slot in
+stream 0's update unit. A one-error pass runs that slot on zeros, and a
+gradient of one rounds to a step of zero at any step shift of 2 or more, so
+only a pass that applies two errors can show it. The release bench's
+workload run caught it by chance, at a step shift of 8, where a gradient one
+off changes a step in about one case in 256.
+
+The ``overlap`` run now holds the case. After its tap-write trials it writes
+a step shift of 2 (the read delay is unchanged) and sends errors of stream 0
+in eight consecutive frames of lane 0. A pass issues one tap a cycle and
+then drains four pipeline stages, at least 22 core cycles against a frame of 17,
+so the passes fall behind the errors until one applies two of them, and the
+queue of two never overflows (DROP0 stays at zero). The errors are drawn
+with parts of at most 16, so that no tap of stream 0 can saturate in any
+order, and the taps are then known whichever errors pair. About nine frames
+after the last error reaches the pins, every tap of stream 0 must equal its
+tracked value less the eight errors' steps. At a step shift of 2 a gradient
+one off changes the step in about one tap in four.
+
+A copy of the RTL in the build folder with bit 0 of the second slot's
+q-by-q product inverted fails the ``overlap`` run with 113 errors. The copy
+inverts it in all four update units, where the check's mutant changes stream
+0's alone, but only stream 0 gets more than one error at a time in this run.
+The first errors are::
+
+    ERROR at 243607.090 ns (cycle 25883): tap 1 of stream 0 reads 02def99a after eight errors that queue, expected 02e0f99a
+    ERROR at 244793.002 ns (cycle 26009): tap 8 of stream 0 reads f77502fd after eight errors that queue, expected f77602fd
+
+and the others are stream 0's partial sums on tx lane 0 that follow from
+those taps. The same bench passes on the real RTL. A first version with
+errors in four consecutive frames passed on the mutant copy, since four
+errors did not yet put two in one pass.
+
 
 Survivors without a case
 ------------------------
@@ -144,13 +186,15 @@ bench that reaches this gate.
 Scores
 ------
 
-Both levels were checked on commit 72dfd32 with ``signoff run CONFIG --only
+Both levels were checked on commit 72dfd32, before the merge with the bench
+that measures the lanes' rates, with ``signoff run CONFIG --only
 lock,design,bench,coverage,mutants -j 4``, one level after the other. Every
 item passed at both levels, with the bench's 12 runs passing and the
 workload at 4.25 cycles per symbol.
 
 ===========  =========  ===========  ===========  ==============================
-Level        Draw       Release 1.2  This branch  Survivors on this branch
+Level        Draw       Release 1.2  Commit       Survivors at commit 72dfd32
+                                     72dfd32
 ===========  =========  ===========  ===========  ==============================
 meq_top      all        26 of 30     27 of 30     13, 23, 24
 meq_top      control    19 of 20     19 of 20     96
@@ -158,8 +202,8 @@ meq_stream   all        28 of 30     28 of 30     3, 28
 meq_stream   control    17 of 20     18 of 20     95, 109 (107 set aside)
 ===========  =========  ===========  ===========  ==============================
 
-The bars are 85% of the full draw and 70% of the control draw, so the top
-now has one mutant to spare. The check's lines for the top::
+The bars are 85% of the full draw and 70% of the control draw. The check's
+lines for the top at that commit::
 
     PASS  mutants      2 of 2 items passed, 456 s
     90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
@@ -170,23 +214,30 @@ and for the partition::
     PASS  mutants      2 of 2 items passed, 325 s
     90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
 
+The sign-off's lock, design, bench, coverage and mutant items were not run
+on the merged bench, so its scores and survivors are not known. From the
+mutant copies above, mutants 11 and 30 of the top are each caught by one run
+of it, but neither the other mutants nor coverage were run again.
+
 Run times
 ---------
 
-``tests/run_bench.sh`` on commit 72dfd32 ran the twelve runs in 12.1 s in
-all, against 12.8 s before the change. The ``delays`` run takes 0.8 s, 0.2 s
-more than before, since the sweep adds no frames to it. The check's bench
-item took 121 s at the top and 111 s at the partition, building included,
-and its mutant item 456 s and 325 s.
+``tests/run_bench.sh`` ran the twelve runs of the merged bench in 10.2 s
+in all. The ``delays`` run takes 1.1 s with the slipping sweep (0.8 s with
+the restarts, 0.6 s before the sweep), and the ``overlap`` run 1.5 s.
 
 What was not checked
 --------------------
 
-The sweep's delay range is centred on the read point of lane 1 in this run,
-and only two of its eight phases forward with a write after it. A change of
-the run's lane patterns, delays or the peer's word timing can move that point
-out of the range without any run failing, so the mutant copy and the check
-must be run again after such a change. The same forwarding registers of
+The sweep's delay range is centred on the read point of lane 1 in this run.
+A change of the run's lane patterns, delays or the peer's word timing can
+move that point out of the range without any run failing, and so can a lane
+1 offset that slips less than a word in the sweep's 1,020 frames (the run
+fails only below 50 ppm), so the mutant copy and the check must be run again
+after such a change. The number of forwards followed by a write was not
+counted for the slipping sweep. The ``overlap`` run shows that a two-error
+pass happened only through the mutant copy, since its taps are the same
+whichever errors pair. The same forwarding registers of
 lanes 0 and 2 (``g_fwd[0]`` and ``g_fwd[2]``) get no such case, since the
 run has room for one lane's sweep. The reasons in the table for mutants 13,
 24, 96, 3, 95, 107 and 109 rest on reading the RTL. Only those for mutants 23
