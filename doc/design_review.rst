@@ -7,8 +7,9 @@ finding below gives the failing case, its severity, the fix that the design
 carries or the reason for none, and the test or run that covers it. Findings
 R1 to R6 come from the first review, S1 to S5 from the second, O1 to O4
 from the review of the corrected outline rule, A1 to A4 from the review
-of the area recovery after release 1.0, and P1 to P4 from the review of the
-power recovery after release 1.1.
+of the area recovery after release 1.0, P1 to P4 from the review of the
+power recovery after release 1.1, and V1 to V5 from the review of the
+verification and hand-off after release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +294,71 @@ power recovery after release 1.1.
        write already have. The taps and their clock fell from 2.235 to
        0.263 mW a partition.
      - Per-group power before and after in the power-recovery record.
+   * - V1
+     - A rate check on the mean period over a whole run fails the lanes run,
+       whose lane 0 clock stops for ten frames, and the runs that ask for no
+       offset, whose peers ran 25 ppm fast of the bench's core_clk. The
+       peers took an offset only when their clocks started or through
+       ``set_ppm``, so eight runs that assigned one later ran their lanes at
+       the nominal rate.
+     - high
+     - Every run applies its offsets through the peer's ``set_ppm``, against
+       1.7 times the bench's core_clk period, and states each lane's offset,
+       zero included; both signs and both 100 ppm ends are among the runs.
+       Each lane's rate is judged for every stretch at a constant rate, from
+       the first edge after an offset is set or a clock restarts, with stops
+       left out. A stretch more than 1 ppm from its offset, or too short to
+       be resolved to 0.1 ppm, fails the run.
+     - The rate lines of all twelve runs (worst deviation 0.0077 ppm); the
+       ``offset`` and ``short`` bad inputs of ``make bench-bad``.
+   * - V2
+     - The top's bench already has the twelve runs that the sign-off allows,
+       so a new run for each survivor fails the design check. The deframer's
+       ``word_index`` and the combiner's ``first_q2`` without reset cannot be
+       seen at the ports.
+     - high
+     - New cases go into existing runs: the forwarded-entry case in the
+       delays run and the two-error pass of stream 0 in the overlap run.
+       Survivors that no run at the ports can reach are listed with their
+       reasons in the record of the mutant cases.
+     - The sign-off's design and mutant checks at both levels.
+   * - V3
+     - The elastic-buffer run's occupancy probe binds RTL names (the write
+       pointer, the full and available flags) that synthesis flattens or
+       removes, so on the routed netlist the run cannot build and
+       ``make signoff`` fails.
+     - high
+     - On the routed netlists of the top and its partitions the run leaves
+       the probe out and is judged by the bench's own verdict and the lanes'
+       status registers (FIFO_HIGH below the FIFO depth, no lock loss) in
+       each of its four settings. The occupancy figures stay those of the
+       RTL run.
+     - ``make elastic-netlist`` in ``make signoff`` and CI, with
+       ``elastic-netlist-bad`` on damaged netlists and result files.
+   * - V4
+     - At 100 ppm a lane moves by one word about once in 1,000 frames, so a
+       run of a few hundred frames sees at most one such correction, and a
+       reset window holds one only by chance.
+     - high
+     - The peer model sends one payload word an rx_clk cycle early or late
+       on command, by dropping or adding a skip word. Each run that resets a
+       lane or the core, changes a read delay or locks on a mark places one
+       correction of each sign on every lane within a few frames of that
+       event, prints when, and fails if a placed correction is not made.
+       The elastic buffer stores no skip word, so these cases move its fill
+       by one word while the event is handled.
+     - The correction lines of the runs that hold those events (416 made in
+       all); the ``unmade`` bad input of ``make bench-bad``.
+   * - V5
+     - The flat top bounds the reset pins from the pin, without clock
+       insertion, while a timing view counts from the clock pin with
+       insertion inside its arcs, so no view can agree with the flat bound
+       within 0.05 ns.
+     - medium
+     - The reset rows leave the hand-off comparison with that reason
+       printed, and the 4.5 ns allowance is gone. The integration notes, the
+       top's functional hand-off SDC and its timing views say that the modem
+       top times no reset pin against a clock and that the 5 ns bound is
+       closed inside the block by its own sign-off.
+     - ``make handoff-compare`` at both corners, with
+       ``handoff-compare-bad``; the integration notes' Resets section.

@@ -217,8 +217,11 @@ that moved with the lanes' real rates, the corrections and the word times now
 kept to the picosecond. That cause is inferred, since which passes paired in
 either run was not traced. The other top survivors are 13, 23, 24 and 96, as
 at release 1.2. These scores are those of the rate bench before the merge.
-The merged bench has a case for mutant 30 in the overlap run, and the
-sign-off items were not run on it.
+On the merged bench (commit c01007e), with the case for mutant 30 in the
+overlap run and the forwarded-entry sweep in the delays run, the same items
+passed at both levels: the top catches 27 of 30 (survivors 13, 23, 24) and 19
+of 20, the partition 28 of 30 and 18 of 20 (107 set aside), with coverage as
+above. ``make elastic`` and ``make elastic-bad`` passed on it too.
 
 Not checked
 -----------
@@ -236,6 +239,5 @@ Not checked
   are the same whichever errors pair. That a two-error pass happened was
   shown only by the mutant copy failing, not by the bench itself.
 * The elastic-buffer run on the routed netlists (``make elastic-netlist``) and
-  the sign-off's gate-level bench runs were not repeated with this bench.
-* With the merged bench, ``make elastic``, ``make elastic-bad`` and the
-  sign-off's lock, design, bench, coverage and mutant items were not run.
+  the sign-off's gate-level bench runs ran with this bench only in release
+  run 1.3 (runs/release-1.3.rst).

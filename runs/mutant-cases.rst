@@ -214,10 +214,17 @@ and for the partition::
     PASS  mutants      2 of 2 items passed, 325 s
     90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
 
-The sign-off's lock, design, bench, coverage and mutant items were not run
-on the merged bench, so its scores and survivors are not known. From the
-mutant copies above, mutants 11 and 30 of the top are each caught by one run
-of it, but neither the other mutants nor coverage were run again.
+On the merged bench (commit c01007e) the same items ran again at both levels,
+each into a folder of its own, and every item passed. The top catches 27 of
+30 (survivors 13, 23 and 24) and 19 of 20 in control logic (survivor 96);
+the partition catches 28 of 30 (survivors 3 and 28) and 18 of 20 (survivors
+95 and 109, with 107 set aside). Coverage is unchanged: the top 98.8% of
+lines and 98.1% of branches, the partition 100% and 99.2%. Mutant 30 of the
+top, which the bench with the lanes' real rates had let survive, is caught
+again by the overlap run's two-error case::
+
+    90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
+    30,all,caught,"test=overlap,seed=12,verilator+quiet", ...
 
 Run times
 ---------
