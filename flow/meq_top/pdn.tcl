@@ -18,7 +18,8 @@ add_pdn_connect -grid {core} -layers {met4 met5}
 set core_lly [expr {[[[ord::get_db_block] getCoreArea] yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 macro_straps sky130_sram_* $core_lly 1
 
-# partitions: the core straps stop at each partition's halo, and the partition carries its own met5
-# straps, on this grid's pitch and offset, as its supply pins. The post-grid hook (flow/common/pdn_bridge.tcl)
-# continues each one with a met5 bridge across the gap to the core strap in line with it, to the strap of
-# the partition beside it, or to the core's west or east edge where the modem top feeds the grid
+# partitions: each partition's own met5 straps, on this grid's pitch and offset, are its supply pins, and
+# its abstract leaves met5 open elsewhere, so the core's met5 straps stop short of those pins and run over
+# the partition only where its pins leave the track free. The post-grid hook (flow/common/pdn_bridge.tcl)
+# bridges each pin strap across the gap to the core strap in line with it, to the strap of the partition
+# beside it, or to the core's west or east edge, where the modem top feeds the grid
