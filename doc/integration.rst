@@ -10,14 +10,17 @@ registers are those of the interface specification (Moundridge-EQ interface,
 Top-level ports), and the functions of the clocks, resets and modes those of
 the specification (Moundridge-EQ specification, Clocks, Resets and Modes).
 
-This is release 1.2 (commit dc167ab, runs/release-1.2.rst). The block is not
-signed off: release run 1.2 gives SIGNOFF PASS for ``meq_stream`` and SIGNOFF
+This is release 1.3 (commit 1c59579, runs/release-1.3.rst). The block is not
+signed off: release run 1.3 gives SIGNOFF PASS for ``meq_stream`` and SIGNOFF
 OPEN for ``meq_top``, whose only open item is the die-area goal (see Known
-limits and open items). Release 1.2 has the ports, pins and outline of
-release 1.1 (commit 83dc54b) and adds clock gates that take the block's power
-at tt on the sign-off's workload from 271.6 to 235.7 mW. Release 1.0 (commit
-565ca6f) had the same ports and pin groups on a die of 2,894.32 by 1,827.84 um
-with the test pins on the south edge.
+limits and open items). Release 1.3 has the RTL and the routed layouts of
+release 1.2 (commit dc167ab), with a testbench that runs the lanes at their
+offsets and hand-off views that note how the reset pins are treated. Release
+1.2 kept the ports, pins and outline of release 1.1 (commit 83dc54b) and
+added clock gates that take the block's power at tt on the sign-off's
+workload from 271.6 to 235.7 mW (235.4 mW on the workload of release 1.3).
+Release 1.0 (commit 565ca6f) had the same ports and pin groups on a die of
+2,894.32 by 1,827.84 um with the test pins on the south edge.
 
 Clocks
 ------
@@ -309,9 +312,9 @@ that run straps out to the core's west and east edges, and the partitions'
 supply pins.
 
 The specification's 3% static IR drop is shared between the levels, 1.5% for
-each, with 4 mW for each SRAM. Fed at the edges, release run 1.2 (commit
-dc167ab, ``make signoff``) measured 0.103% in ``meq_stream`` and 0.614% in
-``meq_top``, at 37.2 mW a partition and 235.7 mW for the block.
+each, with 4 mW for each SRAM. Fed at the edges, release run 1.3 (commit
+1c59579, ``make signoff``) measured 0.103% in ``meq_stream`` and 0.613% in
+``meq_top``, at 37.2 mW a partition and 235.4 mW for the block.
 
 The abstract of ``meq_top`` obstructs met5 over its whole outline, because
 the partitions' straps over their tap banks are not among its pins. The

@@ -50,3 +50,5 @@ release-1.1,2026-12-23,83dc54b,meq_stream,sign-off,18,19199,+0.404,0.00,0.137,16
 release-1.1,2026-12-23,83dc54b,meq_top,sign-off,18,10300,+1.123,0.00,0.130,2272,0,184015,release-1.1.rst
 release-1.2,2026-12-24,dc167ab,meq_stream,sign-off,18,16868,+0.499,0.00,0.146,461,0,219653,release-1.2.rst
 release-1.2,2026-12-24,dc167ab,meq_top,sign-off,18,9977,+1.498,0.00,0.110,2139,0,179368,release-1.2.rst
+release-1.3,2026-12-24,1c59579,meq_stream,sign-off,18,16868,+0.499,0.00,0.146,461,0,219653,release-1.3.rst
+release-1.3,2026-12-24,1c59579,meq_top,sign-off,18,9977,+1.498,0.00,0.110,2139,0,179368,release-1.3.rst

@@ -7,7 +7,7 @@ meq_stream,excepted_endpoints,0
 meq_stream,exceptions,5
 meq_stream,hold_slack_ns,0.145638
 meq_stream,period_ns,9.412
-meq_stream,power_mw,37.2099
+meq_stream,power_mw,37.1743
 meq_stream,setup_slack_ns,0.499105
 meq_stream,synth_cells,16873
 meq_stream,timed_endpoints,16541
@@ -22,7 +22,7 @@ meq_top,exceptions,15
 meq_top,hold_slack_ns,0.109664
 meq_top,max_delays_ns,5
 meq_top,period_ns,9.412
-meq_top,power_mw,235.663
+meq_top,power_mw,235.443
 meq_top,setup_slack_ns,1.4978
 meq_top,synth_cells,10010
 meq_top,timed_endpoints,18210
