@@ -13,9 +13,16 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the tap bank has only a typical view, so it gets twice the derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+# the tap bank has only a typical view. Their delays and checks are scaled by the kit's standard cells'
+# own clock-to-output ratios at the views' table points, ss over tt and ff over tt (SRAM derates in
+# the timing section of the specification), and one pair serves every corner
+set_timing_derate -early 0.58 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late 2.29 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -early 0.58 -cell_check [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late 2.29 -cell_check [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+# the timer takes pulse width from the view without the derate, so the scaled widths are given here
+set_min_pulse_width 2.051 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] -filter "direction == input && name =~ clk*"]
 
 # shift: test mode on, scan enable on
 set_case_analysis 1 [get_ports test_mode]

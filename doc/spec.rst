@@ -584,9 +584,9 @@ Margin                                     Value
 =========================================  =====================================
 setup uncertainty                          3% of each period (0.283 ns on
                                            core_clk); hold 50 ps
-derates                                    5% early and late on cells and nets,
-                                           10% on the SRAMs, which have only a
-                                           typical view
+derates                                    5% early and late on cells and nets;
+                                           0.58 and 2.29 on the SRAMs' delays
+                                           and checks (SRAM derates below)
 placement target                           worst setup slack at least -0.47 ns
                                            (5% of the period) at ss
 crossings                                  at most 5.0 ns, clock latency ignored
@@ -599,6 +599,41 @@ history                                    1,024 symbols against a round trip
 bank                                       TAPS cycles per two errors, 18 of 34
                                            at TAPS 18
 =========================================  =====================================
+
+SRAM derates
+~~~~~~~~~~~~
+
+The kit gives both SRAMs a typical view only (tt, 1.8 V, 25 C), and no view of
+them covers 1.60 V and 100 C. Their timing at the other corners is therefore
+scaled from the kit's standard cells. ``make sram-derates`` reads the cells'
+clock-to-output tables at tt_025C_1v80, ss_100C_1v60 and ff_n40C_1v95 at the
+nine points of the SRAM views' delay tables (input slew 0.00125 to 0.04 ns, taken
+at 0.01 ns where the cells' tables start, and load 1.7 to 27.6 fF). The SRAM
+views' only delays are clock-to-output arcs, so these are the tables that
+count. The late derate is the largest ss over tt ratio, 2.289 (``dfsbp_2``
+CLK to Q_N falling, at light load), and the early derate the smallest ff over tt
+ratio, 0.582 (``sedfxtp_2`` CLK to Q falling), rounded outward to 2.29 and
+0.58. Both apply to the SRAMs' cell delays and to their setup and hold checks
+in both modes at both levels, and one pair serves every corner, which is
+pessimistic away from the corner that sets it. The same command prints the
+ratios of every delay table (1.32 to 2.61 at ss, 0.20 to 0.91 at ff) and of the
+setup and hold tables, which lie near zero or change sign and give no scale.
+
+The timer takes pulse width and minimum period from the view without any
+derate. The constraints give the SRAM clock pins the scaled pulse widths, and
+the scaled minimum periods stand against the clock periods here:
+
+===================================  ===========  ===========  ==============
+Macro                                Pulse width  Min. period  Clock period
+===================================  ===========  ===========  ==============
+sky130_sram_1kbyte_1rw1r_32x256_8    2.051 ns     4.102 ns     9.412 ns
+sky130_sram_2kbyte_1rw1r_32x512_8    2.240 ns     4.480 ns     9.412 ns
+===================================  ===========  ===========  ==============
+
+Every SRAM clock pin is on core_clk (9.412 ns, high for 4.706 ns). The views'
+tables stop at 0.04 ns of input slew while the SRAM pins see up to about
+0.79 ns at ss, so the SRAM's setup and clock-to-output there are extrapolated
+by the timer; no view of the kit covers that range.
 
 Modes
 -----

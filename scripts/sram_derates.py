@@ -1,0 +1,323 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import re
+import sys
+from bisect import bisect_right
+
+CORNERS = ("tt", "ss", "ff")
+DELAY_TABLES = ("cell_rise", "cell_fall")
+CONSTRAINT_TABLES = ("rise_constraint", "fall_constraint")
+EDGE_TYPES = ("rising_edge", "falling_edge")
+CHECK_TYPES = ("setup_rising", "hold_rising", "setup_falling", "hold_falling")
+
+# constraint values this close to zero give ratios with no meaning, so such points are left out
+CONSTRAINT_FLOOR = 0.05
+
+
+# liberty reader: groups, simple and complex attributes
+TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[A-Za-z0-9_.+\-\[\]!&|*^\']+|[(){};:,]')
+
+
+def tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = text.replace("\\\n", " ")
+    for match in TOKEN.finditer(text):
+        yield match.group(0)
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attrs = {}
+        self.complex = {}
+        self.groups = []
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def parse(path):
+    with open(path) as handle:
+        stream = list(tokens(handle.read()))
+    position = 0
+
+    def take():
+        nonlocal position
+        token = stream[position]
+        position += 1
+        return token
+
+    def arguments():
+        args = []
+        while True:
+            token = take()
+            if token == ")":
+                return args
+            if token != ",":
+                args.append(token.strip('"'))
+
+    def body(group):
+        while True:
+            name = take()
+            if name == "}":
+                return group
+            token = take()
+            if token == ":":
+                value = []
+                while stream[position] != ";":
+                    value.append(take())
+                take()
+                group.attrs[name] = " ".join(value).strip('"')
+            elif token == "(":
+                args = arguments()
+                if stream[position] == "{":
+                    take()
+                    group.groups.append(body(Group(name, args)))
+                else:
+                    if stream[position] == ";":
+                        take()
+                    group.complex.setdefault(name, []).append(args)
+            else:
+                raise SystemExit(f"FAIL {path}: unparsed near token {position}: {name} {token}")
+
+    if take() != "library" or take() != "(":
+        raise SystemExit(f"FAIL {path}: no library group")
+    args = arguments()
+    if take() != "{":
+        raise SystemExit(f"FAIL {path}: no library body")
+    return body(Group("library", args))
+
+
+def numbers(args):
+    return [float(item) for arg in args for item in arg.split(",") if item.strip()]
+
+
+class Table:
+    def __init__(self, group, templates, where):
+        template = templates.get(group.args[0] if group.args else "scalar", {})
+        self.variables = [template.get("variable_1"), template.get("variable_2")]
+        self.index = []
+        for number in (1, 2):
+            key = f"index_{number}"
+            if key in group.complex:
+                self.index.append(numbers(group.complex[key][0]))
+            elif key in template:
+                self.index.append(template[key])
+        rows = [numbers([row]) for row in group.complex["values"][0]]
+        self.values = rows
+        if len(self.index) == 1:
+            self.values = [rows[0]] if len(rows) == 1 else [[row[0]] for row in rows]
+            if len(self.values) == 1:
+                self.values = [[value] for value in rows[0]]
+        width = len(self.index[1]) if len(self.index) > 1 else 1
+        if len(self.values) != len(self.index[0]) or any(len(row) != width for row in self.values):
+            raise SystemExit(f"FAIL {where}: table size does not match its index")
+
+    def at(self, point):
+        # bilinear inside the table; a point past its edge is taken at the edge, since the cells' tables
+        # start at 0.01 ns of slew and a line drawn below that gave delays near zero and ratios of no meaning
+        def locate(axis, value):
+            if len(axis) == 1:
+                return 0, 0, 0.0
+            value = min(max(value, axis[0]), axis[-1])
+            low = min(max(bisect_right(axis, value) - 1, 0), len(axis) - 2)
+            return low, low + 1, (value - axis[low]) / (axis[low + 1] - axis[low])
+
+        first = point[self.variables[0]]
+        i0, i1, u = locate(self.index[0], first)
+        if len(self.index) == 1:
+            row = [self.values[i][0] for i in (i0, i1)]
+            return row[0] + u * (row[1] - row[0])
+        second = point[self.variables[1]]
+        j0, j1, v = locate(self.index[1], second)
+        low = self.values[i0][j0] + v * (self.values[i0][j1] - self.values[i0][j0])
+        high = self.values[i1][j0] + v * (self.values[i1][j1] - self.values[i1][j0])
+        return low + u * (high - low)
+
+
+def templates_of(library):
+    templates = {}
+    for group in library.find("lu_table_template"):
+        entry = {key: value for key, value in group.attrs.items()}
+        for number in (1, 2):
+            key = f"index_{number}"
+            if key in group.complex:
+                entry[key] = numbers(group.complex[key][0])
+        templates[group.args[0]] = entry
+    return templates
+
+
+def arcs(library, path):
+    # every timing table of every cell, keyed by cell, pin, related pin, timing type and table
+    templates = templates_of(library)
+    found = {}
+    for cell in library.find("cell"):
+        for pin in cell.find("pin") + [p for bus in cell.find("bus") for p in bus.find("pin")]:
+            for timing in pin.find("timing"):
+                kind = timing.attrs.get("timing_type", "combinational").strip('"')
+                related = timing.attrs.get("related_pin", "").strip('"')
+                sense = timing.attrs.get("timing_sense", "")
+                when = timing.attrs.get("when", "")
+                for table in timing.groups:
+                    if table.kind in DELAY_TABLES + CONSTRAINT_TABLES and "values" in table.complex:
+                        key = (cell.args[0], pin.args[0], related, kind, sense, when, table.kind)
+                        found[key] = Table(table, templates, f"{path} {' '.join(key)}")
+    return found
+
+
+def sram_points(path):
+    # the SRAM view's own table points, by the variable each index stands for
+    library = parse(path)
+    points = {"delay": set(), "constraint": set()}
+    for name, template in templates_of(library).items():
+        if "variable_2" not in template:
+            continue
+        kind = "constraint" if "constrained_pin_transition" in template.values() else "delay"
+        for first in template["index_1"]:
+            for second in template["index_2"]:
+                points[kind].add(((template["variable_1"], first), (template["variable_2"], second)))
+    checks = {}
+    for cell in library.find("cell"):
+        for pin in cell.find("pin") + cell.find("bus"):
+            for timing in pin.find("timing"):
+                kind = timing.attrs.get("timing_type", "").strip('"')
+                if kind in ("min_pulse_width", "minimum_period"):
+                    for table in timing.groups:
+                        value = numbers(table.complex["values"][0])[0]
+                        name = f"{timing.attrs.get('related_pin', pin.args[0]).strip()} {kind}"
+                        checks[name] = max(checks.get(name, 0.0), value)
+    if not points["delay"] or not points["constraint"]:
+        raise SystemExit(f"FAIL {path}: no delay or constraint table template")
+    return points, checks
+
+
+def point_dict(point, table):
+    values = dict(point)
+    # a constraint template names the related and the constrained pin's transition
+    return {variable: values.get(variable, values.get("input_net_transition")) for variable in table.variables}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tt", required=True)
+    parser.add_argument("--ss", required=True)
+    parser.add_argument("--ff", required=True)
+    parser.add_argument("--sram", nargs="+", required=True)
+    parser.add_argument("--json")
+    parser.add_argument("--sdc", nargs="*", default=[])
+    args = parser.parse_args()
+
+    delay_points, constraint_points = set(), set()
+    sram_checks = {}
+    for path in args.sram:
+        points, checks = sram_points(path)
+        delay_points |= points["delay"]
+        constraint_points |= points["constraint"]
+        name = re.search(r"(sky130_sram_\w+?)(_TT_.*)?\.lib$", path.split("/")[-1]).group(1)
+        sram_checks[name] = checks
+
+    tables = {corner: arcs(parse(getattr(args, corner)), getattr(args, corner)) for corner in CORNERS}
+    common = set(tables["tt"]) & set(tables["ss"]) & set(tables["ff"])
+    if not common:
+        raise SystemExit("FAIL no timing table common to the three corners")
+
+    failures = []
+    ratios = {"delay": [], "edge": [], "constraint": []}
+    skipped_near_zero = 0
+    for key in sorted(common):
+        cell, pin, related, kind, sense, when, table_kind = key
+        is_delay = table_kind in DELAY_TABLES
+        if not is_delay and kind not in CHECK_TYPES:
+            continue
+        for point in (delay_points if is_delay else constraint_points):
+            at = {corner: tables[corner][key].at(point_dict(point, tables[corner][key])) for corner in CORNERS}
+            if is_delay and at["tt"] <= 0.0:
+                raise SystemExit(f"FAIL {' '.join(key)}: typical delay {at['tt']} at {point}")
+            if not is_delay and abs(at["tt"]) < CONSTRAINT_FLOOR:
+                skipped_near_zero += 1
+                continue
+            entry = (at["ss"] / at["tt"], at["ff"] / at["tt"], cell, f"{related}->{pin}", kind, table_kind,
+                     dict(point), at["tt"])
+            groups = ["delay", "edge"] if is_delay and kind in EDGE_TYPES else ["delay"] if is_delay else ["constraint"]
+            for group in groups:
+                ratios[group].append(entry)
+    for group, entries in ratios.items():
+        if not entries:
+            raise SystemExit(f"FAIL no {group} table evaluated")
+
+    def describe(entry):
+        ss, ff, cell, arc, kind, table_kind, point, typical = entry
+        where = ", ".join(f"{variable} {value:g}" for variable, value in point.items())
+        return (f"{cell} {arc} ({kind}, {table_kind}) at {where}: tt {typical:.4f} ns, "
+                f"ss/tt {ss:.3f}, ff/tt {ff:.3f}")
+
+    report = {}
+    for group, title in (("delay", "every delay table"), ("edge", "clock-to-output tables"),
+                         ("constraint", "setup and hold tables")):
+        entries = ratios[group]
+        late = max(entries, key=lambda entry: entry[0])
+        early = min(entries, key=lambda entry: entry[1])
+        report[group] = {"points": len(entries), "late": round(late[0], 3), "early": round(early[1], 3),
+                         "late_at": describe(late), "early_at": describe(early),
+                         "ss_range": [round(min(e[0] for e in entries), 3), round(late[0], 3)],
+                         "ff_range": [round(early[1], 3), round(max(e[1] for e in entries), 3)]}
+        print(f"{title}: {len(entries)} table points, ss/tt {report[group]['ss_range'][0]} to "
+              f"{report[group]['ss_range'][1]}, ff/tt {report[group]['ff_range'][0]} to {report[group]['ff_range'][1]}")
+        print(f"  largest ss/tt: {describe(late)}")
+        print(f"  smallest ff/tt: {describe(early)}")
+    print(f"setup and hold points within {CONSTRAINT_FLOOR} ns of zero at tt, left out: {skipped_near_zero}")
+
+    # The SRAM views' only delays are clock-to-output arcs, so the derates come from the cells' own
+    # clock-to-output tables, rounded outward to 0.01. Every delay table is printed beside them: some of the
+    # kit's combinational tables differ between corners by more than any physical ratio (a41oi_4 B1 rising
+    # is 0.124 ns at tt and 0.024 ns at ff). Setup and hold lie near zero or change sign between corners,
+    # so their ratios carry no scale and are printed only.
+    late = math.ceil(report["edge"]["late"] * 100.0 - 1e-9) / 100.0
+    early = math.floor(report["edge"]["early"] * 100.0 + 1e-9) / 100.0
+    print(f"late derate {late:.2f}, early derate {early:.2f} (clock-to-output tables at the SRAM views' points)")
+    scaled = {}
+    for sram, checks in sram_checks.items():
+        # scaled figures are rounded up to the picosecond
+        scaled[sram] = {name: {"view": value, "scaled": math.ceil(value * late * 1000.0 - 1e-6) / 1000.0}
+                        for name, value in sorted(checks.items())}
+        for name, entry in scaled[sram].items():
+            print(f"{sram} {name}: view {entry['view']:g} ns, scaled {entry['scaled']:.3f} ns")
+    for path in args.sdc:
+        with open(path) as handle:
+            text = handle.read()
+        found = {side: re.findall(rf"set_timing_derate -{side} ([0-9.]+) -cell_(delay|check) \[get_lib_cells [^\n]*sky130_sram", text)
+                 for side in ("early", "late")}
+        expected = {"early": early, "late": late}
+        for side, items in found.items():
+            kinds = sorted(kind for _, kind in items)
+            if kinds != ["check", "delay"] or any(abs(float(value) - expected[side]) > 1e-9 for value, _ in items):
+                failures.append(f"{path}: the SRAMs' {side} derates are {items or 'missing'}, not {expected[side]:.2f} "
+                                f"on cell delay and check")
+        for sram, checks in scaled.items():
+            if not re.search(rf"ref_name == {sram}\b", text):
+                continue
+            widths = {entry["scaled"] for name, entry in checks.items() if name.endswith("min_pulse_width")}
+            given = re.findall(rf"set_min_pulse_width ([0-9.]+) [^\n]*ref_name == {sram}\b", text)
+            if len(widths) != 1 or [float(value) for value in given] != sorted(widths):
+                failures.append(f"{path}: {sram} clock pulse width {given or 'missing'}, not {sorted(widths)} ns")
+        if "set_min_pulse_width" not in text:
+            failures.append(f"{path}: no SRAM clock pulse width")
+    for failure in failures:
+        print(f"FAIL sram-derates: {failure}")
+    if failures:
+        return 1
+    if args.sdc:
+        print(f"PASS sram-derates: {len(args.sdc)} constraint files carry {early:.2f} and {late:.2f}")
+    if args.json:
+        with open(args.json, "w") as handle:
+            json.dump({"late": late, "early": early, "tables": report, "sram_checks": scaled,
+                       "delay_points": sorted(sorted(dict(p).items()) for p in delay_points),
+                       "constraint_floor": CONSTRAINT_FLOOR}, handle, indent=1)
+            handle.write("\n")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
