@@ -283,8 +283,8 @@ pin-order-bad:
 	  "$(PIN_ORDER_RUN) $(PIN_ORDER_BAD_DIR)/groups.cfg"
 
 # SRAM derates: the standard cells' clock-to-output ratios at the SRAM views' table points, and every SDC
-# carrying them with the scaled clock pulse widths; seen to fail on an SDC with the former 10% derate, one
-# without the check derate and one with the view's own pulse width
+# carrying them with the scaled hold and clock pulse widths; seen to fail on an SDC with the former 10%
+# derate, one without the check derate, one with the view's own pulse width and one without the added hold
 SRAM_DERATE_DIR = build/checks/sram_derates
 SRAM_DERATE_RUN = python3 scripts/sram_derates.py --tt $(TYP_LIB) --ss $(SLOW_LIB) --ff $(FAST_LIB) --sram $(SRAM_LIBS_PDK)
 .PHONY: sram-derates sram-derates-bad
@@ -296,9 +296,11 @@ sram-derates:
 sram-derates-bad:
 	@rm -rf $(SRAM_DERATE_DIR)/bad; mkdir -p $(SRAM_DERATE_DIR)/bad
 	sed 's/-late 2.29 -cell_delay/-late 1.10 -cell_delay/' constraints/meq_top.func.sdc > $(SRAM_DERATE_DIR)/bad/former.sdc
-	sed '/-early 0.58 -cell_check/d' constraints/meq_stream.shift.sdc > $(SRAM_DERATE_DIR)/bad/no_check.sdc
+	sed "/-late 2.29 -cell_check/d" constraints/meq_stream.shift.sdc > $(SRAM_DERATE_DIR)/bad/no_check.sdc
+	sed "s/-hold 0.074 /-hold 0.05 /" constraints/meq_stream.func.sdc > $(SRAM_DERATE_DIR)/bad/hold.sdc
 	sed "s/set_min_pulse_width 2.240/set_min_pulse_width 0.978/" constraints/meq_top.shift.sdc > $(SRAM_DERATE_DIR)/bad/width.sdc
 	@sh scripts/expect_failure.sh sram-derates-bad $(SRAM_DERATE_DIR)/bad \
 	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/former.sdc" \
 	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/no_check.sdc" \
-	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/width.sdc"
+	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/width.sdc" \
+	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/hold.sdc"

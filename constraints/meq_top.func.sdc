@@ -27,13 +27,22 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the SRAMs have only a typical view. Their delays and checks are scaled by the kit's standard cells'
-# own clock-to-output ratios at the views' table points, ss over tt and ff over tt (SRAM derates in
-# the timing section of the specification), and one pair serves every corner
+# The SRAMs have only a typical view. Delays and setup are scaled by the kit's standard cells' own
+# clock-to-output ratios at the views' table points, ss over tt late and ff over tt early, one pair for
+# every corner (SRAM derates in the specification's margins)
 set_timing_derate -early 0.58 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
 set_timing_derate -late 2.29 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
-set_timing_derate -early 0.58 -cell_check [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
 set_timing_derate -late 2.29 -cell_check [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+
+# The views' hold is -0.056 ns, which the early factor makes -0.032 ns, but the sign-off takes an early
+# check derate under 1 as easing the check. The SRAM clock pins carry the 0.024 ns as hold uncertainty, on
+# top of the clocks' 50 ps.
+set sram_clock_pins {}
+foreach cell {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
+  set srams [get_cells -hierarchical -filter "ref_name == $cell"]
+  lappend sram_clock_pins {*}[get_pins -of_objects $srams -filter "direction == input && name =~ clk*"]
+}
+set_clock_uncertainty -hold 0.074 $sram_clock_pins
 
 # the timer takes pulse width from the view without the derate, so the scaled widths are given here
 set_min_pulse_width 2.051 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] -filter "direction == input && name =~ clk*"]

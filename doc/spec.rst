@@ -585,8 +585,9 @@ Margin                                     Value
 setup uncertainty                          3% of each period (0.283 ns on
                                            core_clk); hold 50 ps
 derates                                    5% early and late on cells and nets;
-                                           0.58 and 2.29 on the SRAMs' delays
-                                           and checks (SRAM derates below)
+                                           0.58 and 2.29 on the SRAMs' delays,
+                                           2.29 on their setup (SRAM derates
+                                           below)
 placement target                           worst setup slack at least -0.47 ns
                                            (5% of the period) at ss
 crossings                                  at most 5.0 ns, clock latency ignored
@@ -613,9 +614,13 @@ views' only delays are clock-to-output arcs, so these are the tables that
 count. The late derate is the largest ss over tt ratio, 2.289 (``dfsbp_2``
 CLK to Q_N falling, at light load), and the early derate the smallest ff over tt
 ratio, 0.582 (``sedfxtp_2`` CLK to Q falling), rounded outward to 2.29 and
-0.58. Both apply to the SRAMs' cell delays and to their setup and hold checks
-in both modes at both levels, and one pair serves every corner, which is
-pessimistic away from the corner that sets it. The same command prints the
+0.58. Both apply to the SRAMs' cell delays and the late one to their setup, in
+both modes at both levels, and one pair serves every corner, which is
+pessimistic away from the corner that sets it. The views' hold is -0.056 ns on
+every input, which the early factor makes -0.032 ns. The sign-off takes an early
+check derate under 1 as easing the check, so the constraints give the SRAM
+clock pins the difference as hold uncertainty instead (0.074 ns, the clocks'
+50 ps and 0.024 ns). The same command prints the
 ratios of every delay table (1.32 to 2.61 at ss, 0.20 to 0.91 at ff) and of the
 setup and hold tables, which lie near zero or change sign and give no scale.
 

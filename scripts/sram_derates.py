@@ -180,10 +180,14 @@ def sram_points(path):
             for second in template["index_2"]:
                 points[kind].add(((template["variable_1"], first), (template["variable_2"], second)))
     checks = {}
+    holds = []
     for cell in library.find("cell"):
         for pin in cell.find("pin") + cell.find("bus"):
             for timing in pin.find("timing"):
                 kind = timing.attrs.get("timing_type", "").strip('"')
+                if kind.startswith("hold_"):
+                    for table in timing.groups:
+                        holds += numbers(table.complex["values"][0])
                 if kind in ("min_pulse_width", "minimum_period"):
                     for table in timing.groups:
                         value = numbers(table.complex["values"][0])[0]
@@ -191,7 +195,9 @@ def sram_points(path):
                         checks[name] = max(checks.get(name, 0.0), value)
     if not points["delay"] or not points["constraint"]:
         raise SystemExit(f"FAIL {path}: no delay or constraint table template")
-    return points, checks
+    if not holds:
+        raise SystemExit(f"FAIL {path}: no hold table")
+    return points, checks, holds
 
 
 def point_dict(point, table):
@@ -212,12 +218,14 @@ def main():
 
     delay_points, constraint_points = set(), set()
     sram_checks = {}
+    sram_holds = {}
     for path in args.sram:
-        points, checks = sram_points(path)
+        points, checks, holds = sram_points(path)
         delay_points |= points["delay"]
         constraint_points |= points["constraint"]
         name = re.search(r"(sky130_sram_\w+?)(_TT_.*)?\.lib$", path.split("/")[-1]).group(1)
         sram_checks[name] = checks
+        sram_holds[name] = holds
 
     tables = {corner: arcs(parse(getattr(args, corner)), getattr(args, corner)) for corner in CORNERS}
     common = set(tables["tt"]) & set(tables["ss"]) & set(tables["ff"])
@@ -285,6 +293,17 @@ def main():
                         for name, value in sorted(checks.items())}
         for name, entry in scaled[sram].items():
             print(f"{sram} {name}: view {entry['view']:g} ns, scaled {entry['scaled']:.3f} ns")
+    # The views' hold is negative, which the early factor would make stricter; the sign-off takes an early
+    # check derate under 1 as easing the check, so the SDCs give the difference as hold uncertainty instead
+    holds = [value for checks in sram_holds.values() for value in checks]
+    if not holds or max(holds) >= 0.0:
+        failures.append(f"the SRAM views' hold values are not all negative: {sorted(set(holds))}")
+        hold_extra = 0.0
+    else:
+        hold_extra = math.ceil(max(-value * (1.0 - early) for value in holds) * 1000.0 - 1e-6) / 1000.0
+    print(f"SRAM hold {min(holds):g} to {max(holds):g} ns in the views, {min(holds) * early:.4f} ns scaled: "
+          f"{hold_extra:.3f} ns more hold at the SRAM clock pins")
+    expected_kinds = {"early": ["delay"], "late": ["check", "delay"]}
     for path in args.sdc:
         with open(path) as handle:
             text = handle.read()
@@ -293,12 +312,20 @@ def main():
         expected = {"early": early, "late": late}
         for side, items in found.items():
             kinds = sorted(kind for _, kind in items)
-            if kinds != ["check", "delay"] or any(abs(float(value) - expected[side]) > 1e-9 for value, _ in items):
+            if kinds != expected_kinds[side] or any(abs(float(value) - expected[side]) > 1e-9 for value, _ in items):
                 failures.append(f"{path}: the SRAMs' {side} derates are {items or 'missing'}, not {expected[side]:.2f} "
-                                f"on cell delay and check")
+                                f"on cell {' and '.join(expected_kinds[side])}")
+        clock_hold = set(re.findall(r"set_clock_uncertainty -hold ([0-9.]+) \[get_clocks", text))
+        sram_hold = re.findall(r"set_clock_uncertainty -hold ([0-9.]+) \$sram_clock_pins", text)
+        if len(clock_hold) != 1 or len(sram_hold) != 1 \
+           or abs(float(sram_hold[0]) - float(clock_hold.pop()) - hold_extra) > 1e-9:
+            failures.append(f"{path}: SRAM clock pin hold uncertainty {sram_hold or 'missing'} is not the clocks' "
+                            f"plus {hold_extra:.3f} ns")
         for sram, checks in scaled.items():
-            if not re.search(rf"ref_name == {sram}\b", text):
+            if not re.search(rf"\b{sram}\b", text):
                 continue
+            if not re.search(rf"foreach cell {{[^}}]*\b{sram}\b", text):
+                failures.append(f"{path}: {sram} clock pins do not carry the hold uncertainty")
             widths = {entry["scaled"] for name, entry in checks.items() if name.endswith("min_pulse_width")}
             given = re.findall(rf"set_min_pulse_width ([0-9.]+) [^\n]*ref_name == {sram}\b", text)
             if len(widths) != 1 or [float(value) for value in given] != sorted(widths):
