@@ -48,7 +48,7 @@ ci-fourstate:
 ci-checks:
 	$(MAKE) -j 3 taps-8 taps-16 taps-20
 	$(MAKE) latency latency-bad
-	$(MAKE) elastic elastic-bad elastic-netlist elastic-netlist-bad
+	$(MAKE) elastic elastic-bad elastic-netlist elastic-netlist-bad source-state-bad
 	$(MAKE) bench-bad
 	$(MAKE) scan-fourstate scan-fourstate-bad scan
 	$(MAKE) layout-checks layout-checks-bad flat-timing-bad gray-bus-bad clock-rules-bad

@@ -2,9 +2,10 @@
 import argparse
 import json
 import os
-import subprocess
 import sys
 import textwrap
+
+import source_state
 
 GRAY_ROWS = 12
 SETTINGS = ("fast", "slow", "mixed", "mirror")
@@ -75,8 +76,13 @@ def main():
         if "PASS elastic" not in handle.read() and not all(settings[s]["exit"] == 0 for s in SETTINGS):
             fail(f"{args.elastic_report} does not pass")
     commits = sorted({settings[setting]["commit"] for setting in SETTINGS})
-    layout_commit = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=7"],
-                                   capture_output=True, text=True).stdout.strip() or "unknown"
+    elastic_commit = f"{'commit' if len(commits) == 1 else 'commits'} {' and '.join(commits)}"
+
+    # the report's own file is left out, since its earlier text is what this run replaces
+    try:
+        report_commit = source_state.describe(*source_state.state(exclude=[args.out]))
+    except source_state.StateError as error:
+        fail(f"no commit for the report: {error}")
 
     gray_rows = []
     for record in gray:
@@ -118,7 +124,7 @@ def main():
         "Gray pointer buses",
         "------------------",
         "",
-        *paragraph(f"``make gray-bus`` on the routed ``meq_top`` of {args.run} (commit {layout_commit}), with parasitics",
+        *paragraph(f"``make gray-bus`` on the routed ``meq_top`` of {args.run} (commit {report_commit}), with parasitics",
                    "extracted by the kit's maximum rules at ss_100C_1v60 and its minimum rules at ff_n40C_1v95. Delay",
                    "runs from the launch register's clock pin to the first synchronizer stage's data pin. Skew is the",
                    "spread of the bits' data arrival against each first stage's own clock, the larger of the late and",
@@ -129,7 +135,7 @@ def main():
         "Elastic-buffer occupancy",
         "------------------------",
         "",
-        *paragraph(f"``make elastic`` (commit {', '.join(commits)}) runs the RTL of ``meq_top`` in the top-level testbench",
+        *paragraph(f"``make elastic`` ({elastic_commit}) runs the RTL of ``meq_top`` in the top-level testbench",
                    f"for {head['frames']:,} frames ({head['window_us']:,.1f} us) in each setting, with lane 1 behind lane 0 by",
                    f"100 symbols and lane 2 by {head['skew_min_symbols']:.2f} to {head['skew_max_symbols']:.2f} symbols, at read",
                    f"delay {head['read_delay']}. The ppm column is the lane clock measured against core_clk. The rx side counts the",

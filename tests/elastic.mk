@@ -58,3 +58,16 @@ crossing-report: gray-bus elastic
 	python3 scripts/crossing_report.py --gray build/checks/gray/final/table.jsonl --gray-report build/checks/gray_bus_final.txt \
 	  --elastic $(ELASTIC_DIR)/results.jsonl --elastic-report $(ELASTIC_DIR)/results.txt --run "$(CROSSING_RUN)" \
 	  --out doc/crossing_report.rst
+
+# the commit stamp of the elastic runs and the report is seen to fail, instead of naming no commit, on a copy of
+# its script below the top of the work tree and on a git folder that does not exist
+SOURCE_STATE_BAD_DIR = build/checks/source_state_bad
+.PHONY: source-state-bad
+source-state-bad:
+	@rm -rf $(SOURCE_STATE_BAD_DIR); mkdir -p $(SOURCE_STATE_BAD_DIR)/scripts
+	@python3 scripts/source_state.py > $(SOURCE_STATE_BAD_DIR)/good.txt \
+	  || { cat $(SOURCE_STATE_BAD_DIR)/good.txt; echo "FAIL source-state-bad: no commit for this work tree"; exit 1; }
+	cp scripts/source_state.py $(SOURCE_STATE_BAD_DIR)/scripts/
+	@sh scripts/expect_failure.sh source-state-bad $(SOURCE_STATE_BAD_DIR) \
+	  'python3 $(SOURCE_STATE_BAD_DIR)/scripts/source_state.py' \
+	  'GIT_DIR=$(SOURCE_STATE_BAD_DIR)/no_git python3 scripts/source_state.py'

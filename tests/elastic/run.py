@@ -27,6 +27,8 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+import source_state
 
 SETTINGS = {
     "fast": (100.0, 100.0, 100.0),
@@ -164,12 +166,10 @@ def parse_log(path, kinds=tuple(LINE_KEYS)):
 
 
 def commit():
-    result = subprocess.run(["git", "-C", ROOT, "describe", "--always", "--dirty", "--abbrev=7"],
-                            capture_output=True, text=True)
-    return result.stdout.strip() if result.returncode == 0 else "unknown"
+    return source_state.describe(*source_state.state())
 
 
-def records_of(setting, lines, verdict, errors, status, seconds):
+def records_of(setting, lines, verdict, errors, status, seconds, source):
     want = {"setting": 1, "peer": 3, "lane": 3, "align": 4, "skew": 1, "core": 1, "stat": 3}
     for kind, count in want.items():
         if len(lines[kind]) != count:
@@ -192,7 +192,7 @@ def records_of(setting, lines, verdict, errors, status, seconds):
 
     core_period = core["span_ps"] / (core["edges"] - 1)
     records = [{
-        "record": "setting", "setting": setting, "commit": commit(), "ppm": [peers[lane]["ppm_core"] for lane in range(3)],
+        "record": "setting", "setting": setting, "commit": source, "ppm": [peers[lane]["ppm_core"] for lane in range(3)],
         "frames": head["frames"], "read_delay": head["read_delay"], "pattern": head["pattern"], "seed": SEED,
         "window_us": round(core["span_ps"] / 1.0e6, 3), "skew_set_symbols": head["skew_symbols"],
         "skew_min_symbols": round(skew["min_cycles"] / SYMBOL_CYCLES, 2),
@@ -387,6 +387,10 @@ def run(simulator, folder, case):
     if program is None:
         print(f"FAIL elastic: no simulator in '{simulator}'")
         return 1
+    try:
+        source = commit()
+    except source_state.StateError as error:
+        return verdict_of("elastic", [f"no commit for the results: {error}"])
     extra = {setting: {} for setting in SETTINGS}
     if case:
         setting, arguments = CASES[case]
@@ -405,7 +409,7 @@ def run(simulator, folder, case):
         lines, verdict, errors, problems = parse_log(log_path)
         failures += problems
         try:
-            records += records_of(setting, lines, verdict, errors, status, seconds)
+            records += records_of(setting, lines, verdict, errors, status, seconds, source)
         except ValueError as error:
             failures.append(f"setting {setting}: {error} ({log_path})")
         if verdict != "pass":
@@ -547,7 +551,7 @@ def error_lines(path):
         return sum(1 for line in log if line.startswith("ERROR"))
 
 
-def netlist_records(setting, path, status, seconds, sources, damage):
+def netlist_records(setting, path, status, seconds, sources, damage, source):
     lines, verdict, errors, problems = parse_log(path, NETLIST_LINES)
     if problems:
         raise ValueError(problems[0])
@@ -563,7 +567,7 @@ def netlist_records(setting, path, status, seconds, sources, damage):
     if head["name"] != setting:
         raise ValueError(f"the run reports setting {head['name']}")
     records = [{
-        "record": "netlist", "setting": setting, "commit": commit(), "top": sources["top"],
+        "record": "netlist", "setting": setting, "commit": source, "top": sources["top"],
         "partition": sources["partition"], "damage": damage, "ppm": [peers[lane]["ppm_core"] for lane in range(3)],
         "frames": head["frames"], "pattern": head["pattern"], "read_delay": head["read_delay"],
         "bench": verdict or "none", "bench_errors": errors, "error_lines": error_lines(path), "exit": status,
@@ -677,6 +681,10 @@ def netlist_run(simulator, folder, top, partition, library, bench, damage, setti
     program = shutil.which(shlex.split(simulator)[0]) if simulator.strip() else None
     if program is None or "{files}" not in simulator:
         return verdict_of(name, [f"no simulator with a file list in '{simulator}'"])
+    try:
+        source = commit()
+    except source_state.StateError as error:
+        return verdict_of(name, [f"no commit for the results: {error}"])
     sources = {"top": digest(top), "partition": digest(partition), "top_path": os.path.relpath(top, ROOT),
                "partition_path": os.path.relpath(partition, ROOT)}
     if damage:
@@ -706,7 +714,7 @@ def netlist_run(simulator, folder, top, partition, library, bench, damage, setti
             failures.append(f"setting {setting}: timed out after {SIM_SECONDS} s ({log_path})")
             continue
         try:
-            records += netlist_records(setting, log_path, status, seconds, sources, damage)
+            records += netlist_records(setting, log_path, status, seconds, sources, damage, source)
         except ValueError as error:
             failures.append(f"setting {setting}: {error} ({log_path})")
         with open(log_path) as log:
