@@ -53,6 +53,6 @@ ci-checks:
 	$(MAKE) scan-fourstate scan-fourstate-bad scan
 	$(MAKE) layout-checks layout-checks-bad flat-timing-bad gray-bus-bad clock-rules-bad
 	$(MAKE) check-floorplan-bad pin-order-bad
-	$(MAKE) handoff handoff-check handoff-compare handoff-compare-bad
+	$(MAKE) handoff handoff-check handoff-compare handoff-compare-bad handoff-sums-bad
 	$(MAKE) hidden-mcons-bad LEVEL=meq_stream
 	$(MAKE) hidden-mcons-bad LEVEL=meq_top

@@ -25,13 +25,21 @@ HANDOFF_PARTITION_LIB = $(if $(filter meq_top,$(LEVEL)),build/handoff/meq_stream
 HANDOFF_LEF_VIEW_meq_stream = abstract
 HANDOFF_LEF_VIEW_meq_top    = closed
 
-HANDOFF_FILES = $(addprefix $(HANDOFF)/$(LEVEL),.gds .lef .v .pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+# views of a level, relative to build/handoff
+HANDOFF_VIEWS = $(addprefix $(1)/$(1),.gds .lef .v .pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+HANDOFF_FILES = $(addprefix build/handoff/,$(call HANDOFF_VIEWS,$(LEVEL)))
+
+# the SHA-256 of every view of both levels in path order, naming the run as the crossing report does
+HANDOFF_SUMS = build/handoff/views.sha256
+HANDOFF_RUN ?= $(CROSSING_RUN)
 
 .PHONY: handoff handoff-level
 handoff: macros
 	$(MAKE) handoff-level LEVEL=meq_stream
 	$(MAKE) handoff-level LEVEL=meq_top
+	python3 scripts/handoff_sums.py write --root build/handoff --out $(HANDOFF_SUMS) --run "$(HANDOFF_RUN)" \
+	  $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_VIEWS,$(level)))
 
 handoff-level: $(HANDOFF_FILES)
 	@echo "handoff $(LEVEL): $(words $(HANDOFF_FILES)) views in $(HANDOFF)"
@@ -249,3 +257,60 @@ handoff-compare-bad:
 	  'python3 scripts/handoff_compare.py compare --flat $(COMPARE_DIR)/flat_slow.txt --harness $(COMPARE_DIR)/harness_slow.txt \
 	    --bound $(COMPARE_BOUND)' \
 	  '$(call compare_reports,$(COMPARE_BAD)/no_arrival.txt,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_DIR)/harness_slow.txt,$(COMPARE_DIR)/harness_fast.txt)'
+
+# two lists of view sums, by default the release's against the last make handoff; every view that differs, is
+# missing or is extra is named and fails the comparison
+HANDOFF_SUMS_RELEASE = runs/handoff-views.sha256
+HANDOFF_SUMS_REFERENCE ?= $(HANDOFF_SUMS_RELEASE)
+HANDOFF_SUMS_CANDIDATE ?= $(HANDOFF_SUMS)
+
+.PHONY: handoff-sums-compare handoff-sums-table handoff-sums-bad
+handoff-sums-compare:
+	python3 scripts/handoff_sums.py compare $(HANDOFF_SUMS_REFERENCE) $(HANDOFF_SUMS_CANDIDATE)
+
+# the release's list is kept in runs/ and rendered as the table of the integration notes
+HANDOFF_SUMS_LIST ?= $(HANDOFF_SUMS)
+handoff-sums-table:
+	python3 scripts/handoff_sums.py table $(HANDOFF_SUMS_LIST) --copy $(HANDOFF_SUMS_RELEASE) --doc doc/integration.rst
+
+# the comparison is seen to fail on copies of the list with a sum changed, a line missing, both, a line extra,
+# a sum cut short, a view twice and no view, on a list that does not exist, and on the views themselves with
+# a character of the partition's abstract changed; the list is seen to fail when the top's GDS is missing
+HANDOFF_SUMS_BAD = build/handoff/sums_bad
+HANDOFF_SUMS_SCRIPT = python3 scripts/handoff_sums.py
+handoff-sums-bad:
+	@test -f $(HANDOFF_SUMS) || { echo "FAIL handoff-sums-bad: no $(HANDOFF_SUMS), from make handoff"; exit 1; }
+	@$(HANDOFF_SUMS_SCRIPT) compare $(HANDOFF_SUMS) $(HANDOFF_SUMS) > /dev/null \
+	  || { echo "FAIL handoff-sums-bad: $(HANDOFF_SUMS) does not match itself"; exit 1; }
+	@rm -rf $(HANDOFF_SUMS_BAD); mkdir -p $(HANDOFF_SUMS_BAD)
+	awk '!done && /^[0-9a-f]/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2); done = 1 } 1' \
+	  $(HANDOFF_SUMS) > $(HANDOFF_SUMS_BAD)/changed.sha256
+	sed '/  meq_top\/meq_top\.v$$/d' $(HANDOFF_SUMS) > $(HANDOFF_SUMS_BAD)/missing.sha256
+	sed '/  meq_top\/meq_top\.v$$/d' $(HANDOFF_SUMS_BAD)/changed.sha256 > $(HANDOFF_SUMS_BAD)/both.sha256
+	{ cat $(HANDOFF_SUMS); sha256sum $(HANDOFF_SUMS) | sed 's|  .*|  meq_top/meq_top.def|'; } > $(HANDOFF_SUMS_BAD)/extra.sha256
+	sed '/  meq_stream\/meq_stream\.lef$$/s/^[0-9a-f]//' $(HANDOFF_SUMS) > $(HANDOFF_SUMS_BAD)/cut.sha256
+	{ cat $(HANDOFF_SUMS); grep -m 1 '^[0-9a-f]' $(HANDOFF_SUMS); } > $(HANDOFF_SUMS_BAD)/twice.sha256
+	grep '^#' $(HANDOFF_SUMS) > $(HANDOFF_SUMS_BAD)/empty.sha256
+	@for bad in changed missing both extra cut twice empty; do ! cmp -s $(HANDOFF_SUMS) $(HANDOFF_SUMS_BAD)/$$bad.sha256 \
+	  || { echo "FAIL handoff-sums-bad: $$bad.sha256 is the good list"; exit 1; }; done
+	@for view in $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_VIEWS,$(level))); do \
+	  for folder in views partial; do mkdir -p $(HANDOFF_SUMS_BAD)/$$folder/$$(dirname $$view); \
+	    ln -s $(abspath build/handoff)/$$view $(HANDOFF_SUMS_BAD)/$$folder/$$view; done; done
+	rm $(HANDOFF_SUMS_BAD)/views/meq_stream/meq_stream.lef $(HANDOFF_SUMS_BAD)/partial/meq_top/meq_top.gds
+	sed '0,/^  SIZE /s/^  SIZE /  SIZE  /' build/handoff/meq_stream/meq_stream.lef > $(HANDOFF_SUMS_BAD)/views/meq_stream/meq_stream.lef
+	@! cmp -s build/handoff/meq_stream/meq_stream.lef $(HANDOFF_SUMS_BAD)/views/meq_stream/meq_stream.lef \
+	  || { echo "FAIL handoff-sums-bad: the abstract was not changed"; exit 1; }
+	@sh scripts/expect_failure.sh handoff-sums-bad $(HANDOFF_SUMS_BAD) \
+	  '$(HANDOFF_SUMS_SCRIPT) compare $(HANDOFF_SUMS) $(HANDOFF_SUMS_BAD)/changed.sha256' \
+	  '$(HANDOFF_SUMS_SCRIPT) compare $(HANDOFF_SUMS) $(HANDOFF_SUMS_BAD)/missing.sha256' \
+	  '$(HANDOFF_SUMS_SCRIPT) compare $(HANDOFF_SUMS) $(HANDOFF_SUMS_BAD)/both.sha256' \
+	  '$(HANDOFF_SUMS_SCRIPT) compare $(HANDOFF_SUMS) $(HANDOFF_SUMS_BAD)/extra.sha256' \
+	  '$(HANDOFF_SUMS_SCRIPT) compare $(HANDOFF_SUMS) $(HANDOFF_SUMS_BAD)/cut.sha256' \
+	  '$(HANDOFF_SUMS_SCRIPT) compare $(HANDOFF_SUMS) $(HANDOFF_SUMS_BAD)/twice.sha256' \
+	  '$(HANDOFF_SUMS_SCRIPT) compare $(HANDOFF_SUMS) $(HANDOFF_SUMS_BAD)/empty.sha256' \
+	  '$(HANDOFF_SUMS_SCRIPT) compare $(HANDOFF_SUMS) $(HANDOFF_SUMS_BAD)/absent.sha256' \
+	  '$(HANDOFF_SUMS_SCRIPT) write --root $(HANDOFF_SUMS_BAD)/views --out $(HANDOFF_SUMS_BAD)/views.sha256 --run bad \
+	    $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_VIEWS,$(level))) && \
+	    $(HANDOFF_SUMS_SCRIPT) compare $(HANDOFF_SUMS) $(HANDOFF_SUMS_BAD)/views.sha256' \
+	  '$(HANDOFF_SUMS_SCRIPT) write --root $(HANDOFF_SUMS_BAD)/partial --out $(HANDOFF_SUMS_BAD)/partial.sha256 --run bad \
+	    $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_VIEWS,$(level)))'
