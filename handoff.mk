@@ -275,7 +275,8 @@ handoff-sums-table:
 
 # the comparison is seen to fail on copies of the list with a sum changed, a line missing, both, a line extra,
 # a sum cut short, a view twice and no view, on a list that does not exist, and on the views themselves with
-# a character of the partition's abstract changed; the list is seen to fail when the top's GDS is missing
+# a character of the partition's abstract changed; the list is seen to fail when the top's GDS is missing, and
+# the table on a list that names no run and on a copy of the integration notes without the table's first line
 HANDOFF_SUMS_BAD = build/handoff/sums_bad
 HANDOFF_SUMS_SCRIPT = python3 scripts/handoff_sums.py
 handoff-sums-bad:
@@ -291,7 +292,9 @@ handoff-sums-bad:
 	sed '/  meq_stream\/meq_stream\.lef$$/s/^[0-9a-f]//' $(HANDOFF_SUMS) > $(HANDOFF_SUMS_BAD)/cut.sha256
 	{ cat $(HANDOFF_SUMS); grep -m 1 '^[0-9a-f]' $(HANDOFF_SUMS); } > $(HANDOFF_SUMS_BAD)/twice.sha256
 	grep '^#' $(HANDOFF_SUMS) > $(HANDOFF_SUMS_BAD)/empty.sha256
-	@for bad in changed missing both extra cut twice empty; do ! cmp -s $(HANDOFF_SUMS) $(HANDOFF_SUMS_BAD)/$$bad.sha256 \
+	grep -v '^# run: ' $(HANDOFF_SUMS) > $(HANDOFF_SUMS_BAD)/no_run.sha256
+	grep -v '^\.\. view checksums, ' doc/integration.rst > $(HANDOFF_SUMS_BAD)/no_table.rst
+	@for bad in changed missing both extra cut twice empty no_run; do ! cmp -s $(HANDOFF_SUMS) $(HANDOFF_SUMS_BAD)/$$bad.sha256 \
 	  || { echo "FAIL handoff-sums-bad: $$bad.sha256 is the good list"; exit 1; }; done
 	@for view in $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_VIEWS,$(level))); do \
 	  for folder in views partial; do mkdir -p $(HANDOFF_SUMS_BAD)/$$folder/$$(dirname $$view); \
@@ -313,4 +316,7 @@ handoff-sums-bad:
 	    $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_VIEWS,$(level))) && \
 	    $(HANDOFF_SUMS_SCRIPT) compare $(HANDOFF_SUMS) $(HANDOFF_SUMS_BAD)/views.sha256' \
 	  '$(HANDOFF_SUMS_SCRIPT) write --root $(HANDOFF_SUMS_BAD)/partial --out $(HANDOFF_SUMS_BAD)/partial.sha256 --run bad \
-	    $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_VIEWS,$(level)))'
+	    $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_VIEWS,$(level)))' \
+	  'cp doc/integration.rst $(HANDOFF_SUMS_BAD)/doc.rst && \
+	    $(HANDOFF_SUMS_SCRIPT) table $(HANDOFF_SUMS_BAD)/no_run.sha256 --copy $(HANDOFF_SUMS_BAD)/kept.sha256 --doc $(HANDOFF_SUMS_BAD)/doc.rst' \
+	  '$(HANDOFF_SUMS_SCRIPT) table $(HANDOFF_SUMS) --copy $(HANDOFF_SUMS_BAD)/kept.sha256 --doc $(HANDOFF_SUMS_BAD)/no_table.rst'

@@ -4,6 +4,7 @@ import hashlib
 import os
 import re
 import sys
+import textwrap
 
 import source_state
 
@@ -120,6 +121,14 @@ def table(list_path, copy_path, doc_path):
     for key in ("run", "source"):
         if key not in notes:
             fail(f"{list_path} does not name its {key}")
+    with open(doc_path) as handle:
+        doc = handle.read().split("\n")
+    if doc.count(TABLE_BEGIN) != 1 or doc.count(TABLE_END) != 1:
+        fail(f"{doc_path} does not hold exactly one pair of the table's comment lines")
+    begin, end = doc.index(TABLE_BEGIN), doc.index(TABLE_END)
+    if end < begin:
+        fail(f"{doc_path} has the table's end before its beginning")
+
     with open(list_path) as handle:
         text = handle.read()
     if os.path.abspath(copy_path) != os.path.abspath(list_path):
@@ -128,18 +137,12 @@ def table(list_path, copy_path, doc_path):
 
     width = max(len(view) for view in sums) + 4
     rule = "=" * width + "  " + "=" * 64
-    rows = [TABLE_BEGIN, "", f"The sums of {notes['run']} (commit {notes['source']}), as listed in {copy_path}:", "",
+    sentence = (f"The sums below are those of the views of {notes['run']} (commit {notes['source']}). "
+                f"The list is kept in {copy_path}.")
+    rows = [TABLE_BEGIN, "", *textwrap.wrap(sentence, width=78, break_on_hyphens=False), "",
             rule, f"{'View':{width}}  SHA-256", rule]
     rows += [f"{'``' + view + '``':{width}}  {sums[view]}" for view in sorted(sums)]
     rows += [rule, "", TABLE_END]
-
-    with open(doc_path) as handle:
-        doc = handle.read().split("\n")
-    if doc.count(TABLE_BEGIN) != 1 or doc.count(TABLE_END) != 1:
-        fail(f"{doc_path} does not hold exactly one pair of the table's comment lines")
-    begin, end = doc.index(TABLE_BEGIN), doc.index(TABLE_END)
-    if end < begin:
-        fail(f"{doc_path} has the table's end before its beginning")
     with open(doc_path, "w") as handle:
         handle.write("\n".join(doc[:begin] + rows + doc[end + 1:]))
     print(f"PASS handoff-sums: {len(sums)} views of {list_path} in {doc_path}")
