@@ -447,12 +447,103 @@ Command                            Result
                                    is missing and damaged reports, which must fail
 ``make pin-order-bad``             the floorplan on damaged copies of the pin order,
                                    which must stop
+``make handoff-sums-compare``      the checksums of the last ``make handoff`` against
+                                   the release's, naming every view that differs,
+                                   is missing or is extra
+``make handoff-sums-bad``          the comparison on damaged lists and views, which
+                                   must fail
+``make handoff-sums-table``        the last build's list kept as the release's and
+                                   written into the table below
 =================================  ==================================================
 
 A view is written again whenever the content of the routed layout, the
 constraints or the scripts that write it changes. The GDS merge of the flow's
-last stage runs on every ``make final-all``, and its GDS differs at least in
-its date, so ``make handoff`` then writes the views of both levels again.
+last stage runs on every ``make final-all``, and its GDS differs in the dates
+of its records, so ``make handoff`` then writes the views of both levels
+again. The views it writes are the same files as before, because the
+hand-off GDS is written without dates.
+
+View checksums
+--------------
+
+``make handoff`` ends by writing build/handoff/views.sha256, the SHA-256 of
+each of the 24 views on a line of its own, with its path relative to
+build/handoff, in path order. The list is in the format that ``sha256sum``
+writes, so ``sha256sum -c views.sha256`` in build/handoff checks a folder
+without the project's scripts. Its comment lines name the run and the commit
+that the views were built from, with every file that differed from that
+commit.
+
+``make handoff-sums-compare`` compares the release's list
+(runs/handoff-views.sha256) with that of the last ``make handoff`` and names
+each view that differs, is missing or is extra. It fails if there is any such
+view. ``HANDOFF_SUMS_REFERENCE`` and ``HANDOFF_SUMS_CANDIDATE`` select other
+lists, for example those of two builds.
+
+From the same routed layouts, the same kit and the same versions of the
+router and KLayout, every view is rebuilt byte for byte. The content that
+does not come from the design is listed below.
+
+=============================  ================================================
+View                           Content other than the design's
+=============================  ================================================
+``LEVEL.gds``                  none, since the file is written without the
+                               timestamps that the flow's own GDS carries in
+                               its library and structure records
+``LEVEL.lef``                  the router's version in the first line
+``LEVEL_CORNER.lib``           the router's version in the first line
+``LEVEL.v``, ``LEVEL.pg.v``    none
+``LEVEL_CORNER.spef``          the router's name and version (``*PROGRAM`` and
+                               ``*VERSION``), with ``*DATE`` left empty
+``LEVEL.MODE.sdc``             the router's version and the names of the
+                               libraries read, in the first two lines, with no
+                               timestamp
+=============================  ================================================
+
+A rebuild with another router therefore differs at least in the first lines
+of the LEF, Liberty, SPEF and SDC files. Whether such views are equivalent
+can then be shown only by the checks above, not by their sums. The views of
+release run 1.3, those of a CI build that routed both levels from the RTL in
+a clone of its own, and those of two builds from copies of the release's
+routed layouts at one and at four threads have the same sums for all 24
+views (run record on the hand-off view checksums).
+
+.. view checksums, written by scripts/handoff_sums.py (make handoff-sums-table); edit the list, not the table
+
+The sums below are those of the views of release run 1.3, listed from its
+build folder after the run (commit 1c59579 with runs/signoff.csv changed). The
+list is kept in runs/handoff-views.sha256.
+
+======================================  ================================================================
+View                                    SHA-256
+======================================  ================================================================
+``meq_stream/meq_stream.func.sdc``      ff5e68708687bbdfe108aee98805b95c6e0bb55bec55c8212b3ec10509e1326b
+``meq_stream/meq_stream.gds``           b3d53b16abc3f3d13e5d21177306aac43e36f68f5da6c9071a72bc97929f6844
+``meq_stream/meq_stream.lef``           6004a3e2f9545babfac965a75fb59fc20102abfbd785917b7b49d322059e67a0
+``meq_stream/meq_stream.pg.v``          fc35cfa3529766cf9aec5b3b8515b29bb5098c5c61d49fbaf465aba44e681abe
+``meq_stream/meq_stream.shift.sdc``     c27c6442e71a7b0a6077564d5678a363c084d0e48e668c73405805694a11d26b
+``meq_stream/meq_stream.v``             77f5fcd072f77f386b5bc63fafa1c317cfa8e6f35f6b7ab9b689e42f4d26c0ff
+``meq_stream/meq_stream_fast.lib``      7657756d8fcda0de5fcd2b5a08863ff5733c9fe28d2445a033e6c413000775b5
+``meq_stream/meq_stream_fast.spef``     bf0112513af3218525a9bb4467dab4c10575654c4806aeb96099453fb91f034b
+``meq_stream/meq_stream_slow.lib``      79deb19a30b329222cc00b5f333df32d4839e42aacc5acd11463e899bb1a6215
+``meq_stream/meq_stream_slow.spef``     2373f5daba8ae840390479ce5b472c7692eef59bd3efa8d7837455297fabf833
+``meq_stream/meq_stream_typical.lib``   aa8581fa44881f1642e6a1bc46c3d1ab19449c2b6cb1cb5d59f9999bd206b93d
+``meq_stream/meq_stream_typical.spef``  eecb08809f7a3ab168493f426c283bf585ffbab68996d340cea32b1a8ecd7392
+``meq_top/meq_top.func.sdc``            bd1d407d6830bb019d49eb379dc753731df9fd6a80d72292232c2b740aa811da
+``meq_top/meq_top.gds``                 de4f459869f657bf60247a2184cd0094bdb9179eaa70e6937f9a10e720750d4e
+``meq_top/meq_top.lef``                 8a19c6ffe309e08121fbd3479657c6866894d0f324c2bed1a3cbd7baa4330a70
+``meq_top/meq_top.pg.v``                11fe7a218dadbb077309315cb4368afa8e8735549879f8843f716b106c529d02
+``meq_top/meq_top.shift.sdc``           cf603d7d38b5625898b0729650070b0e5b6e13dfe75afa970f1203c48cabf53e
+``meq_top/meq_top.v``                   b65df4d6445b218b1b88173cc35b37ad318418292359e1fe516088f8b9d1351c
+``meq_top/meq_top_fast.lib``            404f421fd25a78c4d03da4b099bfea950b7a112728b0b51784ca860f997acbbf
+``meq_top/meq_top_fast.spef``           631f577b99244ce9d28c0d6de9058833192c659af2180e6ac67622f9ead93f06
+``meq_top/meq_top_slow.lib``            6f3b0547b2210fe3fc701f2279446ba6b7b076015a1949308f490b413cdf86a3
+``meq_top/meq_top_slow.spef``           7e248e79799f22581853b5ccb78151a4f06281c5553f30b27b59159dbad30526
+``meq_top/meq_top_typical.lib``         0b435019e10de6c57c24b82b974dee638f37fcace828cca234cdaf6d13494145
+``meq_top/meq_top_typical.spef``        715d989caa06a5e79a43f745ba73558ee26698eeef673909eab2885b7e8468ef
+======================================  ================================================================
+
+.. end of the view checksums
 
 Known limits and open items
 ---------------------------
@@ -477,6 +568,10 @@ Known limits and open items
   top. At ss the hand-off SDC's core_clk register arrives 0.103 / 0.114 ns
   (early / late) after the flat reference register and 0.014 ns after the
   flat mean (see Port budgets).
+- A checksum shows only that a view is the same file as the release's. A
+  view that was rebuilt with another version of the router or of KLayout
+  differs at least in its version line, and its sums cannot tell whether it
+  is equivalent.
 - Not checked here are the GDS against the abstract (the sign-off's DRC and
   LVS read the level's own GDS, not the written copy), the written SDC
   against the project's constraints beyond the timing figures, and the views
