@@ -48,11 +48,11 @@ ci-fourstate:
 ci-checks:
 	$(MAKE) -j 3 taps-8 taps-16 taps-20
 	$(MAKE) latency latency-bad
-	$(MAKE) elastic elastic-bad elastic-netlist elastic-netlist-bad
+	$(MAKE) elastic elastic-bad elastic-netlist elastic-netlist-bad source-state-bad
 	$(MAKE) bench-bad
 	$(MAKE) scan-fourstate scan-fourstate-bad scan
 	$(MAKE) layout-checks layout-checks-bad flat-timing-bad gray-bus-bad clock-rules-bad
 	$(MAKE) check-floorplan-bad pin-order-bad
-	$(MAKE) handoff handoff-check handoff-compare handoff-compare-bad
+	$(MAKE) handoff handoff-check handoff-compare handoff-compare-bad handoff-sums-bad
 	$(MAKE) hidden-mcons-bad LEVEL=meq_stream
 	$(MAKE) hidden-mcons-bad LEVEL=meq_top
