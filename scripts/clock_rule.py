@@ -28,6 +28,21 @@ UPRIGHT = {"N", "S", "FN", "FS"}
 PLACEMENT = {"PLACED", "FIXED", "COVER"}
 KINDS = ("cell pin", "macro pin", "port")
 
+# the kit's clock gates drive their gated clock on this pin
+GATED_CLOCK = "GCLK"
+
+# the one exemption, printed with its reason in every report
+AT_REGISTERS = ("a net from a leaf buffer or gate to its registers' and latches' clock pins alone (antenna "
+                "diodes aside) may go without the rule, because the tree builder never rules the nets at "
+                "registers and the specification asks the rule of the trees' upper nets; a net that also drives "
+                "a buffer, an inverter, a clock gate, an SRAM or a partition is judged")
+LOAD_NAMES = {"register": ("register clock pin", "register clock pins"),
+              "buffer": ("buffer or inverter", "buffers or inverters"),
+              "gate": ("clock gate", "clock gates"), "macro": ("macro pin", "macro pins"),
+              "no output": ("cell without an output", "cells without an output"),
+              "open": ("buffer with an open output", "buffers with an open output"),
+              "other": ("pin the trace cannot follow", "pins the trace cannot follow")}
+
 # LEF lines that open or close a block and carry no ';'
 LEF_BLOCKS = {"MACRO", "PIN", "PORT", "OBS", "END", "UNITS", "PROPERTYDEFINITIONS"}
 
@@ -94,6 +109,8 @@ class Master:
         self.size = None
         self.origin = (0.0, 0.0)
         self.pins = {}
+        self.directions = {}
+        self.uses = {}
 
 
 class Port:
@@ -105,6 +122,11 @@ class Port:
 
 def count(number, noun):
     return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
+
+
+def loads_text(loads):
+    return ", ".join(f"{number} {LOAD_NAMES[kind][number != 1]}"
+                     for kind, number in sorted(loads.items(), key=lambda entry: -entry[1]))
 
 
 def integer(word, where):
@@ -233,7 +255,7 @@ def connections(net, header, where):
         if len(group) != 4 or group[0] != "(" or group[3] != ")" or "*" in group[1:3]:
             raise Failed(f"{where}: the pins of net {net.name} are not parsed: {' '.join(group)!r}")
         pins.append((group[1], group[2]))
-    if not pins:
+    if not pins and net.rule is not None:
         raise Failed(f"{where}: net {net.name} has no pin")
     return pins
 
@@ -303,7 +325,7 @@ def read_nets(path, lines, declared, rules):
                 raise Failed(f"{where}: net {net.name} names the rule {net.rule}, which the DEF does not define")
             if net.rule is not None:
                 measure(net)
-                net.pins = connections(net, header, where)
+            net.pins = connections(net, header, where)
             net.header = []
             net.paths = []
             nets.append(net)
@@ -502,6 +524,10 @@ def read_lef(path, masters):
             if keyword == "PORT":
                 block = "PORT"
                 layer = None
+            elif keyword == "DIRECTION":
+                master.directions[pin] = words[1]
+            elif keyword == "USE":
+                master.uses[pin] = words[1]
             elif keyword == "END":
                 if words[1:] != [pin]:
                     raise Failed(f"{where}: pin {pin} of {master.name} ends as {' '.join(words)!r}")
@@ -525,6 +551,10 @@ def read_lef(path, masters):
                 raise Failed(f"{where}: MACRO {master.name} ends as {' '.join(words)!r}")
             if master.size is None or master.kind is None:
                 raise Failed(f"{where}: MACRO {master.name} has no SIZE or CLASS")
+            undirected = [name for name in master.pins if name not in master.directions
+                          and master.uses.get(name) not in ("POWER", "GROUND")]
+            if undirected:
+                raise Failed(f"{where}: pin {undirected[0]} of {master.name} has no DIRECTION")
             if master.name in masters:
                 raise Failed(f"{path} defines {master.name} again, after {masters[master.name].path}")
             masters[master.name] = master
@@ -637,6 +667,155 @@ def dropped_nets(paths, pattern):
     return dropped, counts
 
 
+class ClockNet:
+    def __init__(self, net, root, depth):
+        self.net = net
+        self.root = root
+        self.depth = depth
+        self.loads = {}
+        self.driver = None
+
+    def exempt(self):
+        return bool(self.loads) and set(self.loads) <= {"register", "no output"} and "register" in self.loads
+
+
+def signal_pins(master, direction):
+    return [pin for pin, way in master.directions.items()
+            if way == direction and master.uses.get(pin, "SIGNAL") in ("SIGNAL", "CLOCK")]
+
+
+def master_of(instance, components, masters, net_name):
+    component = components.get(instance)
+    if component is None:
+        raise Failed(f"net {net_name}: instance {instance} is not in the COMPONENTS section")
+    master = masters.get(component[0])
+    if master is None:
+        raise Failed(f"net {net_name}: {instance} is a {component[0]}, which no LEF given defines")
+    return master
+
+
+def role(master, pin, net_name):
+    if pin not in master.directions:
+        raise Failed(f"net {net_name}: pin {pin} of {master.name} has no DIRECTION in {master.path}")
+    if master.kind == "BLOCK":
+        return "macro"
+    if master.kind != "CORE":
+        raise Failed(f"{master.path}: {master.name} is of CLASS {master.kind}, neither a standard cell (CORE) "
+                     f"nor a macro (BLOCK)")
+    outputs = signal_pins(master, "OUTPUT")
+    clock_pin = master.uses.get(pin) == "CLOCK"
+    if not outputs:
+        return "no output"
+    if GATED_CLOCK in outputs and clock_pin:
+        return "gate"
+    if len(outputs) == 1 and len(signal_pins(master, "INPUT")) == 1:
+        return "buffer"
+    if clock_pin:
+        return "register"
+    return "other"
+
+
+def trace_clocks(nets, components, masters):
+    # every net on a way from a clock root through buffers, inverters and clock gates to a clock pin, and every
+    # net the DEF marks as a clock
+    on_pin = {}
+    for net in nets:
+        for instance, pin in net.pins:
+            if instance != "PIN":
+                on_pin[(instance, pin)] = net
+
+    def driver(net):
+        for instance, pin in net.pins:
+            if instance != "PIN":
+                master = master_of(instance, components, masters, net.name)
+                if master.directions.get(pin) == "OUTPUT":
+                    return instance, pin, master
+        return None
+
+    # roots: walk back from every register, latch and clock gate clock pin
+    roots = {}
+    walked = set()
+    stack = []
+    for net in nets:
+        for instance, pin in net.pins:
+            if instance != "PIN":
+                master = master_of(instance, components, masters, net.name)
+                if master.kind == "CORE" and master.uses.get(pin) == "CLOCK" and master.directions.get(pin) == "INPUT":
+                    stack.append(net)
+                    break
+    while stack:
+        net = stack.pop()
+        if net.name in walked:
+            continue
+        walked.add(net.name)
+        source = driver(net)
+        if source is None:
+            roots[net.name] = "port" if net.port else "no driver"
+            continue
+        instance, pin, master = source
+        inputs = signal_pins(master, "INPUT") if master.kind == "CORE" else []
+        if pin == GATED_CLOCK:
+            inputs = [item for item in inputs if master.uses.get(item) == "CLOCK"]
+        elif len(inputs) != 1 or len(signal_pins(master, "OUTPUT")) != 1:
+            roots[net.name] = f"{instance}/{pin} ({master.name})"
+            continue
+        if len(inputs) != 1 or (instance, inputs[0]) not in on_pin:
+            raise Failed(f"net {net.name}: the clock input of {instance} ({master.name}) is not connected")
+        stack.append(on_pin[(instance, inputs[0])])
+
+    # forward from the roots, nearest first
+    by_name = {net.name: net for net in nets}
+    clock = {}
+    queue = [(by_name[name], name, 0) for name in sorted(roots)]
+    open_pins = []
+    stopped = []
+    while queue:
+        following = []
+        for net, root, depth in queue:
+            if net.name in clock:
+                continue
+            item = clock[net.name] = ClockNet(net, root, depth)
+            source = driver(net)
+            item.driver = source[:2] if source else None
+            for instance, pin in net.pins:
+                if instance == "PIN":
+                    continue
+                master = master_of(instance, components, masters, net.name)
+                if master.directions.get(pin) == "OUTPUT":
+                    continue
+                kind = role(master, pin, net.name)
+                if kind in ("buffer", "gate"):
+                    output = GATED_CLOCK if kind == "gate" else signal_pins(master, "OUTPUT")[0]
+                    if (instance, output) in on_pin:
+                        following.append((on_pin[(instance, output)], root, depth + 1))
+                    else:
+                        kind = "open"
+                        open_pins.append(f"{instance}/{output} ({master.name}) on {net.name}")
+                elif kind == "other":
+                    stopped.append(f"{instance}/{pin} ({master.name}) on {net.name}")
+                item.loads[kind] = item.loads.get(kind, 0) + 1
+        queue = following
+    for net in nets:
+        if net.use == "CLOCK" and net.name not in clock:
+            item = clock[net.name] = ClockNet(net, None, None)
+            source = driver(net)
+            item.driver = source[:2] if source else None
+    return roots, clock, open_pins, stopped
+
+
+def maker(item):
+    if item.net.port:
+        return "port nets"
+    if item.net.name.startswith("clknet_"):
+        return "tree builder's nets (clknet_)"
+    if item.driver is None:
+        return "nets without a driver"
+    instance, pin = item.driver
+    if pin == GATED_CLOCK:
+        return "clock gate outputs"
+    return f"nets driven by {re.sub(r'[0-9]+$', '', instance)}*"
+
+
 def judge_level(name, def_path, log_paths, pattern, masters, halo, failures):
     design, units, rules, nets, components, io_pins = read_def(def_path)
     if design != name:
@@ -723,21 +902,55 @@ def judge_level(name, def_path, log_paths, pattern, masters, halo, failures):
     if dropped:
         failures.append(f"{name}: the router's global route dropped the rule of {count(len(dropped), 'net')}")
 
-    clock = [net for net in nets if net.rule is None and (net.name.startswith("clknet_") or (net.use == "CLOCK" and net.port))]
-    leaves = [net for net in clock if net.name.startswith("clknet_leaf_")]
-    branches = [net for net in clock if net.name.startswith("clknet_") and not net.name.startswith("clknet_leaf_")]
-    ports = [net for net in clock if not net.name.startswith("clknet_")]
-    ruled_leaves = [net for net in ruled if net.name.startswith("clknet_leaf_")]
-    print(f"  {name}: clock nets without a rule: {len(leaves)} leaf nets, {len(branches)} other tree nets, "
-          f"{len(ports)} clock port nets; {len(ruled_leaves)} leaf nets carry a rule")
-    if branches:
-        print(f"  {name}: tree nets above the leaves without a rule: {', '.join(net.name for net in branches)}")
+    roots, clock, open_pins, stopped = trace_clocks(nets, components, masters)
+    if not roots:
+        raise Failed(f"{def_path}: no clock pin is reached from any root")
+    print(f"  {name}: clock roots: " + ", ".join(f"{net_name} ({kind})" for net_name, kind in sorted(roots.items())))
+    traced = [item for item in clock.values() if item.root is not None]
+    marked = [item for item in clock.values() if item.net.use == "CLOCK"]
+    loads = {}
+    for item in clock.values():
+        for kind, number in item.loads.items():
+            loads[kind] = loads.get(kind, 0) + number
+    print(f"  {name}: clock nets: {len(clock)} read, {len(traced)} on the ways from the roots to the clock pins and "
+          f"{len(marked)} marked USE CLOCK ({len(clock) - len(traced)} marked only, {len(clock) - len(marked)} "
+          f"not marked); their loads: {loads_text(loads)}")
+    for pin in open_pins:
+        print(f"  {name}: buffer output without a net, taken as a load: {pin}")
+    for pin in stopped:
+        print(f"  {name}: the clock reaches {pin}, which is neither a buffer, an inverter, a clock gate, a register "
+              f"nor a macro, so the trace cannot follow it")
+    if stopped:
+        failures.append(f"{name}: the clock reaches {count(len(stopped), 'pin')} that the trace cannot follow")
+
+    groups = {}
+    for item in clock.values():
+        state = "ruled" if item.net.rule else ("exempt" if item.exempt() else "missing")
+        group = groups.setdefault(maker(item), {"ruled": 0, "exempt": 0, "missing": 0})
+        group[state] += 1
+    for group, states in sorted(groups.items(), key=lambda entry: -sum(entry[1].values())):
+        print(f"  {name}: {group}: {sum(states.values())}, {states['ruled']} with the rule, {states['exempt']} at "
+              f"registers without it, {states['missing']} without it")
+    exempt = [item for item in clock.values() if not item.net.rule and item.exempt()]
+    missing = [item for item in clock.values() if not item.net.rule and not item.exempt()]
+    print(f"  {name}: exempt: {count(len(exempt), 'clock net')} at registers without the rule; {AT_REGISTERS}")
+    for item in sorted(missing, key=lambda entry: (maker(entry), entry.depth is None, entry.depth or 0, entry.net.name)):
+        where = "marked USE CLOCK off the clock ways" if item.root is None else f"depth {item.depth} from {item.root}"
+        drives = loads_text(item.loads) or "no load"
+        print(f"  {name}: {item.net.name} has no rule ({maker(item)}): {where}, drives {drives}")
+    ruled_clock = len(clock) - len(exempt) - len(missing)
+    elsewhere = [net for net in ruled if net.name not in clock]
+    print(f"  {name}: clock nets judged: {len(clock)}, {ruled_clock} with the rule, {len(exempt)} exempt at registers, "
+          f"{len(missing)} without the rule; rule nets that are no clock net: {len(elsewhere)}")
+    if missing:
+        failures.append(f"{name}: {count(len(missing), 'clock net')} without the rule, not at registers")
 
     either = set(dropped) | lost_nets
     pin_access = sum(len(runs) for runs in access.values())
     return (f"{name} {len(ruled)} rule nets, {len(dropped)} dropped in global routing, {pin_access} pin-access "
             f"taper runs, {len(lost)} taper runs away from pins, {count(len(lost_nets), 'net')} lost in detailed routing "
-            f"({count(len(either), 'net')} lost in all), taper {taper:.1f} um, {len(leaves)} leaf nets without a rule")
+            f"({count(len(either), 'net')} lost in all), taper {taper:.1f} um, {len(clock)} clock nets judged, "
+            f"{len(missing)} without the rule and {len(exempt)} exempt at registers")
 
 
 def main():
