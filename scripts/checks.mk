@@ -239,10 +239,11 @@ hold-buffers: $(LEVEL_FACTS)
 utilization: $(LEVEL_FACTS)
 	$(call layout_check,utilization $(LEVEL_FACTS) --sizes build/meq_top/floorplan/sizes.json $(UTILIZATION_ARGS),utilization_$(LEVEL_STAGE))
 
-# clock nets that keep the clock tree's non-default rule through global and detailed routing, judged on the
-# final DEF and the log of every stage that routes globally. A taper run counts as pin access only near a pin
-# of its own net, so the check reads the cells', SRAMs' and partition's LEFs and the flow's macro halo. The
-# SRAMs are read as the flow read them, from its own copies, or from the kit before those are made.
+# clock nets that carry the clock tree's non-default rule and keep it through global and detailed routing,
+# judged on the final DEF and the log of every stage that routes globally. A taper run counts as pin access
+# only near a pin of its own net, and the clock nets are traced through the cells by their pin directions, so
+# the check reads the cells', SRAMs' and partition's LEFs and the flow's macro halo. The SRAMs are read as the
+# flow read them, from its own copies, or from the kit before those are made.
 STREAM_LOGS := build/meq_stream/logs/sky130hd/meq_stream/base
 TOP_LOGS    := build/meq_top/logs/sky130hd/meq_top/base
 CLOCK_RULE_LOGS = 5_1_grt.log 5_2_route.log 5_4_eco.log
@@ -259,51 +260,87 @@ clock-rules:
 	  --level meq_top $(TOP_RESULTS)/6_final.def $(addprefix $(TOP_LOGS)/,$(CLOCK_RULE_LOGS)) \
 	  > $(LAYOUT_CHECK_DIR)/clock_rules.txt 2>&1; status=$$?; cat $(LAYOUT_CHECK_DIR)/clock_rules.txt; exit $$status
 
-# the clock-rule check passes on the partition's own files and fails on copies with one change each: a
-# dropped-rule line added to a log, a 50 um taper added to a rule net, a 50 um taper segment moved to the die's
-# corner, far from the pins of its net, a rule net's cell taken out of the COMPONENTS section, no
-# NONDEFAULTRULES section, no rule net, a NETS section cut short, an unparsed routing line, an empty or
-# missing DEF, a log cut before its stage ended, a missing log, a missing cell LEF and an empty pattern
+# The bad inputs are copies of the partition's DEF with the rule added to every net marked as a clock that
+# lacks it (ruled.def), because the release DEF fails on its unruled clock nets by itself. The check passes on
+# that copy with the partition's own logs and LEFs, and also once the rule is taken off one net at registers,
+# which it exempts. It fails on copies with one change each: a dropped-rule line added to a log, a 50 um taper
+# added to a rule net, a 50 um taper segment moved to the die's corner, far from the pins of its net, a rule
+# net's cell taken out of the COMPONENTS section, no NONDEFAULTRULES section, no rule net, a clock buffer
+# inserted after the clock port with its output net left without the rule (marked as a clock, and once marked
+# as a signal), the rule taken off the tree's root net and off a leaf net that drives clock gates, a tree
+# buffer made an and2 that the trace cannot follow, a NETS section cut short, an unparsed routing line, an
+# empty or missing DEF, a log cut before its stage ended, a missing log, a missing cell LEF, a cell LEF without
+# pin directions and an empty pattern
 CLOCK_BAD_DIR = $(LAYOUT_CHECK_DIR)/clock_rules_bad
 STREAM_DEF = $(STREAM_RESULTS)/6_final.def
 STREAM_GRT_LOG = $(STREAM_LOGS)/5_1_grt.log
+CLOCK_BAD_DEF = $(CLOCK_BAD_DIR)/ruled.def
 # $(call clock_rule_stream,def,first_log)
 clock_rule_stream = $(CLOCK_RULE) --level meq_stream $(1) $(2) $(STREAM_LOGS)/5_2_route.log $(STREAM_LOGS)/5_4_eco.log
+# $(call drop_rule,net,copy): the ruled copy with the rule taken off one net
+drop_rule = awk '/^    - $(1) /{net=1} net && / \+ USE CLOCK/ {sub(/ \+ NONDEFAULTRULE [^ ]*$$/, ""); net=0} {print}' \
+  $(CLOCK_BAD_DEF) > $(2)
 
 clock-rules-bad:
 	@rm -rf $(CLOCK_BAD_DIR); mkdir -p $(CLOCK_BAD_DIR)
-	@$(call clock_rule_stream,$(STREAM_DEF),$(STREAM_GRT_LOG)) > $(CLOCK_BAD_DIR)/clean.txt 2>&1 \
+	@test -f $(STREAM_DEF) || { echo "FAIL clock-rules-bad: missing $(STREAM_DEF)"; exit 1; }
+	rule=$$(awk '/^NONDEFAULTRULES / {getline; print $$2; exit}' $(STREAM_DEF)); test -n "$$rule" \
+	  && sed "s/ + USE CLOCK$$/ + USE CLOCK + NONDEFAULTRULE $$rule/" $(STREAM_DEF) > $(CLOCK_BAD_DEF)
+	@$(call clock_rule_stream,$(CLOCK_BAD_DEF),$(STREAM_GRT_LOG)) > $(CLOCK_BAD_DIR)/clean.txt 2>&1 \
 	  && tail -n 1 $(CLOCK_BAD_DIR)/clean.txt \
-	  || { cat $(CLOCK_BAD_DIR)/clean.txt; echo "FAIL clock-rules-bad: the partition's own files do not pass"; exit 1; }
+	  || { cat $(CLOCK_BAD_DIR)/clean.txt; echo "FAIL clock-rules-bad: the partition's ruled copy does not pass"; exit 1; }
+	$(call drop_rule,clknet_leaf_13_core_clk,$(CLOCK_BAD_DIR)/exempt.def)
+	@$(call clock_rule_stream,$(CLOCK_BAD_DIR)/exempt.def,$(STREAM_GRT_LOG)) > $(CLOCK_BAD_DIR)/exempt.txt 2>&1 \
+	  && grep -q 'exempt: 1 clock net at registers' $(CLOCK_BAD_DIR)/exempt.txt && tail -n 1 $(CLOCK_BAD_DIR)/exempt.txt \
+	  || { cat $(CLOCK_BAD_DIR)/exempt.txt; echo "FAIL clock-rules-bad: the ruled copy without the rule on one net at registers does not pass"; exit 1; }
 	{ cat $(STREAM_GRT_LOG); echo '$(ROUTER_DROPPED_RULE_LINE)'; } > $(CLOCK_BAD_DIR)/dropped.log
 	awk '/^    - clknet_0_core_clk /{net=1} net && /^      \+ ROUTED /{for (i = 1; i < NF; i++) if ($$i == "(") break; print; \
 	  printf "      NEW met2 TAPER ( %s %s ) ( * %d )\n", $$(i+1), $$(i+2), $$(i+2) + 50000; net=0; next} {print}' \
-	  $(STREAM_DEF) > $(CLOCK_BAD_DIR)/taper.def
+	  $(CLOCK_BAD_DEF) > $(CLOCK_BAD_DIR)/taper.def
 	awk '/^    - clknet_0_core_clk /{net=1} net && !moved && $$1 == "NEW" && $$3 == "TAPER" && $$4 == "(" && $$8 == "(" && NF == 11 \
 	  {printf "      NEW %s TAPER ( 10000 10000 ) ( * 60000 )\n", $$2; moved=1; next} \
-	  /;$$/{net=0} {print}' $(STREAM_DEF) > $(CLOCK_BAD_DIR)/moved.def
-	sed 's/^    - clkbuf_0_core_clk sky130_/    - clkbuf_0_core_clk_renamed sky130_/' $(STREAM_DEF) > $(CLOCK_BAD_DIR)/no_cell.def
-	sed '/^NONDEFAULTRULES/,/^END NONDEFAULTRULES/d' $(STREAM_DEF) > $(CLOCK_BAD_DIR)/no_rules.def
-	sed 's/ + NONDEFAULTRULE [^ ]*//' $(STREAM_DEF) > $(CLOCK_BAD_DIR)/no_rule_nets.def
-	awk '/^NETS /{nets=NR} nets && NR > nets + 100000 {exit} {print}' $(STREAM_DEF) > $(CLOCK_BAD_DIR)/cut.def
-	sed '/^    - clknet_0_core_clk /,/;$$/s/^      NEW met4 ( /      NEW met4 [ /' $(STREAM_DEF) > $(CLOCK_BAD_DIR)/unparsed.def
+	  /;$$/{net=0} {print}' $(CLOCK_BAD_DEF) > $(CLOCK_BAD_DIR)/moved.def
+	sed 's/^    - clkbuf_0_core_clk sky130_/    - clkbuf_0_core_clk_renamed sky130_/' $(CLOCK_BAD_DEF) > $(CLOCK_BAD_DIR)/no_cell.def
+	sed '/^NONDEFAULTRULES/,/^END NONDEFAULTRULES/d' $(CLOCK_BAD_DEF) > $(CLOCK_BAD_DIR)/no_rules.def
+	sed 's/ + NONDEFAULTRULE [^ ]*//' $(CLOCK_BAD_DEF) > $(CLOCK_BAD_DIR)/no_rule_nets.def
+	awk '/^COMPONENTS [0-9]+ ;/ || /^NETS [0-9]+ ;/ {$$2 = $$2 + 1} \
+	  /^    - clkbuf_0_core_clk sky130_/ {copy = $$0; sub(/clkbuf_0_core_clk sky130_fd_sc_hd__[a-z0-9_]+/, \
+	    "inserted_clock_delay sky130_fd_sc_hd__clkbuf_4", copy); print copy} \
+	  /^    - core_clk \( PIN core_clk \) \( clkbuf_0_core_clk A \)/ {sub(/\( clkbuf_0_core_clk A \)/, "( inserted_clock_delay A )")} \
+	  {print} /^NETS [0-9]+ ;/ {print "    - inserted_clock_delay ( inserted_clock_delay X ) ( clkbuf_0_core_clk A ) + USE CLOCK ;"}' \
+	  $(CLOCK_BAD_DEF) > $(CLOCK_BAD_DIR)/inserted.def
+	sed 's/^\(    - inserted_clock_delay (.*\) + USE CLOCK ;$$/\1 + USE SIGNAL ;/' $(CLOCK_BAD_DIR)/inserted.def \
+	  > $(CLOCK_BAD_DIR)/inserted_signal.def
+	sed '/^    - clknet_0_core_clk /s/ + NONDEFAULTRULE [^ ]*//' $(CLOCK_BAD_DEF) > $(CLOCK_BAD_DIR)/root_rule_removed.def
+	$(call drop_rule,clknet_leaf_4_core_clk,$(CLOCK_BAD_DIR)/gate_leaf_rule_removed.def)
+	sed 's/^\(    - clkbuf_1_0__f_core_clk \)sky130_fd_sc_hd__[a-z0-9_]* /\1sky130_fd_sc_hd__and2_1 /' $(CLOCK_BAD_DEF) \
+	  > $(CLOCK_BAD_DIR)/logic.def
+	awk '/^NETS /{nets=NR} nets && NR > nets + 100000 {exit} {print}' $(CLOCK_BAD_DEF) > $(CLOCK_BAD_DIR)/cut.def
+	sed '/^    - clknet_0_core_clk /,/;$$/s/^      NEW met4 ( /      NEW met4 [ /' $(CLOCK_BAD_DEF) > $(CLOCK_BAD_DIR)/unparsed.def
 	: > $(CLOCK_BAD_DIR)/empty.def
 	head -n 40 $(STREAM_GRT_LOG) > $(CLOCK_BAD_DIR)/cut.log
+	grep -v '^ *DIRECTION ' $(STD_LEF) > $(CLOCK_BAD_DIR)/no_direction.lef
 	@sh scripts/expect_failure.sh clock-rules-bad $(CLOCK_BAD_DIR) \
-	  "$(call clock_rule_stream,$(STREAM_DEF),$(CLOCK_BAD_DIR)/dropped.log)" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DEF),$(CLOCK_BAD_DIR)/dropped.log)" \
 	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/taper.def,$(STREAM_GRT_LOG))" \
 	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/moved.def,$(STREAM_GRT_LOG))" \
 	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/no_cell.def,$(STREAM_GRT_LOG))" \
 	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/no_rules.def,$(STREAM_GRT_LOG))" \
 	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/no_rule_nets.def,$(STREAM_GRT_LOG))" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/inserted.def,$(STREAM_GRT_LOG))" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/inserted_signal.def,$(STREAM_GRT_LOG))" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/root_rule_removed.def,$(STREAM_GRT_LOG))" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/gate_leaf_rule_removed.def,$(STREAM_GRT_LOG))" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/logic.def,$(STREAM_GRT_LOG))" \
 	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/cut.def,$(STREAM_GRT_LOG))" \
 	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/unparsed.def,$(STREAM_GRT_LOG))" \
 	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/empty.def,$(STREAM_GRT_LOG))" \
 	  "$(call clock_rule_stream,$(CLOCK_BAD_DIR)/missing.def,$(STREAM_GRT_LOG))" \
-	  "$(call clock_rule_stream,$(STREAM_DEF),$(CLOCK_BAD_DIR)/cut.log)" \
-	  "$(call clock_rule_stream,$(STREAM_DEF),$(CLOCK_BAD_DIR)/missing.log)" \
-	  "$(call clock_rule,$(CLOCK_BAD_DIR)/missing.lef $(filter-out $(STD_LEF),$(CLOCK_RULE_LEFS))) --level meq_stream $(STREAM_DEF) $(STREAM_GRT_LOG)" \
-	  "python3 scripts/clock_rule.py --dropped '' --lef $(CLOCK_RULE_LEFS) --halo $(MACRO_HALO) --level meq_stream $(STREAM_DEF) $(STREAM_GRT_LOG)"
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DEF),$(CLOCK_BAD_DIR)/cut.log)" \
+	  "$(call clock_rule_stream,$(CLOCK_BAD_DEF),$(CLOCK_BAD_DIR)/missing.log)" \
+	  "$(call clock_rule,$(CLOCK_BAD_DIR)/missing.lef $(filter-out $(STD_LEF),$(CLOCK_RULE_LEFS))) --level meq_stream $(CLOCK_BAD_DEF) $(STREAM_GRT_LOG)" \
+	  "$(call clock_rule,$(CLOCK_BAD_DIR)/no_direction.lef $(filter-out $(STD_LEF),$(CLOCK_RULE_LEFS))) --level meq_stream $(CLOCK_BAD_DEF) $(STREAM_GRT_LOG)" \
+	  "python3 scripts/clock_rule.py --dropped '' --lef $(CLOCK_RULE_LEFS) --halo $(MACRO_HALO) --level meq_stream $(CLOCK_BAD_DEF) $(STREAM_GRT_LOG)"
 
 # every check is seen to fail on a tightened limit and on a damaged copy of its facts
 BAD_DIR = $(LAYOUT_CHECK_DIR)/bad
