@@ -316,6 +316,8 @@ layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 	sed 's/"unmatched": [0-9]*/"unmatched": 72/' $(FLAT_DIR)/$(FAST_CORNER).jsonl > $(BAD_DIR)/unmatched.jsonl
 	sed 's/"gates": [0-9]*/"gates": 0/' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/no_gates.jsonl
 	sed 's/"hold_slack": [-0-9.e]*, "hold_pin"/"hold_slack": -0.02, "hold_pin"/' $(FLAT_DIR)/$(FAST_CORNER).jsonl > $(BAD_DIR)/gate_hold.jsonl
+	grep -v '"kind": "reference", "clock": "ctl_clk"' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/no_reference.jsonl
+	sed '/"kind": "reference", "clock": "core_clk"/s/"mean": [-0-9.e]*/"mean": "nan"/' $(FLAT_DIR)/$(FAST_CORNER).jsonl > $(BAD_DIR)/reference_unparsed.jsonl
 	grep -v '"block": 0' $(LEVEL_DIR)/meq_stream.jsonl > $(BAD_DIR)/no_cells.jsonl
 	sed 's/"all_sram_area": [0-9.]*/"all_sram_area": 1.0/' build/meq_top/floorplan/sizes.json > $(BAD_DIR)/sizes.json
 	@sh scripts/expect_failure.sh layout-checks-bad $(BAD_DIR) \
@@ -328,6 +330,8 @@ layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/unmatched.jsonl" \
 	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/no_gates.jsonl" \
 	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/gate_hold.jsonl" \
+	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/no_reference.jsonl" \
+	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/reference_unparsed.jsonl" \
 	  "python3 scripts/layout_checks.py hold-buffers $(LEVEL_FACTS) --limit 0.0001" \
 	  "python3 scripts/layout_checks.py hold-buffers $(BAD_DIR)/no_cells.jsonl" \
 	  "python3 scripts/layout_checks.py utilization $(LEVEL_FACTS) --sizes build/meq_top/floorplan/sizes.json --limit 0.1" \

@@ -180,6 +180,28 @@ foreach pin [all_registers -clock_pins] {
     clocks [join $clocks " "] late [arrival $pin max rise] early [arrival $pin min rise]
 }
 
+# the register that each clock's port budgets count from, read back from the constraints as the timer holds
+# them. A written name escapes the slash inside a flattened instance name, so the pin is found by that name.
+set written [file join [file dirname $::env(FLAT_OUT)] $::env(FLAT_CORNER).sdc]
+write_sdc -no_timestamp $written
+set references {}
+set handle [open $written]
+while { [gets $handle line] >= 0 } {
+  if { [regexp {^set_(?:in|out)put_delay .*-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock name] } {
+    dict set references $clock $name 1
+  }
+}
+close $handle
+dict for {clock names} $references {
+  set name [lindex [dict keys $names] 0]
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    error "$name of $written names no single pin"
+  }
+  fact kind reference clock $clock registers [dict size $names] pin [get_full_name $pin] \
+    late [arrival $pin max rise] early [arrival $pin min rise] mean [mean_clock_arrival $clock]
+}
+
 # registers that cross between ctl_clk and core_clk; pin arrivals are read only after the paths are
 # done with, because a new arrival search frees the path ends
 set crossings {}

@@ -9,6 +9,8 @@ import sys
 # the requirements' clock tree targets at the slow corner: skew, insertion (ns)
 TREE_TARGETS = {"core_clk": (0.6, 4.5), "rx_clk0": (0.5, 3.5), "rx_clk1": (0.5, 3.5), "rx_clk2": (0.5, 3.5)}
 MEASURED_CLOCKS = ["core_clk", "ctl_clk", "rx_clk0", "rx_clk1", "rx_clk2"]
+# clocks whose port budgets count from the register nearest the mean clock arrival
+REFERENCED_CLOCKS = ["core_clk", "ctl_clk"]
 SLOW_CORNER = "ss_100C_1v60"
 HOLD_SHARE = 0.02
 UTILIZATION_RULE = 0.55
@@ -190,6 +192,21 @@ def flat_timing(args):
         check.expect(unmatched == 0, f"{corner}: {unmatched:.0f} names of the parasitics are not in the netlists")
         for fact in of_kind(facts, "clock_slack", path):
             print(f"  {corner}: {fact['clock']} worst {fact['check']} slack {fact['slack']}")
+        references = {}
+        for fact in of_kind(facts, "reference", path):
+            references.setdefault(fact["clock"], []).append(fact)
+        for clock in REFERENCED_CLOCKS:
+            found = references.get(clock, [])
+            if not check.expect(len(found) == 1, f"{corner}: {len(found)} reference facts of {clock}, not 1"):
+                continue
+            fact = found[0]
+            registers = number(fact.get("registers", "missing"), f"{corner} {clock} reference registers")
+            check.expect(registers == 1, f"{corner}: {clock} port budgets count from {registers:.0f} registers, not 1")
+            late = number(fact["late"], f"{corner} {clock} arrival at {fact['pin']}")
+            early = number(fact["early"], f"{corner} {clock} early arrival at {fact['pin']}")
+            mean = number(fact["mean"], f"{corner} {clock} mean arrival")
+            print(f"  {corner}: {clock} port budgets count from {fact['pin']}, clock arrival {early:.3f} / {late:.3f} ns "
+                  f"(early / late), midway {(early + late) / 2 - mean:+.3f} ns from the mean arrival of {mean:.3f} ns")
         check.expect(figures["setup_wns"] >= args.min_slack, f"{corner}: setup WNS {figures['setup_wns']:.3f} ns below {args.min_slack} ns")
         check.expect(figures["hold_wns"] >= args.min_slack, f"{corner}: hold WNS {figures['hold_wns']:.3f} ns below {args.min_slack} ns")
         for kind in ("setup", "hold"):
