@@ -318,11 +318,25 @@ layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 	sed 's/"hold_slack": [-0-9.e]*, "hold_pin"/"hold_slack": -0.02, "hold_pin"/' $(FLAT_DIR)/$(FAST_CORNER).jsonl > $(BAD_DIR)/gate_hold.jsonl
 	grep -v '"kind": "reference", "clock": "ctl_clk"' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/no_reference.jsonl
 	sed '/"kind": "reference", "clock": "core_clk"/s/"mean": [-0-9.e]*/"mean": "nan"/' $(FLAT_DIR)/$(FAST_CORNER).jsonl > $(BAD_DIR)/reference_unparsed.jsonl
+	grep -v '"kind": "sink", "pin": "g_stream\[1\]\.u_stream/.*"type": "\(flop\|latch\)"' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/no_copy_registers.jsonl
+	grep -v '"kind": "partition"' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/no_partitions.jsonl
+	grep -v '"kind": "sink_no_derate"' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/no_underated.jsonl
+	sed '0,/\("kind": "sink_no_derate", "pin": "g_stream\[2\][^,]*, "late": \)[-0-9.e]*/s//\1"nan"/' $(FLAT_DIR)/$(SLOW_CORNER).jsonl \
+	  > $(BAD_DIR)/underated_unparsed.jsonl
+	@# arrivals of the second pass that still carry the derates
+	{ grep -v '"kind": "\(sink_no_derate\|end\)"' $(FLAT_DIR)/$(SLOW_CORNER).jsonl; \
+	  sed -n 's/^{"kind": "sink", "pin": \("[^"]*"\), .*, "late": \([^,]*\), "early": \([^}]*\)}$$/{"kind": "sink_no_derate", "pin": \1, "late": \2, "early": \3}/p' \
+	    $(FLAT_DIR)/$(SLOW_CORNER).jsonl; echo '{"kind": "end"}'; } > $(BAD_DIR)/still_derated.jsonl
 	grep -v '"block": 0' $(LEVEL_DIR)/meq_stream.jsonl > $(BAD_DIR)/no_cells.jsonl
 	sed 's/"all_sram_area": [0-9.]*/"all_sram_area": 1.0/' build/meq_top/floorplan/sizes.json > $(BAD_DIR)/sizes.json
 	@sh scripts/expect_failure.sh layout-checks-bad $(BAD_DIR) \
 	  "python3 scripts/layout_checks.py clock-tree $(FLAT_FACTS) --target core_clk,0.001,0.001" \
 	  "python3 scripts/layout_checks.py clock-tree $(BAD_DIR)/cut.jsonl" \
+	  "python3 scripts/layout_checks.py clock-tree $(BAD_DIR)/no_copy_registers.jsonl" \
+	  "python3 scripts/layout_checks.py clock-tree $(BAD_DIR)/no_partitions.jsonl" \
+	  "python3 scripts/layout_checks.py clock-tree $(BAD_DIR)/no_underated.jsonl" \
+	  "python3 scripts/layout_checks.py clock-tree $(BAD_DIR)/underated_unparsed.jsonl" \
+	  "python3 scripts/layout_checks.py clock-tree $(BAD_DIR)/still_derated.jsonl" \
 	  "python3 scripts/layout_checks.py flat-timing $(FLAT_FACTS) --min-slack 100" \
 	  "python3 scripts/layout_checks.py flat-timing $(FLAT_DIR)/$(SLOW_CORNER).jsonl $(BAD_DIR)/no_boundary.jsonl" \
 	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/unparsed.jsonl" \

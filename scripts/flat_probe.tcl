@@ -63,6 +63,9 @@ foreach inst [get_cells *] {
 fact kind session corner $::env(FLAT_CORNER) top_netlist $::env(FLAT_TOP_NETLIST) \
   partition_netlist $::env(FLAT_PARTITION_NETLIST) top_spef $::env(FLAT_TOP_SPEF) \
   partition_spef $::env(FLAT_PARTITION_SPEF) partitions [llength $partitions]
+foreach partition $partitions {
+  fact kind partition name $partition
+}
 
 # constraints with the built trees propagated
 set ::clock_tree_built 1
@@ -251,6 +254,13 @@ foreach partition $partitions {
       path_fact boundary $check $partition $path
     }
   }
+}
+
+# clock arrivals again with the derates removed, since balance inside a partition is judged on the trees'
+# own delays; every figure above keeps the derates
+unset_timing_derate
+foreach pin [all_registers -clock_pins] {
+  fact kind sink_no_derate pin [get_full_name $pin] late [arrival $pin max rise] early [arrival $pin min rise]
 }
 
 fact kind end

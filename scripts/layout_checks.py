@@ -9,6 +9,9 @@ import sys
 # the requirements' clock tree targets at the slow corner: skew, insertion (ns)
 TREE_TARGETS = {"core_clk": (0.6, 4.5), "rx_clk0": (0.5, 3.5), "rx_clk1": (0.5, 3.5), "rx_clk2": (0.5, 3.5)}
 MEASURED_CLOCKS = ["core_clk", "ctl_clk", "rx_clk0", "rx_clk1", "rx_clk2"]
+# the clock whose balance between the top's registers and each partition copy's is reported
+BALANCED_CLOCK = "core_clk"
+REGISTER_TYPES = ("flop", "latch")
 # clocks whose port budgets count from the register nearest the mean clock arrival
 REFERENCED_CLOCKS = ["core_clk", "ctl_clk"]
 SLOW_CORNER = "ss_100C_1v60"
@@ -98,6 +101,53 @@ def flat_sets(paths):
     return sets
 
 
+def spread(times):
+    values = list(times.values())
+    return min(values), max(values), sum(values) / len(values)
+
+
+# late arrivals of the balanced clock's registers, the top's own and each partition copy's, and its SRAM clock pins
+def copy_balance(check, corner, label, late, kinds, partitions, each_sram):
+    registers = {pin: time for pin, time in late.items() if kinds[pin] in REGISTER_TYPES}
+    groups = {name: {} for name in ["top"] + partitions}
+    for pin, time in registers.items():
+        owner = next((name for name in partitions if pin.startswith(name + "/")), "top")
+        groups[owner][pin] = time
+    for name, members in groups.items():
+        check.expect(members, f"{corner}: no {BALANCED_CLOCK} register in {name} {label}")
+    srams = {pin: time for pin, time in late.items() if kinds[pin] == "sram"}
+    check.expect(srams, f"{corner}: {BALANCED_CLOCK} reaches no SRAM clock pin {label}")
+    if not registers or not groups["top"]:
+        return None
+    low, high, mean = spread(registers)
+    top_low, top_high, top_mean = spread(groups["top"])
+    earliest = min(registers, key=registers.get)
+    latest = max(registers, key=registers.get)
+    print(f"  {corner}: {BALANCED_CLOCK} registers {label} (late, flops and latches): all {len(registers)} from {low:.3f} ns "
+          f"({earliest}) to {high:.3f} ns ({latest}), spread {high - low:.3f} ns, mean {mean:.3f} ns")
+    print(f"  {corner}: {BALANCED_CLOCK} registers {label}, the top's own {len(groups['top'])} from "
+          f"{top_low:.3f} to {top_high:.3f} ns (spread {top_high - top_low:.3f} ns, mean {top_mean:.3f} ns)")
+    offsets = []
+    for name in partitions:
+        if not groups[name]:
+            continue
+        copy_low, copy_high, copy_mean = spread(groups[name])
+        offsets.append(copy_mean - top_mean)
+        print(f"  {corner}: {BALANCED_CLOCK} {label}, {name}: {len(groups[name])} registers, mean {copy_mean:.3f} ns, "
+              f"{copy_mean - top_mean:+.3f} ns from the top's own, from {copy_low:.3f} to {copy_high:.3f} ns "
+              f"(spread {copy_high - copy_low:.3f} ns)")
+    if srams and each_sram:
+        for pin, time in sorted(srams.items(), key=lambda item: item[1]):
+            print(f"  {corner}: {BALANCED_CLOCK} SRAM clock pin {label} {pin} {time:.3f} ns, {time - mean:+.3f} ns from the register mean")
+    elif srams:
+        earliest = min(srams, key=srams.get)
+        latest = max(srams, key=srams.get)
+        print(f"  {corner}: {BALANCED_CLOCK} {len(srams)} SRAM clock pins {label} from {srams[earliest]:.3f} ns ({earliest}, "
+              f"{srams[earliest] - mean:+.3f} ns from the register mean) to {srams[latest]:.3f} ns ({latest}, "
+              f"{srams[latest] - mean:+.3f} ns)")
+    return offsets, mean
+
+
 # clock trees
 def clock_tree(args):
     check = Check("clock-tree")
@@ -112,6 +162,7 @@ def clock_tree(args):
         unclocked = sum(1 for sink in sinks if not sink["clocks"])
         print(f"  {corner}: {len(sinks)} clock pins, {gates} clock-gate pins left out, {unclocked} without a clock")
         arrival = {}
+        balance = []
         for clock in MEASURED_CLOCKS:
             members = [sink for sink in sinks if sink["type"] != "gate" and clock in sink["clocks"].split()]
             if not check.expect(members, f"{corner}: {clock} reaches no sink"):
@@ -140,6 +191,30 @@ def clock_tree(args):
                   f"{late[earliest]:.3f} ns (at {earliest}), skew {skew:.3f} ns, least early arrival {min(early):.3f} ns{verdict}")
             if judged:
                 summary.append(f"{clock} {skew:.3f}/{insertion:.3f}")
+            if clock == BALANCED_CLOCK:
+                balance.append((late, {sink["pin"]: sink["type"] for sink in members}))
+
+        # the balanced clock with the derates, then on the probe's second pass without them
+        partitions = [fact["name"] for fact in of_kind(facts, "partition", path)]
+        if len(partitions) != PARTITIONS:
+            raise Failed(f"{path}: {len(partitions)} partition instances named, not {PARTITIONS}")
+        if balance:
+            late, kinds = balance[0]
+            derated = copy_balance(check, corner, "with derates", late, kinds, partitions, True)
+            bare = {}
+            for fact in of_kind(facts, "sink_no_derate", path):
+                if fact["pin"] in late:
+                    bare[fact["pin"]] = number(fact["late"], f"{BALANCED_CLOCK} arrival without derates at {fact['pin']}")
+            missing = sorted(set(late) - set(bare))
+            check.expect(not missing, f"{corner}: {len(missing)} {BALANCED_CLOCK} sinks have no arrival without derates "
+                                      f"({', '.join(missing[:3])})")
+            underated = copy_balance(check, corner, "without derates", bare, kinds, partitions, False) if bare else None
+            if derated and underated:
+                check.expect(underated[1] < derated[1], f"{corner}: {BALANCED_CLOCK} register mean without derates "
+                             f"{underated[1]:.3f} ns is not below {derated[1]:.3f} ns with them, so the derates were not removed")
+                if corner == args.judged_corner and derated[0] and underated[0]:
+                    summary.append(f"copies from the top {min(derated[0]):+.3f} to {max(derated[0]):+.3f} "
+                                   f"({min(underated[0]):+.3f} to {max(underated[0]):+.3f} without derates)")
 
         # ctl_clk against core_clk at the registers that cross
         crossings = of_kind(facts, "crossing", path, allow_empty=True)
