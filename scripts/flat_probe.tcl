@@ -67,11 +67,6 @@ foreach partition $partitions {
   fact kind partition name $partition
 }
 
-# constraints with the built trees propagated
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-
 # parasitics, the partition's under each instance. The reader's messages are kept: a name of the
 # parasitics that the netlists lack, such as an antenna diode's pin, takes its load with it.
 proc read_parasitics { args } {
@@ -133,6 +128,12 @@ if { $loaded != "unparsed" && [string is integer -strict $unannotated] && $liste
   set loaded "unparsed"
 }
 fact kind annotation unannotated_drivers $unannotated unannotated_loaded $loaded
+
+# constraints with the built trees propagated. They are read after the parasitics, because the register that
+# the port budgets count from is chosen on the clock arrivals as the constraints are read.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
 
 # timing summary
 fact kind timing setup_wns [worst_slack -max] setup_tns [total_negative_slack -max] \

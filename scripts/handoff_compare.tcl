@@ -85,10 +85,22 @@ if { $mode == "flat" } {
   }
 }
 
-# constraints with the built trees propagated; the harness reads the delays shifted to the mean clock arrival.
-# The flat session reads them before the parasitics, as the flat timing check does, so its reference is the
-# register nearest the mean arrival without wire delays, and the report gives how far it lies from the mean
-# with them.
+# the flat session's parasitics, read before the constraints as the flat timing check reads them, so that its
+# port budgets count from the register nearest the mean clock arrival with the wire delays
+if { $mode == "flat" } {
+  if { [catch { read_spef $::env(COMPARE_TOP_SPEF) } error] } {
+    fail "$::env(COMPARE_TOP_SPEF) does not load: $error"
+  }
+  foreach inst [get_cells *] {
+    if { [get_property $inst ref_name] == "meq_stream" } {
+      if { [catch { read_spef -path [get_full_name $inst] $::env(COMPARE_PARTITION_SPEF) } error] } {
+        fail "$::env(COMPARE_PARTITION_SPEF) does not load under [get_full_name $inst]: $error"
+      }
+    }
+  }
+}
+
+# constraints with the built trees propagated; the harness reads the delays shifted to the mean clock arrival
 set ::clock_tree_built 1
 if { [catch { read_sdc $::env(COMPARE_SDC) } error] } {
   fail "$::env(COMPARE_SDC) does not load: $error"
@@ -105,17 +117,6 @@ if { $mode == "harness-sdc" } {
 set out [open $::env(COMPARE_OUT).part w]
 
 if { $mode == "flat" } {
-  if { [catch { read_spef $::env(COMPARE_TOP_SPEF) } error] } {
-    fail "$::env(COMPARE_TOP_SPEF) does not load: $error"
-  }
-  foreach inst [get_cells *] {
-    if { [get_property $inst ref_name] == "meq_stream" } {
-      if { [catch { read_spef -path [get_full_name $inst] $::env(COMPARE_PARTITION_SPEF) } error] } {
-        fail "$::env(COMPARE_PARTITION_SPEF) does not load under [get_full_name $inst]: $error"
-      }
-    }
-  }
-
   # the register that each port budget counts from, and its clock arrival, which the harness adds to its
   # delays, with the mean arrival that it stands nearest
   set written [file join [file dirname $::env(COMPARE_OUT)] flat_$corner.sdc]
