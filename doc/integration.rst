@@ -164,24 +164,23 @@ times ``meq_top`` on its timing view must count these budgets from the clock
 edge at the block's clock pin plus the arrival of the reference register.
 That is, it adds the arrival to each input delay and subtracts it from each
 output delay, the late arrival for setup and the early one for hold. The
-arrivals below were read by ``make handoff-compare`` on the flat routed layout
-of release run 1.2 (commit dc167ab).
+arrivals below were read by ``make handoff-compare`` at commit 5e2a870 on the
+flat routed layout of release 1.3 (commit 1c59579), whose DEFs are those of
+release 1.2 (runs/flat-reference.rst).
 
-========  ======  ================================================================  ================
-Clock     Corner  Reference register                                                Early / late
-========  ======  ================================================================  ================
-core_clk  ss      ``g_stream[3].u_stream/u_update/g_tap[13].value_i[0]$_DFF_PN0_``  3.025 / 3.344 ns
-core_clk  ff      ``g_stream[1].u_stream/u_update/g_ctx_hist[27].word[0]$_DFF_P_``  1.127 / 1.246 ns
-ctl_clk   ss      ``u_regs/ar_addr[12]$_DFFE_PP_``                                  3.167 / 3.500 ns
-ctl_clk   ff      ``u_regs/ar_addr[12]$_DFFE_PP_``                                  1.123 / 1.241 ns
-========  ======  ================================================================  ================
+========  ======  ===================================================================  ================
+Clock     Corner  Reference register                                                   Early / late
+========  ======  ===================================================================  ================
+core_clk  ss      ``g_stream[2].u_stream/u_filter/operand[211]$_DFFE_PN0P_``           3.115 / 3.443 ns
+core_clk  ff      ``g_stream[0].u_stream/u_update/g_tap[12].value_i[11]$_DFF_PN0_``    1.133 / 1.252 ns
+ctl_clk   ss      ``u_regs/s_axi_rdata[10]$_DFFE_PN0P_``                               3.171 / 3.504 ns
+ctl_clk   ff      ``u_regs/w_data[26]$_DFFE_PP_``                                      1.124 / 1.242 ns
+========  ======  ===================================================================  ================
 
-The flat timing chooses its reference register when it reads the
-constraints, before the parasitics, so the register is the one nearest the
-mean arrival without wire delays. With the parasitics, the core_clk
-register's arrival at ss, taken midway between early and late, lies 0.095 ns
-before the mean of 3.279 ns, and the other three lie within 0.006 ns of their
-means.
+The flat timing reads the parasitics before the constraints, so each
+reference register is the one nearest the mean arrival with the wire delays.
+Its arrival, taken midway between early and late, lies within 0.001 ns of the
+mean at both corners (3.279 ns for core_clk at ss).
 
 The hand-off SDC (``meq_top.func.sdc``) is written on the top's own layout,
 where the partitions are cells of their timing views, so its mean leaves out
@@ -190,16 +189,16 @@ the partitions' registers. It counts the core_clk budgets from
 ``u_regs/s_axi_rdata[23]$_DFFE_PN0P_``. The offsets below are the clock
 arrival at those registers in the flat design less that at the flat reference
 register (early and late) and less the flat mean arrival. They were measured
-by ``make handoff-compare`` on the same layout.
+by ``make handoff-compare`` in the same run.
 
 ========  ======  ==========================================  ===================  =========
 Clock     Corner  Hand-off SDC reference register             From flat reference  From mean
                                                               (early / late)
 ========  ======  ==========================================  ===================  =========
-core_clk  ss      ``u_regressor/err_tag[10]$_DFF_P_``         +0.103 / +0.114 ns   +0.014 ns
-core_clk  ff      ``u_regressor/err_tag[10]$_DFF_P_``         +0.016 / +0.018 ns   +0.011 ns
-ctl_clk   ss      ``u_regs/s_axi_rdata[23]$_DFFE_PN0P_``      +0.004 / +0.004 ns   0.000 ns
-ctl_clk   ff      ``u_regs/s_axi_rdata[23]$_DFFE_PN0P_``      -0.004 / -0.004 ns   -0.006 ns
+core_clk  ss      ``u_regressor/err_tag[10]$_DFF_P_``         +0.014 / +0.015 ns   +0.014 ns
+core_clk  ff      ``u_regressor/err_tag[10]$_DFF_P_``         +0.011 / +0.012 ns   +0.011 ns
+ctl_clk   ss      ``u_regs/s_axi_rdata[23]$_DFFE_PN0P_``      0.000 / 0.000 ns     0.000 ns
+ctl_clk   ff      ``u_regs/s_axi_rdata[23]$_DFFE_PN0P_``      -0.005 / -0.006 ns   -0.006 ns
 ========  ======  ==========================================  ===================  =========
 
 Where the offset is positive, the hand-off SDC's register arrives later, so
@@ -472,11 +471,11 @@ Known limits and open items
   The bound is closed inside the block, where flat timing reads 1.521 ns of
   slack at ss.
 - The register that the budgets count from depends on what the timer sees.
-  In the flat design it is a partition register, chosen before the
-  parasitics are read, while the top's hand-off SDC names a register of the
-  top. At ss the hand-off SDC's core_clk register arrives 0.103 / 0.114 ns
-  (early / late) after the flat reference register and 0.014 ns after the
-  flat mean (see Port budgets).
+  In the flat design it is a partition register, while the top's hand-off
+  SDC names a register of the top, whose mean leaves out the partitions. At
+  ss the hand-off SDC's core_clk register arrives 0.014 / 0.015 ns (early /
+  late) after the flat reference register and 0.014 ns after the flat mean
+  (see Port budgets).
 - Not checked here are the GDS against the abstract (the sign-off's DRC and
   LVS read the level's own GDS, not the written copy), the written SDC
   against the project's constraints beyond the timing figures, and the views
