@@ -63,11 +63,9 @@ foreach inst [get_cells *] {
 fact kind session corner $::env(FLAT_CORNER) top_netlist $::env(FLAT_TOP_NETLIST) \
   partition_netlist $::env(FLAT_PARTITION_NETLIST) top_spef $::env(FLAT_TOP_SPEF) \
   partition_spef $::env(FLAT_PARTITION_SPEF) partitions [llength $partitions]
-
-# constraints with the built trees propagated
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
+foreach partition $partitions {
+  fact kind partition name $partition
+}
 
 # parasitics, the partition's under each instance. The reader's messages are kept: a name of the
 # parasitics that the netlists lack, such as an antenna diode's pin, takes its load with it.
@@ -131,6 +129,12 @@ if { $loaded != "unparsed" && [string is integer -strict $unannotated] && $liste
 }
 fact kind annotation unannotated_drivers $unannotated unannotated_loaded $loaded
 
+# constraints with the built trees propagated. They are read after the parasitics, because the register that
+# the port budgets count from is chosen on the clock arrivals as the constraints are read.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
 # timing summary
 fact kind timing setup_wns [worst_slack -max] setup_tns [total_negative_slack -max] \
   hold_wns [worst_slack -min] hold_tns [total_negative_slack -min]
@@ -178,6 +182,28 @@ foreach pin [all_registers -clock_pins] {
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   fact kind sink pin [get_full_name $pin] cell [get_property $inst ref_name] type $type \
     clocks [join $clocks " "] late [arrival $pin max rise] early [arrival $pin min rise]
+}
+
+# the register that each clock's port budgets count from, read back from the constraints as the timer holds
+# them. A written name escapes the slash inside a flattened instance name, so the pin is found by that name.
+set written [file join [file dirname $::env(FLAT_OUT)] $::env(FLAT_CORNER).sdc]
+write_sdc -no_timestamp $written
+set references {}
+set handle [open $written]
+while { [gets $handle line] >= 0 } {
+  if { [regexp {^set_(?:in|out)put_delay .*-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock name] } {
+    dict set references $clock $name 1
+  }
+}
+close $handle
+dict for {clock names} $references {
+  set name [lindex [dict keys $names] 0]
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    error "$name of $written names no single pin"
+  }
+  fact kind reference clock $clock registers [dict size $names] pin [get_full_name $pin] \
+    late [arrival $pin max rise] early [arrival $pin min rise] mean [mean_clock_arrival $clock]
 }
 
 # registers that cross between ctl_clk and core_clk; pin arrivals are read only after the paths are
@@ -229,6 +255,13 @@ foreach partition $partitions {
       path_fact boundary $check $partition $path
     }
   }
+}
+
+# clock arrivals again with the derates removed, since balance inside a partition is judged on the trees'
+# own delays; every figure above keeps the derates
+unset_timing_derate
+foreach pin [all_registers -clock_pins] {
+  fact kind sink_no_derate pin [get_full_name $pin] late [arrival $pin max rise] early [arrival $pin min rise]
 }
 
 fact kind end
