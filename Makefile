@@ -112,8 +112,9 @@ place: floorplan $(BUILD)/place/inputs.sha
 	PNR_EXE=$(PNR_EXE) python3 scripts/check_floorplan.py $(LEVEL)
 
 # later stages: each is redone when its settings or hooks change
+CTS_VIEWS_meq_top = $(wildcard build/meq_stream/abstract/meq_stream_clock_slow.txt)
 $(BUILD)/cts/inputs.sha: FORCE
-	@$(call stamp,$@,flow/$(LEVEL)/config.mk flow/common/config.mk flow/common/post_cts.tcl flow/common/keep_port_buffers.tcl $(wildcard flow/$(LEVEL)/clock_balance.tcl) constraints/$(LEVEL).func.sdc)
+	@$(call stamp,$@,$(CTS_VIEWS_$(LEVEL)) flow/$(LEVEL)/config.mk flow/common/config.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/sram_clocks.tcl flow/common/keep_port_buffers.tcl $(wildcard flow/$(LEVEL)/clock_balance.tcl) constraints/$(LEVEL).func.sdc)
 
 cts: place $(BUILD)/cts/inputs.sha
 	@if [ $(BUILD)/cts/inputs.sha -nt $(RESULTS)/4_1_cts.odb ]; then rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*; fi
@@ -138,7 +139,8 @@ route-stage:
 # result as the routed database
 include flow/common/eco.mk
 ECO_INPUTS = $(RESULTS)/5_3_fillcell.odb flow/common/eco.tcl flow/common/eco.mk $(wildcard flow/$(LEVEL)/eco.mk) \
-  flow/common/pre_grt.tcl flow/common/pre_drt.tcl constraints/$(LEVEL).func.sdc
+  flow/common/pre_grt.tcl flow/common/pre_drt.tcl constraints/$(LEVEL).func.sdc $(ECO_PARTITION_ARRIVALS) \
+  scripts/clock_rule.py $(ECO_RULE_LEFS)
 
 $(BUILD)/eco/inputs.sha: FORCE
 	@$(call stamp,$@,$(ECO_INPUTS))
@@ -304,3 +306,45 @@ sram-derates-bad:
 	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/no_check.sdc" \
 	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/width.sdc" \
 	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/hold.sdc"
+
+# the worst paths into and out of the SRAMs at each level, corner and mode, on the sign-off's parasitics of
+# its last run of the level (SRAM_PATHS_SIGNOFF); one corner a session
+SRAM_PATHS_DIR = build/checks/sram_paths
+SRAM_PATHS_SIGNOFF ?= build/signoff
+SRAM_CORNER_LIB_ss_100C_1v60 = $(SLOW_LIB)
+SRAM_CORNER_LIB_ff_n40C_1v95 = $(FAST_LIB)
+SRAM_CORNER_LIB_tt_025C_1v80 = $(TYP_LIB)
+SRAM_CORNER_VIEW_ss_100C_1v60 = slow
+SRAM_CORNER_VIEW_ff_n40C_1v95 = fast
+SRAM_CORNER_VIEW_tt_025C_1v80 = typical
+SRAM_PATH_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SRAM_PATH_RESULTS = $(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach corner,$(SRAM_PATH_CORNERS),$(level):$(mode):$(corner))))
+sram_path_file = $(SRAM_PATHS_DIR)/$(subst :,.,$(1)).txt
+sram_part = $(word $(1),$(subst ., ,$(2)))
+.PHONY: sram-paths sram-paths-bad
+sram-paths: $(foreach result,$(SRAM_PATH_RESULTS),$(call sram_path_file,$(result)))
+	@python3 scripts/sram_paths.py $(foreach result,$(SRAM_PATH_RESULTS),$(result)=$(call sram_path_file,$(result))) \
+	  | tee $(SRAM_PATHS_DIR)/summary.txt; test "$$(tail -n 1 $(SRAM_PATHS_DIR)/summary.txt | cut -c1-4)" = PASS
+
+$(SRAM_PATHS_DIR)/%.txt: FORCE
+	@mkdir -p $(SRAM_PATHS_DIR)
+	SRAM_LIBS="$(SRAM_CORNER_LIB_$(call sram_part,3,$*)) $(SRAM_LIBS) $(if $(filter meq_top,$(call sram_part,1,$*)),build/meq_stream/abstract/meq_stream_$(SRAM_CORNER_VIEW_$(call sram_part,3,$*)).lib)" \
+	  SRAM_DB=build/$(call sram_part,1,$*)/results/sky130hd/$(call sram_part,1,$*)/base/6_final.odb \
+	  SRAM_SPEF=$(SRAM_PATHS_SIGNOFF)/$(call sram_part,1,$*)/parasitics/$(call sram_part,3,$*).spef \
+	  SRAM_SDC=constraints/$(call sram_part,1,$*).$(call sram_part,2,$*).sdc SRAM_OUT=$@.part \
+	  timeout 900 $(PNR_EXE) -exit -no_init -threads 2 scripts/sram_paths.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+	mv $@.part $@
+
+# the summary is seen to fail on a result with a negative slack, one with a group missing, one with an
+# unparsed line and a missing result
+sram-paths-bad:
+	@test -f $(call sram_path_file,meq_stream:func:ss_100C_1v60) || { echo "FAIL sram-paths-bad: no results, from make sram-paths"; exit 1; }
+	@rm -rf $(SRAM_PATHS_DIR)/bad; mkdir -p $(SRAM_PATHS_DIR)/bad
+	sed '1s/ [-+0-9.]* / -0.010 /' $(call sram_path_file,meq_stream:func:ss_100C_1v60) > $(SRAM_PATHS_DIR)/bad/negative.txt
+	sed '/^hold into /d' $(call sram_path_file,meq_top:func:ff_n40C_1v95) > $(SRAM_PATHS_DIR)/bad/missing.txt
+	{ cat $(call sram_path_file,meq_top:shift:ss_100C_1v60); echo "setup sideways 0.1 a b"; } > $(SRAM_PATHS_DIR)/bad/unparsed.txt
+	@sh scripts/expect_failure.sh sram-paths-bad $(SRAM_PATHS_DIR)/bad \
+	  "python3 scripts/sram_paths.py meq_stream:func:ss=$(SRAM_PATHS_DIR)/bad/negative.txt" \
+	  "python3 scripts/sram_paths.py meq_top:func:ff=$(SRAM_PATHS_DIR)/bad/missing.txt" \
+	  "python3 scripts/sram_paths.py meq_top:shift:ss=$(SRAM_PATHS_DIR)/bad/unparsed.txt" \
+	  "python3 scripts/sram_paths.py meq_top:shift:ss=$(SRAM_PATHS_DIR)/bad/absent.txt"

@@ -36,6 +36,46 @@ set_clock_latency -source 0 [all_clocks]
 report_clock_latency > $::env(ABSTRACT_OUT)/latency_$corner.txt
 
 write_timing_model -library_name ${level}_$corner $::env(ABSTRACT_OUT)/${level}_$corner.lib
+
+# The registers' clock arrivals behind the clock pin, which the view gives only as its shortest and longest
+# path, with the derates early and late. The top trims each copy's entry delay against their mean, and the
+# figures without the derates show the balance inside the level.
+proc register_arrivals { } {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { [get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate] } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] } {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals $arrival
+  }
+  if { $arrivals == {} } {
+    error "no register clock pin"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+set arrivals [open $::env(ABSTRACT_OUT)/${level}_clock_$corner.txt w]
+lassign [register_arrivals] count mean least most
+puts $arrivals "registers $count"
+puts $arrivals [format "late_mean %.4f\nlate_least %.4f\nlate_most %.4f" $mean $least $most]
+
+# the level's tree is slower behind a slower clock edge at its pin (0.47 ns more a ns of slew at ss)
+foreach clock_port [get_ports -quiet core_clk] {
+  foreach slew {0.0 0.1 0.2 0.4 0.8} {
+    set_input_transition $slew $clock_port
+    puts $arrivals [format "late_mean_at_slew %.1f %.4f" $slew [lindex [register_arrivals] 1]]
+  }
+  set_input_transition 0.0 $clock_port
+}
+unset_timing_derate
+lassign [register_arrivals] count mean least most
+puts $arrivals [format "underated_mean %.4f\nunderated_least %.4f\nunderated_most %.4f" $mean $least $most]
+close $arrivals
 if { $corner != "slow" } {
   exit
 }

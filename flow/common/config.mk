@@ -41,9 +41,14 @@ export TNS_END_PERCENT = 100
 
 # clock tree: the SDC is read again once the tree is built, so port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/common/tie_padding.tcl
+export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
+# the double-spacing rule of the clock trees, which scripts give to the clock nets they make
+export CLOCK_RULE = CTS_NDR_0
+# free sites beside each cell on a ruled clock net, so that the router keeps the rule at its pins
+export CLOCK_RULE_PADDING ?= 2
+export CLOCK_GATE_PADDING ?= 2
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/pre_grt.tcl

@@ -113,14 +113,83 @@ proc eco::figures { } {
   return $figures
 }
 
+# a net's loads, antenna diodes aside
 proc eco::loads { net } {
   set loads {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]] } {
       lappend loads $iterm
     }
   }
   return $loads
+}
+
+proc eco::partition_arrival { file slew } {
+  set handle [open $file]
+  set points [regexp -all -inline -line {^late_mean_at_slew ([0-9.]+) ([-0-9.]+)$} [read $handle]]
+  close $handle
+  if { [llength $points] < 6 } {
+    error "no late_mean_at_slew table in $file"
+  }
+  set table [lmap {- at value} $points { list $at $value }]
+  set low [lindex $table 0]
+  foreach high [lrange $table 1 end] {
+    if { $slew <= [lindex $high 0] || $high == [lindex $table end] } {
+      break
+    }
+    set low $high
+  }
+  lassign $low x0 y0
+  lassign $high x1 y1
+  return [expr {$y0 + ($slew - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
+}
+
+# the top's mean register arrival minus a partition copy's, from its clock pin's arrival and slew at the slow corner
+proc eco::entry_offset { top_mean pin } {
+  set slew [get_property $pin slew_max]
+  set inside [eco::partition_arrival $::env(ECO_PARTITION_ARRIVALS) $slew]
+  return [expr {$top_mean - [eco::clock_arrival $pin core_clk slow] - $inside}]
+}
+
+# Clock nets that lost the tree's rule in detailed routing, by the project's clock-rule check on a DEF of
+# the database. A check that does not run stops the stage.
+proc eco::rule_losses { tag } {
+  set def $::env(OBJECTS_DIR)/eco_rule_$tag.def
+  write_def $def
+  catch { exec python3 $::env(ECO_RULE_SCRIPT) --dropped $::env(ECO_RULE_DROPPED) --lef {*}$::env(ECO_RULE_LEFS) \
+            --halo {*}$::env(ECO_RULE_HALO) --level $::env(DESIGN_NAME) $def $::env(LOG_DIR)/5_2_route.log } output
+  if { ![regexp -line {^(PASS|FAIL) clock-rules} $output] } {
+    error "the clock-rule check did not run on $def: [string range $output end-2000 end]"
+  }
+  set lost {}
+  foreach {- name} [regexp -all -inline -line {^\s+\S+: (\S+) lost its rule in detailed routing} $output] {
+    lappend lost [string map {\\ {}} $name]
+  }
+  puts "eco: clock nets that lost the tree's rule, $tag: [llength $lost] [join $lost]"
+  return $lost
+}
+
+# the instance that drives a net, or nothing
+proc eco::net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [list [$iterm getInst]]
+    }
+  }
+  return {}
+}
+
+# the tree's non-default rule on the net that an inserted clock cell drives
+proc eco::give_clock_rule { inst } {
+  set rule [[ord::get_db_block] findNonDefaultRule $::env(CLOCK_RULE)]
+  if { $rule == "NULL" } {
+    error "no non-default rule $::env(CLOCK_RULE)"
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      [$iterm getNet] setNonDefaultRule $rule
+    }
+  }
 }
 
 # each signal net's pins, with their cells' masters and places
@@ -193,9 +262,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set input $::env(RESULTS_DIR)/5_3_fillcell.odb
 set result $::env(RESULTS_DIR)/5_4_eco_unchecked.odb
 read_db $input
-set ::clock_tree_built 1
-read_sdc $::env(MEQ_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set eco::scenes [lmap scene [sta::scenes] { $scene name }]
@@ -205,7 +271,11 @@ foreach scene $eco::scenes {
   }
 }
 
+# the parasitics come first, so that the register the port budgets count from is chosen on them
 eco::extract_corners before
+set ::clock_tree_built 1
+read_sdc $::env(MEQ_SDC)
+set_propagated_clock [all_clocks]
 set figures_before [eco::figures]
 set antennas_before [check_antennas]
 set strict_before [eco::strict_antennas before]
@@ -232,6 +302,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set pins_before [eco::net_pins $block]
+set rule_lost [eco::rule_losses before]
 
 # The moved clock's trunk runs from its source through cells with one load each to its first branch. The
 # trunk's cells that drive one load are resized, one swap a pass, while that lowers the worst difference by
@@ -272,6 +343,7 @@ if { $balance && $worst > $::env(ECO_BALANCE_AIM) } {
                     -buffer_name ${moved}_eco_delay -net_name ${moved}_eco_delay]
     set inst [$block findInst [get_name $inserted]]
     $inst setDoNotTouch 1
+    eco::give_clock_rule $inst
     lappend trunk $inst
     lappend changes "inserted [$inst getName] ($buffer_cell) after the $moved source"
   }
@@ -313,9 +385,106 @@ if { $balance && $worst > $::env(ECO_BALANCE_AIM) } {
   foreach inst $untouchable {
     $inst setDoNotTouch 1
   }
+  # a buffer put at the source that leaves the crossings no better than before comes out again
+  if { [info exists inserted] && [eco::worst [eco::crossing_spread $pairs $moved $reference]] >= [eco::worst $spread_before] } {
+    lappend changes "removed [get_name $inserted] again, as it left the crossings no better"
+    remove_buffers [get_cells [get_name $inserted]]
+    set trunk {}
+  }
   puts "eco: trunk of [llength $trunk] resizable cells, planned [eco::crossing_spread $pairs $moved $reference]"
 } elseif { $balance } {
   puts "eco: $moved is within [format %.3f $::env(ECO_BALANCE_AIM)] ns of $reference, its trunk stays"
+}
+
+# The cell that drives each partition copy's clock pin alone is resized on the extracted layout, one swap a
+# pass, while that brings the copy's mean register arrival 5 ps or more nearer the top's registers' mean
+# and adds no slew or load violation. That mean is the clock pin's arrival at the slow corner plus the
+# partition's own mean behind the pin at the pin's slew, which its views' session writes. A copy that comes
+# early on a net that it shares gets a buffer of its own. The placement estimates that the tree stage trims against put the copies up to
+# 0.13 ns off once routed.
+set entry_before {}
+set entry_after {}
+if { [info exists ::env(ECO_PARTITION_ARRIVALS)] && $::env(ECO_PARTITION_ARRIVALS) != "" } {
+  set registers {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { ![get_property $cell is_macro] && ![get_property $cell is_memory] } {
+      lappend registers $pin
+    }
+  }
+  set top_mean 0.0
+  foreach pin $registers {
+    set top_mean [expr {$top_mean + [eco::clock_arrival $pin core_clk slow]}]
+  }
+  set top_mean [expr {$top_mean / [llength $registers]}]
+  set candidates [lsort -unique [lmap cell [get_lib_cells $::env(ECO_ENTRY_CELLS)] { get_name $cell }]]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != "meq_stream" } {
+      continue
+    }
+    set pin [get_pins "[string map {/ \\/} [$inst getName]]/core_clk"]
+    set driver [lindex [eco::net_driver [[$inst findITerm core_clk] getNet]] 0]
+    set offset [eco::entry_offset $top_mean $pin]
+    dict set entry_before [$inst getName] $offset
+    set inserted 0
+    set net [[$inst findITerm core_clk] getNet]
+    set alone [expr {$driver != "" && [llength [eco::loads $net]] == 1 && [llength [$net getBTerms]] == 0}]
+    if { !$alone } {
+      if { $offset <= 0.005 } {
+        puts "eco: [$inst getName] shares its clock net and is not early, offset [format %.3f $offset] ns"
+        dict set entry_after [$inst getName] $offset
+        continue
+      }
+      # a copy whose registers come early gets an entry buffer just outside its clock pin
+      set box [[$inst findITerm core_clk] getBBox]
+      set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 5.0}]]
+      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin -location $location \
+                    -buffer_name partition_clock_delay -net_name partition_clock_delay]
+      set driver [$block findInst [get_name $buffer]]
+      eco::give_clock_rule $driver
+      set inserted 1
+      set unbuffered $offset
+      set offset [eco::entry_offset $top_mean $pin]
+      lappend changes "inserted [$driver getName] (sky130_fd_sc_hd__clkbuf_16) before [$inst getName]/core_clk"
+    }
+    set untouchable [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    set violations [eco::limit_violations]
+    for { set pass 0 } { $pass < 4 } { incr pass } {
+      set original [[$driver getMaster] getName]
+      set inverter [get_property [lindex [get_lib_cells */$original] 0] is_inverter]
+      set best {}
+      foreach name $candidates {
+        if { $name == $original || [get_property [lindex [get_lib_cells */$name] 0] is_inverter] != $inverter } {
+          continue
+        }
+        replace_cell [get_cells [$driver getName]] $name
+        set trial [eco::entry_offset $top_mean $pin]
+        puts "eco: [$inst getName] entry $name: offset [format %.3f $trial] ns, [eco::limit_violations] limit violations"
+        if { [eco::limit_violations] <= $violations && abs($trial) < abs($offset) - 0.005
+             && ($best == {} || abs($trial) < abs([lindex $best 1])) } {
+          set best [list $name $trial]
+        }
+      }
+      replace_cell [get_cells [$driver getName]] $original
+      if { $best == {} } {
+        break
+      }
+      lassign $best name offset
+      lappend changes "resized [$driver getName] before [$inst getName] from $original to $name"
+      replace_cell [get_cells [$driver getName]] $name
+    }
+    if { $inserted && abs($offset) >= abs($unbuffered) - 0.005 } {
+      lappend changes "removed [$driver getName] again, as it brought [$inst getName] no nearer"
+      remove_buffers [get_cells [$driver getName]]
+      set offset $unbuffered
+    } elseif { $inserted || $untouchable } {
+      $driver setDoNotTouch 1
+    }
+    dict set entry_after [$inst getName] $offset
+    puts "eco: [$inst getName] offset [format %.3f [dict get $entry_before [$inst getName]]] to [format %.3f $offset] ns"
+  }
 }
 
 # A pin that fails the sign-off's antenna rule gets a buffer of its own beside it, so that the long wire
@@ -365,7 +534,7 @@ foreach name [dict keys $masters] {
 set rerouted 0
 set router_violations 0
 set antennas_after $antennas_before
-if { [dict size $changed] == 0 && $removed == 0 } {
+if { [dict size $changed] == 0 && $removed == 0 && $rule_lost == {} } {
   # nothing changed: the input stands as the result, so that the final stage is not redone
   file copy -force $input $result
   file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
@@ -412,6 +581,14 @@ if { [dict size $changed] == 0 && $removed == 0 } {
       incr rerouted
     }
   }
+  # and so are the clock nets that lost the tree's rule, now that the rest of the routing stands
+  foreach name $rule_lost {
+    set wire [[$block findNet $name] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
   global_route -end_incremental
 
   set obstructions [$block getObstructions]
@@ -426,6 +603,21 @@ if { [dict size $changed] == 0 && $removed == 0 } {
     detailed_route -output_drc $drc_report -verbose 1
     set antennas_after [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
   }
+  set rule_rounds 0
+  for { set lost [eco::rule_losses after] } { $lost != {} && $rule_rounds < 3 } { incr rule_rounds } {
+    global_route -start_incremental
+    foreach name $lost {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
+    set lost [eco::rule_losses "after_$rule_rounds"]
+  }
+  if { $rule_lost != {} || $rule_rounds > 0 } {
+    lappend changes "routed again the clock nets that lost the tree's rule ([join $rule_lost]), in $rule_rounds more rounds; [llength $lost] left"
+  }
+  set antennas_after [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+
   # the hook's keep-outs guide only the router
   foreach obstruction [$block getObstructions] {
     if { [lsearch -exact $obstructions $obstruction] < 0 } {
@@ -469,6 +661,13 @@ if { $balance } {
   puts $report [format "%-10s %-22.3f %-22.3f\n" worst [eco::worst $spread_before] [eco::worst $spread_after]]
 } else {
   puts $report "no clocks to balance at this level\n"
+}
+if { $entry_before != {} } {
+  puts $report "top's mean register arrival minus each partition copy's at the slow corner (ns)"
+  dict for {name value} $entry_before {
+    puts $report [format "%-26s %-10.3f %-10.3f" $name $value [dict get $entry_after $name]]
+  }
+  puts $report ""
 }
 puts $report [format "%-26s %-10s %-10s" figure before after]
 dict for {name value} $figures_before {

@@ -22,19 +22,29 @@ proc mean_clock_arrival { clock } {
   return [expr {$total / $count}]
 }
 
-# The partitions' registers lie between the shortest and the longest clock tree path of their timing
-# view behind the clock pin, and the tree builder ends the longest path at the top's registers, so the
-# partitions' registers came about 0.25 ns before the top's at the slow corner. A clock buffer before a
-# partition's clock pin, sized among the clock buffers, brings the middle of its view's paths nearest
-# the top's own registers' mean arrival, and stays only if that is nearer than without it.
-proc view_clock_tree_path { lib_file type } {
-  set handle [open $lib_file]
-  set text [read $handle]
+# The partitions' registers lie behind their clock pin by the partition's own mean register arrival, which
+# the partition's slow view session writes beside the view for a few slews at its clock pin. A clock buffer before each copy's clock pin,
+# chosen among the clock buffers and clock delay cells, brings that copy's mean register arrival nearest the
+# top's own registers' mean at the slow corner, and stays only if that is nearer than without it. The
+# routed top is trimmed again on extracted parasitics in the ECO stage.
+proc partition_arrival { file slew } {
+  set handle [open $file]
+  set points [regexp -all -inline -line {^late_mean_at_slew ([0-9.]+) ([-0-9.]+)$} [read $handle]]
   close $handle
-  if { ![regexp "timing_type : $type;\\s*cell_rise\\(\\w+\\)\\s*.\\s*values\\(\"(\[0-9.\]+)," $text -> value] } {
-    error "no $type in $lib_file"
+  if { [llength $points] < 6 } {
+    error "no late_mean_at_slew table in $file"
   }
-  return $value
+  set table [lmap {- at value} $points { list $at $value }]
+  set low [lindex $table 0]
+  foreach high [lrange $table 1 end] {
+    if { $slew <= [lindex $high 0] || $high == [lindex $table end] } {
+      break
+    }
+    set low $high
+  }
+  lassign $low x0 y0
+  lassign $high x1 y1
+  return [expr {$y0 + ($slew - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
 }
 
 proc own_mean_arrival { clock } {
@@ -57,11 +67,27 @@ proc own_mean_arrival { clock } {
   return [expr {$total / $count}]
 }
 
+# the tree's non-default rule on a net that a script makes
+proc give_clock_rule { buffer } {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule $::env(CLOCK_RULE)]
+  if { $rule == "NULL" } {
+    error "no non-default rule $::env(CLOCK_RULE)"
+  }
+  set inst [$block findInst [get_full_name $buffer]]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      [$iterm getNet] setNonDefaultRule $rule
+    }
+  }
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set entry_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
 estimate_parasitics -placement
-set view_lib $::env(PARTITION_SLOW_LIB)
-set view_middle [expr {([view_clock_tree_path $view_lib min_clock_tree_path] + [view_clock_tree_path $view_lib max_clock_tree_path]) / 2.0}]
 set top_mean [own_mean_arrival core_clk]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] != "meq_stream" } {
@@ -71,16 +97,16 @@ foreach inst [$block getInsts] {
   set pin [get_pins "[string map {/ \\/} $name]/core_clk"]
   set box [[$inst findITerm core_clk] getBBox]
   set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 10.0}]]
-  set gap [expr {$top_mean - [get_property $pin arrival_max_rise] - $view_middle}]
+  set gap [expr {$top_mean - [get_property $pin arrival_max_rise] - [partition_arrival $::env(PARTITION_CLOCK_ARRIVALS) [get_property $pin slew_max]]}]
   set chosen none
   if { $gap > 0.0 } {
     set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin -location $location \
       -buffer_name partition_clock_delay -net_name partition_clock_delay]
     set best {}
-    foreach cell {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2} {
+    foreach cell $entry_cells {
       replace_cell $buffer $cell
       estimate_parasitics -placement
-      set trial [expr {$top_mean - [get_property $pin arrival_max_rise] - $view_middle}]
+      set trial [expr {$top_mean - [get_property $pin arrival_max_rise] - [partition_arrival $::env(PARTITION_CLOCK_ARRIVALS) [get_property $pin slew_max]]}]
       if { $best == {} || abs($trial) < abs([lindex $best 1]) } {
         set best [list $cell $trial]
       }
@@ -88,6 +114,7 @@ foreach inst [$block getInsts] {
     if { abs([lindex $best 1]) < $gap } {
       replace_cell $buffer [lindex $best 0]
       set_dont_touch $buffer
+      give_clock_rule $buffer
       set chosen [lindex $best 0]
       set gap [lindex $best 1]
     } else {
@@ -99,7 +126,7 @@ foreach inst [$block getInsts] {
     }
     estimate_parasitics -placement
   }
-  puts "clock balance: before $name/core_clk $chosen, the top's mean arrival minus the middle of the view's paths [format %.3f $gap] ns"
+  puts "clock balance: before $name/core_clk $chosen, the top's mean register arrival minus the copy's [format %.3f $gap] ns"
 }
 set port_box [[lindex [[$block findBTerm ctl_clk] getBPins] 0] getBBox]
 set x [expr {([$port_box xMin] / double($dbu)) + 20.0}]
@@ -112,6 +139,7 @@ while { $gap > 0.0 && $added < 40 } {
   set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets ctl_clk] \
     -location [list [expr {$x + 6.0 * $added}] $y] -buffer_name ctl_clk_delay -net_name ctl_clk_delay]
   set_dont_touch $buffer
+  give_clock_rule $buffer
   incr added
   estimate_parasitics -placement
   set gap [expr {[mean_clock_arrival core_clk] - [mean_clock_arrival ctl_clk]}]

@@ -11,7 +11,6 @@ include $(LEVEL_DIR)/../common/config.mk
 
 # the partition's timing view of each corner
 export SLOW_LIB_FILES += $(PARTITION)/meq_stream_slow.lib
-export PARTITION_SLOW_LIB = $(PARTITION)/meq_stream_slow.lib
 export FAST_LIB_FILES += $(PARTITION)/meq_stream_fast.lib
 
 # four chains with a lockup latch at each change of clock domain
@@ -19,9 +18,13 @@ export SCAN_CHAINS = 4
 export PLACE_DENSITY = 0.60
 
 # clock trees: skew bounded, since the builder otherwise spends it on timing, and ctl_clk's tree may
-# wait for core_clk's, whose registers it exchanges data with
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.3 -latency_for_inputs trees
+# wait for core_clk's, whose registers it exchanges data with. With the SRAMs on the register tree and the
+# partitions trimmed to the top's mean, the top's own registers set both ends of core_clk's skew, and at a
+# bound of 0.3 ns the builder's report gave the whole bound to skew on purpose (0.33 to 0.49 ns of spread
+# among the top's registers once routed); the bound is 0.15 ns.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.15 -latency_for_inputs trees
 export CLOCK_BALANCE_TCL = $(LEVEL_DIR)/clock_balance.tcl
+export PARTITION_CLOCK_ARRIVALS = $(PARTITION)/meq_stream_clock_slow.txt
 
 # repair keeps margins on slew and load: antenna diodes added after repair pushed long nets over the limits
 export SLEW_MARGIN = 50
