@@ -479,9 +479,9 @@ signoff-level:
 
 # the release: every level built, both full sign-off runs in order, then the project's own checks of the
 # routed layouts and of the elastic buffers on the RTL and the routed netlists, the hand-off views and the
-# report of both crossings
+# report of both crossings, and the SRAM derates and paths
 OWN_CHECKS ?= layout-checks gray-bus-bad elastic elastic-netlist elastic-netlist-bad handoff handoff-check \
-  handoff-compare crossing-report
+  handoff-compare crossing-report sram-derates sram-paths sram-paths-bad
 signoff:
 	$(MAKE) final-all
 	$(MAKE) signoff-level LEVEL=meq_stream
