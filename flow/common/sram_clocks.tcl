@@ -64,7 +64,8 @@ proc leaf_copy { leaf iterm name share strong } {
   set y [expr {round($driver_y + $share * ($pin_y - $driver_y))}]
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # the net must not share the cell's name, which a netlist cannot hold
+  set net [odb::dbNet_create $block [string map {_buf_ _net_} $name]]
   $net setSigType CLOCK
   foreach source [$driver getITerms] {
     set mterm [$source getMTerm]
@@ -120,7 +121,7 @@ proc join_sram_clocks { } {
       error "sram clocks: no register-tree leaf of $clock for [[$iterm getInst] getName]"
     }
     set name "[string map {/ \\/} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-    set copy_name "sram_clock_[incr count]_$clock"
+    set copy_name "sram_clock_buf_[incr count]_$clock"
     set best {}
     foreach leaf [lrange [lsort -integer -index 1 $leaves] 0 3] {
       lassign $leaf net distance
