@@ -8,8 +8,9 @@ carries or the reason for none, and the test or run that covers it. Findings
 R1 to R6 come from the first review, S1 to S5 from the second, O1 to O4
 from the review of the corrected outline rule, A1 to A4 from the review
 of the area recovery after release 1.0, P1 to P4 from the review of the
-power recovery after release 1.1, and V1 to V5 from the review of the
-verification and hand-off after release 1.2.
+power recovery after release 1.1, V1 to V5 from the review of the
+verification and hand-off after release 1.2, and M1 to M5 from the review of
+the clock and SRAM margins after release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -362,3 +363,65 @@ verification and hand-off after release 1.2.
        closed inside the block by its own sign-off.
      - ``make handoff-compare`` at both corners, with
        ``handoff-compare-bad``; the integration notes' Resets section.
+   * - M1
+     - The partition view's clock paths are written under the functional
+       constraints' 5% derates, so the shortest and longest differ by about
+       10% of insertion even when the registers are balanced. A script that
+       adds leaf delay until the two paths meet would push the early sinks
+       past the late ones.
+     - high
+     - Balance inside the partition is judged on arrivals without derate,
+       and nothing trims the partition's leaves against its view. The view's
+       session writes the partition's mean, earliest and latest register
+       arrival with and without derates beside the view.
+     - The clock-tree check's copy figures without derates on every run,
+       and the partition's arrival file (runs/clock-balance.rst).
+   * - M2
+     - At release 1.3 the earliest core_clk sink is an alignment SRAM on
+       the tree builder's macro tree and the latest a tap bank's read clock,
+       so balancing gated against free branches moves neither end.
+     - high
+     - The clock-tree check names both end sinks and each copy's mean
+       offset from the top's registers. The SRAM clock pins leave the
+       macro tree and hang on copies of register-tree leaves at both
+       levels, and the cell before each copy's clock pin is sized on the
+       extracted layout against that copy's arrivals, counting the pin's
+       slew.
+     - ``make clock-tree`` before and after, with the attempts in
+       runs/clock-balance.rst.
+   * - M3
+     - Both levels' constraints feed synthesis and the partition's views, so
+       adding the SRAM derates after the clock work would rebuild both
+       levels and move every clock figure already read.
+     - high
+     - The derates went into all four constraint files first, both levels
+       were rebuilt on them with the clock flow of release 1.3 and read,
+       and the clock work started from that layout.
+     - The order of commits f7458f8 and d45cf14 (derates, build read in
+       runs/sram-derates.rst) before the clock work.
+   * - M4
+     - A clock net made by a script that inserts a buffer carries no
+       non-default rule unless the script gives it one, and the clock-rule
+       check failed only nets that lost a rule or were named as the tree
+       builder names them.
+     - high
+     - Every script that makes a clock net gives it the tree's rule, the
+       layout flow gives the rule to every clock net above the registers,
+       and the check fails any clock net above the registers without it.
+       The routed layout's ECO stage routes again any clock net that lost
+       the rule in detailed routing.
+     - ``make clock-rules`` on the release layouts, and
+       ``clock-rules-bad`` with an inserted clock buffer whose net lacks
+       the rule (runs/clock-rule-all.rst).
+   * - M5
+     - The timer takes pulse width and minimum period from the SRAM views
+       without any derate, and the views' tables stop at 0.04 ns of input
+       slew while the SRAM pins see up to 0.79 ns at ss.
+     - medium
+     - The constraints give the SRAM clock pins the scaled pulse widths,
+       the specification gives the scaled minimum periods against the
+       clock period, and the README names the slew range that no view
+       covers.
+     - The sign-off's pulse-width report (2.051 ns at the tap bank),
+       ``make sram-derates`` with ``sram-derates-bad``, and the
+       specification's SRAM derates table.

@@ -10,15 +10,19 @@ registers are those of the interface specification (Moundridge-EQ interface,
 Top-level ports), and the functions of the clocks, resets and modes those of
 the specification (Moundridge-EQ specification, Clocks, Resets and Modes).
 
-This is release 1.3 (commit 1c59579, runs/release-1.3.rst). The block is not
-signed off: release run 1.3 gives SIGNOFF PASS for ``meq_stream`` and SIGNOFF
+This is release 1.4 (commit b93a47c, runs/release-1.4.rst). The block is not
+signed off: release run 1.4 gives SIGNOFF PASS for ``meq_stream`` and SIGNOFF
 OPEN for ``meq_top``, whose only open item is the die-area goal (see Known
-limits and open items). Release 1.3 has the RTL and the routed layouts of
-release 1.2 (commit dc167ab), with a testbench that runs the lanes at their
-offsets and hand-off views that note how the reset pins are treated. Release
+limits and open items). Release 1.4 has the RTL, pins and outline of release
+1.3 (commit 1c59579), with the SRAMs timed by the standard cells' ratios
+between the corners and the core_clk trees rebuilt on those constraints.
+Release 1.3 had the RTL and the routed layouts of release 1.2 (commit
+dc167ab), with a testbench that runs the lanes at their offsets and hand-off
+views that note how the reset pins are treated. Release
 1.2 kept the ports, pins and outline of release 1.1 (commit 83dc54b) and
 added clock gates that take the block's power at tt on the sign-off's
-workload from 271.6 to 235.7 mW (235.4 mW on the workload of release 1.3).
+workload from 271.6 to 235.7 mW (236.2 mW on the workload of release 1.3
+and the layouts of release 1.4).
 Release 1.0 (commit 565ca6f) had the same ports and pin groups on a die of
 2,894.32 by 1,827.84 um with the test pins on the south edge.
 
@@ -46,23 +50,25 @@ for their own lanes and elastic buffers, whose crossings to core_clk are
 bounded at 5 ns.
 
 The trees inside the block were measured on the flat routed layout of release
-1.2 at ss (``make layout-checks``). Every register group that loads far less
+1.4 at ss (release run 1.4, commit b93a47c, ``make layout-checks``). Every register group that loads far less
 often than every cycle is clocked through its own clock gate (specification,
 Clock gating), and the tree builder balances the gated branches against the
-rest of each tree. At the top, one clock buffer before each partition's clock
-pin brings the partitions' registers to the top's own mean arrival.
+rest of each tree. The SRAM clock pins hang on copies of register-tree leaf
+cells, and at the top the cell before each partition's clock pin is sized on
+the extracted layout so that the partition's registers meet the top's own
+mean arrival.
 
 =============  ================  ==============  ====================
 Clock          Insertion         Skew            Limit (skew / ins.)
 =============  ================  ==============  ====================
-``core_clk``   3.702 ns          0.509 ns        0.6 / 4.5 ns
-``rx_clk0``    1.137 ns          0.035 ns        0.5 / 3.5 ns
-``rx_clk1``    1.175 ns          0.035 ns        0.5 / 3.5 ns
-``rx_clk2``    1.010 ns          0.080 ns        0.5 / 3.5 ns
+``core_clk``   4.434 ns          0.345 ns        0.6 / 4.5 ns
+``rx_clk0``    1.119 ns          0.046 ns        0.5 / 3.5 ns
+``rx_clk1``    1.287 ns          0.062 ns        0.5 / 3.5 ns
+``rx_clk2``    0.779 ns          0.071 ns        0.5 / 3.5 ns
 =============  ================  ==============  ====================
 
 At the registers that cross between ctl_clk and core_clk the two trees differ
-by at most 0.140 ns at ss and 0.097 ns at ff, against 0.3 ns.
+by at most 0.125 ns at ss and 0.058 ns at ff, against 0.3 ns.
 
 Resets
 ------
@@ -164,29 +170,28 @@ times ``meq_top`` on its timing view must count these budgets from the clock
 edge at the block's clock pin plus the arrival of the reference register.
 That is, it adds the arrival to each input delay and subtracts it from each
 output delay, the late arrival for setup and the early one for hold. The
-arrivals below were read by ``make handoff-compare`` at commit 5e2a870 on the
-flat routed layout of release 1.3 (commit 1c59579), whose DEFs are those of
-release 1.2 (runs/flat-reference.rst).
+arrivals below were read by ``make handoff-compare`` in release run 1.4
+(commit b93a47c) on the flat routed layout of release 1.4.
 
 ========  ======  ===================================================================  ================
 Clock     Corner  Reference register                                                   Early / late
 ========  ======  ===================================================================  ================
-core_clk  ss      ``g_stream[2].u_stream/u_filter/operand[211]$_DFFE_PN0P_``           3.115 / 3.443 ns
-core_clk  ff      ``g_stream[0].u_stream/u_update/g_tap[12].value_i[11]$_DFF_PN0_``    1.133 / 1.252 ns
-ctl_clk   ss      ``u_regs/s_axi_rdata[10]$_DFFE_PN0P_``                               3.171 / 3.504 ns
-ctl_clk   ff      ``u_regs/w_data[26]$_DFFE_PP_``                                      1.124 / 1.242 ns
+core_clk  ss      ``g_lane[1].u_lane/u_fifo.word_valid$_DFF_PN0_``                     3.806 / 4.206 ns
+core_clk  ff      ``g_stream[3].u_stream/u_filter/part_re[1][17]$_DFF_P_``             1.362 / 1.505 ns
+ctl_clk   ss      ``u_regs/ar_addr[14]$_DFFE_PP_``                                     3.816 / 4.218 ns
+ctl_clk   ff      ``u_regs/aw_addr[12]$_DFFE_PP_``                                     1.371 / 1.515 ns
 ========  ======  ===================================================================  ================
 
 The flat timing reads the parasitics before the constraints, so each
 reference register is the one nearest the mean arrival with the wire delays.
 Its arrival, taken midway between early and late, lies within 0.001 ns of the
-mean at both corners (3.279 ns for core_clk at ss).
+mean at both corners (4.006 ns for core_clk at ss).
 
 The hand-off SDC (``meq_top.func.sdc``) is written on the top's own layout,
 where the partitions are cells of their timing views, so its mean leaves out
 the partitions' registers. It counts the core_clk budgets from
-``u_regressor/err_tag[10]$_DFF_P_`` and the ctl_clk budgets from
-``u_regs/s_axi_rdata[23]$_DFFE_PN0P_``. The offsets below are the clock
+``psum_i_pipe[69]$_DFF_P_`` and the ctl_clk budgets from
+``u_regs/s_axi_awready$_DFF_PN0_``. The offsets below are the clock
 arrival at those registers in the flat design less that at the flat reference
 register (early and late) and less the flat mean arrival. They were measured
 by ``make handoff-compare`` in the same run.
@@ -195,10 +200,10 @@ by ``make handoff-compare`` in the same run.
 Clock     Corner  Hand-off SDC reference register             From flat reference  From mean
                                                               (early / late)
 ========  ======  ==========================================  ===================  =========
-core_clk  ss      ``u_regressor/err_tag[10]$_DFF_P_``         +0.014 / +0.015 ns   +0.014 ns
-core_clk  ff      ``u_regressor/err_tag[10]$_DFF_P_``         +0.011 / +0.012 ns   +0.011 ns
-ctl_clk   ss      ``u_regs/s_axi_rdata[23]$_DFFE_PN0P_``      0.000 / 0.000 ns     0.000 ns
-ctl_clk   ff      ``u_regs/s_axi_rdata[23]$_DFFE_PN0P_``      -0.005 / -0.006 ns   -0.006 ns
+core_clk  ss      ``psum_i_pipe[69]$_DFF_P_``                 +0.010 / +0.011 ns   +0.010 ns
+core_clk  ff      ``psum_i_pipe[69]$_DFF_P_``                 +0.026 / +0.029 ns   +0.027 ns
+ctl_clk   ss      ``u_regs/s_axi_awready$_DFF_PN0_``          0.000 / 0.000 ns     0.000 ns
+ctl_clk   ff      ``u_regs/s_axi_awready$_DFF_PN0_``          -0.001 / -0.001 ns   -0.001 ns
 ========  ======  ==========================================  ===================  =========
 
 Where the offset is positive, the hand-off SDC's register arrives later, so
@@ -311,9 +316,9 @@ that run straps out to the core's west and east edges, and the partitions'
 supply pins.
 
 The specification's 3% static IR drop is shared between the levels, 1.5% for
-each, with 4 mW for each SRAM. Fed at the edges, release run 1.3 (commit
-1c59579, ``make signoff``) measured 0.103% in ``meq_stream`` and 0.613% in
-``meq_top``, at 37.2 mW a partition and 235.4 mW for the block.
+each, with 4 mW for each SRAM. Fed at the edges, release run 1.4 (commit
+b93a47c, ``make signoff``) measured 0.104% in ``meq_stream`` and 0.613% in
+``meq_top``, at 37.0 mW a partition and 236.2 mW for the block.
 
 The abstract of ``meq_top`` obstructs met5 over its whole outline, because
 the partitions' straps over their tap banks are not among its pins. The
@@ -383,8 +388,10 @@ fast       ff_n40C_1v95            the kit's minimum rules                  typi
 =========  ======================  =======================================  ===========
 
 The kit's SRAMs have a typical view only. The constraints derate their cell
-delays by 10% each way, twice the on-chip variation of the other cells, so
-every path through an SRAM is an estimate at the slow and fast corners.
+delays by 2.29 late and 0.58 early and their setup by 2.29, the kit's standard
+cells' own clock-to-output ratios between the corners, give their clock pins
+0.024 ns more hold and the scaled pulse widths (specification, SRAM derates),
+so every path through an SRAM is an estimate at the slow and fast corners.
 
 Each timing view is written in a session of its own, with only its corner
 loaded, because with several corners loaded every view gets the slow
@@ -413,13 +420,14 @@ parasitics, the partition's under each of its four instances, and once in a
 harness that holds ``meq_top`` as one cell of its timing view, with the
 budgets counted from the reference arrivals above. Every port group but the
 resets is held to 0.05 ns in setup and hold at both corners, and on the
-layout of release 1.2 each agrees within 0.016 ns.
+layout of release 1.4 each agrees within 0.041 ns (the setup of lane 1's
+receive inputs at ss).
 
 The resets are timed but not compared. A timing view counts each reset pin
 from the clock pin with each register's insertion inside its arcs, while the
 flat top bounds the pin from the pin without insertion, so the two cannot
 agree. The run says so in its report and gives the reset setup slacks beside
-it, 1.521 ns flat and 4.609 ns on the view at ss, 3.762 and 4.904 ns at ff.
+it, 0.842 ns flat and 4.917 ns on the view at ss, 3.557 and 5.022 ns at ff.
 The table of every port group is in the run record on the hand-off views
 (section Resets out of the comparison, and the hand-off reference offset).
 
@@ -502,44 +510,44 @@ View                           Content other than the design's
 A rebuild with another router therefore differs at least in the first lines
 of the LEF, Liberty, SPEF and SDC files. Whether such views are equivalent
 can then be shown only by the checks above, not by their sums. The views of
-release run 1.3, those of a CI build that routed both levels from the RTL in
-a clone of its own, and those of two builds from copies of the release's
-routed layouts at one and at four threads have the same sums for all 24
-views (run record on the hand-off view checksums).
+release run 1.4, those of the CI run of the same commit, which routed both
+levels from the RTL in a clone of its own, and those of the development build
+of that commit have the same sums for all 24 views (``make
+handoff-sums-compare`` on each list; release record). Release run 1.3 and the
+builds in the run record on the hand-off view checksums agreed likewise.
 
 .. view checksums, written by scripts/handoff_sums.py (make handoff-sums-table); edit the list, not the table
 
-The sums below are those of the views of release run 1.3, listed from its
-build folder after the run (commit 1c59579 with runs/signoff.csv changed). The
-list is kept in runs/handoff-views.sha256.
+The sums below are those of the views of release run 1.4 (commit b93a47c with
+runs/signoff.csv changed). The list is kept in runs/handoff-views.sha256.
 
 ======================================  ================================================================
 View                                    SHA-256
 ======================================  ================================================================
-``meq_stream/meq_stream.func.sdc``      ff5e68708687bbdfe108aee98805b95c6e0bb55bec55c8212b3ec10509e1326b
-``meq_stream/meq_stream.gds``           b3d53b16abc3f3d13e5d21177306aac43e36f68f5da6c9071a72bc97929f6844
-``meq_stream/meq_stream.lef``           6004a3e2f9545babfac965a75fb59fc20102abfbd785917b7b49d322059e67a0
-``meq_stream/meq_stream.pg.v``          fc35cfa3529766cf9aec5b3b8515b29bb5098c5c61d49fbaf465aba44e681abe
-``meq_stream/meq_stream.shift.sdc``     c27c6442e71a7b0a6077564d5678a363c084d0e48e668c73405805694a11d26b
-``meq_stream/meq_stream.v``             77f5fcd072f77f386b5bc63fafa1c317cfa8e6f35f6b7ab9b689e42f4d26c0ff
-``meq_stream/meq_stream_fast.lib``      7657756d8fcda0de5fcd2b5a08863ff5733c9fe28d2445a033e6c413000775b5
-``meq_stream/meq_stream_fast.spef``     bf0112513af3218525a9bb4467dab4c10575654c4806aeb96099453fb91f034b
-``meq_stream/meq_stream_slow.lib``      79deb19a30b329222cc00b5f333df32d4839e42aacc5acd11463e899bb1a6215
-``meq_stream/meq_stream_slow.spef``     2373f5daba8ae840390479ce5b472c7692eef59bd3efa8d7837455297fabf833
-``meq_stream/meq_stream_typical.lib``   aa8581fa44881f1642e6a1bc46c3d1ab19449c2b6cb1cb5d59f9999bd206b93d
-``meq_stream/meq_stream_typical.spef``  eecb08809f7a3ab168493f426c283bf585ffbab68996d340cea32b1a8ecd7392
-``meq_top/meq_top.func.sdc``            bd1d407d6830bb019d49eb379dc753731df9fd6a80d72292232c2b740aa811da
-``meq_top/meq_top.gds``                 de4f459869f657bf60247a2184cd0094bdb9179eaa70e6937f9a10e720750d4e
-``meq_top/meq_top.lef``                 8a19c6ffe309e08121fbd3479657c6866894d0f324c2bed1a3cbd7baa4330a70
-``meq_top/meq_top.pg.v``                11fe7a218dadbb077309315cb4368afa8e8735549879f8843f716b106c529d02
-``meq_top/meq_top.shift.sdc``           cf603d7d38b5625898b0729650070b0e5b6e13dfe75afa970f1203c48cabf53e
-``meq_top/meq_top.v``                   b65df4d6445b218b1b88173cc35b37ad318418292359e1fe516088f8b9d1351c
-``meq_top/meq_top_fast.lib``            404f421fd25a78c4d03da4b099bfea950b7a112728b0b51784ca860f997acbbf
-``meq_top/meq_top_fast.spef``           631f577b99244ce9d28c0d6de9058833192c659af2180e6ac67622f9ead93f06
-``meq_top/meq_top_slow.lib``            6f3b0547b2210fe3fc701f2279446ba6b7b076015a1949308f490b413cdf86a3
-``meq_top/meq_top_slow.spef``           7e248e79799f22581853b5ccb78151a4f06281c5553f30b27b59159dbad30526
-``meq_top/meq_top_typical.lib``         0b435019e10de6c57c24b82b974dee638f37fcace828cca234cdaf6d13494145
-``meq_top/meq_top_typical.spef``        715d989caa06a5e79a43f745ba73558ee26698eeef673909eab2885b7e8468ef
+``meq_stream/meq_stream.func.sdc``      98677ed1a6215e6f32a75ae4d2732f0cdfb7eb0e8f4ae799a8bfbad326ef6d17
+``meq_stream/meq_stream.gds``           54b9c2afae42d3a70645da6f4c45a4185c3ab538fa9ab19cb36986b3bd76cfc8
+``meq_stream/meq_stream.lef``           7a94edcb95912341865bcf9c40fbe823eeb8cf4df8d5ee77023d3f7f7980bfc2
+``meq_stream/meq_stream.pg.v``          b293af14624eab11a585c3a72e4c4a0bcc741a5ba8fe1a646c2359819e7cda27
+``meq_stream/meq_stream.shift.sdc``     6954e948783b205484fcbf11aa67f7999fc3fb0e0d6ae923e63913ef505e6b56
+``meq_stream/meq_stream.v``             03337d2a8eee1d0500424e012567a04b3ca025e52a366e2ef44d9499d8f87f1f
+``meq_stream/meq_stream_fast.lib``      1b518734882d48a8c88b338098181d87b03f35a6927390244a07d6f9aed300a2
+``meq_stream/meq_stream_fast.spef``     14c2363907f0dc13064fb2719a661b5a94487a3b747af58d7de489575bc901e5
+``meq_stream/meq_stream_slow.lib``      822a10894e4e4aa206f03fd586ea209120b627a13a178becb3d80448a3eadeff
+``meq_stream/meq_stream_slow.spef``     22d769dc02feaac1f486a1ec26da48f671d85423b01d86111a29177f07d1f107
+``meq_stream/meq_stream_typical.lib``   3fc51c8a319e956413552cd7756e14bcc7107a79d1944032b45219a116e24b16
+``meq_stream/meq_stream_typical.spef``  513dace1fa1d134accc9dd0984453e84e24f44e1b031bf0dfdfce8f05934441b
+``meq_top/meq_top.func.sdc``            06f0101aa54030a7ecd40f2e848d6b6710dacbf82b19fae4a4d22b3e76eb31b3
+``meq_top/meq_top.gds``                 f76668da1a1aba5313edea248501ee460e520e79f0f514a41a3cab93b9ce6a59
+``meq_top/meq_top.lef``                 56520dfeea2c21a2d92bdab03f3ada4ab26f9ae0284441d48caf009a0e14346b
+``meq_top/meq_top.pg.v``                8a14d6db4a50be20942ac1fa61b7f8be7f0662aee3d0bc7a159ae19f61396bf7
+``meq_top/meq_top.shift.sdc``           f8ec873a3eeef6cca1878742f9b6f95d454eaf5ae8d40ca375a6899fe7dde82a
+``meq_top/meq_top.v``                   ed97e49ce489584eea26834f12f0c7ee1724ab99f3aa1c0fddff79af20da89cb
+``meq_top/meq_top_fast.lib``            22399f6f688239dd394bc3378519091660a1862fd60510d84d397f92c7f02748
+``meq_top/meq_top_fast.spef``           11a25580276140b0bd3554b09f2e2ce6e62e55231ed0962cebfb7f281a2fc53e
+``meq_top/meq_top_slow.lib``            6fdcd370d0e0eb448d29bbaf8cb41624f4b77223bc78aa35a625f00e6235859a
+``meq_top/meq_top_slow.spef``           dac70825d5fb0c6391a7fc77ab655f4ffe2860a3e8310227c53837ff59a9e0b5
+``meq_top/meq_top_typical.lib``         a4080b8bd6c3b90756babff04aca87b0faa8694856657ebfa0710df1fadaba51
+``meq_top/meq_top_typical.spef``        378ae2d3450d555819ab5b1bb4b891c80368ca7775cff67d692f14540742037b
 ======================================  ================================================================
 
 .. end of the view checksums
@@ -552,21 +560,24 @@ Known limits and open items
   SRAMs and the gaps that its nets need take more core width than the
   outline rule gives, and the aspect limit then sets the height. The item stays
   open in signoff/pending, and the block is SIGNOFF OPEN at ``meq_top``.
-- The SRAMs have typical views only, derated by 10% at the slow and fast
-  corners, so every path through an SRAM is an estimate.
+- The SRAMs have typical views only, scaled at the slow and fast corners by
+  the standard cells' clock-to-output ratios, so every path through an SRAM
+  is an estimate. The views' tables stop at 0.04 ns of input slew while the
+  SRAM pins see up to about 0.79 ns at ss, so the SRAMs' setup and
+  clock-to-output there are extrapolated.
 - The timing view cannot hold the register that the port budgets count from.
   The modem top adds the reference arrivals above, which hold only for this
   layout.
 - The timing views' setup arcs on the reset pins do not hold the 5 ns
   bound, so the modem top checks no reset pin against a clock (see Resets).
-  The bound is closed inside the block, where flat timing reads 1.521 ns of
+  The bound is closed inside the block, where flat timing reads 0.842 ns of
   slack at ss.
 - The register that the budgets count from depends on what the timer sees.
   In the flat design it is a partition register, while the top's hand-off
   SDC names a register of the top, whose mean leaves out the partitions. At
-  ss the hand-off SDC's core_clk register arrives 0.014 / 0.015 ns (early /
-  late) after the flat reference register and 0.014 ns after the flat mean
-  (see Port budgets).
+  ss the hand-off SDC's core_clk register arrives 0.010 / 0.011 ns (early /
+  late) after the flat reference register and 0.010 ns after the flat mean,
+  and 0.026 / 0.029 ns at ff (see Port budgets).
 - A checksum shows only that a view is the same file as the release's. A
   view that was rebuilt with another version of the router or of KLayout
   differs at least in its version line, and its sums cannot tell whether it

@@ -144,6 +144,18 @@ layouts, and so do ``make signoff`` and CI, until the flow gives the rule to
 the partition's lower tree nets. The routing-rule figures of the check (rules
 dropped in global routing, single spacing away from pins) are unchanged.
 
+On the release 1.4 layouts
+--------------------------
+
+The layout flow now gives the tree's rule to every clock net above the
+registers and to every net a script makes, and its ECO stage routes again any
+clock net that lost the rule (runs/clock-balance.rst). In release run 1.4
+(commit b93a47c) the check passes at both levels::
+
+  PASS clock-rules: meq_stream 131 rule nets, 0 dropped in global routing, 529 pin-access taper runs,
+    8 taper runs away from pins, 0 nets lost in detailed routing (0 nets lost in all), taper 264.6 um,
+    375 clock nets judged, 0 without the rule and 244 exempt at registers; meq_top 361 rule nets, ...
+
 Weaknesses
 ----------
 

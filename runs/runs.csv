@@ -52,3 +52,5 @@ release-1.2,2026-12-24,dc167ab,meq_stream,sign-off,18,16868,+0.499,0.00,0.146,46
 release-1.2,2026-12-24,dc167ab,meq_top,sign-off,18,9977,+1.498,0.00,0.110,2139,0,179368,release-1.2.rst
 release-1.3,2026-12-24,1c59579,meq_stream,sign-off,18,16868,+0.499,0.00,0.146,461,0,219653,release-1.3.rst
 release-1.3,2026-12-24,1c59579,meq_top,sign-off,18,9977,+1.498,0.00,0.110,2139,0,179368,release-1.3.rst
+release-1.4,2026-12-24,b93a47c,meq_stream,sign-off,18,16895,+0.343,0.00,0.138,,0,219928,release-1.4.rst
+release-1.4,2026-12-24,b93a47c,meq_top,sign-off,18,9529,+0.732,0.00,0.115,,0,182011,release-1.4.rst
