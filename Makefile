@@ -241,6 +241,7 @@ check-floorplan:
 include tools/checks.mk
 include tests/checks.mk
 include tests/taps.mk
+include tests/burst.mk
 include tests/elastic.mk
 include scripts/checks.mk
 include handoff.mk
