@@ -97,6 +97,113 @@ errors in four consecutive frames passed on the mutant copy, since four
 errors did not yet put two in one pass.
 
 
+Queued history burst (top, mutant 23)
+-------------------------------------
+
+Mutant 23 ties the enable of ``g_waiting[0]``'s clock gate to 0 in
+``u_regressor``. Engine 0 then never loads the symbol of a burst that it
+queues, and the queued burst reads the history from a stale symbol. The
+register loads only when unit 0's request reaches the regressor while the
+engine is still granting its last burst (``active[0]`` and not ``done[0]``).
+A search on the RTL shows that this happens at TAPS 18 in functional mode
+within the specification's limits, with every stream adapting and no
+register access, so the mutant can act. It survives because no bench run
+brings such requests together, and the bench is locked in this release, so
+no case was added.
+
+Unit 0 asks for one burst per queued error of stream 0, and those errors come
+only from lane 0's word 7. Eight payload words lie between two such words, so
+the deframer's error pulses are at least 13 core cycles apart at the core's
+edges. The request reaches the regressor 8 cycles after the pulse when unit 0
+was idle, since its clock gate opens only in the next cycle, and 7 cycles
+after it while the unit is still busy with the last error's pass. Two errors
+13 cycles apart therefore give requests 12 cycles apart when the first finds
+the unit idle.
+
+A burst of ceil(TAPS/2) entries holds the engine from the cycle after its
+request to the cycle of its last grant, which is ceil(TAPS/2) + 1 cycles and
+one more for each cycle in which the engine asks and is not granted. It loses
+a cycle when a history write takes port 0 of the buffer that it needs while a
+unit ahead of it in turn takes port 1, or when two units ahead of it take
+both ports. A request that comes S cycles after the last one is queued when
+that burst lost at least S - ceil(TAPS/2) cycles, which is three at TAPS 18
+and S = 12. The probe's settings had requests at least 13 cycles apart and
+bursts that lost at most two cycles, where a spacing of 13 needs four.
+
+The search is ``make burst-queue`` (tests/burst), a cover of the gate's
+enable outside reset, checked by the solver on two models built from the
+RTL:
+
+* The regressor alone, at one clock, with each of units 0 to 2 asking at any
+  time but at least 12 cycles after its last request, unit 3 at least 16
+  cycles after its last one (the local error comes once per frame), every
+  burst from a symbol 4n, and the second sample of each symbol at least four
+  cycles after the last one, in the other buffer.
+* The top, with its partitions, frame timer, combiner and regressor as they
+  are, both clock edges and the clock gates as latches. Each lane is
+  replaced by error pulses at any time but at least 13 cycles apart, the
+  alignment buffers by entries of any value, and the register file by
+  CTRL written once with every stream adapting and no tap access. The samples
+  come at the same 8 phases of every frame, never on adjacent cycles, with
+  ``samp_sync`` on the first. No reset follows the first one.
+
+The run at commit 1eb6201 reached the queue in both models, in 1.2 s on the
+regressor and in 783.1 s on the top, one thread each. The top's trace, in
+core cycles from the start of its reset:
+
+=========  ==================================================================
+Cycle      Event at the regressor
+=========  ==================================================================
+48 to 53   errors of lane 2 (48), lane 0 (49), the local combiner (51) and
+           lane 1 (53), with unit 0 idle
+56 to 61   requests of engines 2 (56), 0 (57), 3 (59) and 1 (61)
+60, 64,    history writes to the even, odd and even buffer, each in a cycle
+68         in which engine 0 asks for that buffer behind an engine ahead of
+           it in turn, so that engine 0 has no grant in cycles 61, 65 and 69
+62         lane 0's next error, 13 cycles after its last, while stream 0's
+           pass is still running
+69         engine 0's request, 12 cycles after its last, arrives with 8 of
+           the burst's 9 entries granted, and the waiting register loads
+=========  ==================================================================
+
+The regressor alone shows which burst lengths can queue at which request
+spacing. Its requests are those of the top and more, since their phases are
+free, so a cover that it reaches still needs the top to confirm it, and a
+cover that it does not reach within the time limit decides nothing. The
+regressor depends on TAPS only through the burst length, so each row holds
+for both TAPS of its burst. ``make burst-sweep`` at commit 1eb6201 ran it up to cycle 44 with 240 s for
+each case:
+
+=============  ===========  =============  ==============================
+TAPS           Burst        Reached at     Not reached in 240 s
+                            spacing        (undecided)
+=============  ===========  =============  ==============================
+8              4            none           11 to 15
+9, 10          5            none           11 to 15
+11, 12         6            none           11 to 15
+13, 14         7            none           11 to 15
+15, 16         8            11             12 to 15
+17, 18         9            11 to 13       14, 15
+19, 20         10           11 to 14       15
+=============  ===========  =============  ==============================
+
+At TAPS 17 to 20 the regressor queues with requests 12 cycles apart, which
+the lanes allow, and the top confirms it at TAPS 18. TAPS 17, 19 and 20 were
+not run on the top. At TAPS 15 and 16
+it needs requests 11 cycles apart, that is lane errors 12 cycles apart, which
+the RTL never gives but a write pointer that resolves one cycle late in its
+synchronizer can. At TAPS 8 to 14 the question is open. Proof attempts on
+the regressor alone (property directed reachability and induction) gave no
+result, and they are not kept, so no invariant was found and the waiting
+register cannot be listed as logic that never acts at any TAPS.
+
+``make burst-queue-bad`` gives the same two models a copy of the RTL with
+mutant 23, and neither reaches the queue (0.7 s and 2.5 s), and a solver
+that is not installed fails the check by name. A case for the next bench
+must send lane 0's payload words of two frames back to back after a quiet
+stretch of stream 0, with the other lanes' errors and the local one within a
+few cycles of lane 0's first, as in the trace.
+
 Survivors without a case
 ------------------------
 
@@ -106,21 +213,6 @@ simulation, the probe's figures are given.
 ==========  ======================================  ==========================================================
 Level, id   Mutant                                  Why no run at the ports can see it
 ==========  ======================================  ==========================================================
-top 23      ``g_waiting[0]`` gate enable of         The waiting-burst register loads only when unit 0 asks for
-            ``u_regressor`` stuck at 0              a history burst while its last one is still being granted.
-                                                    Unit 0 asks once per error of stream 0, and those come
-                                                    only from lane 0's word 7, at least eight lane words
-                                                    (13.6 core cycles, 13 at the core's edges) apart. A burst
-                                                    is granted in 9 cycles plus the cycles lost to the other
-                                                    units and to the history writes. In all twelve runs the
-                                                    probe found requests at least 16 cycles apart and bursts
-                                                    of at most 10 cycles. With the workload's lanes moved to
-                                                    50 ns from 1,500 ns, so that all three send their queued
-                                                    words back to back, unit 0's requests came 13 cycles
-                                                    apart and its bursts
-                                                    lasted at most 11. Over 191 such settings (five seeds,
-                                                    offsets of up to 54 ns between the lanes) no burst was
-                                                    queued, so no case was added
 top 13      ``u_align2.en0`` stuck at 1 in          The mutated select is port 0's chip select, and that port's
             ``~en0``                                write enable is tied on, so the port writes in every cycle
                                                     rather than reading. It writes the deframer's held address
@@ -174,14 +266,6 @@ which the ``workload`` run catches. The testbench change has no part in
 that, since the ruling does not depend on the runs. The reason in the table
 holds either way. Mutant 13 of the top had been described as an idle read
 port held enabled, while the select it changes is that of the write port.
-
-The plan asks for a case that queues a history burst behind an active one
-(mutant 23), and none could be built at the ports. The probe settings above
-are not a proof. A burst of unit 0 that lost four or more cycles to the
-other units while lane 0 sent its words back to back would queue the next
-one, but no run or probe setting came within two cycles of that. The
-regressor's unit bench, which drives the requests directly, is the only
-bench that reaches this gate.
 
 Scores
 ------
@@ -247,6 +331,10 @@ pass happened only through the mutant copy, since its taps are the same
 whichever errors pair. The same forwarding registers of
 lanes 0 and 2 (``g_fwd[0]`` and ``g_fwd[2]``) get no such case, since the
 run has room for one lane's sweep. The reasons in the table for mutants 13,
-24, 96, 3, 95, 107 and 109 rest on reading the RTL. Only those for mutants 23
-and 11 were also measured, with the probe, which is not part of the
-repository.
+24, 96, 3, 95, 107 and 109 rest on reading the RTL. That for mutant 11 was
+also measured with the probe, which is not part of the repository. The
+queued-burst search covers functional mode only, since in test mode every
+clock gate is held open and the mutant cannot act. Its lanes are error
+sources and not deframers, no lane reset, resynchronization or tap access
+takes place in it, and the SRAMs read zero, which changes only data. It was
+not run on the top at TAPS 17, 19 or 20.
