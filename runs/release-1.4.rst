@@ -148,4 +148,9 @@ Not run and not covered
   the SRAM pins beyond the views' tables.
 - The core_clk insertion at ss is 0.066 ns under its limit, and the top's own
   register spread varies from build to build (runs/clock-balance.rst).
-- MUTANT_23_LINE
+- Mutant 23 of the top (the waiting-burst load stuck at 0) can act: a search
+  on the RTL reaches a burst queued behind an active one at TAPS 18 on the
+  top, and on the regressor alone at TAPS 17 to 20 (runs/mutant-cases.rst,
+  Queued history burst). The locked bench has no case for it, and at TAPS 8
+  to 14 the question is open. The search (``make burst-queue``) is not part
+  of CI or of ``make signoff``, since its run on the top takes 13 minutes.
