@@ -143,8 +143,37 @@ $(FLAT_DIR)/$(FAST_CORNER).jsonl: $(FLAT_DIR)/inputs.sha
 
 FLAT_FACTS = $(FLAT_DIR)/$(SLOW_CORNER).jsonl $(FLAT_DIR)/$(FAST_CORNER).jsonl
 
-clock-tree: $(FLAT_FACTS)
-	$(call layout_check,clock-tree $(FLAT_FACTS) $(CLOCK_TREE_ARGS),clock_tree_$(FLAT_SOURCE))
+# the top's core_clk latency at four points of its build: the tree builder's estimate, the global routes'
+# estimate, the detailed routes extracted and the ECO's result extracted. The partition's final layout,
+# extracted, lies under each.
+LATENCY_DIR = $(LAYOUT_CHECK_DIR)/latency
+LATENCY_POINTS = builder grt drt eco
+LATENCY_PARTITION = FLAT_PARTITION_NETLIST=$(abspath $(LAYOUT_CHECK_DIR))/flat/final/netlist/meq_stream.v \
+  FLAT_PARTITION_SPEF_SLOW=$(abspath $(LAYOUT_CHECK_DIR))/flat/final/spef/meq_stream_max.spef \
+  FLAT_PARTITION_SPEF_FAST=$(abspath $(LAYOUT_CHECK_DIR))/flat/final/spef/meq_stream_min.spef
+LATENCY_SETTINGS_builder = FLAT_SOURCE=estimated FLAT_ESTIMATE=placement ESTIMATE_TOP_DB=$(TOP_RESULTS)/4_cts.odb
+LATENCY_SETTINGS_grt = FLAT_SOURCE=estimated FLAT_ESTIMATE=global_routing ESTIMATE_TOP_DB=$(TOP_RESULTS)/5_1_grt.odb
+LATENCY_SETTINGS_drt = FLAT_SOURCE=final FLAT_meq_top_DB=$(TOP_RESULTS)/5_2_route.odb \
+  FLAT_TOP_SPEF_FAST=$(LATENCY_DIR)/drt/flat/final/spef/meq_top_max.spef
+LATENCY_FACTS_builder = $(LATENCY_DIR)/builder/flat/estimated/$(SLOW_CORNER).jsonl
+LATENCY_FACTS_grt = $(LATENCY_DIR)/grt/flat/estimated/$(SLOW_CORNER).jsonl
+LATENCY_FACTS_drt = $(LATENCY_DIR)/drt/flat/final/$(SLOW_CORNER).jsonl
+LATENCY_FACTS_eco = $(FLAT_DIR)/$(SLOW_CORNER).jsonl
+
+# the routed top's clock tree is read against the tree builder's estimate of it
+CLOCK_TREE_ESTIMATE = $(if $(filter final,$(FLAT_SOURCE)),$(LATENCY_FACTS_builder))
+clock-tree: $(FLAT_FACTS) $(CLOCK_TREE_ESTIMATE)
+	$(call layout_check,clock-tree $(FLAT_FACTS) $(CLOCK_TREE_ARGS) $(if $(CLOCK_TREE_ESTIMATE),--estimate $(CLOCK_TREE_ESTIMATE)),clock_tree_$(FLAT_SOURCE))
+
+.PRECIOUS: $(LATENCY_DIR)/%/flat/estimated/$(SLOW_CORNER).jsonl $(LATENCY_DIR)/%/flat/final/$(SLOW_CORNER).jsonl
+$(LATENCY_DIR)/%/flat/estimated/$(SLOW_CORNER).jsonl $(LATENCY_DIR)/%/flat/final/$(SLOW_CORNER).jsonl: \
+  $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF_SLOW) FORCE
+	$(MAKE) --no-print-directory LAYOUT_CHECK_DIR=$(LATENCY_DIR)/$* $(LATENCY_PARTITION) $(LATENCY_SETTINGS_$*) \
+	  $(if $(findstring /estimated/,$@),$(dir $@)meq_top.v) $@
+
+.PHONY: latency-points
+latency-points: $(foreach point,$(LATENCY_POINTS),$(LATENCY_FACTS_$(point)))
+	$(call layout_check,latency-points $(foreach point,$(LATENCY_POINTS),$(point)=$(LATENCY_FACTS_$(point))),latency_points)
 
 flat-timing: $(FLAT_FACTS)
 	$(call layout_check,flat-timing $(FLAT_FACTS) $(FLAT_TIMING_ARGS),flat_timing_$(FLAT_SOURCE))
@@ -364,6 +393,9 @@ layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 	{ grep -v '"kind": "\(sink_no_derate\|end\)"' $(FLAT_DIR)/$(SLOW_CORNER).jsonl; \
 	  sed -n 's/^{"kind": "sink", "pin": \("[^"]*"\), .*, "late": \([^,]*\), "early": \([^}]*\)}$$/{"kind": "sink_no_derate", "pin": \1, "late": \2, "early": \3}/p' \
 	    $(FLAT_DIR)/$(SLOW_CORNER).jsonl; echo '{"kind": "end"}'; } > $(BAD_DIR)/still_derated.jsonl
+	grep -v '"kind": "clock_entry' $(FLAT_DIR)/$(SLOW_CORNER).jsonl > $(BAD_DIR)/no_entries.jsonl
+	sed '0,/\("kind": "clock_entry_no_derate", .*"root_late": \)[-0-9.e]*/s//\1"nan"/' $(FLAT_DIR)/$(SLOW_CORNER).jsonl \
+	  > $(BAD_DIR)/entry_unparsed.jsonl
 	grep -v '"block": 0' $(LEVEL_DIR)/meq_stream.jsonl > $(BAD_DIR)/no_cells.jsonl
 	sed 's/"all_sram_area": [0-9.]*/"all_sram_area": 1.0/' build/meq_top/floorplan/sizes.json > $(BAD_DIR)/sizes.json
 	@sh scripts/expect_failure.sh layout-checks-bad $(BAD_DIR) \
@@ -374,6 +406,11 @@ layout-checks-bad: $(FLAT_FACTS) $(LEVEL_FACTS)
 	  "python3 scripts/layout_checks.py clock-tree $(BAD_DIR)/no_underated.jsonl" \
 	  "python3 scripts/layout_checks.py clock-tree $(BAD_DIR)/underated_unparsed.jsonl" \
 	  "python3 scripts/layout_checks.py clock-tree $(BAD_DIR)/still_derated.jsonl" \
+	  "python3 scripts/layout_checks.py clock-tree $(BAD_DIR)/no_entries.jsonl" \
+	  "python3 scripts/layout_checks.py clock-tree $(BAD_DIR)/entry_unparsed.jsonl" \
+	  "python3 scripts/layout_checks.py clock-tree $(FLAT_FACTS) --estimate $(FLAT_DIR)/$(FAST_CORNER).jsonl" \
+	  "python3 scripts/layout_checks.py latency-points eco=$(FLAT_DIR)/$(SLOW_CORNER).jsonl $(FLAT_DIR)/$(SLOW_CORNER).jsonl" \
+	  "python3 scripts/layout_checks.py latency-points eco=$(BAD_DIR)/no_entries.jsonl" \
 	  "python3 scripts/layout_checks.py flat-timing $(FLAT_FACTS) --min-slack 100" \
 	  "python3 scripts/layout_checks.py flat-timing $(FLAT_DIR)/$(SLOW_CORNER).jsonl $(BAD_DIR)/no_boundary.jsonl" \
 	  "python3 scripts/layout_checks.py flat-timing $(BAD_DIR)/unparsed.jsonl" \

@@ -184,6 +184,41 @@ foreach pin [all_registers -clock_pins] {
     clocks [join $clocks " "] late [arrival $pin max rise] early [arrival $pin min rise]
 }
 
+# each partition copy's clock entry: the cell before its clock pin and the first cell behind it
+proc clock_entries { kind } {
+  global partitions
+  foreach partition $partitions {
+    set outside [get_nets -of_objects [get_pins $partition/core_clk]]
+    set drivers [get_pins -quiet -of_objects $outside -filter "direction == output"]
+    if { [llength $drivers] != 1 } {
+      error "clock pin of $partition has [llength $drivers] drivers"
+    }
+    set entry [get_cells -of_objects $drivers]
+    set input ""
+    foreach pin [get_pins -of_objects $entry -filter "direction == input"] {
+      if { [llength [get_property $pin clocks]] > 0 } {
+        set input $pin
+      }
+    }
+    set escaped [string map {[ \\[ ] \\]} $partition]
+    set roots [get_pins -quiet -of_objects [get_nets $escaped/core_clk] -filter "direction == input"]
+    set root ""
+    foreach pin $roots {
+      if { ![string match *DIODE [get_full_name $pin]] } {
+        set root $pin
+      }
+    }
+    if { $root == "" || $input == "" } {
+      error "clock entry of $partition not found"
+    }
+    set edge [expr {[string match *inv* [get_property $entry ref_name]] ? "fall" : "rise"}]
+    fact kind $kind partition $partition cell [get_full_name $entry] master [get_property $entry ref_name] \
+      input_late [arrival $input max $edge] output_late [arrival $drivers max rise] \
+      root [get_full_name $root] root_late [arrival $root max rise]
+  }
+}
+clock_entries clock_entry
+
 # the register that each clock's port budgets count from, read back from the constraints as the timer holds
 # them. A written name escapes the slash inside a flattened instance name, so the pin is found by that name.
 set written [file join [file dirname $::env(FLAT_OUT)] $::env(FLAT_CORNER).sdc]
@@ -263,6 +298,7 @@ unset_timing_derate
 foreach pin [all_registers -clock_pins] {
   fact kind sink_no_derate pin [get_full_name $pin] late [arrival $pin max rise] early [arrival $pin min rise]
 }
+clock_entries clock_entry_no_derate
 
 fact kind end
 close $out

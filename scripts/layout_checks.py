@@ -148,6 +148,93 @@ def copy_balance(check, corner, label, late, kinds, partitions, each_sram):
     return offsets, mean
 
 
+# the balanced clock's latency in parts, with the derates and without them: each copy's trunk to the cell
+# before its clock pin, the wire on to its root cell, its own tree to its registers and its sink range with
+# the SRAM pins, and the top's own registers, which trail the copies by the difference of the means
+def latency_parts(facts, path, partitions):
+    sinks = [sink for sink in of_kind(facts, "sink", path)
+             if sink["type"] != "gate" and BALANCED_CLOCK in sink["clocks"].split()]
+    kinds = {sink["pin"]: sink["type"] for sink in sinks}
+    modes = {"derated": ({sink["pin"]: sink["late"] for sink in sinks}, of_kind(facts, "clock_entry", path)),
+             "underated": ({fact["pin"]: fact["late"] for fact in of_kind(facts, "sink_no_derate", path)
+                            if fact["pin"] in kinds}, of_kind(facts, "clock_entry_no_derate", path))}
+    parts = {}
+    for mode, (late, entries) in modes.items():
+        if set(late) != set(kinds):
+            raise Failed(f"{path}: {len(set(kinds) - set(late))} {BALANCED_CLOCK} sinks lack an arrival {mode}")
+        groups = {name: {"registers": [], "srams": []} for name in ["top"] + partitions}
+        for pin, time in late.items():
+            owner = next((name for name in partitions if pin.startswith(name + "/")), "top")
+            kind = "srams" if kinds[pin] == "sram" else "registers"
+            groups[owner][kind].append(number(time, f"{BALANCED_CLOCK} arrival {mode} at {pin}"))
+        entry_of = {entry["partition"]: entry for entry in entries}
+        result = {}
+        for name, group in groups.items():
+            if not group["registers"]:
+                raise Failed(f"{path}: no {BALANCED_CLOCK} register {mode} in {name}")
+            registers = group["registers"]
+            every = registers + group["srams"]
+            part = {"count": len(registers), "mean": sum(registers) / len(registers),
+                    "least": min(registers), "most": max(registers),
+                    "sink_least": min(every), "sink_most": max(every),
+                    "sram_least": min(group["srams"]) if group["srams"] else None,
+                    "sram_most": max(group["srams"]) if group["srams"] else None}
+            part["middle"] = (part["sink_least"] + part["sink_most"]) / 2
+            if name != "top":
+                if name not in entry_of:
+                    raise Failed(f"{path}: no clock entry {mode} for {name}")
+                entry = entry_of[name]
+                part["entry"] = f"{entry['master'].replace('sky130_fd_sc_hd__', '')} {entry['cell']}"
+                part["entry_in"] = number(entry["input_late"], f"entry input arrival of {name}")
+                part["trunk"] = number(entry["output_late"], f"entry output arrival of {name}")
+                part["root"] = number(entry["root_late"], f"root arrival of {name}")
+                part["own_tree"] = part["mean"] - part["root"]
+            result[name] = part
+        copies = [result[name] for name in partitions]
+        result["trail"] = result["top"]["mean"] - sum(copy["mean"] for copy in copies) / len(copies)
+        result["insertion"] = max(part["sink_most"] for part in [result["top"]] + copies)
+        result["skew"] = result["insertion"] - min(part["sink_least"] for part in [result["top"]] + copies)
+        parts[mode] = result
+    return parts
+
+
+def print_parts(corner, label, parts, partitions, estimate=None):
+    for mode, result in parts.items():
+        top = result["top"]
+        gap = ""
+        if estimate:
+            gap = f" (estimate {estimate[mode]['insertion']:.3f} ns, {result['insertion'] - estimate[mode]['insertion']:+.3f} ns)"
+        print(f"  {corner} {label} {mode}: insertion {result['insertion']:.3f} ns{gap}, skew {result['skew']:.3f} ns, "
+              f"the top's registers trail the copies by {result['trail']:+.3f} ns")
+        gap = ""
+        if estimate:
+            gap = f", {top['mean'] - estimate[mode]['top']['mean']:+.3f} ns from the estimate"
+        srams = "" if top["sram_least"] is None else f", SRAM pins {top['sram_least']:.3f} to {top['sram_most']:.3f}"
+        print(f"    top's own: {top['count']} registers {top['least']:.3f} to {top['most']:.3f} ns (spread "
+              f"{top['most'] - top['least']:.3f}), mean {top['mean']:.3f}{gap}{srams}, sink middle {top['middle']:.3f}")
+        for name in partitions:
+            copy = result[name]
+            gap = ""
+            if estimate:
+                before = estimate[mode][name]
+                gap = (f"; from the estimate: trunk {copy['trunk'] - before['trunk']:+.3f}, own tree "
+                       f"{copy['own_tree'] - before['own_tree']:+.3f}, mean {copy['mean'] - before['mean']:+.3f} ns")
+            srams = "" if copy["sram_least"] is None else f", SRAM pins {copy['sram_least']:.3f} to {copy['sram_most']:.3f}"
+            print(f"    {name}: entry {copy['entry']} in {copy['entry_in']:.3f} out {copy['trunk']:.3f} ns, root "
+                  f"{copy['root']:.3f}, own tree {copy['own_tree']:.3f} (registers {copy['least'] - copy['root']:.3f} to "
+                  f"{copy['most'] - copy['root']:.3f} behind the root), registers mean {copy['mean']:.3f}{srams}; sink range "
+                  f"{copy['sink_least']:.3f} to {copy['sink_most']:.3f} ({copy['sink_most'] - copy['sink_least']:.3f}), middle "
+                  f"{copy['middle'] - top['middle']:+.3f} ns from the top's middle{gap}")
+
+
+def estimate_parts(path, corner):
+    for facts_corner, facts_path, facts in flat_sets([path]):
+        if facts_corner != corner:
+            raise Failed(f"{path}: the estimate is at {facts_corner}, not {corner}")
+        partitions = [fact["name"] for fact in of_kind(facts, "partition", facts_path)]
+        return latency_parts(facts, facts_path, partitions)
+
+
 # clock trees
 def clock_tree(args):
     check = Check("clock-tree")
@@ -216,6 +303,18 @@ def clock_tree(args):
                     summary.append(f"copies from the top {min(derated[0]):+.3f} to {max(derated[0]):+.3f} "
                                    f"({min(underated[0]):+.3f} to {max(underated[0]):+.3f} without derates)")
 
+        # latency parts and the skew's three parts; the builder's estimate is read for the gap
+        parts = latency_parts(facts, path, partitions)
+        estimate = estimate_parts(args.estimate, corner) if args.estimate and corner == args.judged_corner else None
+        print_parts(corner, "latency parts", parts, partitions, estimate)
+        if corner == args.judged_corner:
+            derated = parts["derated"]
+            offsets = [derated[name]["middle"] - derated["top"]["middle"] for name in partitions]
+            ranges = [derated[name]["sink_most"] - derated[name]["sink_least"] for name in partitions]
+            summary.append(f"copy ranges up to {max(ranges):.3f}, copy middles {min(offsets):+.3f} to {max(offsets):+.3f}, "
+                           f"top's own spread {derated['top']['most'] - derated['top']['least']:.3f}, "
+                           f"top trails {derated['trail']:+.3f}")
+
         # ctl_clk against core_clk at the registers that cross
         crossings = of_kind(facts, "crossing", path, allow_empty=True)
         if not check.expect(crossings, f"{corner}: no register crosses between ctl_clk and core_clk"):
@@ -242,6 +341,33 @@ def clock_tree(args):
     if not summary:
         check.expect(False, f"no figures at the judged corner {args.judged_corner}")
     return check.finish(f"skew/insertion (ns) at {args.judged_corner}: " + ", ".join(summary))
+
+
+# the latency's parts at several points of one build, each against the first
+def latency_points(args):
+    check = Check("latency-points")
+    first = None
+    table = []
+    for item in args.point:
+        name, _, path = item.partition("=")
+        if not path:
+            raise Failed(f"point {item!r} is not NAME=FACTS")
+        ((corner, facts_path, facts),) = flat_sets([path])
+        partitions = [fact["name"] for fact in of_kind(facts, "partition", facts_path)]
+        parts = latency_parts(facts, facts_path, partitions)
+        print_parts(corner, name, parts, partitions, first)
+        first = first or parts
+        for mode in parts:
+            result = parts[mode]
+            copies = [result[partition] for partition in partitions]
+            table.append((name, mode, result["insertion"], result["skew"], min(c["trunk"] for c in copies),
+                          max(c["trunk"] for c in copies), sum(c["own_tree"] for c in copies) / len(copies),
+                          result["top"]["mean"], result["trail"], result["top"]["most"] - result["top"]["least"]))
+    print("  point      mode       insertion  skew   trunk         own tree  top mean  trail   top spread")
+    for row in table:
+        print(f"  {row[0]:<10} {row[1]:<10} {row[2]:9.3f} {row[3]:6.3f}  {row[4]:.3f}-{row[5]:.3f}  {row[6]:8.3f} "
+              f"{row[7]:9.3f} {row[8]:+7.3f} {row[9]:8.3f}")
+    return check.finish(f"{len(args.point)} points read")
 
 
 # flat timing
@@ -468,6 +594,10 @@ def main():
     tree.add_argument("--target", action="append", default=[], help="CLOCK,SKEW,INSERTION in ns")
     tree.add_argument("--judged-corner", default=SLOW_CORNER)
     tree.add_argument("--ctl-balance", type=float, help="largest ctl/core arrival difference in ns")
+    tree.add_argument("--estimate", help="the tree builder's estimate at the judged corner, facts of the same probe")
+
+    points = commands.add_parser("latency-points")
+    points.add_argument("point", nargs="+", help="NAME=FACTS, the first taken as the estimate")
 
     timing = commands.add_parser("flat-timing")
     timing.add_argument("facts", nargs="+")
@@ -489,7 +619,7 @@ def main():
     wire.add_argument("facts")
 
     args = parser.parse_args()
-    run = {"clock-tree": clock_tree, "flat-timing": flat_timing,
+    run = {"clock-tree": clock_tree, "latency-points": latency_points, "flat-timing": flat_timing,
            "hold-buffers": hold_buffers, "utilization": utilization, "wires": wires}[args.command]
     try:
         sys.exit(run(args))
