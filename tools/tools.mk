@@ -42,14 +42,14 @@ timeout 3600 $(SYNTH_EXE) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -30 $(2
 endef
 
 # the flow; 1_2_yosys.v and .sdc are given to it, so its own synthesis never runs
-# $(call flow_run,level,target)
+# $(call flow_run,level,target); FLOW_SEED, where given, seeds the placer's random choices
 define flow_run
-timeout 7200 $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+$(if $(FLOW_SEED),GLOBAL_PLACEMENT_ARGS="-random_seed $(FLOW_SEED)") timeout 7200 $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD_ROOT)/$(1) \
   FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) \
-  SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth/netlist.v \
-  -o $(CURDIR)/build/$(1)/results/sky130hd/$(1)/base/1_2_yosys.v \
-  -o $(CURDIR)/build/$(1)/results/sky130hd/$(1)/base/1_2_yosys.sdc \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD_ROOT)/$(1)/synth/netlist.v \
+  -o $(CURDIR)/$(BUILD_ROOT)/$(1)/results/sky130hd/$(1)/base/1_2_yosys.v \
+  -o $(CURDIR)/$(BUILD_ROOT)/$(1)/results/sky130hd/$(1)/base/1_2_yosys.sdc \
   $(2)
 endef
 
