@@ -75,6 +75,31 @@ foreach clock_port [get_ports -quiet core_clk] {
 unset_timing_derate
 lassign [register_arrivals] count mean least most
 puts $arrivals [format "underated_mean %.4f\nunderated_least %.4f\nunderated_most %.4f" $mean $least $most]
+
+# the middle of every clock sink's range, SRAM clock pins included, without derates, against the pin's slew:
+# the top trims each copy on it
+proc sink_range { } {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if { [get_property [get_cells -of_objects $pin] is_clock_gate] } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] } {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals $arrival
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+foreach clock_port [get_ports -quiet core_clk] {
+  foreach slew {0.0 0.1 0.2 0.4 0.8} {
+    set_input_transition $slew $clock_port
+    lassign [sink_range] least most
+    puts $arrivals [format "underated_middle_at_slew %.1f %.4f %.4f %.4f" $slew [expr {($least + $most) / 2.0}] $least $most]
+  }
+  set_input_transition 0.0 $clock_port
+}
 close $arrivals
 if { $corner != "slow" } {
   exit

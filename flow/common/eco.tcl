@@ -304,6 +304,175 @@ foreach inst [$block getInsts] {
 set pins_before [eco::net_pins $block]
 set rule_lost [eco::rule_losses before]
 
+# The partition copies and the top's own registers are balanced first, on the middles of their sink
+# ranges at the slow corner without derates, each copy's range taken from the partition's table at its
+# clock pin's slew. The shared delay cells go first: those ahead of the top's tree or ahead of the
+# partitions' trunk are resized, one swap a pass, while that brings the copies' mean middle 5 ps or more
+# nearer the top's and adds no slew or load violation. A copy that then comes early against the latest
+# copy gets a smaller entry cell of its kind. No copy is slowed to meet the top. The top's registers all
+# follow the cells ahead of its tree, so a sample of them gives its middle's shift.
+proc eco::partition_middle { file slew } {
+  set handle [open $file]
+  set points [regexp -all -inline -line {^underated_middle_at_slew ([0-9.]+) ([-0-9.]+) [-0-9.]+ [-0-9.]+$} [read $handle]]
+  close $handle
+  if { [llength $points] < 6 } {
+    error "no underated_middle_at_slew table in $file"
+  }
+  set table [lmap {- at value} $points { list $at $value }]
+  set low [lindex $table 0]
+  foreach high [lrange $table 1 end] {
+    if { $slew <= [lindex $high 0] || $high == [lindex $table end] } {
+      break
+    }
+    set low $high
+  }
+  lassign $low x0 y0
+  lassign $high x1 y1
+  return [expr {$y0 + ($slew - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
+}
+
+proc eco::copy_middle { pin } {
+  set inside [eco::partition_middle $::env(ECO_PARTITION_ARRIVALS) [get_property $pin slew_max]]
+  return [expr {[eco::clock_arrival $pin core_clk slow] + $inside}]
+}
+
+proc eco::top_middle { } {
+  variable top_middle
+  variable top_sample
+  set shift 0.0
+  foreach {pin before} $top_sample {
+    set shift [expr {$shift + [eco::clock_arrival $pin core_clk slow] - $before}]
+  }
+  return [expr {$top_middle + $shift / ([llength $top_sample] / 2)}]
+}
+
+proc eco::copy_offsets { copies } {
+  set top [eco::top_middle]
+  return [lmap copy $copies { expr {[eco::copy_middle [lindex $copy 1]] - $top} }]
+}
+
+proc eco::mean { values } {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set entry_before {}
+set entry_after {}
+if { [info exists ::env(ECO_PARTITION_ARRIVALS)] && $::env(ECO_PARTITION_ARRIVALS) != "" } {
+  unset_timing_derate
+  set copies {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "meq_stream" } {
+      set pin [get_pins "[string map {/ \\/} [$inst getName]]/core_clk"]
+      lappend copies [list $inst $pin [lindex [eco::net_driver [[$inst findITerm core_clk] getNet]] 0]]
+    }
+  }
+  set arrivals {}
+  set eco::top_sample {}
+  set index 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { [get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate] } {
+      continue
+    }
+    set arrival [eco::clock_arrival $pin core_clk slow]
+    lappend arrivals $arrival
+    if { [incr index] % 150 == 1 } {
+      lappend eco::top_sample $pin $arrival
+    }
+  }
+  set eco::top_middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+  set offsets [eco::copy_offsets $copies]
+  foreach copy $copies offset $offsets {
+    dict set entry_before [[lindex $copy 0] getName] $offset
+  }
+  puts "eco: top's middle [format %.3f $eco::top_middle] ns, copies' middles from it [lmap offset $offsets { format %+.3f $offset }]"
+
+  set shared {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^(core_clock_delay|partition_clock_wait)_[0-9]+$} [$inst getName]] } {
+      lappend shared $inst
+    }
+  }
+  set candidates [lsort -unique [lmap cell [get_lib_cells $::env(ECO_BALANCE_CELLS)] { get_name $cell }]]
+  set violations [eco::limit_violations]
+  set gap [expr {abs([eco::mean [eco::copy_offsets $copies]])}]
+  for { set pass 0 } { $pass < 4 && $shared != {} } { incr pass } {
+    set best {}
+    foreach inst $shared {
+      set original [[$inst getMaster] getName]
+      $inst setDoNotTouch 0
+      foreach name $candidates {
+        if { $name == $original || [get_property [lindex [get_lib_cells */$name] 0] is_inverter] } {
+          continue
+        }
+        replace_cell [get_cells [$inst getName]] $name
+        set trial [expr {abs([eco::mean [eco::copy_offsets $copies]])}]
+        if { [eco::limit_violations] <= $violations && $trial < $gap - 0.005 && ($best == {} || $trial < [lindex $best 2]) } {
+          set best [list $inst $name $trial]
+        }
+      }
+      replace_cell [get_cells [$inst getName]] $original
+      $inst setDoNotTouch 1
+    }
+    if { $best == {} } {
+      break
+    }
+    lassign $best inst name gap
+    lappend changes "resized [$inst getName] from [[$inst getMaster] getName] to $name"
+    $inst setDoNotTouch 0
+    replace_cell [get_cells [$inst getName]] $name
+    $inst setDoNotTouch 1
+  }
+
+  set entry_candidates [lsort -unique [lmap cell [get_lib_cells $::env(ECO_ENTRY_CELLS)] { get_name $cell }]]
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set offsets [eco::copy_offsets $copies]
+    set latest [tcl::mathfunc::max {*}$offsets]
+    set resized 0
+    foreach copy $copies offset $offsets {
+      lassign $copy inst pin driver
+      if { $offset >= $latest - 0.02 || $driver == "" } {
+        continue
+      }
+      set original [[$driver getMaster] getName]
+      set inverter [get_property [lindex [get_lib_cells */$original] 0] is_inverter]
+      set best [list $original [expr {$latest - $offset}]]
+      $driver setDoNotTouch 0
+      foreach name $entry_candidates {
+        if { $name == $original || [get_property [lindex [get_lib_cells */$name] 0] is_inverter] != $inverter } {
+          continue
+        }
+        replace_cell [get_cells [$driver getName]] $name
+        set trial [expr {abs($latest - [eco::copy_middle $pin] + [eco::top_middle])}]
+        if { [eco::limit_violations] <= $violations && $trial < [lindex $best 1] - 0.005 } {
+          set best [list $name $trial]
+        }
+      }
+      replace_cell [get_cells [$driver getName]] [lindex $best 0]
+      $driver setDoNotTouch 1
+      if { [lindex $best 0] != $original } {
+        lappend changes "resized [$driver getName] before [$inst getName] from $original to [lindex $best 0]"
+        set resized 1
+      }
+    }
+    if { !$resized } {
+      break
+    }
+  }
+  foreach copy $copies offset [eco::copy_offsets $copies] {
+    dict set entry_after [[lindex $copy 0] getName] $offset
+    puts "eco: [[lindex $copy 0] getName] middle [format %+.3f [dict get $entry_before [[lindex $copy 0] getName]]] to [format %+.3f $offset] ns from the top's"
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(MEQ_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# the crossings again, since the partitions' balance may move the top's registers
+if { $balance } {
+  set worst [eco::worst [eco::crossing_spread $pairs $moved $reference]]
+}
+
 # The moved clock's trunk runs from its source through cells with one load each to its first branch. The
 # trunk's cells that drive one load are resized, one swap a pass, while that lowers the worst difference by
 # 5 ps or more, adds no slew or load violation and no more than 10 ps of slew at the clock's register pins.
@@ -394,97 +563,6 @@ if { $balance && $worst > $::env(ECO_BALANCE_AIM) } {
   puts "eco: trunk of [llength $trunk] resizable cells, planned [eco::crossing_spread $pairs $moved $reference]"
 } elseif { $balance } {
   puts "eco: $moved is within [format %.3f $::env(ECO_BALANCE_AIM)] ns of $reference, its trunk stays"
-}
-
-# The cell that drives each partition copy's clock pin alone is resized on the extracted layout, one swap a
-# pass, while that brings the copy's mean register arrival 5 ps or more nearer the top's registers' mean
-# and adds no slew or load violation. That mean is the clock pin's arrival at the slow corner plus the
-# partition's own mean behind the pin at the pin's slew, which its views' session writes. A copy that comes
-# early on a net that it shares gets a buffer of its own. The placement estimates that the tree stage trims against put the copies up to
-# 0.13 ns off once routed.
-set entry_before {}
-set entry_after {}
-if { [info exists ::env(ECO_PARTITION_ARRIVALS)] && $::env(ECO_PARTITION_ARRIVALS) != "" } {
-  set registers {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if { ![get_property $cell is_macro] && ![get_property $cell is_memory] } {
-      lappend registers $pin
-    }
-  }
-  set top_mean 0.0
-  foreach pin $registers {
-    set top_mean [expr {$top_mean + [eco::clock_arrival $pin core_clk slow]}]
-  }
-  set top_mean [expr {$top_mean / [llength $registers]}]
-  set candidates [lsort -unique [lmap cell [get_lib_cells $::env(ECO_ENTRY_CELLS)] { get_name $cell }]]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] != "meq_stream" } {
-      continue
-    }
-    set pin [get_pins "[string map {/ \\/} [$inst getName]]/core_clk"]
-    set driver [lindex [eco::net_driver [[$inst findITerm core_clk] getNet]] 0]
-    set offset [eco::entry_offset $top_mean $pin]
-    dict set entry_before [$inst getName] $offset
-    set inserted 0
-    set net [[$inst findITerm core_clk] getNet]
-    set alone [expr {$driver != "" && [llength [eco::loads $net]] == 1 && [llength [$net getBTerms]] == 0}]
-    if { !$alone } {
-      if { $offset <= 0.005 } {
-        puts "eco: [$inst getName] shares its clock net and is not early, offset [format %.3f $offset] ns"
-        dict set entry_after [$inst getName] $offset
-        continue
-      }
-      # a copy whose registers come early gets an entry buffer just outside its clock pin
-      set box [[$inst findITerm core_clk] getBBox]
-      set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 5.0}]]
-      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin -location $location \
-                    -buffer_name partition_clock_delay -net_name partition_clock_delay]
-      set driver [$block findInst [get_name $buffer]]
-      eco::give_clock_rule $driver
-      set inserted 1
-      set unbuffered $offset
-      set offset [eco::entry_offset $top_mean $pin]
-      lappend changes "inserted [$driver getName] (sky130_fd_sc_hd__clkbuf_16) before [$inst getName]/core_clk"
-    }
-    set untouchable [$driver isDoNotTouch]
-    $driver setDoNotTouch 0
-    set violations [eco::limit_violations]
-    for { set pass 0 } { $pass < 4 } { incr pass } {
-      set original [[$driver getMaster] getName]
-      set inverter [get_property [lindex [get_lib_cells */$original] 0] is_inverter]
-      set best {}
-      foreach name $candidates {
-        if { $name == $original || [get_property [lindex [get_lib_cells */$name] 0] is_inverter] != $inverter } {
-          continue
-        }
-        replace_cell [get_cells [$driver getName]] $name
-        set trial [eco::entry_offset $top_mean $pin]
-        puts "eco: [$inst getName] entry $name: offset [format %.3f $trial] ns, [eco::limit_violations] limit violations"
-        if { [eco::limit_violations] <= $violations && abs($trial) < abs($offset) - 0.005
-             && ($best == {} || abs($trial) < abs([lindex $best 1])) } {
-          set best [list $name $trial]
-        }
-      }
-      replace_cell [get_cells [$driver getName]] $original
-      if { $best == {} } {
-        break
-      }
-      lassign $best name offset
-      lappend changes "resized [$driver getName] before [$inst getName] from $original to $name"
-      replace_cell [get_cells [$driver getName]] $name
-    }
-    if { $inserted && abs($offset) >= abs($unbuffered) - 0.005 } {
-      lappend changes "removed [$driver getName] again, as it brought [$inst getName] no nearer"
-      remove_buffers [get_cells [$driver getName]]
-      set offset $unbuffered
-    } elseif { $inserted || $untouchable } {
-      $driver setDoNotTouch 1
-    }
-    dict set entry_after [$inst getName] $offset
-    puts "eco: [$inst getName] offset [format %.3f [dict get $entry_before [$inst getName]]] to [format %.3f $offset] ns"
-  }
 }
 
 # A pin that fails the sign-off's antenna rule gets a buffer of its own beside it, so that the long wire
@@ -663,7 +741,7 @@ if { $balance } {
   puts $report "no clocks to balance at this level\n"
 }
 if { $entry_before != {} } {
-  puts $report "top's mean register arrival minus each partition copy's at the slow corner (ns)"
+  puts $report "each partition copy's sink middle minus the top's registers' middle at the slow corner, without derates (ns)"
   dict for {name value} $entry_before {
     puts $report [format "%-26s %-10.3f %-10.3f" $name $value [dict get $entry_after $name]]
   }

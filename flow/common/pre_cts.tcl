@@ -17,3 +17,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "sram clocks: [llength $::sram_clock_iterms] clock pins taken off the tree builder's nets"
+
+# A partition's clock pin leads to a tree of about 2 ns of its own, and the tree builder held the top's
+# registers back by as much, 16 levels deep, to meet it. The pins leave the builder's nets too, and get a
+# trunk of their own once the top's tree is built (clock_balance.tcl).
+set ::partition_clock_iterms {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] != "meq_stream" } {
+    continue
+  }
+  set iterm [$inst findITerm core_clk]
+  if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+    lappend ::partition_clock_iterms [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "partition clocks: [llength $::partition_clock_iterms] clock pins taken off the tree builder's nets"
