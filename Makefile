@@ -21,6 +21,10 @@ MACRO_DIR := build/macros
 SRAM_LEFS := $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m).lef)
 SRAM_LIBS := $(foreach m,$(SRAMS),$(MACRO_DIR)/$(m).lib)
 
+# a level's flow builds under BUILD_ROOT/LEVEL; a second build of the top takes another root
+BUILD_ROOT ?= build
+export BUILD_ROOT
+
 include tools/tools.mk
 
 RTL_FILES := $(shell if [ -f rtl/files.f ]; then grep -v '^\s*\#' rtl/files.f; else echo rtl/meq_pkg.sv $$(ls rtl/*.sv | grep -v meq_pkg.sv); fi)
@@ -28,7 +32,7 @@ RTL_FILES := $(shell if [ -f rtl/files.f ]; then grep -v '^\s*\#' rtl/files.f; e
 STREAM_KEEP := meq_filter meq_update
 TOP_KEEP    := meq_rx_lane meq_tx_framer meq_align meq_combiner meq_regressor meq_axi_regs meq_frame_timer
 
-BUILD   = build/$(LEVEL)
+BUILD   = $(BUILD_ROOT)/$(LEVEL)
 RESULTS = $(BUILD)/results/sky130hd/$(LEVEL)/base
 
 # a stamp changes only when the content of its inputs does, so a touched file redoes no stage
@@ -60,6 +64,13 @@ build/meq_stream/synth/netlist.v: build/meq_stream/synth/inputs.sha $(SRAM_LIBS)
 
 build/meq_top/synth/netlist.v: build/meq_top/synth/inputs.sha $(SRAM_LIBS)
 	$(call synth_run,meq_top,build/meq_top/synth,constraints/meq_top.func.sdc,$(RTL_FILES),meq_stream,$(TOP_KEEP))
+
+# a second build of the top takes the top's netlist of the first
+ifneq ($(BUILD_ROOT),build)
+$(BUILD_ROOT)/meq_top/synth/netlist.v: build/meq_top/synth/netlist.v
+	mkdir -p $(dir $@)
+	cmp -s $< $@ || cp $< $@
+endif
 
 synth: $(BUILD)/synth/netlist.v
 
@@ -114,7 +125,7 @@ place: floorplan $(BUILD)/place/inputs.sha
 # later stages: each is redone when its settings or hooks change
 CTS_VIEWS_meq_top = $(wildcard build/meq_stream/abstract/meq_stream_clock_slow.txt)
 $(BUILD)/cts/inputs.sha: FORCE
-	@$(call stamp,$@,$(CTS_VIEWS_$(LEVEL)) flow/$(LEVEL)/config.mk flow/common/config.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/sram_clocks.tcl flow/common/keep_port_buffers.tcl $(wildcard flow/$(LEVEL)/clock_balance.tcl) constraints/$(LEVEL).func.sdc)
+	@$(call stamp,$@,$(CTS_VIEWS_$(LEVEL)) flow/$(LEVEL)/config.mk flow/common/config.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/sram_clocks.tcl flow/common/keep_port_buffers.tcl $(wildcard flow/$(LEVEL)/clock_balance.tcl flow/$(LEVEL)/reset_enables.tcl) constraints/$(LEVEL).func.sdc)
 
 cts: place $(BUILD)/cts/inputs.sha
 	@if [ $(BUILD)/cts/inputs.sha -nt $(RESULTS)/4_1_cts.odb ]; then rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*; fi
@@ -210,6 +221,29 @@ final-all:
 	$(MAKE) finish LEVEL=meq_stream
 	$(MAKE) abstract ABSTRACT_SOURCE=final
 	$(MAKE) finish LEVEL=meq_top
+
+# A second build of the top, in a folder of its own, on the partition and its views of build/ as they
+# stand, with another placement seed for the top's own run (another thread count gave a layout identical
+# byte for byte). Its clock tree, latency and flat timing are checked against the partition that it was
+# built on, and the partition's checksums are kept beside them.
+SECOND_ROOT = build/second
+SECOND_SEED = 7
+SECOND_RESULTS = $(SECOND_ROOT)/meq_top/results/sky130hd/meq_top/base
+SECOND_PARTITION = build/meq_stream/abstract/meq_stream_slow.lib build/meq_stream/abstract/meq_stream_fast.lib \
+  build/meq_stream/abstract/meq_stream_typical.lib build/meq_stream/abstract/meq_stream.lef \
+  build/meq_stream/abstract/meq_stream.gds build/meq_stream/abstract/meq_stream_clock_slow.txt \
+  build/meq_stream/results/sky130hd/meq_stream/base/6_final.def build/meq_stream/results/sky130hd/meq_stream/base/6_final.odb
+.PHONY: top-second
+top-second:
+	@for view in $(SECOND_PARTITION) build/meq_top/synth/netlist.v; do \
+	  test -f $$view || { echo "FAIL top-second: missing $$view, from make final-all"; exit 1; }; done
+	mkdir -p $(SECOND_ROOT)
+	sha256sum $(SECOND_PARTITION) > $(SECOND_ROOT)/partition.sha256
+	$(MAKE) BUILD_ROOT=$(SECOND_ROOT) LEVEL=meq_top FLOW_SEED=$(SECOND_SEED) finish
+	sha256sum -c --quiet $(SECOND_ROOT)/partition.sha256
+	$(MAKE) LAYOUT_CHECK_DIR=$(SECOND_ROOT)/checks TOP_RESULTS=$(SECOND_RESULTS) clock-tree flat-timing hold-buffers latency-points
+	@echo "top-second: built with placement seed $(SECOND_SEED) on the partition of $(SECOND_ROOT)/partition.sha256"
+	@sha256sum $(SECOND_RESULTS)/6_final.def build/meq_top/results/sky130hd/meq_top/base/6_final.def
 
 # the sign-off's early check of constraints and taps on the placed layout
 PLACED_DEF = $(BUILD)/place/placed.def

@@ -1,7 +1,7 @@
 # settings shared by both levels; LEVEL_DIR and DESIGN_NAME are set first
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-LEVEL_BUILD  := $(PROJECT_ROOT)/build/$(DESIGN_NAME)
+LEVEL_BUILD  := $(PROJECT_ROOT)/$(or $(BUILD_ROOT),build)/$(DESIGN_NAME)
 
 export PLATFORM         = sky130hd
 export DESIGN_NICKNAME  = $(DESIGN_NAME)

@@ -8,6 +8,9 @@ source $::env(PROJECT_FLOW)/common/sram_clocks.tcl
 if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
   source $::env(CLOCK_BALANCE_TCL)
 }
+if { [info exists ::env(RESET_ENABLES_TCL)] } {
+  source $::env(RESET_ENABLES_TCL)
+}
 estimate_parasitics -placement
 source $::env(PROJECT_FLOW)/common/keep_port_buffers.tcl
 repair_timing_helper

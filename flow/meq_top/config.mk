@@ -18,12 +18,14 @@ export SCAN_CHAINS = 4
 export PLACE_DENSITY = 0.60
 
 # clock trees: skew bounded, since the builder otherwise spends it on timing, and ctl_clk's tree may
-# wait for core_clk's, whose registers it exchanges data with. With the SRAMs on the register tree and the
-# partitions trimmed to the top's mean, the top's own registers set both ends of core_clk's skew, and at a
-# bound of 0.3 ns the builder's report gave the whole bound to skew on purpose (0.33 to 0.49 ns of spread
-# among the top's registers once routed); the bound is 0.15 ns.
+# wait for core_clk's, whose registers it exchanges data with. The partitions and the SRAMs are off the
+# builder's nets, so its tree serves the top's own registers alone, and at a bound of 0.3 ns the builder
+# gave the whole bound to skew on purpose (0.33 to 0.49 ns of spread among the top's registers once
+# routed); the bound is 0.15 ns.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.15 -latency_for_inputs trees
 export CLOCK_BALANCE_TCL = $(LEVEL_DIR)/clock_balance.tcl
+# the clock gates' enables take the synchronized resets on a branch of their own
+export RESET_ENABLES_TCL = $(LEVEL_DIR)/reset_enables.tcl
 export PARTITION_CLOCK_ARRIVALS = $(PARTITION)/meq_stream_clock_slow.txt
 
 # repair keeps margins on slew and load: antenna diodes added after repair pushed long nets over the limits
