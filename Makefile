@@ -259,7 +259,7 @@ PICTURE_RESOLUTION = $(if $(filter meq_top,$(LEVEL)),2.0,0.5)
 picture: $(PLACED_DEF)
 	$(call picture_run,$(PLACED_DEF),$(BUILD)/place/$(LEVEL)_placed.png)
 
-# the routed top at 3 um a pixel, about 1,000 pixels wide, as the README shows it
+# a routed level at 3 um a pixel (the top) or 0.75 um (the partition); the README's pictures come from make pictures
 picture-final: PICTURE_RESOLUTION = $(if $(filter meq_top,$(LEVEL)),3.0,0.75)
 picture-final: $(RESULTS)/6_final.def
 	$(call picture_run,$<,$(BUILD)/$(LEVEL)_final.png)
@@ -281,6 +281,7 @@ include tests/burst.mk
 include tests/elastic.mk
 include scripts/checks.mk
 include handoff.mk
+include pictures.mk
 include ci.mk
 
 # the floorplan check is seen to fail on a rotated SRAM and on a band under the north row narrowed to 80 um

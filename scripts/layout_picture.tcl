@@ -1,8 +1,23 @@
-# a picture of a placed or routed level, from its DEF, with the supply grid left out
-foreach lef $::env(PICTURE_LEFS) {
-  read_lef $lef
-}
-read_def $::env(PICTURE_DEF)
-save_image -resolution $::env(PICTURE_RESOLUTION) \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(PICTURE_OUT)
+# a picture of a placed or routed level, from its DEF, with the supply grid left out and, given a source
+# stamp, a caption naming the commit
+source [file join [file dirname [info script]] picture_common.tcl]
+
+picture_read layout-picture
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set width [expr {[[$block getDieArea] xMax] / double($units)}]
+set height [expr {[[$block getDieArea] yMax] / double($units)}]
+
+gui::show {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Scale bar" visible false
+  if {[info exists ::env(PICTURE_SOURCE)]} {
+    picture_caption layout-picture $width
+    save_image -resolution $::env(PICTURE_RESOLUTION) -area [picture_area layout-picture $width $height] $::env(PICTURE_OUT)
+  } else {
+    save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_OUT)
+  }
+} false
+
+picture_check layout-picture
