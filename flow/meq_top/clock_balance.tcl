@@ -95,6 +95,7 @@ proc copies_middle { } {
   return [expr {$total / [llength $::partition_clock_iterms]}]
 }
 
+# a net never takes the name of a cell, which a netlist and its parasitics cannot tell apart
 proc trunk_net { name } {
   set block [ord::get_db_block]
   set net [odb::dbNet_create $block $name]
@@ -212,7 +213,7 @@ set root_y [expr {$port_y - 30.0}]
 
 set trunk [trunk_net partition_clock_trunk]
 set root [trunk_cell partition_clock_root $strong [expr {$port_x - 20.0}] $root_y $port_net $trunk]
-set down_net [trunk_net partition_clock_down]
+set down_net [trunk_net partition_clock_down_net]
 set down [trunk_cell partition_clock_down $strong $center_x [expr {($root_y + $trunk_y) / 2.0}] $trunk $down_net]
 set middle_net [trunk_net partition_clock_middle]
 set middle [trunk_cell partition_clock_center $strong $center_x $trunk_y $down_net $middle_net]
@@ -220,7 +221,7 @@ for { set first 0 } { $first < [llength $pins] } { incr first 2 } {
   set pair [lrange $pins $first [expr {$first + 1}]]
   set pair_x [expr {[tcl::mathop::+ {*}[lmap pin $pair { lindex $pin 1 }]] / double([llength $pair])}]
   set side [expr {$first / 2}]
-  set half_net [trunk_net partition_clock_half_$side]
+  set half_net [trunk_net partition_clock_half_net_$side]
   trunk_cell partition_clock_half_$side $strong [expr {($center_x + $pair_x) / 2.0}] $trunk_y $middle_net $half_net
   set branch [trunk_net partition_clock_branch_$side]
   trunk_cell partition_clock_pair_$side $strong $pair_x $trunk_y $half_net $branch
