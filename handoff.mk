@@ -167,6 +167,10 @@ COMPARE_TOP_SPEF_slow = $(FLAT_TOP_SPEF_SLOW)
 COMPARE_TOP_SPEF_fast = $(FLAT_TOP_SPEF_FAST)
 COMPARE_PARTITION_SPEF_slow = $(FLAT_PARTITION_SPEF_SLOW)
 COMPARE_PARTITION_SPEF_fast = $(FLAT_PARTITION_SPEF_FAST)
+# a slow-corner session on parasitics with one name that the netlist lacks, for the bad inputs
+COMPARE_LIB_unplaced = $(SLOW_LIB)
+COMPARE_TOP_SPEF_unplaced = $(COMPARE_DIR)/bad/unplaced.spef
+COMPARE_PARTITION_SPEF_unplaced = $(FLAT_PARTITION_SPEF_SLOW)
 COMPARE_VIEWS = build/handoff/meq_top
 
 # 50 ps, the hold uncertainty, for slew and load interpolation in the view's tables and the ideal wires of
@@ -225,8 +229,9 @@ handoff-compare: $(FLAT_FILES)
 
 # the comparison is seen to fail on a timing view without the soft_valid pin, on a sample budget of 4.6
 # instead of 4.0 ns in the harness, on a hand-off SDC whose core_clk budgets count from a register that the
-# flat design lacks, and on damaged reports: a group missing, a slack unparsed, a report cut short, the
-# fast corner missing and the hand-off reference's arrival missing
+# flat design lacks, on parasitics that name a net the netlist lacks, and on damaged reports: a group
+# missing, a slack unparsed, a report cut short, the fast corner missing and the hand-off reference's
+# arrival missing
 COMPARE_BAD = $(COMPARE_DIR)/bad
 COMPARE_GOOD = $(addprefix $(COMPARE_DIR)/,flat_slow.txt flat_fast.txt harness_slow.txt harness_fast.txt)
 handoff-compare-bad:
@@ -241,6 +246,8 @@ handoff-compare-bad:
 	sed -E 's/(-clock \[get_clocks \{core_clk\}\].*-reference_pin \[get_pins \{)[^}]*/\1u_missing\/CLK/' \
 	  $(COMPARE_VIEWS)/meq_top.func.sdc > $(COMPARE_BAD)/no_reference.sdc
 	@grep -q 'u_missing/CLK' $(COMPARE_BAD)/no_reference.sdc || { echo "FAIL handoff-compare-bad: the hand-off reference was not changed"; exit 1; }
+	sed '0,/^\*\([0-9]*\) partition_clock_trunk$$/s//*\1 partition_clock_nowhere/' $(COMPARE_TOP_SPEF_slow) > $(COMPARE_BAD)/unplaced.spef
+	@grep -q 'partition_clock_nowhere' $(COMPARE_BAD)/unplaced.spef || { echo "FAIL handoff-compare-bad: no parasitic name was changed"; exit 1; }
 	grep -v '^group axi ' $(COMPARE_DIR)/harness_fast.txt > $(COMPARE_BAD)/no_group.txt
 	sed '/^group soft /s/ setup [-0-9.]* / setup 2.3l9 /' $(COMPARE_DIR)/flat_slow.txt > $(COMPARE_BAD)/unparsed.txt
 	grep -v '^end$$' $(COMPARE_DIR)/flat_fast.txt > $(COMPARE_BAD)/cut.txt
@@ -251,6 +258,7 @@ handoff-compare-bad:
 	  '$(call compare_harness,slow,$(COMPARE_VIEWS)/meq_top_slow.lib,$(COMPARE_BAD)/budget.sdc,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_BAD)/budget_slow.txt) && \
 	    $(call compare_reports,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_BAD)/budget_slow.txt,$(COMPARE_DIR)/harness_fast.txt)' \
 	  '$(call compare_flat,slow,$(COMPARE_BAD)/no_reference_slow.txt,$(COMPARE_BAD)/no_reference.sdc)' \
+	  '$(call compare_flat,unplaced,$(COMPARE_BAD)/unplaced_slow.txt,$(COMPARE_VIEWS)/meq_top.func.sdc)' \
 	  '$(call compare_reports,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_DIR)/harness_slow.txt,$(COMPARE_BAD)/no_group.txt)' \
 	  '$(call compare_reports,$(COMPARE_BAD)/unparsed.txt,$(COMPARE_DIR)/flat_fast.txt,$(COMPARE_DIR)/harness_slow.txt,$(COMPARE_DIR)/harness_fast.txt)' \
 	  '$(call compare_reports,$(COMPARE_DIR)/flat_slow.txt,$(COMPARE_BAD)/cut.txt,$(COMPARE_DIR)/harness_slow.txt,$(COMPARE_DIR)/harness_fast.txt)' \

@@ -86,16 +86,26 @@ if { $mode == "flat" } {
 }
 
 # the flat session's parasitics, read before the constraints as the flat timing check reads them, so that its
-# port budgets count from the register nearest the mean clock arrival with the wire delays
-if { $mode == "flat" } {
-  if { [catch { read_spef $::env(COMPARE_TOP_SPEF) } error] } {
-    fail "$::env(COMPARE_TOP_SPEF) does not load: $error"
+# port budgets count from the register nearest the mean clock arrival with the wire delays. Any message of
+# the reader fails the session, since a node that it cannot place takes its wires out of the timing.
+proc read_parasitics { spef args } {
+  sta::redirect_string_begin
+  set failed [catch { read_spef {*}$args $spef } error]
+  set messages [string trim [sta::redirect_string_end]]
+  if { $failed } {
+    fail "$spef does not load $args: $error"
   }
+  if { $messages != "" } {
+    set messages [split $messages "\n"]
+    fail "$spef $args: [llength $messages] messages of the reader, the first: [lindex $messages 0]"
+  }
+}
+
+if { $mode == "flat" } {
+  read_parasitics $::env(COMPARE_TOP_SPEF)
   foreach inst [get_cells *] {
     if { [get_property $inst ref_name] == "meq_stream" } {
-      if { [catch { read_spef -path [get_full_name $inst] $::env(COMPARE_PARTITION_SPEF) } error] } {
-        fail "$::env(COMPARE_PARTITION_SPEF) does not load under [get_full_name $inst]: $error"
-      }
+      read_parasitics $::env(COMPARE_PARTITION_SPEF) -path [get_full_name $inst]
     }
   }
 }
