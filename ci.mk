@@ -52,6 +52,7 @@ ci-checks:
 	$(MAKE) bench-bad
 	$(MAKE) scan-fourstate scan-fourstate-bad scan
 	$(MAKE) layout-checks layout-checks-bad flat-timing-bad gray-bus-bad clock-rules-bad
+	$(MAKE) latency-points top-second pictures pictures-bad
 	$(MAKE) check-floorplan-bad pin-order-bad sram-derates sram-derates-bad
 	$(MAKE) handoff handoff-check handoff-compare handoff-compare-bad handoff-sums-bad
 	$(MAKE) hidden-mcons-bad LEVEL=meq_stream

@@ -9,8 +9,9 @@ R1 to R6 come from the first review, S1 to S5 from the second, O1 to O4
 from the review of the corrected outline rule, A1 to A4 from the review
 of the area recovery after release 1.0, P1 to P4 from the review of the
 power recovery after release 1.1, V1 to V5 from the review of the
-verification and hand-off after release 1.2, and M1 to M5 from the review of
-the clock and SRAM margins after release 1.3.
+verification and hand-off after release 1.2, M1 to M5 from the review of
+the clock and SRAM margins after release 1.3, and L1 to L4 from the review of
+the core_clk latency after release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -425,3 +426,57 @@ the clock and SRAM margins after release 1.3.
      - The sign-off's pulse-width report (2.051 ns at the tap bank),
        ``make sram-derates`` with ``sram-derates-bad``, and the
        specification's SRAM derates table.
+   * - L1
+     - The late end of the insertion is the top's own padding: the tree
+       builder balances against the view's late clock path, written under
+       the 5% derates, so the top's registers end after the copies, and the
+       ECO then slows every copy's entry cell to meet them.
+     - high
+     - The partitions' clock pins leave the tree builder's nets, so that
+       its tree serves the top's registers alone, and get a trunk of six
+       clock inverters from the core_clk port. The tree stage and the ECO
+       balance the copies and the top on the middles of their sink ranges
+       without derates, from the partition's table at the pin's slew, by
+       delay cells ahead of the earlier side; no copy is slowed to meet the
+       top. The clock-tree check writes the latency's parts and their gap to
+       the builder's estimate.
+     - ``make latency-points`` on the release 1.4 layout and on both
+       release 1.5 top builds (runs/latency-parts.rst), and the ECO
+       report's balance table.
+   * - L2
+     - The copies alone span about 0.36 ns of the 0.40 ns skew aim, and the
+       top's own registers spread 0.25 to 0.49 ns from build to build.
+     - high
+     - The clock-tree check reads the skew in three parts on every build:
+       each copy's sink range with its SRAM pins, the copies' middles
+       against the top's, and the top's own spread. The copies are trimmed
+       on their middles. The copies' late tail and the tap bank's write
+       clock were left in the partition's tree, since the aim is met with
+       the partition unchanged, and are listed as a weakness.
+     - The clock-tree check's three parts on both release 1.5 top builds
+       (runs/latency-parts.rst).
+   * - L3
+     - The top's worst setup path at ss ran from the core reset
+       synchronizer's last stage through the synchronized reset's buffer
+       chain, 13 to 24 stages deep, into a waiting-burst clock gate's
+       enable, and moved by 1.3 ns between placements.
+     - high
+     - The enable-logic pins that take a synchronized reset get a branch of
+       their own at the tree stage (flow/meq_top/reset_enables.tcl), a few
+       buffers from the synchronizer with one buffer or inverter beside
+       each group of gates, and the stage reports each gate's lead over its
+       registers and its enable's slack.
+     - The flow's gating check and the sign-off's setup on both release
+       1.5 top builds (runs/latency-parts.rst, Reset into the gate enables).
+   * - L4
+     - A second top build on another partition's views would be trimmed
+       against that partition's clock table and prove the aims for a layout
+       that is not handed off.
+     - high
+     - ``make top-second`` builds the top again in a folder of its own on
+       the partition and views of the first build, whose checksums it
+       writes and checks again afterwards, with another placement seed, and
+       runs the clock-tree check, the latency points, flat timing and the
+       hold buffers on it against that partition.
+     - The second build's record with the partition's checksums
+       (runs/latency-parts.rst, Second build).

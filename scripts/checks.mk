@@ -41,8 +41,9 @@ LEVEL_STAGE ?= 6_final
 LEVEL_DIR = $(LAYOUT_CHECK_DIR)/level/$(LEVEL_STAGE)
 LEVEL_FACTS = $(LEVEL_DIR)/meq_stream.jsonl $(LEVEL_DIR)/meq_top.jsonl
 
-# limits may be tightened for a trial, as in CLOCK_TREE_ARGS='--target core_clk,0.01,4.5'
-CLOCK_TREE_ARGS ?= --ctl-balance 0.3
+# limits may be tightened for a trial, as in CLOCK_TREE_ARGS='--target core_clk,0.01,4.5'; core_clk is held
+# to the release aims of 0.40 ns skew and 4.0 ns insertion, inside the specification's 0.6 and 4.5 ns
+CLOCK_TREE_ARGS ?= --ctl-balance 0.3 --target core_clk,0.40,4.0
 FLAT_TIMING_ARGS ?=
 GRAY_BUS_ARGS ?=
 HOLD_BUFFER_ARGS ?=
@@ -516,9 +517,10 @@ signoff-level:
 
 # the release: every level built, both full sign-off runs in order, then the project's own checks of the
 # routed layouts and of the elastic buffers on the RTL and the routed netlists, the hand-off views and the
-# report of both crossings, and the SRAM derates and paths
+# report of both crossings, the SRAM derates and paths, the core_clk latency at four points, the second
+# build of the top and the pictures
 OWN_CHECKS ?= layout-checks gray-bus-bad elastic elastic-netlist elastic-netlist-bad handoff handoff-check \
-  handoff-compare crossing-report sram-derates sram-paths sram-paths-bad
+  handoff-compare crossing-report sram-derates sram-paths sram-paths-bad latency-points top-second pictures
 signoff:
 	$(MAKE) final-all
 	$(MAKE) signoff-level LEVEL=meq_stream
