@@ -479,4 +479,4 @@ the core_clk latency after release 1.4.
        runs the clock-tree check, the latency points, flat timing and the
        hold buffers on it against that partition.
      - The second build's record with the partition's checksums
-       (runs/latency-parts.rst, Second build).
+       (runs/latency-parts.rst, Release 1.5, second build).

@@ -10,19 +10,22 @@ registers are those of the interface specification (Moundridge-EQ interface,
 Top-level ports), and the functions of the clocks, resets and modes those of
 the specification (Moundridge-EQ specification, Clocks, Resets and Modes).
 
-This is release 1.4 (commit b93a47c, runs/release-1.4.rst). The block is not
-signed off: release run 1.4 gives SIGNOFF PASS for ``meq_stream`` and SIGNOFF
+This is release 1.5 (commit c84c8be, runs/release-1.5.rst). The block is not
+signed off: release run 1.5 gives SIGNOFF PASS for ``meq_stream`` and SIGNOFF
 OPEN for ``meq_top``, whose only open item is the die-area goal (see Known
-limits and open items). Release 1.4 has the RTL, pins and outline of release
-1.3 (commit 1c59579), with the SRAMs timed by the standard cells' ratios
-between the corners and the core_clk trees rebuilt on those constraints.
+limits and open items). Release 1.5 has the RTL, pins, outline and partition
+layout of release 1.4 (commit b93a47c) with the top's core_clk tree rebuilt:
+the partitions have a trunk of their own from the core_clk port, and the
+insertion at ss fell from 4.434 to 3.661 ns. Release 1.4 timed the SRAMs by
+the standard cells' ratios between the corners and rebuilt the core_clk trees
+on those constraints.
 Release 1.3 had the RTL and the routed layouts of release 1.2 (commit
 dc167ab), with a testbench that runs the lanes at their offsets and hand-off
 views that note how the reset pins are treated. Release
 1.2 kept the ports, pins and outline of release 1.1 (commit 83dc54b) and
 added clock gates that take the block's power at tt on the sign-off's
-workload from 271.6 to 235.7 mW (236.2 mW on the workload of release 1.3
-and the layouts of release 1.4).
+workload from 271.6 to 235.7 mW (235.3 mW on the workload of release 1.3
+and the layouts of release 1.5).
 Release 1.0 (commit 565ca6f) had the same ports and pin groups on a die of
 2,894.32 by 1,827.84 um with the test pins on the south edge.
 
@@ -50,25 +53,28 @@ for their own lanes and elastic buffers, whose crossings to core_clk are
 bounded at 5 ns.
 
 The trees inside the block were measured on the flat routed layout of release
-1.4 at ss (release run 1.4, commit b93a47c, ``make layout-checks``). Every register group that loads far less
+1.5 at ss (release run 1.5, commit c84c8be, ``make layout-checks``). Every register group that loads far less
 often than every cycle is clocked through its own clock gate (specification,
 Clock gating), and the tree builder balances the gated branches against the
 rest of each tree. The SRAM clock pins hang on copies of register-tree leaf
-cells, and at the top the cell before each partition's clock pin is sized on
-the extracted layout so that the partition's registers meet the top's own
-mean arrival.
+cells. At the top, the four partitions' clock pins are fed by a trunk of six
+clock inverters from the core_clk port, apart from the tree of the top's own
+registers, and delay cells ahead of the earlier of the two bring the middle
+of each partition's sink range to the middle of the top's registers. A
+second build of the top on the same partition gave 3.721 ns of insertion and
+0.313 ns of skew (runs/latency-parts.rst).
 
 =============  ================  ==============  ====================
 Clock          Insertion         Skew            Limit (skew / ins.)
 =============  ================  ==============  ====================
-``core_clk``   4.434 ns          0.345 ns        0.6 / 4.5 ns
-``rx_clk0``    1.119 ns          0.046 ns        0.5 / 3.5 ns
-``rx_clk1``    1.287 ns          0.062 ns        0.5 / 3.5 ns
-``rx_clk2``    0.779 ns          0.071 ns        0.5 / 3.5 ns
+``core_clk``   3.661 ns          0.284 ns        0.6 / 4.5 ns
+``rx_clk0``    1.118 ns          0.045 ns        0.5 / 3.5 ns
+``rx_clk1``    1.302 ns          0.060 ns        0.5 / 3.5 ns
+``rx_clk2``    0.778 ns          0.070 ns        0.5 / 3.5 ns
 =============  ================  ==============  ====================
 
 At the registers that cross between ctl_clk and core_clk the two trees differ
-by at most 0.125 ns at ss and 0.058 ns at ff, against 0.3 ns.
+by at most 0.140 ns at ss and 0.086 ns at ff, against 0.3 ns.
 
 Resets
 ------
@@ -170,41 +176,41 @@ times ``meq_top`` on its timing view must count these budgets from the clock
 edge at the block's clock pin plus the arrival of the reference register.
 That is, it adds the arrival to each input delay and subtracts it from each
 output delay, the late arrival for setup and the early one for hold. The
-arrivals below were read by ``make handoff-compare`` in release run 1.4
-(commit b93a47c) on the flat routed layout of release 1.4.
+arrivals below were read by ``make handoff-compare`` in release run 1.5
+(commit c84c8be) on the flat routed layout of release 1.5.
 
 ========  ======  ===================================================================  ================
 Clock     Corner  Reference register                                                   Early / late
 ========  ======  ===================================================================  ================
-core_clk  ss      ``g_lane[1].u_lane/u_fifo.word_valid$_DFF_PN0_``                     3.806 / 4.206 ns
-core_clk  ff      ``g_stream[3].u_stream/u_filter/part_re[1][17]$_DFF_P_``             1.362 / 1.505 ns
-ctl_clk   ss      ``u_regs/ar_addr[14]$_DFFE_PP_``                                     3.816 / 4.218 ns
-ctl_clk   ff      ``u_regs/aw_addr[12]$_DFFE_PP_``                                     1.371 / 1.515 ns
+core_clk  ss      ``g_stream[0].u_stream/u_update/g_ctx_hist[12].word[11]$_DFF_P_``    3.147 / 3.478 ns
+core_clk  ff      ``g_stream[1].u_stream/u_update/s3_grad_q[0][8]$_DFF_P_``            1.164 / 1.286 ns
+ctl_clk   ss      ``u_regs/w_data[10]$_DFFE_PP_``                                      3.197 / 3.533 ns
+ctl_clk   ff      ``u_regs/ar_addr[5]$_DFFE_PP_``                                      1.153 / 1.275 ns
 ========  ======  ===================================================================  ================
 
 The flat timing reads the parasitics before the constraints, so each
 reference register is the one nearest the mean arrival with the wire delays.
 Its arrival, taken midway between early and late, lies within 0.001 ns of the
-mean at both corners (4.006 ns for core_clk at ss).
+mean at both corners (3.312 ns for core_clk at ss).
 
 The hand-off SDC (``meq_top.func.sdc``) is written on the top's own layout,
 where the partitions are cells of their timing views, so its mean leaves out
 the partitions' registers. It counts the core_clk budgets from
-``psum_i_pipe[69]$_DFF_P_`` and the ctl_clk budgets from
-``u_regs/s_axi_awready$_DFF_PN0_``. The offsets below are the clock
+``g_framer[1].u_framer/carry[0]$_DFFE_PP_`` and the ctl_clk budgets from
+``u_regs/w_data[6]$_DFFE_PP_``. The offsets below are the clock
 arrival at those registers in the flat design less that at the flat reference
 register (early and late) and less the flat mean arrival. They were measured
 by ``make handoff-compare`` in the same run.
 
-========  ======  ==========================================  ===================  =========
-Clock     Corner  Hand-off SDC reference register             From flat reference  From mean
-                                                              (early / late)
-========  ======  ==========================================  ===================  =========
-core_clk  ss      ``psum_i_pipe[69]$_DFF_P_``                 +0.010 / +0.011 ns   +0.010 ns
-core_clk  ff      ``psum_i_pipe[69]$_DFF_P_``                 +0.026 / +0.029 ns   +0.027 ns
-ctl_clk   ss      ``u_regs/s_axi_awready$_DFF_PN0_``          0.000 / 0.000 ns     0.000 ns
-ctl_clk   ff      ``u_regs/s_axi_awready$_DFF_PN0_``          -0.001 / -0.001 ns   -0.001 ns
-========  ======  ==========================================  ===================  =========
+========  ======  ==============================================  ===================  =========
+Clock     Corner  Hand-off SDC reference register                 From flat reference  From mean
+                                                                  (early / late)
+========  ======  ==============================================  ===================  =========
+core_clk  ss      ``g_framer[1].u_framer/carry[0]$_DFFE_PP_``     +0.034 / +0.037 ns   +0.035 ns
+core_clk  ff      ``g_framer[1].u_framer/carry[0]$_DFFE_PP_``     +0.029 / +0.032 ns   +0.031 ns
+ctl_clk   ss      ``u_regs/w_data[6]$_DFFE_PP_``                  +0.001 / +0.001 ns   0.000 ns
+ctl_clk   ff      ``u_regs/w_data[6]$_DFFE_PP_``                  +0.005 / +0.006 ns   +0.005 ns
+========  ======  ==============================================  ===================  =========
 
 Where the offset is positive, the hand-off SDC's register arrives later, so
 the inputs' setup and the outputs' hold are tighter by that much timed on the
@@ -316,9 +322,9 @@ that run straps out to the core's west and east edges, and the partitions'
 supply pins.
 
 The specification's 3% static IR drop is shared between the levels, 1.5% for
-each, with 4 mW for each SRAM. Fed at the edges, release run 1.4 (commit
-b93a47c, ``make signoff``) measured 0.104% in ``meq_stream`` and 0.613% in
-``meq_top``, at 37.0 mW a partition and 236.2 mW for the block.
+each, with 4 mW for each SRAM. Fed at the edges, release run 1.5 (commit
+c84c8be, ``make signoff``) measured 0.104% in ``meq_stream`` and 0.611% in
+``meq_top``, at 37.0 mW a partition and 235.3 mW for the block.
 
 The abstract of ``meq_top`` obstructs met5 over its whole outline, because
 the partitions' straps over their tap banks are not among its pins. The
@@ -420,8 +426,9 @@ parasitics, the partition's under each of its four instances, and once in a
 harness that holds ``meq_top`` as one cell of its timing view, with the
 budgets counted from the reference arrivals above. Every port group but the
 resets is held to 0.05 ns in setup and hold at both corners, and on the
-layout of release 1.4 each agrees within 0.041 ns (the setup of lane 1's
-receive inputs at ss).
+layout of release 1.5 each agrees within 0.034 ns (the setup of lane 1's
+receive inputs at ss, whose input buffer lies 746 um from the ``rx_skip1``
+pin, so that the view holds a resistive wire as one pin capacitance).
 
 The resets are timed but not compared. A timing view counts each reset pin
 from the clock pin with each register's insertion inside its arcs, while the
@@ -510,15 +517,15 @@ View                           Content other than the design's
 A rebuild with another router therefore differs at least in the first lines
 of the LEF, Liberty, SPEF and SDC files. Whether such views are equivalent
 can then be shown only by the checks above, not by their sums. The views of
-release run 1.4, those of the CI run of the same commit, which routed both
+release run 1.5, those of the CI run of the same commit, which routed both
 levels from the RTL in a clone of its own, and those of the development build
-of that commit have the same sums for all 24 views (``make
-handoff-sums-compare`` on each list; release record). Release run 1.3 and the
-builds in the run record on the hand-off view checksums agreed likewise.
+have the same sums for all 24 views (``make handoff-sums-compare`` on each
+list; release record). Release runs 1.3 and 1.4 and the builds in the run
+record on the hand-off view checksums agreed likewise.
 
 .. view checksums, written by scripts/handoff_sums.py (make handoff-sums-table); edit the list, not the table
 
-The sums below are those of the views of release run 1.4 (commit b93a47c with
+The sums below are those of the views of release run 1.5 (commit c84c8be with
 runs/signoff.csv changed). The list is kept in runs/handoff-views.sha256.
 
 ======================================  ================================================================
@@ -536,18 +543,18 @@ View                                    SHA-256
 ``meq_stream/meq_stream_slow.spef``     22d769dc02feaac1f486a1ec26da48f671d85423b01d86111a29177f07d1f107
 ``meq_stream/meq_stream_typical.lib``   3fc51c8a319e956413552cd7756e14bcc7107a79d1944032b45219a116e24b16
 ``meq_stream/meq_stream_typical.spef``  513dace1fa1d134accc9dd0984453e84e24f44e1b031bf0dfdfce8f05934441b
-``meq_top/meq_top.func.sdc``            06f0101aa54030a7ecd40f2e848d6b6710dacbf82b19fae4a4d22b3e76eb31b3
-``meq_top/meq_top.gds``                 f76668da1a1aba5313edea248501ee460e520e79f0f514a41a3cab93b9ce6a59
-``meq_top/meq_top.lef``                 56520dfeea2c21a2d92bdab03f3ada4ab26f9ae0284441d48caf009a0e14346b
-``meq_top/meq_top.pg.v``                8a14d6db4a50be20942ac1fa61b7f8be7f0662aee3d0bc7a159ae19f61396bf7
-``meq_top/meq_top.shift.sdc``           f8ec873a3eeef6cca1878742f9b6f95d454eaf5ae8d40ca375a6899fe7dde82a
-``meq_top/meq_top.v``                   ed97e49ce489584eea26834f12f0c7ee1724ab99f3aa1c0fddff79af20da89cb
-``meq_top/meq_top_fast.lib``            22399f6f688239dd394bc3378519091660a1862fd60510d84d397f92c7f02748
-``meq_top/meq_top_fast.spef``           11a25580276140b0bd3554b09f2e2ce6e62e55231ed0962cebfb7f281a2fc53e
-``meq_top/meq_top_slow.lib``            6fdcd370d0e0eb448d29bbaf8cb41624f4b77223bc78aa35a625f00e6235859a
-``meq_top/meq_top_slow.spef``           dac70825d5fb0c6391a7fc77ab655f4ffe2860a3e8310227c53837ff59a9e0b5
-``meq_top/meq_top_typical.lib``         a4080b8bd6c3b90756babff04aca87b0faa8694856657ebfa0710df1fadaba51
-``meq_top/meq_top_typical.spef``        378ae2d3450d555819ab5b1bb4b891c80368ca7775cff67d692f14540742037b
+``meq_top/meq_top.func.sdc``            887538bde29a63f8660e77a54957658f41c2d4f1112884d6f9849a4df6bbcaab
+``meq_top/meq_top.gds``                 075c3e79045199a7d27ec2386203e2df1a98d48eb7fcde317b15ad2be20c3515
+``meq_top/meq_top.lef``                 cd9a347e15a88d8482bc77d97e5dc98fdb146fa51209cd2ebc28d448ff717462
+``meq_top/meq_top.pg.v``                be5e4e965730b72681ef835af755d99edc87285b639b21c6fd505e98dc979549
+``meq_top/meq_top.shift.sdc``           23d517859005673730ef5cbb88ccdde260e296340436d42afd0c5b255ff14f12
+``meq_top/meq_top.v``                   626ad850012a2231fd0c686e500a47a4aa8c061d3a415750e090a0c4d1c7a3ce
+``meq_top/meq_top_fast.lib``            1542f80e4870fcf2b3a02fe7d1774b683c8e5f170ad1afee396a39069adf2b65
+``meq_top/meq_top_fast.spef``           fe4a3a68231740aa637156340a2243d786e92226f1ccee83b4c41534eeeb0e29
+``meq_top/meq_top_slow.lib``            808859b061a2bb3d60a56e930a79d417c2f772af92493202de99573ddd9f95ab
+``meq_top/meq_top_slow.spef``           774ba64f6a44a1e69d16e6022c5ea05ec1adbd56717e14a16945358e5e64386a
+``meq_top/meq_top_typical.lib``         7a6db8ced2ee3b9ba00a0122cf07b8ba440a92b47fcd6e9d059afd00b55def06
+``meq_top/meq_top_typical.spef``        80dbddcb96f5cf8be4d23e40ac52be7f2527de3e180bb2bd30d6a25f50b927fb
 ======================================  ================================================================
 
 .. end of the view checksums

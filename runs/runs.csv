@@ -54,3 +54,7 @@ release-1.3,2026-12-24,1c59579,meq_stream,sign-off,18,16868,+0.499,0.00,0.146,46
 release-1.3,2026-12-24,1c59579,meq_top,sign-off,18,9977,+1.498,0.00,0.110,2139,0,179368,release-1.3.rst
 release-1.4,2026-12-24,b93a47c,meq_stream,sign-off,18,16895,+0.343,0.00,0.138,,0,219928,release-1.4.rst
 release-1.4,2026-12-24,b93a47c,meq_top,sign-off,18,9529,+0.732,0.00,0.115,,0,182011,release-1.4.rst
+latency-1.4,2026-12-24,17aff8c,meq_top,latency points,18,9529,,,,,,,latency-parts.rst
+release-1.5,2026-12-25,c84c8be,meq_stream,sign-off,18,16895,+0.343,0.00,0.138,,0,219928,release-1.5.rst
+release-1.5,2026-12-25,c84c8be,meq_top,sign-off,18,9529,+0.750,0.00,0.102,,0,181559,release-1.5.rst
+top-second-1.5,2026-12-25,c84c8be,meq_top,second build,18,9529,,,,,,,latency-parts.rst
