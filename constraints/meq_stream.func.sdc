@@ -61,8 +61,9 @@ set_output_delay {*}$outside -max 3.3 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
 
 # layout flow only: scan_en is left free there (see above), but it changes only between modes, with the
-# clocks stopped or at the shift rate, so its setup against the functional clock is not a real path;
-# the shift mode times it at 40 ns
-if {[info exists ::env(FLOW_SCAN_FREE)]} {
+# clocks stopped or at the shift rate, so its setup against the functional clock is not a real path; the
+# shift mode times its setup and hold with the shift budget. The timing views keep its setup arc, so
+# that the shift mode of meq_top times the tree up to the scan-enable pins inside this level.
+if {[info exists ::env(FLOW_SCAN_FREE)] && ![info exists ::abstract_view]} {
   set_false_path -setup -from [get_ports scan_en]
 }

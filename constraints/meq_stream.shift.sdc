@@ -33,15 +33,15 @@ set_clock_uncertainty -hold 0.074 $sram_clock_pins
 # the timer takes pulse width from the view without the derate, so the scaled widths are given here
 set_min_pulse_width 2.051 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] -filter "direction == input && name =~ clk*"]
 
-# shift: test mode on, scan enable on
+# shift: test mode on. scan_en is no constant here: its changes on entering and leaving shift are timed
+# as a core_clk input with the shift budget, so that its tree settles within a shift cycle and holds
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # the tester holds the reset inactive while it shifts
 set_case_analysis 1 [get_ports core_rst_n]
 
 # drivers and loads
-set data_inputs [get_ports {samp_* err_* hist_rvalid hist_rdata* tap_req tap_write tap_addr* tap_wdata* cfg_* scan_in*}]
+set data_inputs [get_ports {samp_* err_* hist_rvalid hist_rdata* tap_req tap_write tap_addr* tap_wdata* cfg_* scan_in* scan_en}]
 if {![info exists ::abstract_view]} {
   set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports core_clk]
   set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $data_inputs

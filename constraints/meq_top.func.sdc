@@ -130,8 +130,8 @@ foreach lane {0 1 2} {
 }
 
 # layout flow only: scan_en is left free there (see above), but it changes only between modes, with the
-# clocks stopped or at the shift rate, so its setup against the functional clocks is not a real path;
-# the shift mode times it at 40 ns
-if {[info exists ::env(FLOW_SCAN_FREE)]} {
+# clocks stopped or at the shift rate, so its setup against the functional clocks is not a real path; the
+# shift mode times its setup and hold with the shift budget. The timing views keep its setup arc.
+if {[info exists ::env(FLOW_SCAN_FREE)] && ![info exists ::abstract_view]} {
   set_false_path -setup -from [get_ports scan_en]
 }

@@ -36,16 +36,16 @@ set_clock_uncertainty -hold 0.074 $sram_clock_pins
 set_min_pulse_width 2.051 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] -filter "direction == input && name =~ clk*"]
 set_min_pulse_width 2.240 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] -filter "direction == input && name =~ clk*"]
 
-# shift: test mode on, scan enable on
+# shift: test mode on. scan_en is no constant here: its changes on entering and leaving shift are timed
+# as a core_clk input with the shift budget, so that its tree settles within a shift cycle and holds
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # the tester holds every reset inactive while it shifts
 set_case_analysis 1 [get_ports {core_rst_n ctl_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2}]
 
 # drivers and loads
 set clock_ports [get_ports {core_clk ctl_clk rx_clk0 rx_clk1 rx_clk2}]
-set core_inputs [get_ports {samp_* scan_in*}]
+set core_inputs [get_ports {samp_* scan_in* scan_en}]
 set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
 if {![info exists ::abstract_view]} {
@@ -82,13 +82,13 @@ foreach lane {0 1 2} {
   set_input_delay {*}$lane_outside -min 2.0 $lane_inputs
 }
 
-# rx_clkN and core_clk: the lanes' crossings keep the bound of the func mode and have no hold check.
-# In shift every flop takes its scan input, so the crossing registers' data pins carry nothing, and the
-# short rx trees end about 2.5 ns before core_clk's. Scan chains cross these domains only through
+# rx_clkN to core_clk: the lanes' crossings keep the bound of the func mode and have no hold check. The
+# short rx trees end about 2.5 ns before core_clk's, so a crossing register would take new data at a
+# capture edge, where it feeds a synchronizer or a word read behind one. Scan chains cross only through
 # negative-level lockup latches, which hold their data for half a shift period.
 foreach lane {0 1 2} {
   set_max_delay 5.0 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
-  set_max_delay 5.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
 }
+# core_clk to rx_clkN needs no exception: the tester gives all clocks in phase at the pins, so these
+# paths, scan_en's among them, are timed over the shift cycle, and the later core_clk launch holds them

@@ -119,13 +119,16 @@ Modes and test pins
 Mode     Conditions                                  Clocks
 =======  ==========================================  ==========================================
 func     ``test_mode`` 0, ``scan_en`` 0              as in the clock table
-shift    ``test_mode`` 1, ``scan_en`` 1, every       all five at 25 MHz (40 ns) from the tester,
-         reset port held inactive                    in phase at the pins
+shift    ``test_mode`` 1, ``scan_en`` 1 while        all five at 25 MHz (40 ns) from the tester,
+         shifting, every reset port held inactive    in phase at the pins
 =======  ==========================================  ==========================================
 
 ``test_mode`` opens the clock gates and bypasses the reset synchronizers, so
-in test mode each reset port acts directly. ``scan_en`` is static in each mode
-and drives a buffer tree inside the block. The 16 chains are reached through
+in test mode each reset port acts directly. ``scan_en`` drives a buffer tree
+inside the block. It is 0 in the func mode, and the shift mode times its
+changes on entering and leaving shift as a core_clk input with 0 to 12 ns of
+budget, so the tree settles within a shift cycle at ss and holds at ff at
+every scan flop of both levels. The 16 chains are reached through
 ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain ``3p+i`` is chain i of
 partition ``g_stream[p].u_stream`` (p = 0 to 3, i = 0 to 2), and chains 12 to
 15 are the top's own.

@@ -647,9 +647,13 @@ Modes
 Mode          Conditions
 ============  ===================================================================
 func          ``test_mode`` 0, ``scan_en`` 0, clocks as in the clock table
-shift         ``test_mode`` 1, ``scan_en`` 1, all five clocks at 25 MHz (40 ns) from
-              the tester, in phase at the pins
+shift         ``test_mode`` 1, ``scan_en`` 1 while shifting, all five clocks at
+              25 MHz (40 ns) from the tester, in phase at the pins
 ============  ===================================================================
+
+The shift mode times ``scan_en`` as a core_clk input with the shift budget, so
+that its buffer tree settles within a shift cycle at ss and holds at ff at
+every scan flop, the partitions' included.
 
 In test mode the clock gates are open and the reset synchronizers are
 bypassed, so each reset port acts directly. Every flop is a scan flop, in 16
