@@ -90,8 +90,10 @@ or 20 rx_clk cycles.
 Reset           Domain      After release
 ==============  ==========  ======================================================
 ``core_rst_n``  core_clk    tap accesses get SLVERR until TAPS_READY is set,
-                            at most ``TAPS`` + 8 core cycles after release
-``ctl_rst_n``   ctl_clk     the first AXI4-Lite access is accepted at the third
+                            at most ``TAPS`` + 8 core cycles after release;
+                            samples are taken from the third core_clk edge
+                            after the pin rises
+``ctl_rst_n``   ctl_clk     the first AXI4-Lite access is accepted at the fourth
                             ctl_clk edge after the pin rises
 ``rx_rst_nN``   rx_clkN     the lane's core side starts at the third core_clk
                             edge after the pin rises, and the lane stays

@@ -140,8 +140,8 @@ The register file is on ctl_clk. Addresses are byte addresses of 32-bit words.
 Every access uses all four byte lanes: a write with ``s_axi_wstrb`` other than
 4'hF is answered with SLVERR and writes nothing. An address that the table does
 not name, or that is not a multiple of 4, is answered with SLVERR, and a read of
-it returns 0. A write to ID or STATUS is answered with OKAY and changes
-nothing.
+it returns 0. A write with all four strobes to ID or STATUS is answered
+with OKAY and changes nothing. Every read answered with SLVERR returns 0.
 
 ============  ===========  ======  =======  ====================================================
 Offset        Name         Access  Reset    Fields
@@ -166,32 +166,38 @@ Offset        Name         Access  Reset    Fields
 Unnamed bits read as 0 and ignore writes.
 
 * CTRL: a write whose READ_DELAY is outside 1 to 64 is answered with SLVERR and
-  changes nothing. A new READ_DELAY is taken at the start of the next frame. It
-  sets the tag sent in the frame after that and the reads of the frame after
-  that again, so tag and error always agree. The peers' deframers then see the
+  changes nothing. A READ_DELAY written in frame f is taken at the start of frame f+1. It
+  sets the tag of transmit frame f+1 and the reads from frame f+2 on, so tag
+  and error always agree. The peers' deframers then see the
   tag jump and relock.
 * STATUS: LANE_LOCK is each deframer's lock. SYNCED is set from the first
   ``samp_sync`` after a core reset. TAPS_READY is set once the stream's taps
   have been cleared after a core reset.
 * LANEn_STAT and DROPs: counters in the core domain, saturating at their
-  largest value, cleared by a core reset and by any write (WC) to the register,
-  which is answered with OKAY. LOCK_LOSS counts losses of lock, not counting a
+  largest value, cleared by a core reset and by any write with all four strobes (WC) to
+  the register, which is answered with OKAY. LOCK_LOSS counts losses of lock, not counting a
   lane or core reset. FIFO_HIGH is the elastic buffer's largest
-  occupancy, 0 to 8. DROPs counts errors of stream s dropped for their age (an error of zero too) and for a full queue,
+  occupancy, 0 to 8. The occupancy counts the word that the core side takes in
+  that cycle, so at the lane rates FIFO_HIGH reads 1 once a word has passed
+  since the last clear. DROPs counts errors of stream s dropped for their age (an error of zero too) and for a full queue,
   and counts nothing while the stream's ADAPT_EN bit is clear. The counters
   clear two core_clk cycles after the core reset is asserted and read 0 until
   it ends.
 * TAP: tap k below ``TAPS`` of stream s below 4; others are answered with
   SLVERR. A read returns the bank word. A write loads the bank and the tap
-  register. While the core is in reset or clearing its taps (TAPS_READY clear)
-  a tap access is answered with SLVERR.
+  register. A tap access is judged when the slave serves it. One served while
+  the core is in reset or clearing its taps (TAPS_READY clear) is answered
+  with SLVERR.
 
 Access ordering
 ~~~~~~~~~~~~~~~
 
 The slave handles one access at a time. Write address and write data may come
 in either order or together. When a read and a write are both waiting, the
-write is served first. A response is held until it is taken.
+write is served first. A response is held until it is taken. The slave takes
+the address and data of further accesses while one is open and serves them one
+at a time, answering each channel in order. A write counts as waiting once its
+address or its data has been taken, so a read waits for the rest of it.
 
 Where requests meet on one resource, the outcome is as follows.
 
@@ -221,11 +227,12 @@ Reset         Ports during and after
 ============  =========================================================================
 core_rst_n    tx lanes send skip words, ``soft_valid`` is low, samples and lane words
               are ignored. Tap accesses get SLVERR until TAPS_READY is set, which is
-              ``TAPS`` + 8 core cycles after release or less.
+              ``TAPS`` + 8 core cycles after release or less. Samples are taken from
+              the third core_clk edge after the pin rises.
 ctl_rst_n     ``s_axi_*ready`` and ``s_axi_*valid`` low. The first access after release
-              is accepted at the third ctl_clk edge after the pin rises, once
-              the slave's reset synchronizer has released; an access offered
-              earlier waits.
+              is accepted at the fourth ctl_clk edge after the pin rises, once
+              the slave's reset synchronizer has released and its ready
+              outputs have risen; an access offered earlier waits.
 rx_rst_nN     lane N's words are ignored until the next mark after release.
 ============  =========================================================================
 

@@ -186,9 +186,10 @@ It drops lock, and counts the loss (``LANEn_STAT.LOCK_LOSS``), when:
 * a ``mark`` arrives on any word but word 0 of frame 0,
 * word 0 of frame 0 arrives without ``mark``,
 * the tag of a frame is not the previous frame's tag plus one, modulo 256 (from
-  the second frame after locking on),
-* 34 core cycles in a row pass without a payload word (two frames), or
-* the lane is reset.
+  the second frame after locking on), or
+* 34 core cycles in a row pass without a payload word (two frames).
+
+A lane reset also drops lock, without a count.
 
 The word that breaks a rule is discarded, also a misplaced mark, and the lane
 locks again on the next mark.
@@ -346,8 +347,9 @@ core_rst_n    Clears all core_clk logic, the four partitions and the
               The frame timer waits for ``samp_sync``, lanes unlock,
               taps are lost (cleared after release), counters clear.
               An AXI4-Lite tap access that has been accepted is answered
-              with SLVERR; one that arrives while the core is in reset or
-              clearing its taps is answered with SLVERR at once. An
+              with SLVERR. A tap access is judged when the slave serves it.
+              One served while the core is in reset or clearing its taps
+              is answered with SLVERR. An
               interrupted tap write leaves no trace, because the taps
               are cleared. CTRL keeps its value.
 ctl_rst_n     Clears the AXI4-Lite slave and CTRL (to reset values). The
