@@ -36,12 +36,10 @@ module meq_align
   logic [3:0][31:0] wr_data;
   logic [3:0][31:0] rd_data;
   logic [3:0][27:0] rd_data_q;
-  logic [3:0]       armed;
-  logic [3:0]       live;
-  logic [3:0]       armed_now;
-  logic [3:0]       live_now;
   logic [3:0]       fwd_now;
-  logic [2:0][8:0]  lane_written;
+  logic [3:0][8:0]  written;
+  logic [3:0]       clear;
+  logic [3:0]       counted;
   logic [3:0]       written_now;
   logic [3:0][27:0] fwd_data;
   logic [3:0]       fwd_q1;
@@ -52,10 +50,11 @@ module meq_align
   logic [1:0]       sym_high_q2;
   logic [3:0]       locked;
   logic [3:0]       first_write;
-  logic             read_zero;
 
   // write ports
-  assign wr_en = {psum_valid & psum_due, lane_wr_en};
+  // a partial sum in the resync cycle is an old one that the new timing would write
+  // as symbol 1,021, over an entry that the old timing's last read may need
+  assign wr_en = {psum_valid & psum_due & ~resync, lane_wr_en};
   assign wr_addr = {psum_sym[7:0], lane_wr_addr};
   assign wr_data = {{psum_sym[9:8], 4'b0, psum_i, psum_q}, lane_wr_data};
 
@@ -107,39 +106,33 @@ module meq_align
     .rdata1 (rd_data[3])
   );
 
-  // live tracking
-  // a source is armed once its symbol-0 entry is written (lanes after locking,
-  // the local sum after synchronization) and live once a read of symbol 0 has
-  // seen that entry. A write in the read's own cycle counts, as it is forwarded.
-  assign locked = {synced & ~resync, lane_lock};
-  assign first_write = {psum_valid & psum_due & (psum_sym == 10'd0), lane_wr_en & lane_wr_first};
-  assign read_zero = rd_en & (rd_sym == 10'd0);
+  // entries written since locking
+  // each source writes symbols 0, 1, 2 and onwards from its first write after
+  // locking, so until the count reaches 256 exactly the addresses below it hold
+  // symbols of this lock. The local count starts at symbol 0, because old partial
+  // sums still arrive for a few cycles after a resynchronization.
+  assign locked = {synced, lane_lock};
+  assign clear = {resync, ~lane_lock};
+  assign first_write = {wr_en[3] & (psum_sym == 10'd0), lane_wr_en & lane_wr_first};
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      armed_now[p] = locked[p] & (armed[p] | first_write[p]);
-      live_now[p] = locked[p] & (live[p] | (read_zero & armed_now[p]));
+      counted[p] = first_write[p] | (wr_en[p] & (written[p] != 9'd0));
       fwd_now[p] = rd_en & wr_en[p] & (wr_addr[p] == rd_sym[7:0]);
+      written_now[p] = fwd_now[p] ? counted[p] : ({1'b0, rd_sym[7:0]} < written[p]);
     end
-    for (int p = 0; p < 3; p++) begin
-      written_now[p] = fwd_now[p] | ({1'b0, rd_sym[7:0]} < lane_written[p]);
-    end
-    written_now[3] = 1'b1;
   end
 
-  // entries written since locking
-  // a lane writes symbols 0, 1, 2 and onwards after it locks, so in its first
-  // 256 writes an address below the count holds a symbol of this lock and any
-  // other address holds an older entry whose index bits may still match
+  // the local count clears at the end of the resync cycle, after the old timing's last read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_written <= '0;
+      written <= '0;
     end else begin
-      for (int p = 0; p < 3; p++) begin
-        if (!lane_lock[p]) begin
-          lane_written[p] <= '0;
-        end else if (lane_wr_en[p] && !lane_written[p][8]) begin
-          lane_written[p] <= lane_written[p] + 9'd1;
+      for (int p = 0; p < 4; p++) begin
+        if (clear[p]) begin
+          written[p] <= '0;
+        end else if (counted[p] && !written[p][8]) begin
+          written[p] <= written[p] + 9'd1;
         end
       end
     end
@@ -147,18 +140,14 @@ module meq_align
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed <= '0;
-      live <= '0;
       fwd_q1 <= '0;
       fwd_q2 <= '0;
       take_q1 <= '0;
       take_q2 <= '0;
     end else begin
-      armed <= armed_now;
-      live <= live_now;
       fwd_q1 <= fwd_now;
       fwd_q2 <= fwd_q1;
-      take_q1 <= live_now & written_now;
+      take_q1 <= locked & written_now;
       take_q2 <= take_q1;
     end
   end
@@ -198,8 +187,8 @@ module meq_align
   end
 
   // entry select and index check
-  // an entry that was never written may be unknown; it is only used when
-  // its source is live, and the combiner clears the sum when any take is low
+  // an entry that was never written may be unknown; it is only taken when
+  // written since locking, and the combiner clears the sum when any take is low
   logic [3:0][27:0] entry;
 
   always_comb begin

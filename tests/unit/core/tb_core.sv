@@ -237,18 +237,15 @@ module tb_core;
   entry_t      memory [4 * 256];
   bit          lane_locked [3];
   int          lane_next_lock [3];
-  bit          armed [4];
-  bit          live [4];
+  bit          local_counting;
   soft_t       exp_soft [];
   err_t        exp_err [];
   tx_t         exp_tx [];
   samp_t       exp_samp [];
-  bit          unsure [];
 
   int errors;
   int checks;
   int count_soft_valid;
-  int count_soft_masked_live;
   int count_soft_masked_index;
   int count_forwarded;
   int count_forwarded_valid;
@@ -256,7 +253,6 @@ module tb_core;
   int count_err_words;
   int count_marks;
   int count_restarts;
-  int count_unknown_live;
   int count_masked_unwritten;
   int count_clamp_high;
   int count_clamp_low;
@@ -483,9 +479,13 @@ module tb_core;
         psum_i[p] = value_i[p];
         psum_q[p] = value_q[p];
       end
-      memory[3 * 256 + r.n % 256] = '{1'b1, 2'(r.n / 256), value_i[3], value_q[3]};
+      // the local count runs from the first symbol 0 of the timing, and old sums
+      // are not written once the restart reaches the buffers
       if (r.n == 0 && r.epoch == epoch) begin
-        armed[3] = 1'b1;
+        local_counting = 1'b1;
+      end
+      if (r.epoch == epoch || cycle < restart_cycle + 2) begin
+        memory[3 * 256 + r.n % 256] = '{local_counting, 2'(r.n / 256), value_i[3], value_q[3]};
       end
       for (int p = 0; p < 3; p++) begin
         lane_write_t w;
@@ -589,22 +589,17 @@ module tb_core;
           lane_wr_addr[p] = 8'(w.n % 256);
           lane_wr_data[p] = {2'(w.n / 256), 4'b0, value_i, value_q};
           memory[p * 256 + w.n % 256] = '{1'b1, 2'(w.n / 256), value_i, value_q};
-          if (first) begin
-            armed[p] = 1'b1;
-          end
         end
       end
       lane_lock[p] = lane_locked[p];
-      if (!lane_locked[p]) begin
-        armed[p] = 1'b0;
-        live[p] = 1'b0;
-      end
     end
 
-    // the local sum counts as unwritten once the restart reaches the buffers
-    if (cycle == restart_cycle + 2 || !current.synced) begin
-      armed[3] = 1'b0;
-      live[3] = 1'b0;
+    // the local entries count as unwritten after the old timing's last read
+    if (cycle == restart_cycle + 3 || !current.synced) begin
+      local_counting = 1'b0;
+      for (int a = 0; a < 256; a++) begin
+        memory[3 * 256 + a].written = 1'b0;
+      end
     end
 
     // reads: the timeline in force until the restart reaches the read request
@@ -626,7 +621,6 @@ module tb_core;
         int n;
         int delay;
         bit all;
-        bit unknown;
         int sum_i;
         int sum_q;
         soft_t s;
@@ -635,22 +629,18 @@ module tb_core;
         delay = delay_of[serial];
         n = mod(frame_index - delay, FRAMES) * 4 + j;
         all = 1'b1;
-        unknown = 1'b0;
         sum_i = 0;
         sum_q = 0;
         for (int p = 0; p < 4; p++) begin
           entry_t e;
           e = memory[p * 256 + n % 256];
-          if (n == 0 && armed[p]) begin
-            live[p] = 1'b1;
-          end
-          if (!live[p]) begin
+          if (p < 3 && !lane_locked[p]) begin
             all = 1'b0;
-          end else if (!e.written && p < 3) begin
-            all = 1'b0;
-            count_masked_unwritten++;
           end else if (!e.written) begin
-            unknown = 1'b1;
+            all = 1'b0;
+            if (p < 3) begin
+              count_masked_unwritten++;
+            end
           end else if (e.index != 2'(n / 256)) begin
             all = 1'b0;
           end
@@ -659,12 +649,6 @@ module tb_core;
           if (p < 3 && lane_wr_en[p] && lane_wr_addr[p] == 8'(n % 256)) begin
             count_forwarded++;
           end
-        end
-        if (unknown && all) begin
-          unsure[cycle + 5] = 1'b1;
-          unsure[cycle + 6] = 1'b1;
-          unsure[cycle + 7] = 1'b1;
-          count_unknown_live++;
         end
         s = '{default: 0};
         if (all) begin
@@ -703,9 +687,6 @@ module tb_core;
 
   task automatic check_cycle(int cycle);
     bit bad;
-    if (unsure[cycle]) begin
-      return;
-    end
     checks++;
     bad = 1'b0;
     if (samp_take !== exp_samp[cycle].take || (exp_samp[cycle].take && (samp_odd !== exp_samp[cycle].odd || samp_sym !== exp_samp[cycle].sym))) begin
@@ -785,7 +766,6 @@ module tb_core;
     exp_soft = new[run_cycles + 64];
     exp_err = new[run_cycles + 64];
     exp_samp = new[run_cycles + 64];
-    unsure = new[run_cycles + 64];
     exp_tx = new[3 * (run_cycles + 64)];
     for (int p = 0; p < 3; p++) begin
       lane_next_lock[p] = lock_from[p];
@@ -811,8 +791,11 @@ module tb_core;
     if (mutation == "written") begin
       force u_align.written_now = 4'hf;
     end
-    if (mutation == "live") begin
-      force u_align.live_now = u_align.locked;
+    if (mutation == "local_clear") begin
+      force u_align.locked = {u_align.synced & ~u_align.resync, u_align.lane_lock};
+    end
+    if (mutation == "local_start") begin
+      force u_align.first_write = {u_align.wr_en[3], u_align.lane_wr_en & u_align.lane_wr_first};
     end
     if (mutation == "forward_open") begin
       force u_align.g_fwd[0].gate_enable = 1'b1;
@@ -842,9 +825,8 @@ module tb_core;
              relock_from[0], relock_from[1], relock_from[2], step_lane, mutation);
     $display("cycles checked %0d, soft valid %0d (saturated %0d, above 4096 %0d, below -4096 %0d), nonzero errors %0d",
              checks, count_soft_valid, count_sat, count_clamp_high, count_clamp_low, count_err_nonzero);
-    $display("words %0d, marks %0d, restarts %0d, same-cycle lane reads %0d (%0d summed), lane entries masked as unwritten since locking %0d, live reads of unwritten entries %0d",
-             count_words, count_marks, count_restarts, count_forwarded, count_forwarded_valid, count_masked_unwritten,
-             count_unknown_live);
+    $display("words %0d, marks %0d, restarts %0d, same-cycle lane reads %0d (%0d summed), lane entries masked as unwritten since locking %0d",
+             count_words, count_marks, count_restarts, count_forwarded, count_forwarded_valid, count_masked_unwritten);
     if (errors == 0) begin
       $display("PASS");
     end else begin
