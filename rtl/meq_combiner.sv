@@ -94,11 +94,24 @@ module meq_combiner
   end
 
   // the error belongs to the first read of a frame, symbol 4 x tag
-  // the tag's clock gate is its only load enable, open in reset
-  logic tag_gate_enable;
-  logic tag_gclk;
+  // The tag is taken at the read and passed on in R+3, since around a
+  // resynchronization the next first read can follow in R+4, before the error
+  // leaves in R+6. Each register's clock gate is its only load enable, open in reset.
+  logic       read_tag_gate_enable;
+  logic       read_tag_gclk;
+  logic [7:0] read_tag;
+  logic       tag_gate_enable;
+  logic       tag_gclk;
 
-  assign tag_gate_enable = !rst_n | (rd_en & (rd_sym[1:0] == 2'd0));
+  assign read_tag_gate_enable = !rst_n | (rd_en & (rd_sym[1:0] == 2'd0));
+  assign tag_gate_enable = !rst_n | first_q3;
+
+  meq_clock_gate u_read_tag_gate (
+    .clk         (clk),
+    .enable      (read_tag_gate_enable),
+    .test_enable (test_mode),
+    .gclk        (read_tag_gclk)
+  );
 
   meq_clock_gate u_tag_gate (
     .clk         (clk),
@@ -107,8 +120,12 @@ module meq_combiner
     .gclk        (tag_gclk)
   );
 
+  always_ff @(posedge read_tag_gclk) begin
+    read_tag <= rd_sym[9:2];
+  end
+
   always_ff @(posedge tag_gclk) begin
-    err_tag <= rd_sym[9:2];
+    err_tag <= read_tag;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
