@@ -267,6 +267,9 @@ into tap k's accumulator and its upper 12 bits into the tap register. Because
 each error is rounded alone, the result does not depend on how errors pair up,
 unless an accumulator saturates.
 
+An error that passed the age check before a resynchronization is applied with
+its own symbol's samples, as any other error is.
+
 The unit queues up to two errors. A pass takes the whole queue, one or two
 errors, and visits tap 0 to ``TAPS``-1, one per cycle, reading the tap bank on
 port 1 and writing it on port 0 two cycles later (the read data is registered,
@@ -289,10 +292,16 @@ them again.
 History and the error path
 --------------------------
 
-Two 512x32 history buffers hold each symbol's two samples, rounded to 8 bits,
-even symbols in one and odd in the other, at address n[9:1]. An entry is
-{odd_i, odd_q, even_i, even_q}, each 8 bits, for samples 2n+1 and 2n. It is
-written on port 0 when the symbol's second sample arrives.
+Two 512x32 history buffers hold each symbol's two samples, rounded to 8 bits.
+Symbol n is kept in slot (n + B) mod 1,024, where B is the base of the current
+timing, a multiple of 4. Even slots are in one buffer and odd slots in the
+other, at address slot[9:1]. An entry is {odd_i, odd_q, even_i, even_q}, each 8
+bits, for samples 2n+1 and 2n. It is written on port 0 when the symbol's second
+sample arrives.
+
+The base is 0 after a core reset. Each resynchronization moves it to the first
+multiple of 4 after the newest slot written since the core reset, if there is
+one, so that the new timing overwrites the oldest entries first.
 
 Tap k needs r[2n+1-k], so taps 2i and 2i+1 use the odd and even sample of symbol
 n-i, and a pass over one error needs the ceil(``TAPS``/2) entries of symbols n
@@ -306,7 +315,21 @@ history. With c the newest symbol written, W the number of entries written since
 the last core reset or resynchronization (saturating at 1,024) and age = (c - n)
 mod 1,024, the error is passed on only if age + ceil(``TAPS``/2) <= W and age
 <= 768. Otherwise it is dropped and counted (``DROPs``). The history covers the
-longest round trip (about 21 us, or 525 symbols) with margin.
+longest round trip (about 21 us, or 525 symbols) with margin. Around a
+resynchronization whose ``samp_sync`` is at the pins in cycle s, an error that
+reaches the regressor up to cycle s+2 is checked against the old timing's c and
+W, and a later one against the new timing's.
+
+An error that passes goes to its instance with the tag of its slot, ((n + B)
+mod 1,024)/4 with the base of the timing in which it was checked, and the burst
+for it reads those slots whenever it runs. The oldest entry that a passed error
+needs lies at least 244 slots ahead of the first slot of the next timing (at
+``TAPS`` 18). A timing writes one slot in 4.25 core cycles, and even
+resynchronizations at every symbol use up no more than one slot a cycle, so
+those entries stay for 1,037 core cycles after a single resynchronization and
+for at least 244 in any case. The burst is read within about 160 core cycles of
+the check, because at most three bursts of the same unit are ahead of it and
+the regressor grants each entry within four cycles.
 
 Clocks
 ------

@@ -97,11 +97,13 @@ module meq_regressor
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      newest <= '0;
+      newest <= '1;
       room <= ROOM_EMPTY;
       room_last <= ROOM_EMPTY;
     end else begin
-      if (write_valid) begin
+      if (resync) begin
+        newest <= '1;
+      end else if (write_valid) begin
         newest <= write_sym;
       end
       if (resync) begin
@@ -110,6 +112,20 @@ module meq_regressor
         room <= room + 1'b1;
       end
       room_last <= room;
+    end
+  end
+
+  // slot base of the timing, in fours
+  // A resynchronization moves the base past the newest slot written, so that the new timing
+  // overwrites the oldest entries first and a burst owed to the old timing still reads its own
+  // symbol. newest is all ones until the timing writes, which keeps the base where it is.
+  logic [7:0] base;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base <= '0;
+    end else if (resync) begin
+      base <= newest[9:2] + base + 8'd1;
     end
   end
 
@@ -133,7 +149,7 @@ module meq_regressor
       check_age[s] <= newest - {err_in_tag[s], 2'b00};
       check_i[s] <= err_in_i[s];
       check_q[s] <= err_in_q[s];
-      check_tag[s] <= err_in_tag[s];
+      check_tag[s] <= err_in_tag[s] + base;
     end
   end
 
@@ -306,6 +322,8 @@ module meq_regressor
   // port registers of both buffers, one cycle after the grant
   // The write waits a cycle as well, so that it meets the grant that saw it.
   // write_sym and write_data hold until the next odd sample, at least four cycles on.
+  // The base changes at the end of the resync cycle, one cycle after the old timing's last
+  // write address and two before the new timing's first.
   logic [1:0]       port0_en;
   logic [1:0]       port0_we;
   logic [1:0][8:0]  port0_addr;
@@ -346,7 +364,7 @@ module meq_regressor
         read0_owner = read0_owner | ({2{port0_select[b][u]}} & 2'(u));
         read1_owner = read1_owner | ({2{port1_select[b][u]}} & 2'(u));
       end
-      port0_addr[b] <= writing_q[b] ? write_sym[9:1] : read0_addr;
+      port0_addr[b] <= writing_q[b] ? {write_sym[9:2] + base, write_sym[1]} : read0_addr;
       port0_owner[b] <= read0_owner;
       port1_addr[b] <= read1_addr;
       port1_owner[b] <= read1_owner;
