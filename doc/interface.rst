@@ -110,9 +110,9 @@ Port               Dir   Width  Function
 ``err_valid``      in    1      error present, one cycle
 ``err_i``          in    8      error, in-phase
 ``err_q``          in    8      error, quadrature
-``err_tag``        in    8      frame index of the error's symbol (symbol 4 x tag)
+``err_tag``        in    8      history slot of the error's symbol, in fours (slot 4 x tag)
 ``hist_req``       out   1      burst request, one cycle
-``hist_sym``       out   10     newest symbol of the burst
+``hist_sym``       out   10     newest history slot of the burst
 ``hist_rvalid``    in    1      one history entry
 ``hist_rdata``     in    32     {odd_i, odd_q, even_i, even_q}
 ``tap_req``        in    1      tap access, one cycle; no second before ``tap_ack``
@@ -127,8 +127,11 @@ Port               Dir   Width  Function
 ``stat_ready``     out   1      tap clear after reset done
 =================  ====  =====  ==============================================================
 
-A burst request for symbol n is answered by ceil(``TAPS``/2) pulses of
-``hist_rvalid``, for symbols n, n-1 and onwards, in that order and with any gaps.
+A burst request for slot n is answered by ceil(``TAPS``/2) pulses of
+``hist_rvalid``, for slots n, n-1 and onwards, in that order and with any gaps.
+The slots are those of the history (specification, History and the error path):
+the top hands each error to its partition with the tag of its symbol's slot, so
+the partition needs no knowledge of the timing.
 A unit has at most two bursts outstanding. ``tap_ack`` follows every
 ``tap_req`` after a delay that depends on the pass in progress, at most two
 passes plus 8 cycles.
