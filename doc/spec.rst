@@ -194,6 +194,17 @@ A lane reset also drops lock, without a count.
 The word that breaks a rule is discarded, also a misplaced mark, and the lane
 locks again on the next mark.
 
+The framing of a lane is the time from the rx_clkN edge that samples the word
+completing a partial sum to the cycle in which port 0 of the lane's alignment
+buffer writes that partial sum. It is more than 4.7 and at most 5.7 core
+cycles: one rx_clk cycle (1.7 core cycles) to the buffer write and its Gray
+write pointer, up to one core cycle until the synchronizer's first stage takes
+the pointer, its second stage, the buffer read and the deframer's register.
+Where the pointer lands against core_clk sets the spread. After its 34th core
+cycle in a row without a payload word the lane is unlocked, and the first
+alignment read one to five cycles later, more than 38.7 and at most 43.7 core
+cycles after the last payload word was sampled, leaves it out.
+
 The tag check catches a slip of whole frames that keeps the mark in place, such
 as eight lost payload words, at the next frame. Where the lost words start
 inside a frame, the damaged frame is taken as one frame made of two halves, so
@@ -284,6 +295,17 @@ An AXI4-Lite tap access waits for the next pass boundary and has priority
 there. A write that meets a pass takes effect after it (update, then write) and
 loads the tap register as well. A read returns the bank word after any pass in
 progress.
+
+The loop delay is at most 2 x ``TAPS`` + 22 core cycles (58 at ``TAPS`` 18):
+every symbol whose second sample reaches the pins 2 x ``TAPS`` + 18 or more
+core cycles after the rx_clkN edge that samples the error word is computed
+with all the taps that the error changed, and such a symbol follows within four
+cycles. For the local stream the same figures count from the alignment read of
+the error's symbol. They allow for a pass in progress, a tap access at its
+boundary and the history stalls of the error's own pass, with the errors of a
+stream a frame apart on average, as the lanes deliver them. Tap ``TAPS``-1,
+which the pass writes last and the filter loads last, sets the figure; the two
+passes take 2 x ``TAPS`` of it.
 
 After each core reset the unit writes zero into bank entries 0 to ``TAPS``-1 and
 the tap registers are cleared. Until that clear is done no pass runs, and the
@@ -616,9 +638,10 @@ derates                                    5% early and late on cells and nets;
 placement target                           worst setup slack at least -0.47 ns
                                            (5% of the period) at ss
 crossings                                  at most 5.0 ns, clock latency ignored
-alignment                                  lane delay plus framing under
-                                           17D - 1 core cycles; at D = 64 about
-                                           6 symbols beyond 10.0 us of skew
+alignment                                  lane delay plus framing (Receive
+                                           lane) at most 17D - 14 core cycles;
+                                           at D = 64 about 5.8 core cycles
+                                           beyond 10.0 us of skew
 history                                    1,024 symbols against a round trip
                                            of about 525; errors older than 768
                                            are dropped
@@ -713,8 +736,11 @@ the next rising edge. Each macro is reached through ``meq_sram_256x32`` or
 
 The read delay D sets how much lane and PHY delay is absorbed. The remote entry
 of symbol n must be written before its read D frames after the local symbol, so
-the lane delay plus framing must be under 17D - 1 core cycles. At D = 64 (10.24 us)
-about 6 symbols are left for framing, elastic buffer and pipeline beyond the
-10.0 us of lane and PHY skew. At D = 64 the local entry of symbol n is read
+the lane delay, from the peer's transmit pins to the receive pins, plus the
+framing (Receive lane) must be at most 17D - 14 core cycles: a partial sum
+leaves the peer only with the word that also holds the next one, and a write in
+the read's own cycle is forwarded. At D = 64 (10.24 us) this leaves 11.5 core
+cycles beyond the 10.0 us of lane and PHY skew, of which the framing takes up
+to 5.7. At D = 64 the local entry of symbol n is read
 (phase 6 + 4j) before instance 3 writes symbol n+256 to the same address (phase
 14 + 4j or later).
