@@ -198,6 +198,19 @@ set port_box [[lindex [$port getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 
+# The tree builder's root lies wherever the builder put it, once 600 um from the port, and that wire on the
+# port's net slowed the trunk's root and with it every copy by 0.26 ns. A clock buffer beside the port drives
+# the builder's loads, so that the port's net stays short whatever the placement.
+set head_net [trunk_net core_clock_head_net]
+set head [trunk_cell core_clock_head sky130_fd_sc_hd__clkbuf_16 [expr {$port_x + 20.0}] [expr {$port_y - 30.0}] \
+            $port_net $head_net]
+foreach iterm $builder_loads {
+  if { ![$iterm isOutputSignal] } {
+    $iterm disconnect
+    $iterm connect $head_net
+  }
+}
+
 set pins {}
 foreach item $::partition_clock_iterms {
   set box [[lindex $item 0] getBBox]
@@ -254,7 +267,7 @@ set gap [eval $measure]
 if { $gap > 0.0 } {
   set loads [lmap iterm $builder_loads { if { [$iterm isOutputSignal] } continue; set iterm }]
   set root_box [[lindex $loads 0] getBBox]
-  set added [delay_stages $port_net $loads core_clock_delay [expr {[$root_box xMin] / double($dbu)}] \
+  set added [delay_stages $head_net $loads core_clock_delay [expr {[$root_box xMin] / double($dbu)}] \
                [expr {[$root_box yMin] / double($dbu) - 12.0}] $delay_cells {expr {[top_middle] - [copies_middle]}}]
   puts "clock balance: ahead of the top's tree: $added"
 } else {
@@ -263,7 +276,7 @@ if { $gap > 0.0 } {
   puts "clock balance: ahead of the trunk's middle: $added"
 }
 foreach inst [$block getInsts] {
-  if { [string match partition_clock_* [$inst getName]] || [string match core_clock_delay_* [$inst getName]] } {
+  if { [string match partition_clock_* [$inst getName]] || [string match core_clock_* [$inst getName]] } {
     $inst setDoNotTouch 1
   }
 }
