@@ -102,7 +102,10 @@
       "+test=ages +seed=10 +verilator+quiet",
       "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+11 +verilator+quiet",
       "+test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23 +verilator+quiet",
-      "+test=overlap +seed=12 +verilator+quiet"
+      "+test=overlap +seed=12 +verilator+quiet",
+      "+test=latelock +seed=13 +verilator+quiet",
+      "+test=resyncread +seed=14 +verilator+quiet",
+      "+test=resyncerror +seed=15 +verilator+quiet"
     ],
     "timescale": "1ns/1ps"
   },

@@ -41,6 +41,9 @@ runs="
 +test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+11 +verilator+quiet
 +test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23 +verilator+quiet
 +test=overlap +seed=12 +verilator+quiet
++test=latelock +seed=13 +verilator+quiet
++test=resyncread +seed=14 +verilator+quiet
++test=resyncerror +seed=15 +verilator+quiet
 "
 
 passed=0
