@@ -186,12 +186,24 @@ It drops lock, and counts the loss (``LANEn_STAT.LOCK_LOSS``), when:
 * a ``mark`` arrives on any word but word 0 of frame 0,
 * word 0 of frame 0 arrives without ``mark``,
 * the tag of a frame is not the previous frame's tag plus one, modulo 256 (from
-  the second frame after locking on),
-* 34 core cycles in a row pass without a payload word (two frames), or
-* the lane is reset.
+  the second frame after locking on), or
+* 34 core cycles in a row pass without a payload word (two frames).
+
+A lane reset also drops lock, without a count.
 
 The word that breaks a rule is discarded, also a misplaced mark, and the lane
 locks again on the next mark.
+
+The framing of a lane is the time from the rx_clkN edge that samples the word
+completing a partial sum to the cycle in which port 0 of the lane's alignment
+buffer writes that partial sum. It is more than 4.7 and at most 5.7 core
+cycles: one rx_clk cycle (1.7 core cycles) to the buffer write and its Gray
+write pointer, up to one core cycle until the synchronizer's first stage takes
+the pointer, its second stage, the buffer read and the deframer's register.
+Where the pointer lands against core_clk sets the spread. After its 34th core
+cycle in a row without a payload word the lane is unlocked, and the first
+alignment read one to five cycles later, more than 38.7 and at most 43.7 core
+cycles after the last payload word was sampled, leaves it out.
 
 The tag check catches a slip of whole frames that keeps the mark in place, such
 as eight lost payload words, at the next frame. Where the lost words start
@@ -267,6 +279,9 @@ into tap k's accumulator and its upper 12 bits into the tap register. Because
 each error is rounded alone, the result does not depend on how errors pair up,
 unless an accumulator saturates.
 
+An error that passed the age check before a resynchronization is applied with
+its own symbol's samples, as any other error is.
+
 The unit queues up to two errors. A pass takes the whole queue, one or two
 errors, and visits tap 0 to ``TAPS``-1, one per cycle, reading the tap bank on
 port 1 and writing it on port 0 two cycles later (the read data is registered,
@@ -281,6 +296,17 @@ there. A write that meets a pass takes effect after it (update, then write) and
 loads the tap register as well. A read returns the bank word after any pass in
 progress.
 
+The loop delay is at most 2 x ``TAPS`` + 22 core cycles (58 at ``TAPS`` 18):
+every symbol whose second sample reaches the pins 2 x ``TAPS`` + 18 or more
+core cycles after the rx_clkN edge that samples the error word is computed
+with all the taps that the error changed, and such a symbol follows within four
+cycles. For the local stream the same figures count from the alignment read of
+the error's symbol. They allow for a pass in progress, a tap access at its
+boundary and the history stalls of the error's own pass, with the errors of a
+stream a frame apart on average, as the lanes deliver them. Tap ``TAPS``-1,
+which the pass writes last and the filter loads last, sets the figure; the two
+passes take 2 x ``TAPS`` of it.
+
 After each core reset the unit writes zero into bank entries 0 to ``TAPS``-1 and
 the tap registers are cleared. Until that clear is done no pass runs, and the
 register file answers tap accesses with SLVERR. A core reset therefore loses the taps, and software must load
@@ -289,10 +315,16 @@ them again.
 History and the error path
 --------------------------
 
-Two 512x32 history buffers hold each symbol's two samples, rounded to 8 bits,
-even symbols in one and odd in the other, at address n[9:1]. An entry is
-{odd_i, odd_q, even_i, even_q}, each 8 bits, for samples 2n+1 and 2n. It is
-written on port 0 when the symbol's second sample arrives.
+Two 512x32 history buffers hold each symbol's two samples, rounded to 8 bits.
+Symbol n is kept in slot (n + B) mod 1,024, where B is the base of the current
+timing, a multiple of 4. Even slots are in one buffer and odd slots in the
+other, at address slot[9:1]. An entry is {odd_i, odd_q, even_i, even_q}, each 8
+bits, for samples 2n+1 and 2n. It is written on port 0 when the symbol's second
+sample arrives.
+
+The base is 0 after a core reset. Each resynchronization moves it to the first
+multiple of 4 after the newest slot written since the core reset, if there is
+one, so that the new timing overwrites the oldest entries first.
 
 Tap k needs r[2n+1-k], so taps 2i and 2i+1 use the odd and even sample of symbol
 n-i, and a pass over one error needs the ceil(``TAPS``/2) entries of symbols n
@@ -306,7 +338,21 @@ history. With c the newest symbol written, W the number of entries written since
 the last core reset or resynchronization (saturating at 1,024) and age = (c - n)
 mod 1,024, the error is passed on only if age + ceil(``TAPS``/2) <= W and age
 <= 768. Otherwise it is dropped and counted (``DROPs``). The history covers the
-longest round trip (about 21 us, or 525 symbols) with margin.
+longest round trip (about 21 us, or 525 symbols) with margin. Around a
+resynchronization whose ``samp_sync`` is at the pins in cycle s, an error that
+reaches the regressor up to cycle s+2 is checked against the old timing's c and
+W, and a later one against the new timing's.
+
+An error that passes goes to its instance with the tag of its slot, ((n + B)
+mod 1,024)/4 with the base of the timing in which it was checked, and the burst
+for it reads those slots whenever it runs. The oldest entry that a passed error
+needs lies at least 244 slots ahead of the first slot of the next timing (at
+``TAPS`` 18). A timing writes one slot in 4.25 core cycles, and even
+resynchronizations at every symbol use up no more than one slot a cycle, so
+those entries stay for 1,037 core cycles after a single resynchronization and
+for at least 244 in any case. The burst is read within about 160 core cycles of
+the check, because at most three bursts of the same unit are ahead of it and
+the regressor grants each entry within four cycles.
 
 Clocks
 ------
@@ -346,8 +392,9 @@ core_rst_n    Clears all core_clk logic, the four partitions and the
               The frame timer waits for ``samp_sync``, lanes unlock,
               taps are lost (cleared after release), counters clear.
               An AXI4-Lite tap access that has been accepted is answered
-              with SLVERR; one that arrives while the core is in reset or
-              clearing its taps is answered with SLVERR at once. An
+              with SLVERR. A tap access is judged when the slave serves it.
+              One served while the core is in reset or clearing its taps
+              is answered with SLVERR. An
               interrupted tap write leaves no trace, because the taps
               are cleared. CTRL keeps its value.
 ctl_rst_n     Clears the AXI4-Lite slave and CTRL (to reset values). The
@@ -591,9 +638,10 @@ derates                                    5% early and late on cells and nets;
 placement target                           worst setup slack at least -0.47 ns
                                            (5% of the period) at ss
 crossings                                  at most 5.0 ns, clock latency ignored
-alignment                                  lane delay plus framing under
-                                           17D - 1 core cycles; at D = 64 about
-                                           6 symbols beyond 10.0 us of skew
+alignment                                  lane delay plus framing (Receive
+                                           lane) at most 17D - 14 core cycles;
+                                           at D = 64 about 5.8 core cycles
+                                           beyond 10.0 us of skew
 history                                    1,024 symbols against a round trip
                                            of about 525; errors older than 768
                                            are dropped
@@ -647,9 +695,13 @@ Modes
 Mode          Conditions
 ============  ===================================================================
 func          ``test_mode`` 0, ``scan_en`` 0, clocks as in the clock table
-shift         ``test_mode`` 1, ``scan_en`` 1, all five clocks at 25 MHz (40 ns) from
-              the tester, in phase at the pins
+shift         ``test_mode`` 1, ``scan_en`` 1 while shifting, all five clocks at
+              25 MHz (40 ns) from the tester, in phase at the pins
 ============  ===================================================================
+
+The shift mode times ``scan_en`` as a core_clk input with the shift budget, so
+that its buffer tree settles within a shift cycle at ss and holds at ff at
+every scan flop, the partitions' included.
 
 In test mode the clock gates are open and the reset synchronizers are
 bypassed, so each reset port acts directly. Every flop is a scan flop, in 16
@@ -684,8 +736,11 @@ the next rising edge. Each macro is reached through ``meq_sram_256x32`` or
 
 The read delay D sets how much lane and PHY delay is absorbed. The remote entry
 of symbol n must be written before its read D frames after the local symbol, so
-the lane delay plus framing must be under 17D - 1 core cycles. At D = 64 (10.24 us)
-about 6 symbols are left for framing, elastic buffer and pipeline beyond the
-10.0 us of lane and PHY skew. At D = 64 the local entry of symbol n is read
+the lane delay, from the peer's transmit pins to the receive pins, plus the
+framing (Receive lane) must be at most 17D - 14 core cycles: a partial sum
+leaves the peer only with the word that also holds the next one, and a write in
+the read's own cycle is forwarded. At D = 64 (10.24 us) this leaves 11.5 core
+cycles beyond the 10.0 us of lane and PHY skew, of which the framing takes up
+to 5.7. At D = 64 the local entry of symbol n is read
 (phase 6 + 4j) before instance 3 writes symbol n+256 to the same address (phase
 14 + 4j or later).
