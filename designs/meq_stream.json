@@ -57,10 +57,10 @@
       "+test=delays +seed=3 +verilator+quiet",
       "+test=workload +verilator+quiet",
       "+test=lanes +seed=4 +verilator+quiet",
-      "+test=late +seed=5 +verilator+quiet",
+      "+test=late +seed=5 +then=latelock +verilator+quiet",
       "+test=fresh +seed=9 +verilator+quiet",
-      "+test=ages +seed=10 +verilator+quiet",
-      "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+11 +verilator+quiet",
+      "+test=ages +seed=10 +then=resyncerror +verilator+quiet",
+      "+test=resets +seed=6 +then=resyncread +verilator+rand+reset+2 +verilator+seed+11 +verilator+quiet",
       "+test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23 +verilator+quiet",
       "+test=overlap +seed=12 +verilator+quiet"
     ],

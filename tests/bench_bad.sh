@@ -34,9 +34,9 @@ sweep +test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23|release|mar
 sweep +test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23|bins|phase bins against core_clk and rx_clk2 covered
 sweep +test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23|bins|core reset release sweep
 sweep +test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+23|relock|which must not be summed
-resets +test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+11|offset|ppm from its offset of
-resets +test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+11|short|too short to judge
-late +test=late +seed=5|unmade|made no late correction within
+resets +test=resets +seed=6 +then=resyncread +verilator+rand+reset+2 +verilator+seed+11|offset|ppm from its offset of
+resets +test=resets +seed=6 +then=resyncread +verilator+rand+reset+2 +verilator+seed+11|short|too short to judge
+late +test=late +seed=5 +then=latelock|unmade|made no late correction within
 "
 
 rm -f "$work"/overlap.*.log "$work"/sweep.*.log "$work"/resets.*.log "$work"/late.*.log
