@@ -10,13 +10,17 @@ registers are those of the interface specification (Moundridge-EQ interface,
 Top-level ports), and the functions of the clocks, resets and modes those of
 the specification (Moundridge-EQ specification, Clocks, Resets and Modes).
 
-This is release 1.5 (commit c84c8be, runs/release-1.5.rst). The block is not
-signed off: release run 1.5 gives SIGNOFF PASS for ``meq_stream`` and SIGNOFF
+This is release 1.6 (commit fa8d152, runs/release-1.6.rst). The block is not
+signed off: release run 1.6 gives SIGNOFF PASS for ``meq_stream`` and SIGNOFF
 OPEN for ``meq_top``, whose only open item is the die-area goal (see Known
-limits and open items). Release 1.5 has the RTL, pins, outline and partition
-layout of release 1.4 (commit b93a47c) with the top's core_clk tree rebuilt:
-the partitions have a trunk of their own from the core_clk port, and the
-insertion at ss fell from 4.434 to 3.661 ns. Release 1.4 timed the SRAMs by
+limits and open items). Release 1.6 keeps the ports, pins, outline and
+partition layout of release 1.5 (commit c84c8be) and mends three faults of
+the top's RTL: a lane that locks late takes part from its first entry written
+in time, the old timing's last read at a resynchronization is summed, and an
+error whose history a resynchronization would overwrite is applied with its
+own samples. Its shift mode times ``scan_en``. Release 1.5 gave the
+partitions a core_clk trunk of their own, which took the insertion at ss from
+4.434 to 3.661 ns. Release 1.4 timed the SRAMs by
 the standard cells' ratios between the corners and rebuilt the core_clk trees
 on those constraints.
 Release 1.3 had the RTL and the routed layouts of release 1.2 (commit
@@ -24,8 +28,8 @@ dc167ab), with a testbench that runs the lanes at their offsets and hand-off
 views that note how the reset pins are treated. Release
 1.2 kept the ports, pins and outline of release 1.1 (commit 83dc54b) and
 added clock gates that take the block's power at tt on the sign-off's
-workload from 271.6 to 235.7 mW (235.3 mW on the workload of release 1.3
-and the layouts of release 1.5).
+workload from 271.6 to 235.7 mW (235.1 mW on the workload of release 1.6
+and its layouts).
 Release 1.0 (commit 565ca6f) had the same ports and pin groups on a die of
 2,894.32 by 1,827.84 um with the test pins on the south edge.
 
@@ -53,28 +57,28 @@ for their own lanes and elastic buffers, whose crossings to core_clk are
 bounded at 5 ns.
 
 The trees inside the block were measured on the flat routed layout of release
-1.5 at ss (release run 1.5, commit c84c8be, ``make layout-checks``). Every register group that loads far less
+1.6 at ss (release run 1.6, commit fa8d152, ``make layout-checks``). Every register group that loads far less
 often than every cycle is clocked through its own clock gate (specification,
 Clock gating), and the tree builder balances the gated branches against the
 rest of each tree. The SRAM clock pins hang on copies of register-tree leaf
 cells. At the top, the four partitions' clock pins are fed by a trunk of six
 clock inverters from the core_clk port, apart from the tree of the top's own
-registers, and delay cells ahead of the earlier of the two bring the middle
-of each partition's sink range to the middle of the top's registers. A
-second build of the top on the same partition gave 3.721 ns of insertion and
-0.313 ns of skew (runs/latency-parts.rst).
+registers, which a clock buffer beside the port drives, and delay cells ahead
+of the earlier of the two bring the middle of each partition's sink range to
+the middle of the top's registers. A second build of the top on the same
+partition gave 3.779 ns of insertion and 0.365 ns of skew (runs/release-1.6.rst).
 
 =============  ================  ==============  ====================
 Clock          Insertion         Skew            Limit (skew / ins.)
 =============  ================  ==============  ====================
-``core_clk``   3.661 ns          0.284 ns        0.6 / 4.5 ns
-``rx_clk0``    1.118 ns          0.045 ns        0.5 / 3.5 ns
-``rx_clk1``    1.302 ns          0.060 ns        0.5 / 3.5 ns
-``rx_clk2``    0.778 ns          0.070 ns        0.5 / 3.5 ns
+``core_clk``   3.744 ns          0.334 ns        0.6 / 4.5 ns
+``rx_clk0``    1.246 ns          0.032 ns        0.5 / 3.5 ns
+``rx_clk1``    1.453 ns          0.085 ns        0.5 / 3.5 ns
+``rx_clk2``    1.172 ns          0.072 ns        0.5 / 3.5 ns
 =============  ================  ==============  ====================
 
 At the registers that cross between ctl_clk and core_clk the two trees differ
-by at most 0.140 ns at ss and 0.086 ns at ff, against 0.3 ns.
+by at most 0.146 ns at ss and 0.139 ns at ff, against 0.3 ns.
 
 Resets
 ------
@@ -139,7 +143,7 @@ partition ``g_stream[p].u_stream`` (p = 0 to 3, i = 0 to 2), and chains 12 to
 Chains      Flops                         Level
 ==========  ============================  =========================
 0 to 11     1,228, 1,228 and 1,227 each   ``meq_stream``, per copy
-12 to 15    967, 966, 966 and 966         ``meq_top``
+12 to 15    971, 971, 970 and 970         ``meq_top``
 ==========  ============================  =========================
 
 A full load therefore takes 1,228 shift cycles. The ctl_clk and rx_clk flops
@@ -181,28 +185,28 @@ times ``meq_top`` on its timing view must count these budgets from the clock
 edge at the block's clock pin plus the arrival of the reference register.
 That is, it adds the arrival to each input delay and subtracts it from each
 output delay, the late arrival for setup and the early one for hold. The
-arrivals below were read by ``make handoff-compare`` in release run 1.5
-(commit c84c8be) on the flat routed layout of release 1.5.
+arrivals below were read by ``make handoff-compare`` in release run 1.6
+(commit fa8d152) on the flat routed layout of release 1.6.
 
 ========  ======  ===================================================================  ================
 Clock     Corner  Reference register                                                   Early / late
 ========  ======  ===================================================================  ================
-core_clk  ss      ``g_stream[0].u_stream/u_update/g_ctx_hist[12].word[11]$_DFF_P_``    3.147 / 3.478 ns
-core_clk  ff      ``g_stream[1].u_stream/u_update/s3_grad_q[0][8]$_DFF_P_``            1.164 / 1.286 ns
-ctl_clk   ss      ``u_regs/w_data[10]$_DFFE_PP_``                                      3.197 / 3.533 ns
-ctl_clk   ff      ``u_regs/ar_addr[5]$_DFFE_PP_``                                      1.153 / 1.275 ns
+core_clk  ss      ``g_stream[0].u_stream/u_update/g_tap[10].value_i[1]$_DFF_PN0_``     3.179 / 3.513 ns
+core_clk  ff      ``g_stream[1].u_stream/u_update/s4_step_i[1][10]$_DFF_P_``           1.179 / 1.303 ns
+ctl_clk   ss      ``u_regs/req_wdata[9]$_DFFE_PP_``                                    3.314 / 3.663 ns
+ctl_clk   ff      ``u_regs/ar_addr[6]$_DFFE_PP_``                                      1.146 / 1.267 ns
 ========  ======  ===================================================================  ================
 
 The flat timing reads the parasitics before the constraints, so each
 reference register is the one nearest the mean arrival with the wire delays.
 Its arrival, taken midway between early and late, lies within 0.001 ns of the
-mean at both corners (3.312 ns for core_clk at ss).
+mean at both corners (3.346 ns for core_clk at ss).
 
 The hand-off SDC (``meq_top.func.sdc``) is written on the top's own layout,
 where the partitions are cells of their timing views, so its mean leaves out
 the partitions' registers. It counts the core_clk budgets from
-``g_framer[1].u_framer/carry[0]$_DFFE_PP_`` and the ctl_clk budgets from
-``u_regs/w_data[6]$_DFFE_PP_``. The offsets below are the clock
+``u_regressor/data_owner[1]$_DFF_P_`` and the ctl_clk budgets from
+``u_regs/adapt_en[0]$_SDFFE_PP0P_``. The offsets below are the clock
 arrival at those registers in the flat design less that at the flat reference
 register (early and late) and less the flat mean arrival. They were measured
 by ``make handoff-compare`` in the same run.
@@ -211,10 +215,10 @@ by ``make handoff-compare`` in the same run.
 Clock     Corner  Hand-off SDC reference register                 From flat reference  From mean
                                                                   (early / late)
 ========  ======  ==============================================  ===================  =========
-core_clk  ss      ``g_framer[1].u_framer/carry[0]$_DFFE_PP_``     +0.034 / +0.037 ns   +0.035 ns
-core_clk  ff      ``g_framer[1].u_framer/carry[0]$_DFFE_PP_``     +0.029 / +0.032 ns   +0.031 ns
-ctl_clk   ss      ``u_regs/w_data[6]$_DFFE_PP_``                  +0.001 / +0.001 ns   0.000 ns
-ctl_clk   ff      ``u_regs/w_data[6]$_DFFE_PP_``                  +0.005 / +0.006 ns   +0.005 ns
+core_clk  ss      ``u_regressor/data_owner[1]$_DFF_P_``           +0.098 / +0.108 ns   +0.103 ns
+core_clk  ff      ``u_regressor/data_owner[1]$_DFF_P_``           +0.054 / +0.060 ns   +0.057 ns
+ctl_clk   ss      ``u_regs/adapt_en[0]$_SDFFE_PP0P_``             0.000 / 0.000 ns     0.000 ns
+ctl_clk   ff      ``u_regs/adapt_en[0]$_SDFFE_PP0P_``             +0.005 / +0.006 ns   +0.006 ns
 ========  ======  ==============================================  ===================  =========
 
 Where the offset is positive, the hand-off SDC's register arrives later, so
@@ -327,9 +331,9 @@ that run straps out to the core's west and east edges, and the partitions'
 supply pins.
 
 The specification's 3% static IR drop is shared between the levels, 1.5% for
-each, with 4 mW for each SRAM. Fed at the edges, release run 1.5 (commit
-c84c8be, ``make signoff``) measured 0.104% in ``meq_stream`` and 0.611% in
-``meq_top``, at 37.0 mW a partition and 235.3 mW for the block.
+each, with 4 mW for each SRAM. Fed at the edges, release run 1.6 (commit
+fa8d152, ``make signoff``) measured 0.104% in ``meq_stream`` and 0.611% in
+``meq_top``, at 37.0 mW a partition and 235.1 mW for the block.
 
 The abstract of ``meq_top`` obstructs met5 over its whole outline, because
 the partitions' straps over their tap banks are not among its pins. The
@@ -431,17 +435,21 @@ parasitics, the partition's under each of its four instances, and once in a
 harness that holds ``meq_top`` as one cell of its timing view, with the
 budgets counted from the reference arrivals above. Every port group but the
 resets is held to 0.05 ns in setup and hold at both corners, and on the
-layout of release 1.5 each agrees within 0.034 ns (the setup of lane 1's
-receive inputs at ss, whose input buffer lies 746 um from the ``rx_skip1``
-pin, so that the view holds a resistive wire as one pin capacitance).
+layout of release 1.6 each agrees within 0.017 ns (the setup of the test
+pins at ff, a chain's last flop to its ``scan_out`` pin). An input whose
+buffer lies far from its pin is held in the view as one pin capacitance and
+an ideal ramp, which made the largest difference on earlier layouts (0.034 ns
+on ``rx_skip1`` at release 1.5, whose input buffer lay 746 um from the pin).
 
 The resets are timed but not compared. A timing view counts each reset pin
 from the clock pin with each register's insertion inside its arcs, while the
 flat top bounds the pin from the pin without insertion, so the two cannot
 agree. The run says so in its report and gives the reset setup slacks beside
-it, 0.842 ns flat and 4.917 ns on the view at ss, 3.557 and 5.022 ns at ff.
-The table of every port group is in the run record on the hand-off views
-(section Resets out of the comparison, and the hand-off reference offset).
+it, 2.097 ns flat and 5.741 ns on the view at ss, 3.948 and 5.331 ns at ff.
+The table of every port group on this layout is in the release record
+(runs/release-1.6.rst); the run record on the hand-off views gives the
+reasons (section Resets out of the comparison, and the hand-off reference
+offset).
 
 Rebuilding the views
 --------------------
@@ -522,15 +530,14 @@ View                           Content other than the design's
 A rebuild with another router therefore differs at least in the first lines
 of the LEF, Liberty, SPEF and SDC files. Whether such views are equivalent
 can then be shown only by the checks above, not by their sums. The views of
-release run 1.5, those of the CI run of the same commit, which routed both
-levels from the RTL in a clone of its own, and those of the development build
-have the same sums for all 24 views (``make handoff-sums-compare`` on each
-list; release record). Release runs 1.3 and 1.4 and the builds in the run
+release run 1.6 and those of the CI run of the same commit, which routed both
+levels from the RTL in a clone of its own, have the same sums for all 24
+views (release record). Release runs 1.3 to 1.5 and the builds in the run
 record on the hand-off view checksums agreed likewise.
 
 .. view checksums, written by scripts/handoff_sums.py (make handoff-sums-table); edit the list, not the table
 
-The sums below are those of the views of release run 1.5 (commit c84c8be with
+The sums below are those of the views of release run 1.6 (commit fa8d152 with
 runs/signoff.csv changed). The list is kept in runs/handoff-views.sha256.
 
 ======================================  ================================================================
@@ -540,26 +547,26 @@ View                                    SHA-256
 ``meq_stream/meq_stream.gds``           54b9c2afae42d3a70645da6f4c45a4185c3ab538fa9ab19cb36986b3bd76cfc8
 ``meq_stream/meq_stream.lef``           7a94edcb95912341865bcf9c40fbe823eeb8cf4df8d5ee77023d3f7f7980bfc2
 ``meq_stream/meq_stream.pg.v``          b293af14624eab11a585c3a72e4c4a0bcc741a5ba8fe1a646c2359819e7cda27
-``meq_stream/meq_stream.shift.sdc``     6954e948783b205484fcbf11aa67f7999fc3fb0e0d6ae923e63913ef505e6b56
+``meq_stream/meq_stream.shift.sdc``     c8970baa01c78732f4b3d20bc318871fc9bb98d059d870f90cac1ff9f1f811b6
 ``meq_stream/meq_stream.v``             03337d2a8eee1d0500424e012567a04b3ca025e52a366e2ef44d9499d8f87f1f
-``meq_stream/meq_stream_fast.lib``      1b518734882d48a8c88b338098181d87b03f35a6927390244a07d6f9aed300a2
+``meq_stream/meq_stream_fast.lib``      1fd4655e0dff39aef710761ecef219377aac6c9be464b0e28b6b463fc5e88283
 ``meq_stream/meq_stream_fast.spef``     14c2363907f0dc13064fb2719a661b5a94487a3b747af58d7de489575bc901e5
-``meq_stream/meq_stream_slow.lib``      822a10894e4e4aa206f03fd586ea209120b627a13a178becb3d80448a3eadeff
+``meq_stream/meq_stream_slow.lib``      e04105c62937fc498eb37f9e2624837a8b7d44759ad6f3067d048ca9e7b20044
 ``meq_stream/meq_stream_slow.spef``     22d769dc02feaac1f486a1ec26da48f671d85423b01d86111a29177f07d1f107
-``meq_stream/meq_stream_typical.lib``   3fc51c8a319e956413552cd7756e14bcc7107a79d1944032b45219a116e24b16
+``meq_stream/meq_stream_typical.lib``   00a419f66dd2e52326d5a86fe004ce583847142a02e1cdfce4b755a22335cbfe
 ``meq_stream/meq_stream_typical.spef``  513dace1fa1d134accc9dd0984453e84e24f44e1b031bf0dfdfce8f05934441b
-``meq_top/meq_top.func.sdc``            887538bde29a63f8660e77a54957658f41c2d4f1112884d6f9849a4df6bbcaab
-``meq_top/meq_top.gds``                 075c3e79045199a7d27ec2386203e2df1a98d48eb7fcde317b15ad2be20c3515
-``meq_top/meq_top.lef``                 cd9a347e15a88d8482bc77d97e5dc98fdb146fa51209cd2ebc28d448ff717462
-``meq_top/meq_top.pg.v``                be5e4e965730b72681ef835af755d99edc87285b639b21c6fd505e98dc979549
-``meq_top/meq_top.shift.sdc``           23d517859005673730ef5cbb88ccdde260e296340436d42afd0c5b255ff14f12
-``meq_top/meq_top.v``                   626ad850012a2231fd0c686e500a47a4aa8c061d3a415750e090a0c4d1c7a3ce
-``meq_top/meq_top_fast.lib``            1542f80e4870fcf2b3a02fe7d1774b683c8e5f170ad1afee396a39069adf2b65
-``meq_top/meq_top_fast.spef``           fe4a3a68231740aa637156340a2243d786e92226f1ccee83b4c41534eeeb0e29
-``meq_top/meq_top_slow.lib``            808859b061a2bb3d60a56e930a79d417c2f772af92493202de99573ddd9f95ab
-``meq_top/meq_top_slow.spef``           774ba64f6a44a1e69d16e6022c5ea05ec1adbd56717e14a16945358e5e64386a
-``meq_top/meq_top_typical.lib``         7a6db8ced2ee3b9ba00a0122cf07b8ba440a92b47fcd6e9d059afd00b55def06
-``meq_top/meq_top_typical.spef``        80dbddcb96f5cf8be4d23e40ac52be7f2527de3e180bb2bd30d6a25f50b927fb
+``meq_top/meq_top.func.sdc``            3a46e487578523a5e0ad548fc03fee6449852aa6ae48dfa9258c0e0aefd2cb74
+``meq_top/meq_top.gds``                 884a71433a08de3cf6db0e76d2f55bfe4cdac2cef8fe5ff347a5ac7eacfa4705
+``meq_top/meq_top.lef``                 650361e9b6759a03a129b27aff5fd6bb9e946dec12c21b5c3c536325de64efcd
+``meq_top/meq_top.pg.v``                b98688ac3f5b60db7e2cd45c22fbf4c7c5ba7b19c5b7e289adb05bd4545f339d
+``meq_top/meq_top.shift.sdc``           f9476e57aae06c633d717809be7b2d1bc729b4fe2621070a5e5dc651482f8110
+``meq_top/meq_top.v``                   820bb8e32ae1e84dedd20bced19e42fb22a0e3c17dc0417174c00df4ca2263d9
+``meq_top/meq_top_fast.lib``            643e83460bdcb978fdb4481366b37b72ffd80a0c12b52a25b77773f1be1e1f84
+``meq_top/meq_top_fast.spef``           112c6722b76c438c9e07dee733d6347778ddcf0b06d3926d332a2c1312e49b94
+``meq_top/meq_top_slow.lib``            c0503cc30a5c3bc22cf8e2fe302a6760797881be092fecbe3bd45e80caf9e8e3
+``meq_top/meq_top_slow.spef``           17dbf07f15865753f992ad83d817a374774665d9c4df9d849c447ac822d1a25e
+``meq_top/meq_top_typical.lib``         49a7faedf6c50da4861dc3d72069837399db7135a81df601b0ecba29a0a0b265
+``meq_top/meq_top_typical.spef``        dd74556d0d79cc66f2009a4099462b5ec9b5dc0eb538c47feb9998745ae5d3b1
 ======================================  ================================================================
 
 .. end of the view checksums
@@ -582,14 +589,14 @@ Known limits and open items
   layout.
 - The timing views' setup arcs on the reset pins do not hold the 5 ns
   bound, so the modem top checks no reset pin against a clock (see Resets).
-  The bound is closed inside the block, where flat timing reads 0.842 ns of
+  The bound is closed inside the block, where flat timing reads 2.097 ns of
   slack at ss.
 - The register that the budgets count from depends on what the timer sees.
   In the flat design it is a partition register, while the top's hand-off
   SDC names a register of the top, whose mean leaves out the partitions. At
-  ss the hand-off SDC's core_clk register arrives 0.010 / 0.011 ns (early /
-  late) after the flat reference register and 0.010 ns after the flat mean,
-  and 0.026 / 0.029 ns at ff (see Port budgets).
+  ss the hand-off SDC's core_clk register arrives 0.098 / 0.108 ns (early /
+  late) after the flat reference register and 0.103 ns after the flat mean,
+  and 0.054 / 0.060 ns at ff (see Port budgets).
 - A checksum shows only that a view is the same file as the release's. A
   view that was rebuilt with another version of the router or of KLayout
   differs at least in its version line, and its sums cannot tell whether it

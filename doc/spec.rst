@@ -708,8 +708,8 @@ bypassed, so each reset port acts directly. Every flop is a scan flop, in 16
 chains, 3 in each ``meq_stream`` and 4 at the top, and the chains of each
 level are within one flop of each other. The partitions' chains are the
 longest (1,228, 1,228 and 1,227 of 3,683 flops), which is the least that three
-chains allow, so they set the number of shift cycles. The top's chains (967,
-966, 966 and 966 of 3,865 flops) are shorter by design. The
+chains allow, so they set the number of shift cycles. The top's chains (971,
+971, 970 and 970 of 3,882 flops) are shorter by design. The
 ctl_clk and rx_clk flops join top chains through a negative-level lockup latch
 at each change of clock domain. No chain ends on a synchronizer's first stage.
 

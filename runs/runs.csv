@@ -58,3 +58,8 @@ latency-1.4,2026-12-24,17aff8c,meq_top,latency points,18,9529,,,,,,,latency-part
 release-1.5,2026-12-25,c84c8be,meq_stream,sign-off,18,16895,+0.343,0.00,0.138,,0,219928,release-1.5.rst
 release-1.5,2026-12-25,c84c8be,meq_top,sign-off,18,9529,+0.750,0.00,0.102,,0,181559,release-1.5.rst
 top-second-1.5,2026-12-25,c84c8be,meq_top,second build,18,9529,,,,,,,latency-parts.rst
+scan-en-shift,2026-12-25,372b535,meq_top,shift timing on the release 1.5 layout,18,9529,,,,,,,scan-en-shift.rst
+trial-second-1.6,2026-12-25,1ad2ac7,meq_top,second build (insertion 4.050 ns),18,9795,,,,,,,release-1.6.rst
+release-1.6,2026-12-25,fa8d152,meq_stream,sign-off,18,16895,+0.343,0.00,0.138,,0,219928,release-1.6.rst
+release-1.6,2026-12-25,fa8d152,meq_top,sign-off,18,9795,+1.539,0.00,0.123,,0,184448,release-1.6.rst
+top-second-1.6,2026-12-25,fa8d152,meq_top,second build,18,9795,,,,,,,release-1.6.rst
