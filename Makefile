@@ -278,6 +278,7 @@ include tools/checks.mk
 include tests/checks.mk
 include tests/taps.mk
 include tests/burst.mk
+include tests/grant.mk
 include tests/elastic.mk
 include scripts/checks.mk
 include handoff.mk
