@@ -50,6 +50,7 @@ ci-checks:
 	$(MAKE) latency latency-bad
 	$(MAKE) elastic elastic-bad elastic-netlist elastic-netlist-bad source-state-bad
 	$(MAKE) bench-bad
+	$(MAKE) grant-cosim grant-cosim-bad
 	$(MAKE) scan-fourstate scan-fourstate-bad scan
 	$(MAKE) layout-checks layout-checks-bad flat-timing-bad gray-bus-bad clock-rules-bad
 	$(MAKE) latency-points top-second pictures pictures-bad
