@@ -46,7 +46,7 @@ grant-cosim-bad: $(GRANT_FILES)
 	else echo "FAIL grant-cosim-bad: the bad model was not caught (exit $$status), see $$log"; exit 1; fi
 
 # the enumeration, after the model has been seen to agree with the RTL and to fail when broken;
-# about 30 minutes at 8 threads
+# about 50 minutes at 5 threads at TAPS 18
 grant-delay: grant-cosim grant-cosim-bad
 	$(CC) -O2 -fopenmp -DGRANT_ENUMERATE -DBURST=$(GRANT_BURST) -o $(GRANT_DIR)/enumerate-$(GRANT_BURST) \
 	  tests/grant/grant_model.c

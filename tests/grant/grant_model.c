@@ -145,6 +145,15 @@ int grant_model_step(int hist_req, int sym0, int sym1, int sym2, int sym3, int w
 #define PREVIOUS_MIN 15
 #endif
 
+/* whether case a comes before case b in loop order */
+static int case_before(const long *a, const long *b)
+{
+  for (int i = 0; i < 7; i++)
+    if (a[i] != b[i])
+      return a[i] < b[i];
+  return 0;
+}
+
 /* an other unit's option in words */
 static void describe_option(char *text, size_t size, int option)
 {
@@ -164,12 +173,12 @@ int main(int argc, char **argv)
   long stall_count[3][16] = {{0}}, first_count[3][16] = {{0}}, last_count[3][32] = {{0}};
   long cases = 0, unfinished = 0;
   int worst[3] = {-1, -1, -1};
-  long worst_case[3][7];
+  long worst_case[3][7] = {{0}};
 #pragma omp parallel
   {
     long l_stall[3][16] = {{0}}, l_first[3][16] = {{0}}, l_last[3][32] = {{0}}, l_cases = 0, l_unfinished = 0;
     int l_worst[3] = {-1, -1, -1};
-    long l_case[3][7];
+    long l_case[3][7] = {{0}};
 #pragma omp for collapse(3) schedule(dynamic)
     for (int previous = 0; previous < 3; previous++)
       for (int o1 = 0; o1 < OPTIONS; o1++)
@@ -244,9 +253,11 @@ int main(int argc, char **argv)
                   l_stall[previous][stall]++;
                   l_first[previous][grant_cycle[0] - 1]++;
                   l_last[previous][grant_cycle[BURST - 1] - BURST]++;
-                  if (stall > l_worst[previous]) {
+                  /* the example of the worst stall is the first in loop order, whatever the threads */
+                  long c[7] = {previous, o1, o2, o3, turns, writes, phase};
+                  if (stall > l_worst[previous] ||
+                      (stall == l_worst[previous] && case_before(c, l_case[previous]))) {
                     l_worst[previous] = stall;
-                    long c[7] = {previous, o1, o2, o3, turns, writes, phase};
                     memcpy(l_case[previous], c, sizeof c);
                   }
                 }
@@ -259,7 +270,7 @@ int main(int argc, char **argv)
         }
         for (int i = 0; i < 32; i++)
           last_count[p][i] += l_last[p][i];
-        if (l_worst[p] > worst[p]) {
+        if (l_worst[p] > worst[p] || (l_worst[p] == worst[p] && case_before(l_case[p], worst_case[p]))) {
           worst[p] = l_worst[p];
           memcpy(worst_case[p], l_case[p], sizeof l_case[p]);
         }
@@ -286,7 +297,7 @@ int main(int argc, char **argv)
     for (int i = 0; i < 16; i++)
       if (stall_count[p][i])
         printf("  stall %d: %ld\n", i, stall_count[p][i]);
-    printf("  worst stall %d, first found with:\n", worst[p]);
+    printf("  worst stall %d, first in loop order with:\n", worst[p]);
     for (int k = 1; k < UNITS; k++) {
       char text[64];
       describe_option(text, sizeof text, (int)worst_case[p][k]);
