@@ -296,16 +296,63 @@ there. A write that meets a pass takes effect after it (update, then write) and
 loads the tap register as well. A read returns the bank word after any pass in
 progress.
 
-The loop delay is at most 2 x ``TAPS`` + 22 core cycles (58 at ``TAPS`` 18):
-every symbol whose second sample reaches the pins 2 x ``TAPS`` + 18 or more
+The loop delay is at most 2 x ``TAPS`` + 34 core cycles (70 at ``TAPS`` 18):
+every symbol whose second sample reaches the pins 2 x ``TAPS`` + 30 or more
 core cycles after the rx_clkN edge that samples the error word is computed
 with all the taps that the error changed, and such a symbol follows within four
 cycles. For the local stream the same figures count from the alignment read of
-the error's symbol. They allow for a pass in progress, a tap access at its
-boundary and the history stalls of the error's own pass, with the errors of a
-stream a frame apart on average, as the lanes deliver them. Tap ``TAPS``-1,
-which the pass writes last and the filter loads last, sets the figure; the two
-passes take 2 x ``TAPS`` of it.
+the error's symbol. They hold for every error that the unit takes while no two
+error words of its stream come less than 15 core cycles apart, a lane's as
+rx_clkN samples them and the local stream's on the transmit lanes. A lane
+delivers one error word a frame, about 17 core cycles apart, and the local
+stream one a frame while its timing holds; only across a resynchronization can
+the local stream's error words come closer.
+
+The figure is derived stage by stage for the latest case. The error is taken
+in the cycle in which a one-error pass starts, so it waits for all of that
+pass. A tap read takes the boundary after it. The next error of the stream is
+taken in the last cycle before the error's own pass starts, so that the pass
+takes both errors and waits for the history of the second, whose first entry
+also waits the longest for the regressor's grant. Tap ``TAPS``-1, which the
+pass writes last and the filter loads last, sets the figure:
+
+===============================================  ================================
+Stage                                            Core cycles
+===============================================  ================================
+reference to the cycle in which the unit takes   at most 9.7 for a lane (framing
+the error                                        up to 5.7, age check 2, boundary
+                                                 registers 2), 10 for the local
+                                                 stream (combiner 6, age check 2,
+                                                 boundary registers 2)
+the pass in progress: ``TAPS`` issue cycles and  ``TAPS`` + 5
+the four-stage drain to its boundary
+the tap read at that boundary                    3
+the next error, taken in the cycle before the    13
+pass starts, to the issue of tap 0: 12 to its
+first history entry in the unit, through the
+request, the regressor's engine and grant, the
+buffer read and the return, with the boundary
+registers both ways, and up to 2 by which its
+entries' grants fall behind the issue
+tap 0 to tap ``TAPS``-1, one a cycle             ``TAPS`` - 1
+issue of tap ``TAPS``-1 to the first cycle in    5
+which the bank and the tap register hold it
+back to the pin cycle of the second sample of    -5
+the first symbol computed with it, since the
+filter reads tap ``TAPS``-1 in the fifth cycle
+after that pin cycle
+===============================================  ================================
+
+The stages add up to 2 x ``TAPS`` + 29.7 for a lane and 2 x ``TAPS`` + 30 for
+the local stream, and the figure takes 30 for both. The grants' 2 cycles are
+the most found by enumerating the regressor's arbitration on a cycle model that
+agrees with the RTL (runs/lms-loop-delay.rst), for a first entry granted late
+when four bursts start together with a history write in one of their first two
+cycles. The 15-cycle spacing keeps the pass in progress from waiting for its
+own errors' history. No other stage waits: a pass takes the whole queue, so the
+error's own pass is the first to start after it is taken, and a stream has one
+tap access at a time, the next only after the reply has crossed to ctl_clk and
+a new request has crossed back.
 
 After each core reset the unit writes zero into bank entries 0 to ``TAPS``-1 and
 the tap registers are cleared. Until that clear is done no pass runs, and the
