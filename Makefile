@@ -322,8 +322,10 @@ pin-order-bad:
 	  "$(PIN_ORDER_RUN) $(PIN_ORDER_BAD_DIR)/groups.cfg"
 
 # SRAM derates: the standard cells' clock-to-output ratios at the SRAM views' table points, and every SDC
-# carrying them with the scaled hold and clock pulse widths; seen to fail on an SDC with the former 10%
-# derate, one without the check derate, one with the view's own pulse width and one without the added hold
+# carrying them with the scaled hold and clock pulse widths, the SRAM clock pins with core_clk's setup
+# uncertainty beside their hold, and no pin with one check's uncertainty alone; seen to fail on an SDC with
+# the former 10% derate, one without the check derate, one with the view's own pulse width, one without
+# the added hold, one with the SRAM clock pins' hold uncertainty alone and one with another setup value there
 SRAM_DERATE_DIR = build/checks/sram_derates
 SRAM_DERATE_RUN = python3 scripts/sram_derates.py --tt $(TYP_LIB) --ss $(SLOW_LIB) --ff $(FAST_LIB) --sram $(SRAM_LIBS_PDK)
 .PHONY: sram-derates sram-derates-bad
@@ -338,11 +340,15 @@ sram-derates-bad:
 	sed "/-late 2.29 -cell_check/d" constraints/meq_stream.shift.sdc > $(SRAM_DERATE_DIR)/bad/no_check.sdc
 	sed "s/-hold 0.074 /-hold 0.05 /" constraints/meq_stream.func.sdc > $(SRAM_DERATE_DIR)/bad/hold.sdc
 	sed "s/set_min_pulse_width 2.240/set_min_pulse_width 0.978/" constraints/meq_top.shift.sdc > $(SRAM_DERATE_DIR)/bad/width.sdc
+	sed '/-setup [^ ]* $$sram_clock_pins/d' constraints/meq_top.func.sdc > $(SRAM_DERATE_DIR)/bad/hold_alone.sdc
+	sed 's/-setup [^ ]* $$sram_clock_pins/-setup 0.05 $$sram_clock_pins/' constraints/meq_stream.shift.sdc > $(SRAM_DERATE_DIR)/bad/setup_value.sdc
 	@sh scripts/expect_failure.sh sram-derates-bad $(SRAM_DERATE_DIR)/bad \
 	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/former.sdc" \
 	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/no_check.sdc" \
 	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/width.sdc" \
-	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/hold.sdc"
+	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/hold.sdc" \
+	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/hold_alone.sdc" \
+	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/setup_value.sdc"
 
 # the worst paths into and out of the SRAMs at each level, corner and mode, on the sign-off's parasitics of
 # its last run of the level (SRAM_PATHS_SIGNOFF); one corner a session

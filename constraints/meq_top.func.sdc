@@ -6,7 +6,8 @@ set rx_period 15.998
 
 # core_clk; each setup uncertainty is 3% of its period, rounded up to the picosecond
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup [expr {ceil(30.0 * $core_period) / 1000.0}] [get_clocks core_clk]
+set core_setup_uncertainty [expr {ceil(30.0 * $core_period) / 1000.0}]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # ctl_clk, from the same PLL and edge-aligned with core_clk, so the two are timed together
@@ -36,12 +37,15 @@ set_timing_derate -late 2.29 -cell_check [get_lib_cells {*/sky130_sram_1kbyte_1r
 
 # The views' hold is -0.056 ns, which the early factor makes -0.032 ns, but the sign-off takes an early
 # check derate under 1 as easing the check. The SRAM clock pins carry the 0.024 ns as hold uncertainty, on
-# top of the clocks' 50 ps.
+# top of the clocks' 50 ps. A clock pin given one check's uncertainty alone leaves the other check to each
+# timer's own rule for pins and clocks, so these pins carry both: the hold above and core_clk's setup
+# uncertainty, since core_clk clocks every SRAM.
 set sram_clock_pins {}
 foreach cell {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
   set srams [get_cells -hierarchical -filter "ref_name == $cell"]
   lappend sram_clock_pins {*}[get_pins -of_objects $srams -filter "direction == input && name =~ clk*"]
 }
+set_clock_uncertainty -setup $core_setup_uncertainty $sram_clock_pins
 set_clock_uncertainty -hold 0.074 $sram_clock_pins
 
 # the timer takes pulse width from the view without the derate, so the scaled widths are given here

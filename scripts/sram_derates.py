@@ -321,6 +321,26 @@ def main():
            or abs(float(sram_hold[0]) - float(clock_hold.pop()) - hold_extra) > 1e-9:
             failures.append(f"{path}: SRAM clock pin hold uncertainty {sram_hold or 'missing'} is not the clocks' "
                             f"plus {hold_extra:.3f} ns")
+        # A pin given one check's uncertainty alone leaves the other check to each timer's own rule for pins
+        # and clocks, so every object other than a clock that is given one must be given both a setup and a
+        # hold value, and the SRAM clock pins take the setup uncertainty of core_clk, which clocks every
+        # SRAM: the same variable, given to core_clk by name or in a loop over clocks that names it.
+        given = {}
+        for flag, objects in re.findall(r"^\s*set_clock_uncertainty (-setup|-hold) (?:\[[^\]]*\]|[^\s\[-]\S*) (.+?)\s*$", text, re.M):
+            given.setdefault(objects, set()).add(flag)
+        for objects, flags in sorted(given.items()):
+            if not objects.startswith("[get_clocks") and flags != {"-setup", "-hold"}:
+                failures.append(f"{path}: set_clock_uncertainty on {objects} gives {' '.join(sorted(flags))} alone, "
+                                f"not both -setup and -hold")
+        sram_setup = re.findall(r"set_clock_uncertainty -setup (\S+) \$sram_clock_pins", text)
+        core_setup = set(re.findall(r"set_clock_uncertainty -setup (\S+) \[get_clocks core_clk\]", text))
+        loop = re.search(r"foreach clock {([^}]*)} {\n(?:[^\n]*\n)*?\s*set_clock_uncertainty -setup (\S+) "
+                         r"\[get_clocks \$clock\]", text)
+        if loop and "core_clk" in loop.group(1).split():
+            core_setup.add(loop.group(2))
+        if len(sram_setup) != 1 or len(core_setup) != 1 or sram_setup[0] != core_setup.pop() \
+           or not sram_setup[0].startswith("$"):
+            failures.append(f"{path}: SRAM clock pin setup uncertainty {sram_setup or 'missing'} is not core_clk's")
         for sram, checks in scaled.items():
             if not re.search(rf"\b{sram}\b", text):
                 continue
@@ -337,7 +357,8 @@ def main():
     if failures:
         return 1
     if args.sdc:
-        print(f"PASS sram-derates: {len(args.sdc)} constraint files carry {early:.2f} and {late:.2f}")
+        print(f"PASS sram-derates: {len(args.sdc)} constraint files carry {early:.2f} and {late:.2f}, "
+              f"and both setup and hold uncertainty at the SRAM clock pins")
     if args.json:
         with open(args.json, "w") as handle:
             json.dump({"late": late, "early": early, "tables": report, "sram_checks": scaled,
