@@ -322,10 +322,11 @@ pin-order-bad:
 	  "$(PIN_ORDER_RUN) $(PIN_ORDER_BAD_DIR)/groups.cfg"
 
 # SRAM derates: the standard cells' clock-to-output ratios at the SRAM views' table points, and every SDC
-# carrying them with the scaled hold and clock pulse widths, the SRAM clock pins with core_clk's setup
-# uncertainty beside their hold, and no pin with one check's uncertainty alone; seen to fail on an SDC with
-# the former 10% derate, one without the check derate, one with the view's own pulse width, one without
-# the added hold, one with the SRAM clock pins' hold uncertainty alone and one with another setup value there
+# carrying them with the scaled hold and clock pulse widths, the SRAM clock pins with the largest setup
+# uncertainty of the SDC's clocks beside their hold (the uncertainties evaluated by tclsh), and no pin with
+# one check's uncertainty alone; seen to fail on an SDC with the former 10% derate, one without the check
+# derate, one with the view's own pulse width, one without the added hold, one with the SRAM clock pins'
+# hold uncertainty alone, one with 0.05 ns of setup uncertainty there and the top's with core_clk's
 SRAM_DERATE_DIR = build/checks/sram_derates
 SRAM_DERATE_RUN = python3 scripts/sram_derates.py --tt $(TYP_LIB) --ss $(SLOW_LIB) --ff $(FAST_LIB) --sram $(SRAM_LIBS_PDK)
 .PHONY: sram-derates sram-derates-bad
@@ -342,13 +343,16 @@ sram-derates-bad:
 	sed "s/set_min_pulse_width 2.240/set_min_pulse_width 0.978/" constraints/meq_top.shift.sdc > $(SRAM_DERATE_DIR)/bad/width.sdc
 	sed '/-setup [^ ]* $$sram_clock_pins/d' constraints/meq_top.func.sdc > $(SRAM_DERATE_DIR)/bad/hold_alone.sdc
 	sed 's/-setup [^ ]* $$sram_clock_pins/-setup 0.05 $$sram_clock_pins/' constraints/meq_stream.shift.sdc > $(SRAM_DERATE_DIR)/bad/setup_value.sdc
+	sed 's/^set sram_setup_uncertainty .*/set sram_setup_uncertainty $$core_setup_uncertainty/' constraints/meq_top.func.sdc \
+	  > $(SRAM_DERATE_DIR)/bad/core_only.sdc
 	@sh scripts/expect_failure.sh sram-derates-bad $(SRAM_DERATE_DIR)/bad \
 	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/former.sdc" \
 	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/no_check.sdc" \
 	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/width.sdc" \
 	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/hold.sdc" \
 	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/hold_alone.sdc" \
-	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/setup_value.sdc"
+	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/setup_value.sdc" \
+	  "$(SRAM_DERATE_RUN) --sdc $(SRAM_DERATE_DIR)/bad/core_only.sdc"
 
 # the worst paths into and out of the SRAMs at each level, corner and mode, on the sign-off's parasitics of
 # its last run of the level (SRAM_PATHS_SIGNOFF); one corner a session

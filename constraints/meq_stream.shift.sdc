@@ -24,14 +24,15 @@ set_timing_derate -late 2.29 -cell_check [get_lib_cells */sky130_sram_1kbyte_1rw
 # The views' hold is -0.056 ns, which the early factor makes -0.032 ns, but the sign-off takes an early
 # check derate under 1 as easing the check. The SRAM clock pins carry the 0.024 ns as hold uncertainty, on
 # top of the clocks' 50 ps. A clock pin given one check's uncertainty alone leaves the other check to each
-# timer's own rule for pins and clocks, so these pins carry both: the hold above and core_clk's setup
-# uncertainty, since core_clk clocks every SRAM.
+# timer's own rule for pins and clocks, so these pins carry a setup uncertainty as well: core_clk's, the
+# level's only clock.
 set sram_clock_pins {}
 foreach cell {sky130_sram_1kbyte_1rw1r_32x256_8} {
   set srams [get_cells -hierarchical -filter "ref_name == $cell"]
   lappend sram_clock_pins {*}[get_pins -of_objects $srams -filter "direction == input && name =~ clk*"]
 }
-set_clock_uncertainty -setup $shift_setup_uncertainty $sram_clock_pins
+set sram_setup_uncertainty $shift_setup_uncertainty
+set_clock_uncertainty -setup $sram_setup_uncertainty $sram_clock_pins
 set_clock_uncertainty -hold 0.074 $sram_clock_pins
 
 # the timer takes pulse width from the view without the derate, so the scaled widths are given here

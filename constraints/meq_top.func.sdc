@@ -12,13 +12,15 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # ctl_clk, from the same PLL and edge-aligned with core_clk, so the two are timed together
 create_clock -name ctl_clk -period $ctl_period -waveform [list 0 $core_period] [get_ports ctl_clk]
-set_clock_uncertainty -setup [expr {ceil(30.0 * $ctl_period) / 1000.0}] [get_clocks ctl_clk]
+set ctl_setup_uncertainty [expr {ceil(30.0 * $ctl_period) / 1000.0}]
+set_clock_uncertainty -setup $ctl_setup_uncertainty [get_clocks ctl_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ctl_clk]
 
 # rx_clk0 to rx_clk2, recovered by the PHY at 62.5 MHz +100 ppm
+set rx_setup_uncertainty [expr {ceil(30.0 * $rx_period) / 1000.0}]
 foreach lane {0 1 2} {
   create_clock -name rx_clk$lane -period $rx_period [get_ports rx_clk$lane]
-  set_clock_uncertainty -setup [expr {ceil(30.0 * $rx_period) / 1000.0}] [get_clocks rx_clk$lane]
+  set_clock_uncertainty -setup $rx_setup_uncertainty [get_clocks rx_clk$lane]
   set_clock_uncertainty -hold 0.05 [get_clocks rx_clk$lane]
 }
 
@@ -38,14 +40,17 @@ set_timing_derate -late 2.29 -cell_check [get_lib_cells {*/sky130_sram_1kbyte_1r
 # The views' hold is -0.056 ns, which the early factor makes -0.032 ns, but the sign-off takes an early
 # check derate under 1 as easing the check. The SRAM clock pins carry the 0.024 ns as hold uncertainty, on
 # top of the clocks' 50 ps. A clock pin given one check's uncertainty alone leaves the other check to each
-# timer's own rule for pins and clocks, so these pins carry both: the hold above and core_clk's setup
-# uncertainty, since core_clk clocks every SRAM.
+# timer's own rule for pins and clocks, so these pins carry a setup uncertainty as well. An uncertainty on
+# a pin holds for every clock that reaches it, and the sign-off's constraint check takes it as each clock's,
+# so the pins carry the largest setup uncertainty of the mode's clocks, ctl_clk's 0.565 ns, where
+# core_clk, which clocks every SRAM, has 0.283 ns.
 set sram_clock_pins {}
 foreach cell {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
   set srams [get_cells -hierarchical -filter "ref_name == $cell"]
   lappend sram_clock_pins {*}[get_pins -of_objects $srams -filter "direction == input && name =~ clk*"]
 }
-set_clock_uncertainty -setup $core_setup_uncertainty $sram_clock_pins
+set sram_setup_uncertainty [expr {max($core_setup_uncertainty, $ctl_setup_uncertainty, $rx_setup_uncertainty)}]
+set_clock_uncertainty -setup $sram_setup_uncertainty $sram_clock_pins
 set_clock_uncertainty -hold 0.074 $sram_clock_pins
 
 # the timer takes pulse width from the view without the derate, so the scaled widths are given here

@@ -405,9 +405,11 @@ fast       ff_n40C_1v95            the kit's minimum rules                  typi
 The kit's SRAMs have a typical view only. The constraints derate their cell
 delays by 2.29 late and 0.58 early and their setup by 2.29, the kit's standard
 cells' own clock-to-output ratios between the corners, give their clock pins
-0.024 ns more hold uncertainty, with core_clk's setup uncertainty beside it,
-and the scaled pulse widths (specification, SRAM derates),
-so every path through an SRAM is an estimate at the slow and fast corners.
+0.024 ns more hold uncertainty, with the largest setup uncertainty of the
+mode's clocks beside it (0.565 ns in the top's functional mode, 0.282 ns
+more than core_clk's), and the scaled pulse widths (specification, SRAM
+derates), so every path through an SRAM is an estimate at the slow and fast
+corners.
 
 Each timing view is written in a session of its own, with only its corner
 loaded, because with several corners loaded every view gets the slow

@@ -677,8 +677,10 @@ Margins
 Margin                                     Value
 =========================================  =====================================
 setup uncertainty                          3% of each period (0.283 ns on
-                                           core_clk); hold 50 ps, 74 ps at the
-                                           SRAM clock pins (SRAM derates below)
+                                           core_clk), the largest of the
+                                           mode's clocks at the SRAM clock
+                                           pins; hold 50 ps, 74 ps at the SRAM
+                                           clock pins (SRAM derates below)
 derates                                    5% early and late on cells and nets;
                                            0.58 and 2.29 on the SRAMs' delays,
                                            2.29 on their setup (SRAM derates
@@ -716,9 +718,13 @@ pessimistic away from the corner that sets it. The views' hold is -0.056 ns on
 every input, which the early factor makes -0.032 ns. The sign-off takes an early
 check derate under 1 as easing the check, so the constraints give the SRAM
 clock pins the difference as hold uncertainty instead (0.074 ns, the clocks'
-50 ps and 0.024 ns), with core_clk's setup uncertainty beside it (0.283 ns,
-1.2 ns in the shift mode), so that neither check at those pins rests on a
-timer's rule for a pin that has one value alone. The same command prints the
+50 ps and 0.024 ns), with a setup uncertainty beside it, so that neither
+check at those pins rests on a timer's rule for a pin that has one value
+alone. An uncertainty on a pin holds for every clock that reaches it, and the
+sign-off takes it as each clock's, so the setup value is the largest of the
+mode's clocks: 0.283 ns in the partition (core_clk's), 0.565 ns in the top's
+functional mode (ctl_clk's, 0.282 ns more than core_clk's, which clocks every
+SRAM) and 1.2 ns in the shift mode. The same command prints the
 ratios of every delay table (1.32 to 2.61 at ss, 0.20 to 0.91 at ff) and of the
 setup and hold tables, which lie near zero or change sign and give no scale.
 

@@ -206,6 +206,72 @@ def point_dict(point, table):
     return {variable: values.get(variable, values.get("input_net_transition")) for variable in table.variables}
 
 
+
+# The clock uncertainties of an SDC, evaluated by Tcl with every other command of the timer stubbed out: one
+# line for each object that a set_clock_uncertainty names, with its check (setup, hold or both), value and
+# object, a clock by name or the clock pins of the cells that a reference-name filter selects.
+UNCERTAINTY_HARNESS = r"""
+rename source tcl_source
+proc source {args} {}
+proc unknown {args} { return {} }
+proc get_clocks {args} { set out {}; foreach name [lindex $args end] { lappend out [list clock $name] }; return $out }
+proc get_cells {args} {
+  set filter [lindex $args end]
+  if {![regexp {ref_name == (\S+)} $filter -> cell]} { error "get_cells without a reference name: $args" }
+  return [list [list cells $cell]]
+}
+proc get_pins {args} {
+  set index [lsearch -exact $args -of_objects]
+  if {$index < 0} { return [list [list pins [lindex $args end]]] }
+  set out {}
+  foreach cell [lindex $args [expr {$index + 1}]] { lappend out [list cell_pins [lindex $cell 1]] }
+  return $out
+}
+proc set_clock_uncertainty {args} {
+  set checks {}
+  set rest {}
+  foreach arg $args {
+    switch -- $arg {
+      -setup { lappend checks setup }
+      -hold { lappend checks hold }
+      -from - -to - -rise_from - -fall_from - -rise_to - -fall_to { error "inter-clock uncertainty is not read: $args" }
+      default { lappend rest $arg }
+    }
+  }
+  if {[llength $rest] != 2} { error "set_clock_uncertainty not read: $args" }
+  if {$checks eq {}} { set checks {setup hold} }
+  lassign $rest value objects
+  foreach object $objects {
+    foreach check $checks { puts "UNCERTAINTY $check $value [lindex $object 0] [lindex $object 1]" }
+  }
+}
+tcl_source [lindex $argv 0]
+"""
+
+
+def sdc_uncertainties(path):
+    """(check, value, kind, name) for every object that the SDC gives a clock uncertainty, or an error."""
+    import subprocess
+    import tempfile
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl") as script:
+        script.write(UNCERTAINTY_HARNESS)
+        script.flush()
+        try:
+            run = subprocess.run(["tclsh", script.name, path], capture_output=True, text=True, timeout=60)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            return None, f"the SDC's uncertainties could not be evaluated: {error}"
+    if run.returncode != 0:
+        return None, f"the SDC's uncertainties could not be evaluated: {(run.stderr or run.stdout).strip()[:300]}"
+    items = []
+    for line in run.stdout.splitlines():
+        match = re.fullmatch(r"UNCERTAINTY (setup|hold) (\S+) (clock|cell_pins|pins) (\S+)", line)
+        try:
+            items.append((match.group(1), float(match.group(2)), match.group(3), match.group(4)))
+        except (AttributeError, ValueError):
+            return None, f"unparsed line in the SDC's evaluated uncertainties: {line!r}"
+    return items, None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tt", required=True)
@@ -322,25 +388,30 @@ def main():
             failures.append(f"{path}: SRAM clock pin hold uncertainty {sram_hold or 'missing'} is not the clocks' "
                             f"plus {hold_extra:.3f} ns")
         # A pin given one check's uncertainty alone leaves the other check to each timer's own rule for pins
-        # and clocks, so every object other than a clock that is given one must be given both a setup and a
-        # hold value, and the SRAM clock pins take the setup uncertainty of core_clk, which clocks every
-        # SRAM: the same variable, given to core_clk by name or in a loop over clocks that names it.
+        # and clocks, so every object other than a clock that is given one must be given both. The sign-off's
+        # constraint check takes a pin's uncertainty as each clock's of the mode, so the SRAM clock pins carry
+        # the largest setup uncertainty of the file's clocks (core_clk's own where it is the only clock).
+        items, error = sdc_uncertainties(path)
+        if error:
+            failures.append(f"{path}: {error}")
+            items = []
+        elif not items:
+            failures.append(f"{path}: no clock uncertainty given")
         given = {}
-        for flag, objects in re.findall(r"^\s*set_clock_uncertainty (-setup|-hold) (?:\[[^\]]*\]|[^\s\[-]\S*) (.+?)\s*$", text, re.M):
-            given.setdefault(objects, set()).add(flag)
-        for objects, flags in sorted(given.items()):
-            if not objects.startswith("[get_clocks") and flags != {"-setup", "-hold"}:
-                failures.append(f"{path}: set_clock_uncertainty on {objects} gives {' '.join(sorted(flags))} alone, "
-                                f"not both -setup and -hold")
-        sram_setup = re.findall(r"set_clock_uncertainty -setup (\S+) \$sram_clock_pins", text)
-        core_setup = set(re.findall(r"set_clock_uncertainty -setup (\S+) \[get_clocks core_clk\]", text))
-        loop = re.search(r"foreach clock {([^}]*)} {\n(?:[^\n]*\n)*?\s*set_clock_uncertainty -setup (\S+) "
-                         r"\[get_clocks \$clock\]", text)
-        if loop and "core_clk" in loop.group(1).split():
-            core_setup.add(loop.group(2))
-        if len(sram_setup) != 1 or len(core_setup) != 1 or sram_setup[0] != core_setup.pop() \
-           or not sram_setup[0].startswith("$"):
-            failures.append(f"{path}: SRAM clock pin setup uncertainty {sram_setup or 'missing'} is not core_clk's")
+        for check, value, kind, name in items:
+            given.setdefault((kind, name), {}).setdefault(check, set()).add(value)
+        clock_setup = [max(checks["setup"]) for (kind, _), checks in given.items() if kind == "clock" and "setup" in checks]
+        for (kind, name), checks in sorted(given.items()):
+            if kind != "clock" and set(checks) != {"setup", "hold"}:
+                failures.append(f"{path}: set_clock_uncertainty on the {kind} of {name} gives "
+                                f"-{' -'.join(sorted(checks))} alone, not both -setup and -hold")
+        for sram in scaled:
+            if not re.search(rf"\b{sram}\b", text):
+                continue
+            setup = given.get(("cell_pins", sram), {}).get("setup")
+            if not clock_setup or not setup or len(setup) != 1 or abs(min(setup) - max(clock_setup)) > 1e-9:
+                failures.append(f"{path}: {sram} clock pin setup uncertainty {sorted(setup or []) or 'missing'} is not "
+                                f"the largest of the clocks' {sorted(set(clock_setup))}")
         for sram, checks in scaled.items():
             if not re.search(rf"\b{sram}\b", text):
                 continue
