@@ -77,7 +77,7 @@ synth: $(BUILD)/synth/netlist.v
 # hooks by the stage that sources them
 FLOORPLAN_HOOKS := $(addprefix flow/common/,macro_halo.tcl macro_place.tcl pdn_bridge.tcl pdn_macros.tcl scan_swap.tcl)
 FLOORPLAN_VIEWS_meq_top := $(wildcard build/meq_stream/abstract/meq_stream.lef build/meq_stream/abstract/meq_stream_*.lib)
-PLACE_HOOKS := $(addprefix flow/common/,scan_stitch.tcl tie_padding.tcl)
+PLACE_HOOKS := $(addprefix flow/common/,scan_stitch.tcl tie_padding.tcl) $(wildcard flow/$(LEVEL)/stack_registers.tcl)
 
 # floorplan: sizes, pins and macro places come from the synthesized areas and the top's pin order
 FLOORPLAN_PINS_meq_top := flow/meq_top/pin_order.cfg

@@ -17,6 +17,12 @@ export FAST_LIB_FILES += $(PARTITION)/meq_stream_fast.lib
 export SCAN_CHAINS = 4
 export PLACE_DENSITY = 0.60
 
+# after global placement the top's registers leave the SRAM stack's side channels and the gap between its
+# SRAMs, which the floorplan keeps for the nets that pass the upper SRAM
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/stack_registers.tcl
+export STACK_UPPER_SRAM = u_align/u_align1.u_macro
+export STACK_LOWER_SRAM = u_align/u_align_local.u_macro
+
 # clock trees: skew bounded, since the builder otherwise spends it on timing, and ctl_clk's tree may
 # wait for core_clk's, whose registers it exchanges data with. The partitions and the SRAMs are off the
 # builder's nets, so its tree serves the top's own registers alone, and at a bound of 0.3 ns the builder
