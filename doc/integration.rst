@@ -10,15 +10,19 @@ registers are those of the interface specification (Moundridge-EQ interface,
 Top-level ports), and the functions of the clocks, resets and modes those of
 the specification (Moundridge-EQ specification, Clocks, Resets and Modes).
 
-This is release 1.6 (commit fa8d152, runs/release-1.6.rst). The block is not
-signed off: release run 1.6 gives SIGNOFF PASS for ``meq_stream`` and SIGNOFF
+This is release 1.7 (commit 6db1765, runs/release-1.7.rst). The block is not
+signed off: release run 1.7 gives SIGNOFF PASS for ``meq_stream`` and SIGNOFF
 OPEN for ``meq_top``, whose only open item is the die-area goal (see Known
-limits and open items). Release 1.6 keeps the ports, pins, outline and
-partition layout of release 1.5 (commit c84c8be) and mends three faults of
+limits and open items). Release 1.7 keeps the RTL, ports, pins, outline and
+partition layout of release 1.6 (commit fa8d152); its constraints give the
+SRAM clock pins a setup uncertainty beside their hold uncertainty, and the
+top is laid out again with its registers kept out of the SRAM stack's
+channels. Release 1.6 kept the ports, pins, outline and partition layout of
+release 1.5 (commit c84c8be) and mended three faults of
 the top's RTL: a lane that locks late takes part from its first entry written
 in time, the old timing's last read at a resynchronization is summed, and an
 error whose history a resynchronization would overwrite is applied with its
-own samples. Its shift mode times ``scan_en``. Release 1.5 gave the
+own samples, and its shift mode timed ``scan_en``. Release 1.5 gave the
 partitions a core_clk trunk of their own, which took the insertion at ss from
 4.434 to 3.661 ns. Release 1.4 timed the SRAMs by
 the standard cells' ratios between the corners and rebuilt the core_clk trees
@@ -28,7 +32,7 @@ dc167ab), with a testbench that runs the lanes at their offsets and hand-off
 views that note how the reset pins are treated. Release
 1.2 kept the ports, pins and outline of release 1.1 (commit 83dc54b) and
 added clock gates that take the block's power at tt on the sign-off's
-workload from 271.6 to 235.7 mW (235.1 mW on the workload of release 1.6
+workload from 271.6 to 235.7 mW (235.3 mW on the workload of release 1.7
 and its layouts).
 Release 1.0 (commit 565ca6f) had the same ports and pin groups on a die of
 2,894.32 by 1,827.84 um with the test pins on the south edge.
@@ -57,7 +61,7 @@ for their own lanes and elastic buffers, whose crossings to core_clk are
 bounded at 5 ns.
 
 The trees inside the block were measured on the flat routed layout of release
-1.6 at ss (release run 1.6, commit fa8d152, ``make layout-checks``). Every register group that loads far less
+1.7 at ss (release run 1.7, commit 6db1765, ``make layout-checks``). Every register group that loads far less
 often than every cycle is clocked through its own clock gate (specification,
 Clock gating), and the tree builder balances the gated branches against the
 rest of each tree. The SRAM clock pins hang on copies of register-tree leaf
@@ -66,19 +70,19 @@ clock inverters from the core_clk port, apart from the tree of the top's own
 registers, which a clock buffer beside the port drives, and delay cells ahead
 of the earlier of the two bring the middle of each partition's sink range to
 the middle of the top's registers. A second build of the top on the same
-partition gave 3.779 ns of insertion and 0.365 ns of skew (runs/release-1.6.rst).
+partition gave 3.809 ns of insertion and 0.380 ns of skew (runs/release-1.7.rst).
 
 =============  ================  ==============  ====================
 Clock          Insertion         Skew            Limit (skew / ins.)
 =============  ================  ==============  ====================
-``core_clk``   3.744 ns          0.334 ns        0.6 / 4.5 ns
-``rx_clk0``    1.246 ns          0.032 ns        0.5 / 3.5 ns
-``rx_clk1``    1.453 ns          0.085 ns        0.5 / 3.5 ns
-``rx_clk2``    1.172 ns          0.072 ns        0.5 / 3.5 ns
+``core_clk``   3.790 ns          0.316 ns        0.6 / 4.5 ns
+``rx_clk0``    1.305 ns          0.030 ns        0.5 / 3.5 ns
+``rx_clk1``    0.981 ns          0.035 ns        0.5 / 3.5 ns
+``rx_clk2``    1.002 ns          0.038 ns        0.5 / 3.5 ns
 =============  ================  ==============  ====================
 
 At the registers that cross between ctl_clk and core_clk the two trees differ
-by at most 0.146 ns at ss and 0.139 ns at ff, against 0.3 ns.
+by at most 0.098 ns at ss and 0.044 ns at ff, against 0.3 ns.
 
 Resets
 ------
@@ -185,28 +189,28 @@ times ``meq_top`` on its timing view must count these budgets from the clock
 edge at the block's clock pin plus the arrival of the reference register.
 That is, it adds the arrival to each input delay and subtracts it from each
 output delay, the late arrival for setup and the early one for hold. The
-arrivals below were read by ``make handoff-compare`` in release run 1.6
-(commit fa8d152) on the flat routed layout of release 1.6.
+arrivals below were read by ``make handoff-compare`` in release run 1.7
+(commit 6db1765) on the flat routed layout of release 1.7.
 
 ========  ======  ===================================================================  ================
 Clock     Corner  Reference register                                                   Early / late
 ========  ======  ===================================================================  ================
-core_clk  ss      ``g_stream[0].u_stream/u_update/g_tap[10].value_i[1]$_DFF_PN0_``     3.179 / 3.513 ns
-core_clk  ff      ``g_stream[1].u_stream/u_update/s4_step_i[1][10]$_DFF_P_``           1.179 / 1.303 ns
-ctl_clk   ss      ``u_regs/req_wdata[9]$_DFFE_PP_``                                    3.314 / 3.663 ns
-ctl_clk   ff      ``u_regs/ar_addr[6]$_DFFE_PP_``                                      1.146 / 1.267 ns
+core_clk  ss      ``g_stream[0].u_stream/u_update/g_tap[11].value_q[4]$_DFF_PN0_``     3.249 / 3.591 ns
+core_clk  ff      ``g_stream[2].u_stream/u_filter/operand[226]$_DFFE_PN0P_``           1.194 / 1.319 ns
+ctl_clk   ss      ``u_regs/aw_addr[4]$_DFFE_PP_``                                      3.305 / 3.653 ns
+ctl_clk   ff      ``u_regs/ar_addr[14]$_DFFE_PP_``                                     1.224 / 1.353 ns
 ========  ======  ===================================================================  ================
 
 The flat timing reads the parasitics before the constraints, so each
 reference register is the one nearest the mean arrival with the wire delays.
 Its arrival, taken midway between early and late, lies within 0.001 ns of the
-mean at both corners (3.346 ns for core_clk at ss).
+mean at both corners (3.420 ns for core_clk at ss).
 
 The hand-off SDC (``meq_top.func.sdc``) is written on the top's own layout,
 where the partitions are cells of their timing views, so its mean leaves out
 the partitions' registers. It counts the core_clk budgets from
-``u_regressor/data_owner[1]$_DFF_P_`` and the ctl_clk budgets from
-``u_regs/adapt_en[0]$_SDFFE_PP0P_``. The offsets below are the clock
+``psum_i_b[25]$_DFF_P_`` and the ctl_clk budgets from
+``u_regs/w_data[27]$_DFFE_PP_``. The offsets below are the clock
 arrival at those registers in the flat design less that at the flat reference
 register (early and late) and less the flat mean arrival. They were measured
 by ``make handoff-compare`` in the same run.
@@ -215,10 +219,10 @@ by ``make handoff-compare`` in the same run.
 Clock     Corner  Hand-off SDC reference register                 From flat reference  From mean
                                                                   (early / late)
 ========  ======  ==============================================  ===================  =========
-core_clk  ss      ``u_regressor/data_owner[1]$_DFF_P_``           +0.098 / +0.108 ns   +0.103 ns
-core_clk  ff      ``u_regressor/data_owner[1]$_DFF_P_``           +0.054 / +0.060 ns   +0.057 ns
-ctl_clk   ss      ``u_regs/adapt_en[0]$_SDFFE_PP0P_``             0.000 / 0.000 ns     0.000 ns
-ctl_clk   ff      ``u_regs/adapt_en[0]$_SDFFE_PP0P_``             +0.005 / +0.006 ns   +0.006 ns
+core_clk  ss      ``psum_i_b[25]$_DFF_P_``                        +0.059 / +0.065 ns   +0.062 ns
+core_clk  ff      ``psum_i_b[25]$_DFF_P_``                        +0.022 / +0.025 ns   +0.024 ns
+ctl_clk   ss      ``u_regs/w_data[27]$_DFFE_PP_``                 0.000 / 0.000 ns     0.000 ns
+ctl_clk   ff      ``u_regs/w_data[27]$_DFFE_PP_``                 -0.002 / -0.002 ns   -0.002 ns
 ========  ======  ==============================================  ===================  =========
 
 Where the offset is positive, the hand-off SDC's register arrives later, so
@@ -331,9 +335,9 @@ that run straps out to the core's west and east edges, and the partitions'
 supply pins.
 
 The specification's 3% static IR drop is shared between the levels, 1.5% for
-each, with 4 mW for each SRAM. Fed at the edges, release run 1.6 (commit
-fa8d152, ``make signoff``) measured 0.104% in ``meq_stream`` and 0.611% in
-``meq_top``, at 37.0 mW a partition and 235.1 mW for the block.
+each, with 4 mW for each SRAM. Fed at the edges, release run 1.7 (commit
+6db1765, ``make signoff``) measured 0.104% in ``meq_stream`` and 0.611% in
+``meq_top``, at 37.0 mW a partition and 235.3 mW for the block.
 
 The abstract of ``meq_top`` obstructs met5 over its whole outline, because
 the partitions' straps over their tap banks are not among its pins. The
@@ -438,7 +442,7 @@ parasitics, the partition's under each of its four instances, and once in a
 harness that holds ``meq_top`` as one cell of its timing view, with the
 budgets counted from the reference arrivals above. Every port group but the
 resets is held to 0.05 ns in setup and hold at both corners, and on the
-layout of release 1.6 each agrees within 0.017 ns (the setup of the test
+layout of release 1.7 each agrees within 0.042 ns (the setup of the test
 pins at ff, a chain's last flop to its ``scan_out`` pin). An input whose
 buffer lies far from its pin is held in the view as one pin capacitance and
 an ideal ramp, which made the largest difference on earlier layouts (0.034 ns
@@ -448,9 +452,9 @@ The resets are timed but not compared. A timing view counts each reset pin
 from the clock pin with each register's insertion inside its arcs, while the
 flat top bounds the pin from the pin without insertion, so the two cannot
 agree. The run says so in its report and gives the reset setup slacks beside
-it, 2.097 ns flat and 5.741 ns on the view at ss, 3.948 and 5.331 ns at ff.
+it, 1.107 ns flat and 4.632 ns on the view at ss, 3.642 and 4.921 ns at ff.
 The table of every port group on this layout is in the release record
-(runs/release-1.6.rst); the run record on the hand-off views gives the
+(runs/release-1.7.rst); the run record on the hand-off views gives the
 reasons (section Resets out of the comparison, and the hand-off reference
 offset).
 
@@ -533,24 +537,24 @@ View                           Content other than the design's
 A rebuild with another router therefore differs at least in the first lines
 of the LEF, Liberty, SPEF and SDC files. Whether such views are equivalent
 can then be shown only by the checks above, not by their sums. The views of
-release run 1.6 and those of the CI run of the same commit, which routed both
+release run 1.7 and those of the CI run of the same commit, which routed both
 levels from the RTL in a clone of its own, have the same sums for all 24
-views (release record). Release runs 1.3 to 1.5 and the builds in the run
+views (release record). Release runs 1.3 to 1.6 and the builds in the run
 record on the hand-off view checksums agreed likewise.
 
 .. view checksums, written by scripts/handoff_sums.py (make handoff-sums-table); edit the list, not the table
 
-The sums below are those of the views of release run 1.6 (commit fa8d152 with
+The sums below are those of the views of release run 1.7 (commit 6db1765 with
 runs/signoff.csv changed). The list is kept in runs/handoff-views.sha256.
 
 ======================================  ================================================================
 View                                    SHA-256
 ======================================  ================================================================
-``meq_stream/meq_stream.func.sdc``      98677ed1a6215e6f32a75ae4d2732f0cdfb7eb0e8f4ae799a8bfbad326ef6d17
+``meq_stream/meq_stream.func.sdc``      1816e326aae44ba7d637f55c1699b569a844183ad082cb1787d87fa2018bdcf6
 ``meq_stream/meq_stream.gds``           54b9c2afae42d3a70645da6f4c45a4185c3ab538fa9ab19cb36986b3bd76cfc8
 ``meq_stream/meq_stream.lef``           7a94edcb95912341865bcf9c40fbe823eeb8cf4df8d5ee77023d3f7f7980bfc2
 ``meq_stream/meq_stream.pg.v``          b293af14624eab11a585c3a72e4c4a0bcc741a5ba8fe1a646c2359819e7cda27
-``meq_stream/meq_stream.shift.sdc``     c8970baa01c78732f4b3d20bc318871fc9bb98d059d870f90cac1ff9f1f811b6
+``meq_stream/meq_stream.shift.sdc``     df35adfdd823313057e8e9736ad4ec46a04424af93f938ac562d3d3207e87646
 ``meq_stream/meq_stream.v``             03337d2a8eee1d0500424e012567a04b3ca025e52a366e2ef44d9499d8f87f1f
 ``meq_stream/meq_stream_fast.lib``      1fd4655e0dff39aef710761ecef219377aac6c9be464b0e28b6b463fc5e88283
 ``meq_stream/meq_stream_fast.spef``     14c2363907f0dc13064fb2719a661b5a94487a3b747af58d7de489575bc901e5
@@ -558,18 +562,18 @@ View                                    SHA-256
 ``meq_stream/meq_stream_slow.spef``     22d769dc02feaac1f486a1ec26da48f671d85423b01d86111a29177f07d1f107
 ``meq_stream/meq_stream_typical.lib``   00a419f66dd2e52326d5a86fe004ce583847142a02e1cdfce4b755a22335cbfe
 ``meq_stream/meq_stream_typical.spef``  513dace1fa1d134accc9dd0984453e84e24f44e1b031bf0dfdfce8f05934441b
-``meq_top/meq_top.func.sdc``            3a46e487578523a5e0ad548fc03fee6449852aa6ae48dfa9258c0e0aefd2cb74
-``meq_top/meq_top.gds``                 884a71433a08de3cf6db0e76d2f55bfe4cdac2cef8fe5ff347a5ac7eacfa4705
-``meq_top/meq_top.lef``                 650361e9b6759a03a129b27aff5fd6bb9e946dec12c21b5c3c536325de64efcd
-``meq_top/meq_top.pg.v``                b98688ac3f5b60db7e2cd45c22fbf4c7c5ba7b19c5b7e289adb05bd4545f339d
-``meq_top/meq_top.shift.sdc``           f9476e57aae06c633d717809be7b2d1bc729b4fe2621070a5e5dc651482f8110
-``meq_top/meq_top.v``                   820bb8e32ae1e84dedd20bced19e42fb22a0e3c17dc0417174c00df4ca2263d9
-``meq_top/meq_top_fast.lib``            643e83460bdcb978fdb4481366b37b72ffd80a0c12b52a25b77773f1be1e1f84
-``meq_top/meq_top_fast.spef``           112c6722b76c438c9e07dee733d6347778ddcf0b06d3926d332a2c1312e49b94
-``meq_top/meq_top_slow.lib``            c0503cc30a5c3bc22cf8e2fe302a6760797881be092fecbe3bd45e80caf9e8e3
-``meq_top/meq_top_slow.spef``           17dbf07f15865753f992ad83d817a374774665d9c4df9d849c447ac822d1a25e
-``meq_top/meq_top_typical.lib``         49a7faedf6c50da4861dc3d72069837399db7135a81df601b0ecba29a0a0b265
-``meq_top/meq_top_typical.spef``        dd74556d0d79cc66f2009a4099462b5ec9b5dc0eb538c47feb9998745ae5d3b1
+``meq_top/meq_top.func.sdc``            50c3cf35a8e8ef315d12d052aa217a5c01c963ca73a20ae67f55c172f5c1a31a
+``meq_top/meq_top.gds``                 aa2c99bb2a099065d426fbfa6fabbd83760077a625df96dcbdf44c343a78a5ea
+``meq_top/meq_top.lef``                 e7c8a4fae82b7613e25fba63a2701b8eba8f92ba03e11a1c8c7add984f1fec27
+``meq_top/meq_top.pg.v``                21639fb1e8a56927b46732da5397312bb8be00ab5ad80bf6591c80548e44cbac
+``meq_top/meq_top.shift.sdc``           4e3f6631d17586b690fbd48228a7bebb45100a689bb9a0cf8226a902f4eb072a
+``meq_top/meq_top.v``                   eb4bbc7f7a47fd472bc1d07ec7a85fd077ca63b32006807a609c582d1e6dd4fc
+``meq_top/meq_top_fast.lib``            0f900754e01da43ec8e85976e64d5e75f34ed87fc81f148d41d6fb4343446eda
+``meq_top/meq_top_fast.spef``           c7a5e4229d70ef5a28cdd7f95dc6d6c232893921d9c13deb28999f178941538d
+``meq_top/meq_top_slow.lib``            c2f7f093182e13ff395f488ebb33bcef7c8cd7119415ab915f21b58d5ca8ca30
+``meq_top/meq_top_slow.spef``           f5ed6d214ed94f518586a153b365fe4cabf8d33d34f66b682f0d3fdc8824efcf
+``meq_top/meq_top_typical.lib``         778e8b1126572325bb14bc78fffb526ce5fb842005b02875229feedb5908aa7c
+``meq_top/meq_top_typical.spef``        c812a4061e2324dc70288caf0f16d48d7c451bb067d9015d330974f40a73b47d
 ======================================  ================================================================
 
 .. end of the view checksums
@@ -592,14 +596,14 @@ Known limits and open items
   layout.
 - The timing views' setup arcs on the reset pins do not hold the 5 ns
   bound, so the modem top checks no reset pin against a clock (see Resets).
-  The bound is closed inside the block, where flat timing reads 2.097 ns of
+  The bound is closed inside the block, where flat timing reads 1.107 ns of
   slack at ss.
 - The register that the budgets count from depends on what the timer sees.
   In the flat design it is a partition register, while the top's hand-off
   SDC names a register of the top, whose mean leaves out the partitions. At
-  ss the hand-off SDC's core_clk register arrives 0.098 / 0.108 ns (early /
-  late) after the flat reference register and 0.103 ns after the flat mean,
-  and 0.054 / 0.060 ns at ff (see Port budgets).
+  ss the hand-off SDC's core_clk register arrives 0.059 / 0.065 ns (early /
+  late) after the flat reference register and 0.062 ns after the flat mean,
+  and 0.022 / 0.025 ns at ff (see Port budgets).
 - A checksum shows only that a view is the same file as the release's. A
   view that was rebuilt with another version of the router or of KLayout
   differs at least in its version line, and its sums cannot tell whether it

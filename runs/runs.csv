@@ -63,3 +63,9 @@ trial-second-1.6,2026-12-25,1ad2ac7,meq_top,second build (insertion 4.050 ns),18
 release-1.6,2026-12-25,fa8d152,meq_stream,sign-off,18,16895,+0.343,0.00,0.138,,0,219928,release-1.6.rst
 release-1.6,2026-12-25,fa8d152,meq_top,sign-off,18,9795,+1.539,0.00,0.123,,0,184448,release-1.6.rst
 top-second-1.6,2026-12-25,fa8d152,meq_top,second build,18,9795,,,,,,,release-1.6.rst
+release-1.7-trial,2026-12-26,fe1e326,meq_top,second build (insertion 4.049 ns),18,9723,,,,,,,release-1.7.rst
+stack-registers-first,2026-12-26,6db1765,meq_top,trial first build (insertion 3.790 ns),18,9723,,,,,,,release-1.7.rst
+stack-registers-second,2026-12-26,6db1765,meq_top,trial second build (insertion 3.809 ns),18,9723,,,,,,,release-1.7.rst
+release-1.7,2026-12-26,6db1765,meq_stream,sign-off,18,16895,+0.343,0.00,0.138,,0,219928,release-1.7.rst
+release-1.7,2026-12-26,6db1765,meq_top,sign-off,18,9723,+1.134,0.00,0.114,,0,182804,release-1.7.rst
+top-second-1.7,2026-12-26,6db1765,meq_top,second build,18,9723,,,,,,,release-1.7.rst

@@ -13,17 +13,17 @@ meq_stream,synth_cells,16895
 meq_stream,timed_endpoints,20224
 meq_stream,wire_length_um,830728
 meq_top,bench_cycles_per_symbol,4.25
-meq_top,cell_area_um2,184448
+meq_top,cell_area_um2,182804
 meq_top,core_area_um2,4.68088e+06
 meq_top,die_area_um2,4.87785e+06
 meq_top,die_aspect,1.61469
-meq_top,excepted_endpoints,378
+meq_top,excepted_endpoints,382
 meq_top,exceptions,16
-meq_top,hold_slack_ns,0.123102
+meq_top,hold_slack_ns,0.114384
 meq_top,max_delays_ns,5
 meq_top,period_ns,9.412
-meq_top,power_mw,235.149
-meq_top,setup_slack_ns,1.53938
-meq_top,synth_cells,9795
-meq_top,timed_endpoints,22174
-meq_top,wire_length_um,1.88941e+06
+meq_top,power_mw,235.268
+meq_top,setup_slack_ns,1.13444
+meq_top,synth_cells,9723
+meq_top,timed_endpoints,22176
+meq_top,wire_length_um,1.85746e+06
